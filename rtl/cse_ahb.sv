@@ -1,0 +1,118 @@
+module cse_ahb (
+  input  logic hclk,
+  input  logic rst,
+
+  // AHB-Lite slave
+  input  logic ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0] ahb_htrans,
+  input  logic ahb_hwrite,
+  input  logic [2:0] ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic ahb_hready,
+  output logic ahb_hreadyout,
+  output logic ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+  output logic ahb_irq,
+
+  // crossing
+  output logic request_valid,
+  input  logic request_ready,
+  output logic request_write,
+  output logic [11:0] request_addr,
+  output logic [31:0] request_wdata,
+  input  logic response_valid,
+  input  logic response_error,
+  input  logic [31:0] response_rdata,
+  input  logic irq_level
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ISSUE,
+    WAIT,
+    ERROR
+  } state_t;
+
+  state_t state;
+  logic rst_q;
+  logic accept;
+  logic size_ok;
+
+  always_ff @(posedge hclk) begin
+    rst_q <= rst;
+  end
+
+  // address phase
+  assign accept = ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign size_ok = ahb_hsize == 3'd2;
+
+  always_ff @(posedge hclk) begin
+    if (state == IDLE && accept) begin
+      request_write <= ahb_hwrite;
+      request_addr <= ahb_haddr;
+    end
+  end
+
+  // data phase
+  assign request_valid = state == ISSUE;
+  assign request_wdata = ahb_hwdata;
+
+  always_ff @(posedge hclk) begin
+    if (rst_q) begin
+      state <= IDLE;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          ahb_hresp <= 1'b0;
+          if (accept && !size_ok) begin
+            state <= ERROR;
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp <= 1'b1;
+          end else if (accept) begin
+            state <= ISSUE;
+            ahb_hreadyout <= 1'b0;
+          end
+        end
+        ISSUE: begin
+          if (request_ready) begin
+            state <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (response_valid && response_error) begin
+            state <= ERROR;
+            ahb_hresp <= 1'b1;
+          end else if (response_valid) begin
+            state <= IDLE;
+            ahb_hreadyout <= 1'b1;
+          end
+        end
+        ERROR: begin
+          state <= IDLE;
+          ahb_hreadyout <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (rst_q) begin
+      ahb_hrdata <= '0;
+    end else if (state == WAIT && response_valid) begin
+      ahb_hrdata <= response_error ? 32'd0 : response_rdata;
+    end
+  end
+
+  // interrupt
+  always_ff @(posedge hclk) begin
+    if (rst_q) begin
+      ahb_irq <= 1'b0;
+    end else begin
+      ahb_irq <= irq_level;
+    end
+  end
+
+endmodule
