@@ -1,7 +1,7 @@
 package cse_pkg;
 
   // sizing
-  parameter int N_ROUND_UNITS = 2;
+  parameter int N_ROUND_UNITS = 1;
 
   // field widths
   parameter int CTX_W = 3;
