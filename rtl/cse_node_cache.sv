@@ -919,27 +919,39 @@ module cse_node_cache
       end
       EVICT_INCREMENT: begin
         state_write = 1'b1;
-        state_next[6 * evict_parent[1:0] + 1] = 1'b1;
+        for (int w = 0; w < 4; w++) begin
+          if (evict_parent[1:0] == 2'(w)) state_next[6 * w + 1] = 1'b1;
+        end
       end
       EVICT_FINISH: begin
         state_write = 1'b1;
-        state_next[6 * evict_way[1:0] +: 6] = '0;
+        for (int w = 0; w < 4; w++) begin
+          if (evict_way[1:0] == 2'(w)) state_next[6 * w +: 6] = '0;
+        end
       end
       EVICT_COUNT: begin
         state_write = !evict_parent_root;
-        state_next[6 * evict_parent[1:0] + 2 +: 4] = state_word[6 * evict_parent[1:0] + 2 +: 4] - 4'd1;
+        for (int w = 0; w < 4; w++) begin
+          if (evict_parent[1:0] == 2'(w)) state_next[6 * w + 2 +: 4] = state_word[6 * w + 2 +: 4] - 4'd1;
+        end
       end
       INSTALL: begin
         state_write = 1'b1;
-        state_next[6 * fill_way[1:0] +: 6] = 6'b000001;
+        for (int w = 0; w < 4; w++) begin
+          if (fill_way[1:0] == 2'(w)) state_next[6 * w +: 6] = 6'b000001;
+        end
       end
       INSTALL_COUNT: begin
         state_write = !parent_is_root;
-        state_next[6 * parent_way[1:0] + 2 +: 4] = state_word[6 * parent_way[1:0] + 2 +: 4] + 4'd1;
+        for (int w = 0; w < 4; w++) begin
+          if (parent_way[1:0] == 2'(w)) state_next[6 * w + 2 +: 4] = state_word[6 * w + 2 +: 4] + 4'd1;
+        end
       end
       COUNTER_UPDATE: begin
         state_write = op_save;
-        state_next[6 * node_way[1:0] + 1] = 1'b1;
+        for (int w = 0; w < 4; w++) begin
+          if (node_way[1:0] == 2'(w)) state_next[6 * w + 1] = 1'b1;
+        end
       end
       CLEAN_EVAL: begin
         state_write = 1'b1;

@@ -185,9 +185,11 @@ module cse_restore
   always_ff @(posedge clk) begin
     if (rq_take) begin
       for (int i = 0; i < SLOTS; i++) begin
-        older_q[i*SLOTS + int'(new_slot)] <= 1'b0;
+        for (int j = 0; j < SLOTS; j++) begin
+          if (int'(new_slot) == j) older_q[i*SLOTS + j] <= 1'b0;
+        end
+        if (int'(new_slot) == i) older_q[i*SLOTS +: SLOTS] <= busy_q;
       end
-      older_q[int'(new_slot)*SLOTS +: SLOTS] <= busy_q;
     end
   end
 

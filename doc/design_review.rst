@@ -1,0 +1,235 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+ordinary operation, limits, errors and mode changes, and budgets. A second
+reading of the plan against the requirements added six cases, and the Rumur
+models of the ordering protocol added the rules that the plan lacked. Each row
+gives the failing case, its severity, the fix that the design carries and the
+test or run that covers it. Bench runs are named by their plusargs
+(``+test=NAME``), and unit benches by their file in ``tests/unit``.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 6 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A staging entry freed when its last ciphertext beat issues lets a
+       restore in the next 8 to 15 cycles read the old tag from memory. A
+       staging hit held by ``l2_rr_ready`` low keeps reading an entry that a
+       new save has taken.
+     - high
+     - An entry is released only when ``fb_wr`` has accepted its last beat,
+       its tag is in the save bank and no hit reads it. A restore looks up its
+       tag in the save bank, then the restore bank, then memory.
+     - bench ``hits`` (restores 1 to 20 cycles after the save, a hit held by
+       ``l2_rr_ready`` low while 80 saves churn staging)
+   * - R2
+     - A context idle with dirty nodes still cached returns a stale root, and a
+       key written word by word can be half old and half new.
+     - high
+     - Per-context flush, shadow registers with a commit that is refused with
+       ERROR unless the contexts concerned are idle and flushed, and root reads
+       only for a flushed context.
+     - bench ``registers`` (flush, commits accepted and refused, root read
+       before and after flush, key change between contexts)
+   * - R3
+     - A victim leaf that stays valid while its writeback waits can take an
+       increment that the writeback does not carry, and a freed way lets a fill
+       pass the queued write.
+     - high
+     - The victim moves at once to a two-entry writeback buffer, and a lookup
+       that matches it waits until its last beat is accepted.
+     - Rumur pipeline model (P4); bench ``evict``; unit bench
+       ``cse_node_cache_tb``
+   * - R4
+     - A restore line that waits for a hash lane busy with save tags and node
+       MACs leaves its last beat about 37 cycles after arrival.
+     - high
+     - Lane R carries only restore lines, and ``fb_rd_ready`` admits a restore
+       line only when lane R can start it within 4 cycles.
+     - bench ``workload`` (concurrent phase, ``restore_last_cycles``) and
+       ``latency``
+   * - R5
+     - With the set index taken from low address bits, the first nodes of
+       levels 1 to 6 of a fresh context share set 0 and evict their own
+       parents.
+     - high
+     - Leaves index by their low bits, interior nodes by level, low bits and
+       context, so one path puts at most one interior node and one leaf in a
+       set.
+     - bench ``fresh`` (first save and restore at line 0, two contexts sharing
+       the sets of levels 1 to 5)
+   * - R6
+     - After a core reset with reads outstanding, old returns are taken as
+       answers to new reads.
+     - high
+     - A generation bit in ``fb_rq_tag`` changes at every core reset, and
+       returns of the old generation are dropped.
+     - bench ``core_reset`` (reset at read latency 1500, first-cycle traffic)
+   * - R7
+     - A node that fails verification either blocks staging forever or, if
+       installed, has its forged counters re-authenticated by later
+       writebacks.
+     - high
+     - The node is not installed, the context enters the failed state, its
+       staged lines are dropped and its restores return with the error set
+       until a root commit.
+     - bench ``tamper`` (leaf failing during a save stream while two other
+       contexts run)
+   * - R8
+     - Valid and dirty bits in SRAM come out of reset as garbage, and scan
+       shift writes random words into the macros.
+     - high
+     - Valid, dirty, child-count and LRU state are flops under reset, and the
+       SRAM wrappers hold chip and write enables off while ``scan_en`` is high.
+     - every bench run starts from random state; signoff ``gatesim`` (not run
+       yet); the Icarus X check and the scan shift simulation (not written
+       yet)
+   * - R9
+     - Single M9 feed points 50 um apart give about 3.9% drop over the node
+       cache zone.
+     - high
+     - Bumps in two rows at a 50 um pitch, modelled as points on every M9 strap
+       under a 16 um pad, with M8 and M9 straps over the macros at least as
+       dense as over logic.
+     - signoff ``ir`` (not run yet: the layout is not routed)
+   * - R10
+     - The keystream buffer and the hold, scan and tree cells make the placed
+       count about 58,600 at two round units.
+     - medium
+     - ``N_ROUND_UNITS`` is set by the sizing rule from the measured placed
+       count, and the throughput target follows it.
+     - first synthesis and placement counts in ``runs/``
+
+Cases from the second reading
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 6 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - After a core reset, software loads a flushed image with its old key and
+       root and saves again. The counters restart from the root, so keystream
+       and tag masks repeat.
+     - high
+     - Saves need ``save_ok``, which only a zero root under a key slot
+       committed since the context last had save permission gives. A nonzero
+       root, a core reset or a failure leaves the context restore-only.
+     - bench ``rekey``
+   * - R12
+     - The restore bank keeps a MAC line after the line is saved again, so a
+       later restore compares new data with the old tag.
+     - high
+     - A fill of a MAC line that the save bank holds is marked stale and not
+       installed, no fill starts while a write of that MAC line is queued, and
+       flush invalidates the restore bank lines of the context.
+     - bench ``hits`` (save, restore, save, restore of lines 0 to 7); Rumur
+       messages model (M4, M5); unit bench ``cse_mac_buffer_tb``
+   * - R13
+     - If every staged line blocks the writeback of its ancestors, a set full
+       of dirty level-1 nodes deadlocks against saves of leaves that need a
+       way in that set.
+     - high
+     - A line blocks node writebacks only in its save window, from the cycle
+       of its counter increment until its last ciphertext beat enters the
+       write queue.
+     - bench ``evict`` (set 9 with level-1 nodes 1, 9, 17, 25 and leaves 9,
+       73, 137, 201); Rumur pipeline model (P1 to P3)
+   * - R14
+     - A save overtakes an outstanding restore of the same line whose read is
+       held by ``fb_rq_ready``, and the restore decrypts the new line with the
+       old counter.
+     - high
+     - A save's counter request waits while a restore of the same line is
+       between its staging miss and holding its data and stored tag.
+     - bench ``hits``; Rumur models (M2, P5)
+   * - R15
+     - A MAC line that returns after the data makes the last beat miss 24
+       cycles, since the stored tag is not there to compare.
+     - high
+     - The data read is issued only once the counter, the stored tag and the
+       keystream are held.
+     - bench ``latency`` (random per-read latency, MAC line reads slower);
+       Rumur messages model (M3)
+   * - R16
+     - A core reset in the middle of a line leaves the frame-buffer partition
+       and the L2 slice counting beats of a line that the engine abandoned,
+       and every later line is displaced.
+     - high
+     - Every line carries beat numbers, and a receiver drops an incomplete
+       line when a beat 0 arrives and ignores beats that do not follow.
+     - bench ``core_reset`` (reset after two ``fb_wr`` beats and after two
+       ``l2_sw`` beats, neighbour models running through the reset)
+
+Rules added by the ordering models
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 6 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R17
+     - A save bank MAC line with only some new tags is written back while a
+       fill of that MAC line is in flight. The fill returns the old tags and is
+       installed, and a later restore is poisoned.
+     - high
+     - A fill is stale when the save bank holds its MAC line at its start, and
+       no fill starts while the MAC line's write is queued.
+     - Rumur messages model (M5); unit bench ``cse_mac_buffer_tb``
+   * - R18
+     - A save window that opens only when the save unit sees the counter lets
+       the engine start a writeback of the dirty leaf in between, and the node
+       write passes the line's ciphertext.
+     - high
+     - The node cache covers the increment cycle and the following cycles
+       itself, and starts no writeback until the window is visible.
+     - Rumur pipeline model (P1); bench ``evict``
+   * - R19
+     - A restore accepted in the cycle of a save's beat 3 could see the new
+       line or the old one depending on the search timing.
+     - medium
+     - A restore searches staging at a fixed distance from its acceptance, and
+       a later beat 3 is held at the port until the search is done.
+     - Rumur messages model (M1); the exact same-cycle case is not in the
+       bench yet
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 6 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - The first synthesis gives 108,574 cells at two round units against the
+       planned 52,000, mostly in the keystream buffer, staging, the node cache
+       and the MAC buffer.
+     - medium
+     - ``N_ROUND_UNITS`` is 1 by the sizing rule, and the save and restore
+       line goals of 48 cycles stay open. Area reduction is open.
+     - first synthesis and placement, ``runs/``
