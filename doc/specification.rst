@@ -143,6 +143,113 @@ The node cache has 64 sets of four ways. A leaf (level 0) goes to set
 lie in six different sets, and at most one leaf of the path can share a set
 with one of them, so the paths of two contexts fit in four ways.
 
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - content
+   * - north port
+     - ``cse_l2_port``
+     - pin registers, save beat alignment, restore request and return registers
+   * - staging
+     - ``cse_staging``
+     - 64 save lines, plaintext in two 64x256 SRAMs, address match in flops
+   * - save control
+     - ``cse_save``
+     - counter, keystream, ciphertext, tag and release of each staged line in order
+   * - restore control
+     - ``cse_restore``
+     - six restore slots, staging search, counter, stored tag, data read, forwarding
+   * - node cache
+     - ``cse_node_cache``
+     - the tree engine, 256 nodes in four ways, roots, writeback buffer, flush, failed state
+   * - MAC buffer
+     - ``cse_mac_buffer``
+     - save bank and restore bank of MAC lines, 32 lines each
+   * - AES
+     - ``cse_aes_sched``, ``cse_aes_round``
+     - ``N_ROUND_UNITS`` round units and their scheduler (restore first, then node masks, then saves)
+   * - keystream buffer
+     - ``cse_keystream``
+     - four line slots of four keystream blocks and a line mask
+   * - MAC engine
+     - ``cse_mac``, ``cse_gf64_mul``
+     - two Horner lanes on one two-stage GF(2^64) multiplier
+   * - south port
+     - ``cse_fb_port``
+     - write queue, read tags with the generation bit, return routing
+   * - registers
+     - ``cse_ahb``, ``cse_sync``, ``cse_regs``
+     - AHB-Lite slave, toggle handshake to the core clock, register file
+
+``N_ROUND_UNITS`` in ``cse_pkg`` is 1. It was set from the first synthesis by
+the rule that the placed count lies nearest 50,000 cells (``runs/``). A round
+unit splits each AES-256 round into an S-box stage and a mix-columns and
+key-expansion stage that work on two blocks in turn, so a round starts every
+cycle and a block takes 29 cycles. A save line needs five blocks, so one unit
+bounds a save line at about 75 cycles.
+
+The GF(2^64) multiplier keeps product and reduction apart, as bit-parallel
+polynomial-basis multipliers with pentanomial reduction do ("An efficient
+multiplier design based on the Chinese remainder theorem", sections 1 and 2).
+The first stage forms the 127-bit carry-less product from nine 16x16 products
+by two levels of Karatsuba splitting, and the second reduces it modulo
+x^64 + x^4 + x^3 + x + 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - count
+     - organisation
+   * - counter-node data
+     - ``fakeram_256x128``
+     - 4
+     - address {set, way}, bank b holds node word b
+   * - node tags
+     - ``fakeram7_256x32``
+     - 1
+     - address {set, way}, tag, level, context and parent way
+   * - MAC lines
+     - ``fakeram_256x64``
+     - 2
+     - save bank and restore bank, address {entry, word}
+   * - staging
+     - ``fakeram7_64x256``
+     - 2
+     - address entry, beats 0 and 1 in the low bank, 2 and 3 in the high bank
+
+The macros have no write mask and a single port, so two beats are assembled in
+flops before a staging write, and a counter update reads and writes one node
+word. Every macro sits behind a wrapper (``cse_sram_*``) that holds chip and
+write enables off while ``scan_en`` is high. The macros have only a typical
+timing view, so their arcs carry a 10% derate. Valid, dirty, children and LRU
+state lives in flops under reset, never in SRAM.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` and ``hclk`` are asynchronous. Register accesses cross between them by
+a toggle handshake with held address and data (section "Register access
+crossing"). Every flop resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Each reset passes a two-flop synchronizer in its domain and
+is registered once more in each unit. The reset lengths and their effects are
+given in the interface manual.
+
+Mode ``func`` holds ``scan_en`` at 0 and runs ``clk`` at 941 ps and ``hclk`` at
+2.5 ns. Mode ``shift`` holds ``scan_en`` at 1 and runs both at 10 ns. Full scan
+has 16 chains, stitched by location after placement, with flops swapped to
+``SDFH`` after the floorplan. Clock gates are ``ICGx1`` cells that synthesis
+puts on every register bank of 8 bits or more with an enable.
+
 South port
 ----------
 

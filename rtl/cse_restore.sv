@@ -125,12 +125,13 @@ module cse_restore
   logic [SLOTS-1:0] ks_held_q;
   logic [SLOTS-1:0] rd_sent_q;
   logic [SLOTS-1:0] data_done_q;
-  logic [CTX_W-1:0] slot_ctx_q [SLOTS];
-  logic [ADDR_W-1:0] slot_addr_q [SLOTS];
-  logic [ID_W-1:0] slot_id_q [SLOTS];
-  logic [CTR_W-1:0] slot_ctr_q [SLOTS];
-  logic [63:0] slot_tag_q [SLOTS];
-  logic [1:0] slot_ks_q [SLOTS];
+  // packed, so that synthesis keeps six plain registers rather than an eight-word memory
+  logic [SLOTS-1:0][CTX_W-1:0] slot_ctx_q;
+  logic [SLOTS-1:0][ADDR_W-1:0] slot_addr_q;
+  logic [SLOTS-1:0][ID_W-1:0] slot_id_q;
+  logic [SLOTS-1:0][CTR_W-1:0] slot_ctr_q;
+  logic [SLOTS-1:0][63:0] slot_tag_q;
+  logic [SLOTS-1:0][1:0] slot_ks_q;
 
   // slot age, so that every step serves the oldest slot that waits for it
   logic [SLOTS*SLOTS-1:0] older_q;
@@ -609,19 +610,21 @@ module cse_restore
   end
 
   always_ff @(posedge clk) begin
-    if (rq_take) begin
-      slot_ctx_q[new_slot] <= rq_ctx;
-      slot_addr_q[new_slot] <= rq_addr;
-      slot_id_q[new_slot] <= rq_id;
-    end
-    if (rs_ctr_done & ctr_wait_q) begin
-      slot_ctr_q[ctr_slot_q] <= rs_ctr_value;
-    end
-    if (lk_done & tag_wait_q) begin
-      slot_tag_q[tag_slot_q] <= lk_tag;
-    end
-    if (ks_alloc_valid & ks_alloc_ready) begin
-      slot_ks_q[ks_pick] <= ks_alloc_slot;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (rq_take && int'(new_slot) == i) begin
+        slot_ctx_q[i] <= rq_ctx;
+        slot_addr_q[i] <= rq_addr;
+        slot_id_q[i] <= rq_id;
+      end
+      if (rs_ctr_done && ctr_wait_q && int'(ctr_slot_q) == i) begin
+        slot_ctr_q[i] <= rs_ctr_value;
+      end
+      if (lk_done && tag_wait_q && int'(tag_slot_q) == i) begin
+        slot_tag_q[i] <= lk_tag;
+      end
+      if (ks_alloc_valid && ks_alloc_ready && int'(ks_pick) == i) begin
+        slot_ks_q[i] <= ks_alloc_slot;
+      end
     end
   end
 

@@ -1,0 +1,111 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK = $(CURDIR)/build/flow
+RESULTS = $(FLOW_WORK)/results/asap7/nilgai_cse/base
+
+# the platform sets DONT_USE_CELLS after the design's configuration, so the addition goes on the command line;
+# DFFHQx4 has no scan twin
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
+OPENROAD = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -threads 8 -exit
+
+.PHONY: all ci function bench unit model model-test picture
+.PHONY: synth floorplan place cts route finish flow-clean
+
+# everything up to the placed database and its checks
+all: place checks picture
+
+# the README's test command
+ci: model-test function ci-flow
+
+# function: lock, design, the twelve bench runs and the mutants, by the sign-off command
+function:
+	signoff run signoff/nilgai_cse.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
+
+bench:
+	tests/run_bench.sh
+
+unit:
+	tests/unit/run_crypto.sh
+	tests/unit/run_tree.sh
+	tests/unit/run_regs.sh
+
+model-test:
+	python3 model/test_model.py --fixture tests/fixtures/fips197_aes256.txt
+
+# the Rumur models of the ordering protocol, outside CI
+model:
+	model/rumur/run.sh
+
+# layout picture of the placed design
+picture:
+	mkdir -p build/picture
+	echo "read_db $(RESULTS)/3_place.odb" > build/picture/def.tcl
+	echo "write_def build/picture/placed.def" >> build/picture/def.tcl
+	$(OPENROAD) build/picture/def.tcl
+	python3 scripts/layout_picture.py build/picture/placed.def build/picture/placed.png --width 1200 \
+		--lef $(foreach name,fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+
+.PHONY: check-mac-congestion check-slvt check-utilization check-floorplan checks check-cases ci-flow
+
+# each stage starts again from the database of the stage before
+synth:
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) do-floorplan
+
+place:
+	$(ORFS) do-place
+
+cts:
+	$(ORFS) do-cts
+
+route:
+	$(ORFS) do-route
+
+finish:
+	$(ORFS) do-finish
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# project checks on the placed design; the starting utilization is that of the scan netlist in the outline
+PLACED = $(RESULTS)/3_place.odb
+SLOW_LIBS = $(shell $(ORFS) -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+CHECK = env DESIGN_ODB=$(PLACED) PROJECT_DIR=$(CURDIR) $(OPENROAD)
+
+check-mac-congestion:
+	$(CHECK) scripts/check_mac_congestion.tcl
+
+check-slvt:
+	$(CHECK) scripts/check_slvt.tcl
+
+check-utilization:
+	env DESIGN_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/check_utilization.tcl
+
+check-floorplan:
+	$(CHECK) scripts/check_floorplan.tcl
+
+checks: check-utilization check-slvt check-mac-congestion check-floorplan
+
+# every check must fail on its bad input in tests/cases
+check-cases:
+	env LIB_FILES='$(SLOW_LIBS)' scripts/check_cases.sh
+
+# CI: the flow through global placement in a variant of its own, its checks, then the early sign-off run on the
+# placed database. Global placement runs without its timing and routability passes there, to keep CI short;
+# what CI judges (constraints, macros, supplies, pins and chains) does not depend on them.
+CI_RESULTS = $(FLOW_WORK)/results/asap7/nilgai_cse/ci
+CI_ORFS = $(ORFS) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
+ci-flow:
+	$(CI_ORFS) clean_synth clean_floorplan clean_place
+	$(CI_ORFS) synth
+	$(CI_ORFS) do-floorplan
+	$(CI_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	env DESIGN_ODB=$(CI_RESULTS)/3_3_place_gp.odb PROJECT_DIR=$(CURDIR) LIB_FILES='$(SLOW_LIBS)' \
+		$(OPENROAD) scripts/check_flow.tcl
+	env DESIGN_ODB=$(CI_RESULTS)/3_3_place_gp.odb PROJECT_DIR=$(CURDIR) $(OPENROAD) scripts/check_floorplan.tcl
+	signoff run signoff/nilgai_cse.toml --early build/flow/results/asap7/nilgai_cse/ci/3_3_place_gp.odb

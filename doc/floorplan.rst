@@ -1,0 +1,239 @@
+nilgai_cse floorplan
+====================
+
+nilgai_cse is hardened as one flat block in a strip between the L2 slice
+(north) and the frame-buffer partition (south). Its outline is a rectangle four
+times as wide as it is high, with the long edges north and south. Logic, the
+nine SRAMs and the pins are placed so that data crosses the strip from south to
+north in the restore column and from north to south in the save column. The
+scripts in ``flow/`` find every object by query, so the same scripts serve any
+outline that the arithmetic below gives.
+
+Outline
+-------
+
+The core is sized for 46% utilization of standard cells and SRAMs, from the
+first scan netlist. ``scripts/outline.tcl`` reads the synthesized database,
+counts each flop at the area of its scan twin (``SDFHxN`` for ``DFFHQNxN``) and
+solves for the core. The die is exactly four times as wide as it is high. The
+core lies 1.08 um inside the die on every side and is a whole number of
+0.27 um rows high, so its width is four times its height plus 6.48 um.
+
+.. list-table:: Outline arithmetic (synthesis of the integrated RTL with one round unit)
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, as synthesized
+     - 13,977 um2
+   * - added by the scan flops (21,096 flops)
+     - 1,538 um2
+   * - SRAMs (four 256x128, one 256x32, two 256x64, two 64x256)
+     - 10,486 um2
+   * - total
+     - 26,001 um2
+   * - core needed at 46%
+     - 56,523 um2
+   * - core height H, from 4H^2 + 6.48 H = 56,523 and rounded up to a row
+     - 118.26 um (438 rows)
+   * - core width 4H + 6.48
+     - 479.52 um
+   * - die
+     - 481.68 x 120.42 um
+   * - starting utilization
+     - 45.9%
+
+The values go into ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/config.mk`` and
+stay fixed from RTL freeze. ``make check-utilization`` holds the floorplan
+database (the scan netlist in the outline) to 46% within two points.
+
+Zones
+-----
+
+From west to east the strip holds four zones. Their boundaries are computed in
+``flow/zones.tcl`` from the core box and the SRAM footprints, and the pin,
+macro and region scripts share them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - width
+     - content
+   * - registers and crossings
+     - 30 um
+     - AHB slave, registers, synchronizers, behind the west pins
+   * - counter-node cache
+     - 101 um
+     - four node SRAMs in two facing pairs with a 12 um pin channel in each,
+       the tag SRAM beside them facing the controller
+   * - datapath
+     - the rest (about 265 um)
+     - restore column under ``l2_rr_*``, round units, MAC multiplier region,
+       save column under ``l2_sw_*``
+   * - staging and MAC buffer
+     - 78.5 um
+     - the two staging SRAMs over the two MAC SRAMs, in two columns facing a
+       shared 12 um channel
+
+SRAMs
+-----
+
+Every fakeram has its pins on its west edge in R0, so an SRAM in MY has them on
+its east edge. Each SRAM is fixed upright with its pins towards the logic that
+drives it. Positions snap to 2.16 um in y, where the rows and the M4 tracks of
+the SRAM pins coincide, and to the 0.054 um site in x. Rows are cut 1 um around
+every SRAM, which keeps standard cells out of that ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - orientation
+     - place
+   * - node bank 0
+     - MY
+     - west end of the node-cache zone, centred in y
+   * - node bank 1
+     - R0
+     - 12 um east of bank 0, pins facing it
+   * - node bank 2
+     - MY
+     - back to back with bank 1
+   * - node bank 3
+     - R0
+     - 12 um east of bank 2, pins facing it
+   * - tags
+     - MY
+     - 2 um east of bank 3, pins facing the controller in the datapath
+   * - staging high and low
+     - MY, R0
+     - top of the staging zone, either side of the shared channel
+   * - MAC restore and save banks
+     - MY, R0
+     - bottom of the staging zone, under the staging SRAMs, pins on the channel
+
+Pins
+----
+
+North and south pins are on M5 and west pins on M4, 0.024 x 0.144 um each, on
+the routing tracks with at least one free track between neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - group, from west to east (west edge from south to north)
+   * - north
+     - ``l2_rq_*``, ``l2_rr_*`` (control, then data bits 0 to 127), ``clk`` at
+       the middle of the edge, ``l2_sw_*`` (control, address, then data bits 0 to 127)
+   * - south
+     - ``fb_rq_*``, ``fb_rd_*``, ``fb_wr_*``
+   * - west
+     - one ``scan_in[i]`` and ``scan_out[i]`` pair in each sixteenth of the
+       height, ``scan_en``, ``rst_n``, ``hresetn``, ``hclk`` and the AHB-Lite
+       pins in the middle
+
+Bit i of ``l2_rr_data`` stands directly over bit i of ``fb_rd_data``, so the
+4-cycle restore path runs straight across the strip, and bit i of
+``l2_sw_data`` stands over bit i of ``fb_wr_data``. The north and south pin
+orders for the neighbouring partitions are those of ``flow/pins.tcl``.
+
+MAC multiplier region
+---------------------
+
+The cells of ``cse_gf64_mul`` (kept as a module by synthesis) are placed in a
+region in the middle of the datapath, over the full core height less two rows
+at each end. Its width holds the multiplier's cell area at 40% density
+(``MAC_REGION_DENSITY``). A partial placement blockage over it, at ten points
+above that density to leave room for the buffers that placement keeps or adds,
+keeps the global placer from packing it further or filling it with other
+cells, so the round units are placed either side of it. After global
+placement the blockage and the group are removed, because the legalizer treats
+both as hard and could not place repair or clock buffers among the
+multiplier's cells. The region stays in the database for the checks.
+``make check-mac-congestion`` routes the placed design globally and reports the
+usage of every layer from M2 to M7 over the region, against 90%.
+
+Power grid
+----------
+
+The grid is built by ``flow/pdn.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width / pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018 / 0.54
+   * - M5
+     - vertical strap pairs
+     - 0.12 / 5.4
+   * - M6
+     - horizontal strap pairs
+     - 0.288 / 5.4
+   * - M7
+     - vertical straps under the M9 straps, joining M6 to M8
+     - 0.288 / 10.8
+   * - M8
+     - horizontal wide straps
+     - 1.6 / 10.8
+   * - M9
+     - vertical wide straps, the block's supply pins
+     - 1.6 / 10.8
+
+M8 and M9 run at one pitch over logic and SRAMs alike, so the SRAM zones are as
+densely fed as the logic. pdngen joins only straps that cross, and M6 and M8
+both run horizontally, so narrow M7 straps carry the connection. They take 5%
+of the M7 tracks. Vias between M6, M7 and M8 are generated at a cut pitch of
+0.078 um and between M8 and M9 at 0.114 um, which the V6 to V8 spacing rules
+need. Each SRAM's M4 supply pins are joined to the M5 straps that cross it.
+M8 and M9 have no resistance in the platform's RC table, so
+``flow/layer_rc.tcl`` gives them the extraction rules' values for the flow's
+grid analysis.
+
+Scan
+----
+
+Synthesis maps every flop to ``DFFHQNxN``. After the floorplan,
+``flow/scan_swap.tcl`` rebuilds each one as ``SDFHxN`` under its own name with
+``SE`` on ``scan_en``. The clock gates come from synthesis with ``SE`` tied low,
+and ``flow/clock_gate_test.tcl`` moves ``SE`` to ``scan_en`` before
+floorplanning. After global placement ``flow/scan_stitch.tcl`` stitches 16
+chains by location. Chains 0 to 14 hold the core-clock flops, sorted by y into
+bands of equal count (within one flop) from south to north. Chain 15 holds the
+fabric-clock flops, so no chain changes clock domain and no lockup latch is
+needed. Each band is ordered east along its lower half and back west along its
+upper half, so both ends lie near the chain's pins on the west edge. A chain
+never ends on the first stage of a synchronizer. ``SDFH`` has only ``QN``, so
+every chain inverts at each flop. ``scan_in[i]`` and ``scan_out[i]`` each get a
+``BUFx2`` at the pin.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - command
+     - database
+   * - starting utilization 46%
+     - ``make check-utilization``
+     - floorplan (scan netlist)
+   * - SLVT at most 32% of the cells
+     - ``make check-slvt``
+     - placed
+   * - global-route usage over the MAC multiplier at most 90% on every layer
+     - ``make check-mac-congestion``
+     - placed
+   * - outline, utilization, keep-outs, pin sides, SRAM orientation, chains, routing layers
+     - ``make check-floorplan``
+     - placed
+
+Each check fails on a missing database. ``make check-cases`` builds a bad
+database for each from the scripts in ``tests/cases`` and shows that the check
+fails on it.

@@ -1,0 +1,70 @@
+export DESIGN_NAME = nilgai_cse
+export DESIGN_NICKNAME = nilgai_cse
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+# sources, in the order that design.json gives
+ifeq ($(origin VERILOG_FILES),undefined)
+VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+endif
+export VERILOG_FILES
+export SDC_FILE = $(FLOW_DIR)/constraints/nilgai_cse.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# libraries: LVT first, SLVT for repair, SRAM macros with their typical view at both corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_NAMES = fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_KEEP_MODULES = cse_gf64_mul cse_mac cse_aes_round
+export SYNTH_ARGS = -noabc
+export SYNTH_DONT_USE = *_ASAP7_75t_SL
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CLOCK_GATE_MIN_BITS = 8
+
+# floorplan: outline from the first scan netlist, see doc/floorplan.rst
+export CORE_WIDTH = 479.52
+export CORE_HEIGHT = 118.26
+export CORE_MARGIN = 1.08
+export DIE_AREA := 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
+export CORE_AREA := $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/clock_gate_test.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export POST_TAPCELL_TCL = $(FLOW_DIR)/regions.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export MAC_REGION_DENSITY = 0.40
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/release_region.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export SCAN_CHAINS = 16
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
