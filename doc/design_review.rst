@@ -195,7 +195,9 @@ Rules added by the ordering models
      - high
      - A fill is stale when the save bank holds its MAC line at its start, and
        no fill starts while the MAC line's write is queued.
-     - Rumur messages model (M5); unit bench ``cse_mac_buffer_tb``
+     - bench ``hits`` (a fill of a MAC line that the save bank holds, its
+       write held at ``fb_wr``); Rumur messages model (M5); unit bench
+       ``cse_mac_buffer_tb``
    * - R18
      - A save window that opens only when the save unit sees the counter lets
        the engine start a writeback of the dirty leaf in between, and the node
@@ -203,15 +205,18 @@ Rules added by the ordering models
      - high
      - The node cache covers the increment cycle and the following cycles
        itself, and starts no writeback until the window is visible.
-     - Rumur pipeline model (P1); bench ``evict``
+     - Rumur pipeline model (P1); bench ``evict`` (a restore of context 6
+       whose leaf takes the way of a leaf of context 4 just saved, 0 to 64
+       cycles after the save)
    * - R19
      - A restore accepted in the cycle of a save's beat 3 could see the new
        line or the old one depending on the search timing.
      - medium
      - A restore searches staging at a fixed distance from its acceptance, and
        a later beat 3 is held at the port until the search is done.
-     - Rumur messages model (M1); the exact same-cycle case is not in the
-       bench yet
+     - Rumur messages model (M1); bench ``hits`` (a restore aimed at the
+       cycles before, of and after a save's beat 3, with the restore unit
+       idle and busy)
 
 Later findings
 --------------

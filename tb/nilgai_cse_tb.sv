@@ -30,6 +30,8 @@ module nilgai_cse_tb;
   localparam logic [7:0] OP_AHB_PAIR = 8'h13;
   localparam logic [7:0] OP_AHB_IDLE = 8'h14;
   localparam logic [7:0] OP_NOTE = 8'h15;
+  localparam logic [7:0] OP_RACE = 8'h16;
+  localparam logic [7:0] OP_AWAIT_HOLD = 8'h17;
 
   // knobs of OP_SET
   localparam int KNOB_LATENCY = 1;
@@ -41,6 +43,7 @@ module nilgai_cse_tb;
   localparam int KNOB_SW_GAP = 7;
   localparam int KNOB_BOUNDS = 8;
   localparam int KNOB_RQ_GAP = 9;
+  localparam int KNOB_MAC_HOLD = 10;
 
   // clocks and resets
   real clk_period_ns;
@@ -192,6 +195,7 @@ module nilgai_cse_tb;
   int sw_gap_pct;
   int rq_gap_pct;
   bit check_bounds;
+  int mac_hold_cycles;
 
   // save driver
   int sw_q [$];
@@ -201,6 +205,7 @@ module nilgai_cse_tb;
   bit sw_paused;
   longint saves_accepted;
   int sw_pending [8];
+  longint sw_done_at [int];
 
   // restore driver and return checker
   int rq_q [$];
@@ -216,6 +221,8 @@ module nilgai_cse_tb;
   int rq_op [64];
   bit rq_zero [64];
   longint rq_accept_cycle [64];
+  bit rq_race_new [64];
+  int races [3];
   bit rr_open;
   int rr_id_open;
   int rr_next_beat;
@@ -237,6 +244,8 @@ module nilgai_cse_tb;
   logic [1:0] wr_masks [4];
   bit wr_stop_req;
   bit wr_stopped;
+  int mac_hold_left;
+  bit mac_hold_used;
 
   // frame-buffer partition: reads
   bit rd_used [READ_SLOTS];
@@ -293,6 +302,19 @@ module nilgai_cse_tb;
     if (fb_mem.exists(key))
       return fb_mem[key];
     return '0;
+  endfunction
+
+  function automatic bit is_race(input int op);
+    return vec[op][127:120] == OP_RACE;
+  endfunction
+
+  // a race restore is sent with the beat of its save that its offset names, or at once when that save is in
+  function automatic bit race_go(input int op);
+    int code;
+    code = int'(vec[op][98:96]);
+    if (saves_accepted > longint'(vec[op][95:64]))
+      return 1'b1;
+    return code < 4 && sw_cur == int'(vec[op][56:40]) && sw_beat >= code;
   endfunction
 
   function automatic logic [33:0] mac_line_of(input logic [2:0] ctx, input logic [33:0] addr);
@@ -410,6 +432,7 @@ module nilgai_cse_tb;
       if (phase_code != 0 && phase_first == 0)
         phase_first = cycle;
       if (sw_beat == 3) begin
+        sw_done_at[sw_cur] = cycle;
         saves_accepted = saves_accepted + 1;
         sw_pending[op_ctx(sw_cur)] = sw_pending[op_ctx(sw_cur)] - 1;
         sw_cur = -1;
@@ -448,6 +471,19 @@ module nilgai_cse_tb;
       rq_op[rq_cur_id] = rq_cur;
       rq_zero[rq_cur_id] = rq_cur_zero;
       rq_accept_cycle[rq_cur_id] = cycle;
+      rq_race_new[rq_cur_id] = 1'b0;
+      if (is_race(rq_cur)) begin
+        $display("race at addr %h: restore accepted at cycle %0d, save beat 3 at %0d", op_addr(rq_cur), cycle,
+                 sw_done_at.exists(int'(vec[rq_cur][56:40])) ? sw_done_at[int'(vec[rq_cur][56:40])] : -1);
+        if (sw_done_at.exists(int'(vec[rq_cur][56:40])) && sw_done_at[int'(vec[rq_cur][56:40])] < cycle) begin
+          rq_race_new[rq_cur_id] = 1'b1;
+          races[2] = races[2] + 1;
+        end else if (sw_done_at.exists(int'(vec[rq_cur][56:40]))) begin
+          races[1] = races[1] + 1;
+        end else begin
+          races[0] = races[0] + 1;
+        end
+      end
       restores_accepted = restores_accepted + 1;
       rq_cur = -1;
       rq_cur_zero = 1'b0;
@@ -455,11 +491,11 @@ module nilgai_cse_tb;
     if (!l2_rq_valid || rq_take) begin
       if (rq_cur < 0 && rq_q.size() > 0) begin
         op = rq_q[0];
-        if (saves_accepted >= longint'(vec[op][95:64])) begin
+        if (saves_accepted >= longint'(vec[op][95:64]) && (!is_race(op) || race_go(op))) begin
           if (!rq_cur_waiting) begin
             rq_cur_waiting = 1'b1;
-            rq_delay = int'(vec[op][110:96]);
-            if (rq_delay == 0 && rq_gap_pct > 0 && chance(rq_gap_pct))
+            rq_delay = is_race(op) ? 0 : int'(vec[op][110:96]);
+            if (rq_delay == 0 && rq_gap_pct > 0 && !is_race(op) && chance(rq_gap_pct))
               rq_delay = 1 + $urandom % 6;
           end
           if (rq_delay > 0) begin
@@ -509,7 +545,7 @@ module nilgai_cse_tb;
         rr_id_open = id;
       end
       op = rq_op[id];
-      expect_beat = rq_zero[id] ? '0 : vec[op + 1 + int'(l2_rr_beat)];
+      expect_beat = rq_zero[id] ? '0 : vec[op + (rq_race_new[id] ? 5 : 1) + int'(l2_rr_beat)];
       if (l2_rr_data !== expect_beat)
         fail($sformatf("restore ctx %0d addr %h beat %0d: data %h, expected %h", op_ctx(op), op_addr(op),
                        l2_rr_beat, l2_rr_data, expect_beat));
@@ -545,9 +581,9 @@ module nilgai_cse_tb;
       end
 
       if (l2_rr_beat == 2'd3) begin
-        if (l2_rr_err !== (rq_zero[id] ? 1'b1 : vec[op][111]))
+        if (l2_rr_err !== (rq_zero[id] ? 1'b1 : vec[op][rq_race_new[id] ? 110 : 111]))
           fail($sformatf("restore ctx %0d addr %h: err %0d, expected %0d", op_ctx(op), op_addr(op), l2_rr_err,
-                         rq_zero[id] ? 1'b1 : vec[op][111]));
+                         rq_zero[id] ? 1'b1 : vec[op][rq_race_new[id] ? 110 : 111]));
         rq_active[id] = 1'b0;
         rq_pending[op_ctx(op)] = rq_pending[op_ctx(op)] - 1;
         rr_open = 1'b0;
@@ -664,7 +700,17 @@ module nilgai_cse_tb;
         end
       end
     end
-    if (!wr_stopped)
+    // a MAC line write held at the pins for mac_hold_cycles, once for every line
+    if (wr_take && fb_wr_space == 2'd1 && fb_wr_beat == 2'd3)
+      mac_hold_used = 1'b0;
+    if (mac_hold_left > 0) begin
+      mac_hold_left = mac_hold_left - 1;
+    end else if (judge && mac_hold_cycles > 0 && !mac_hold_used && fb_wr_valid && fb_wr_space == 2'd1 &&
+                 !(wr_take && fb_wr_beat == 2'd3)) begin
+      mac_hold_left = mac_hold_cycles;
+      mac_hold_used = 1'b1;
+    end
+    if (!wr_stopped && mac_hold_left == 0)
       fb_wr_ready <= chance(wr_ready_pct);
     else
       fb_wr_ready <= 1'b0;
@@ -1039,6 +1085,11 @@ module nilgai_cse_tb;
     sw_gap_pct = 0;
     rq_gap_pct = 0;
     check_bounds = 1'b1;
+    mac_hold_cycles = 0;
+    mac_hold_left = 0;
+    mac_hold_used = 1'b0;
+    for (int k = 0; k < 3; k++)
+      races[k] = 0;
     sw_cur = -1;
     sw_beat = 0;
     sw_pause_req = 1'b0;
@@ -1061,6 +1112,7 @@ module nilgai_cse_tb;
       rq_op[i] = 0;
       rq_zero[i] = 1'b0;
       rq_accept_cycle[i] = 0;
+      rq_race_new[i] = 1'b0;
     end
     rr_open = 1'b0;
     rr_id_open = 0;
@@ -1148,6 +1200,20 @@ module nilgai_cse_tb;
           rq_pending[h[114:112]] = rq_pending[h[114:112]] + 1;
           pc = pc + 5;
         end
+        OP_RACE: begin
+          rq_q.push_back(pc);
+          rq_pending[h[114:112]] = rq_pending[h[114:112]] + 1;
+          pc = pc + 9;
+        end
+        OP_AWAIT_HOLD: begin
+          start = cycle;
+          while (mac_hold_left == 0) begin
+            @(posedge clk);
+            if (cycle - start > longint'(h[95:64]))
+              fail("no MAC line write reached fb_wr to be held");
+          end
+          pc = pc + 1;
+        end
         OP_AHB_WRITE: begin
           ahb_check(1'b1, h[11:0], h[98:96], h[95:64], '0, int'(h[119:112]));
           pc = pc + 1;
@@ -1199,6 +1265,7 @@ module nilgai_cse_tb;
             KNOB_SW_GAP: sw_gap_pct = int'(h[95:64]);
             KNOB_BOUNDS: check_bounds = h[64];
             KNOB_RQ_GAP: rq_gap_pct = int'(h[95:64]);
+            KNOB_MAC_HOLD: mac_hold_cycles = int'(h[95:64]);
             default: fail($sformatf("unknown knob %0d", h[119:112]));
           endcase
           pc = pc + 1;
@@ -1227,7 +1294,8 @@ module nilgai_cse_tb;
                 matched = 1'b0;
             if (matched)
               break;
-            if (cycle - start > 4000) begin
+            // after a flush the image is final when flushed reads back, so no write may still be on its way
+            if (h[96] || cycle - start > 4000) begin
               for (int b = 0; b < 4; b++)
                 $display("space %0d addr %h beat %0d: memory %h, expected %h", h[113:112], h[33:0], b,
                          mem_beat(h[113:112], h[33:0], b), vec[pc + 1 + b]);
@@ -1339,6 +1407,9 @@ module nilgai_cse_tb;
     repeat (20) @(posedge clk);
     if (exp_node_q.size() != 0)
       fail($sformatf("%0d expected node writes never came", exp_node_q.size()));
+    if (races[0] + races[1] + races[2] > 0)
+      $display("races: restore accepted before the save's beat 3 %0d, with it %0d, after it %0d", races[0], races[1],
+               races[2]);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;

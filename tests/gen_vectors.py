@@ -24,10 +24,11 @@ OP = {
     "SYNC": 0x06, "WAIT": 0x07, "SET": 0x08, "TAMPER": 0x09, "RESET": 0x0A, "RESET_AHB": 0x0B,
     "MEMCHECK": 0x0C, "EXPECT_NODE": 0x0D, "ALLOW_NODE": 0x0E, "PHASE": 0x0F, "IRQ_WAIT": 0x10,
     "AWAIT_WRITE": 0x11, "CHECK_NODES": 0x12, "AHB_PAIR": 0x13, "AHB_IDLE": 0x14, "NOTE": 0x15,
+    "RACE": 0x16, "AWAIT_HOLD": 0x17,
 }
 
 KNOB = {"latency": 1, "order": 2, "rr_ready": 3, "wr_ready": 4, "rq_ready": 5, "rd_gap": 6, "sw_gap": 7,
-        "bounds": 8, "rq_gap": 9}
+        "bounds": 8, "rq_gap": 9, "mac_hold": 10}
 
 REG = {
     "ID": 0x000, "CTX_STATUS": 0x004, "IRQ_STATUS": 0x008, "IRQ_ENABLE": 0x00C, "COMMAND": 0x010,
@@ -189,9 +190,11 @@ class Run:
         self.command(2, ctx, result)
         self.read(0x0A0 + 4 * ctx)
 
-    def cmd_root(self, ctx, value, expect=None, quiet="0"):
+    def cmd_root(self, ctx, value, expect=None, quiet="0", flip=None):
         ctx = number(ctx)
         root = self.last_roots[ctx] if value == "last" else number(value)
+        if flip is not None:
+            root ^= 1 << number(flip)
         if quiet == "0":
             self.sync()
         self.write(REG["ROOT_SHADOW_LO"], root & MASK32)
@@ -210,17 +213,20 @@ class Run:
         self.save_number += 1
         return [self.rng.getrandbits(128) for _ in range(4)]
 
-    def one_save(self, ctx, index, region=None):
+    def one_save(self, ctx, index, region=None, after=False):
         addr = self.address(ctx, index, region)
         plain = self.data_for(ctx, index)
         wait = self.last_restore.get(addr, -1) + 1
+        if after:
+            wait = max(wait, self.restores)
         result, writes = self.model_writes(self.engine.save, ctx, addr, plain)
         self.last_save[addr] = self.saves
         self.saves += 1
         if result == m.DROPPED:
             self.header("SAVE", a=ctx, b=0, c=wait, d=addr)
             self.payload(plain)
-            return
+            return None
+        position = len(self.words)
         self.header("SAVE", a=ctx, b=1, c=wait, d=addr)
         self.payload(plain)
         self.payload(result.beats)
@@ -231,10 +237,13 @@ class Run:
                 if name not in self.allowed_nodes:
                     self.allowed_nodes.add(name)
                     self.header("ALLOW_NODE", d=name)
+        return position
 
-    def one_restore(self, ctx, index, delay=0, region=None):
+    def one_restore(self, ctx, index, delay=0, region=None, after=False):
         addr = self.address(ctx, index, region)
         wait = self.last_save.get(addr, -1) + 1
+        if after:
+            wait = max(wait, self.saves)
         beats, err = self.engine.restore(ctx, addr)
         self.last_restore[addr] = self.restores
         self.restores += 1
@@ -244,15 +253,16 @@ class Run:
     def lines(self, first, count, step):
         return [number(first) + i * number(step) for i in range(number(count))]
 
-    def ops_save(self, ctx, index, count="1", step="1", region=None):
+    def ops_save(self, ctx, index, count="1", step="1", region=None, after="0"):
         ctx = number(ctx)
         region = None if region is None else number(region)
-        return [lambda i=i: self.one_save(ctx, i, region) for i in self.lines(index, count, step)]
+        return [lambda i=i: self.one_save(ctx, i, region, after == "1") for i in self.lines(index, count, step)]
 
-    def ops_restore(self, ctx, index, count="1", step="1", delay="0", region=None):
+    def ops_restore(self, ctx, index, count="1", step="1", delay="0", region=None, after="0"):
         ctx = number(ctx)
         region = None if region is None else number(region)
-        return [lambda i=i: self.one_restore(ctx, i, number(delay), region) for i in self.lines(index, count, step)]
+        return [lambda i=i: self.one_restore(ctx, i, number(delay), region, after == "1")
+                for i in self.lines(index, count, step)]
 
     def ops_mix(self, seed, count, contexts, lines, saves="50", base="0"):
         rng = random.Random(f"mix-{seed}")
@@ -309,10 +319,35 @@ class Run:
         for op in self.ops_mix(*args, **options):
             op()
 
+    def cmd_race(self, ctx, index, offset, after="0"):
+        """A save and a restore of one line, the restore aimed at the cycle before (-1), of (0) or after (1) the
+        save's beat 3, or with an earlier beat (-3, -2). The bench judges by the cycles in which both were accepted, so both outcomes are given."""
+        ctx = number(ctx)
+        index = number(index)
+        offset = number(offset)
+        if offset not in range(-3, 2):
+            raise CaseError("race offset must be -3 to 1")
+        addr = self.address(ctx, index)
+        old_beats, old_err = self.engine.restore(ctx, addr)
+        number_of_save = self.saves
+        position = self.one_save(ctx, index, after=after == "1")
+        if position is None:
+            raise CaseError("the save of a race must not be dropped")
+        new_beats, new_err = self.engine.restore(ctx, addr)
+        self.last_restore[addr] = self.restores
+        self.restores += 1
+        self.header("RACE", a=ctx, b=(old_err << 15) | (new_err << 14) | (offset + 3), c=number_of_save,
+                    d=(position << 40) | addr)
+        self.payload(old_beats)
+        self.payload(new_beats)
+
+    def cmd_awaithold(self, timeout="20000"):
+        self.header("AWAIT_HOLD", c=number(timeout))
+
     def cmd_sync(self, ctx=None):
         self.sync(0xFF if ctx is None else 1 << number(ctx))
 
-    def memchecks(self, ctx):
+    def memchecks(self, ctx, strict=False):
         """Compare the context's part of memory written since the last core reset."""
         region = self.engine.region[ctx]
         for space, addr in sorted(self.fresh_writes):
@@ -322,7 +357,7 @@ class Run:
                 continue
             if space == m.SPACE_NODE and self.free_nodes:
                 continue
-            self.header("MEMCHECK", a=space, d=addr)
+            self.header("MEMCHECK", a=space, b=int(strict), d=addr)
             self.payload(m.memory_read(self.engine.memory, space, addr))
 
     def cmd_flush(self, ctx, wait="1", expect=None, concurrent="0", check="1"):
@@ -347,7 +382,7 @@ class Run:
         self.poll(REG["CTX_STATUS"], (1 << (8 + ctx)) | (1 << ctx), 1 << (8 + ctx))
         if check == "1":
             self.header("CHECK_NODES")
-            self.memchecks(ctx)
+            self.memchecks(ctx, strict=True)
 
     def cmd_command(self, operation, index, expect):
         self.header("AHB_WRITE", a=RESP[expect], b=2, c=(number(operation) << 4) | number(index),
