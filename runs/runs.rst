@@ -39,3 +39,19 @@ through global placement of variant ``ci`` (synthesis 2 min 31 s, global
 placement 2 min 7 s), ``check_flow.tcl`` and ``check_floorplan.tcl``, and
 ``signoff --early`` on the placed database (lock, placement, exceptions, sdc and
 constrained pass, 275 s).
+
+Project checks on bad inputs
+----------------------------
+
+``make check-cases`` (4 min 21 s, on the databases of the one-unit placement)
+ran every project check on a missing database and on a bad one that a script
+in ``tests/cases`` builds, and every run failed as it should:
+
+.. code-block:: text
+
+   slvt_bad: check_slvt fails as expected: FAIL: 40.6% of the cells are SLVT, over 32%
+   utilization_bad: check_utilization fails as expected: FAIL: utilization 36.7% is not within 2 points of 46%
+   mac_congestion_bad: check_mac_congestion fails as expected: FAIL: 1 layers over 90.0% in the MAC multiplier region
+   floorplan_bad: l2_rr_data[5] does not stand directly over fb_rd_data[5]; chain 5 branches; 114 scan flops on no chain
+   flow_bad: STA-366 port 'l2_sw_parity' not found; SRAMs overlap; _132912_/VDD is not on VDD
+   every check failed on its missing and its bad input
