@@ -78,9 +78,12 @@ unit alone.
 - The design is twice the planned size; area reduction is open.
 - Clock tree, routing, GDS, the whole sign-off run in both modes, the scan shift
   simulation and the Icarus X check are not done.
-- Seven mutants survive; each needs a directed test.
-- `make check-cases` (each project check fails on its bad input) was run by
-  hand and is not in CI.
+- Four mutants survive the directed tests written for them: the restore
+  lane's step compare, the keystream slot availability, the node cache's
+  save-window guard and its fail event. The save-window guard may be
+  unreachable from the ports; that is not proved.
+- `make check-cases` (each project check fails on its bad input, recorded in
+  `runs/runs.rst`) runs outside CI, on the full placement.
 
 ## Layout of the repository
 
