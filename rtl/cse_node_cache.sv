@@ -232,6 +232,7 @@ module cse_node_cache
   logic [CTR_W-1:0] root_read;
   logic [CTR_W-1:0] root_next;
   logic [CTR_W-1:0] root_data;
+  logic [CTR_W-1:0] root_bump;
   logic root_increment;
 
   for (genvar c = 0; c < 8; c++) begin : g_roots
@@ -392,7 +393,6 @@ module cse_node_cache
   always_comb begin
     match_way = '0;
     for (int w = 0; w < 4; w++) begin
-      set_valid[w] = state_word[6 * w];
       set_childless[w] = state_word[6 * w + 2 +: 4] == 4'd0;
       tag_match[w] = set_valid[w] && set_tag[w][23:0] == match_key;
       set_ancestor[w] = set_valid[w] && set_tag[w][20:18] == op_ctx && set_tag[w][23:21] > level
@@ -407,6 +407,7 @@ module cse_node_cache
   logic [3:0] choose_ancestor;
   logic [3:0] choose_childless;
   logic [3:0] choose_valid;
+  logic [1:0] choose_lru;
   logic [1:0] lru_way;
   logic [1:0] pick_free;
   logic [1:0] pick_childless;
@@ -429,10 +430,10 @@ module cse_node_cache
       end
     end
     for (int k = 3; k >= 0; k--) begin
-      if (!choose_ancestor[2'(lru_way + 2'(k))]) begin
-        pick_any = lru_way + 2'(k);
-        if (choose_childless[2'(lru_way + 2'(k))]) begin
-          pick_childless = lru_way + 2'(k);
+      if (!choose_ancestor[2'(choose_lru + 2'(k))]) begin
+        pick_any = choose_lru + 2'(k);
+        if (choose_childless[2'(choose_lru + 2'(k))]) begin
+          pick_childless = choose_lru + 2'(k);
           any_childless = 1'b1;
         end
       end
@@ -441,6 +442,7 @@ module cse_node_cache
 
   // counter within a node word
   logic counter_high;
+  logic word_high;
   logic [1:0] counter_bank;
   logic [CTR_W-1:0] word_counter;
   logic [CTR_W-1:0] word_counter_next;
@@ -463,10 +465,10 @@ module cse_node_cache
     endcase
   end
 
-  assign word_counter = counter_high ? word_q[111:56] : word_q[55:0];
+  assign word_counter = word_high ? word_q[111:56] : word_q[55:0];
   assign word_counter_next = word_counter + 56'd1;
-  assign word_next = counter_high ? {word_q[127:112], word_counter_next, word_q[55:0]}
-                                  : {word_q[127:56], word_counter_next};
+  assign word_next = word_high ? {word_q[127:112], word_counter_next, word_q[55:0]}
+                               : {word_q[127:56], word_counter_next};
 
   // writeback buffer lookup
   logic [1:0] buffer_hit;
@@ -795,6 +797,17 @@ module cse_node_cache
     end
   end
 
+  // valid bits of the set read, taken with its last tag and kept up to date by the evictions of a flush
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      if (state == SET_LAST) begin
+        set_valid[w] <= state_word[6 * w];
+      end else if (state == EVICT_FINISH && evict_way == {read_set, 2'(w)}) begin
+        set_valid[w] <= 1'b0;
+      end
+    end
+  end
+
   // flush and cleanup matches
   always_comb begin
     flush_way = '0;
@@ -813,6 +826,7 @@ module cse_node_cache
       choose_valid <= set_valid;
       choose_childless <= set_childless;
       choose_ancestor <= set_ancestor;
+      choose_lru <= lru_way;
     end
     if (state == CHOOSE_PICK) begin
       if (any_free) begin
@@ -877,19 +891,22 @@ module cse_node_cache
   always_ff @(posedge clk) begin
     if (state == FILL_PARENT || state == EVICT_PARENT || state == COUNTER_WORD) begin
       word_q <= node_rdata[counter_bank];
+      word_high <= counter_high;
     end
   end
 
-  // way state port: one set is read, and written back modified, in each cycle
-  always_comb begin
+  // way state port: one set is read, and written back modified, in each cycle. The set is registered,
+  // chosen by the state before the one that uses it, so that the set mux starts from flops.
+  always_ff @(posedge clk) begin
     case (state)
-      DESCEND: state_set = descend_way[7:2];
-      EVICT, EVICT_FINISH: state_set = evict_way[7:2];
-      EVICT_INCREMENT, EVICT_COUNT: state_set = evict_parent[7:2];
-      INSTALL: state_set = fill_way[7:2];
-      INSTALL_COUNT: state_set = parent_way[7:2];
-      COUNTER_UPDATE: state_set = node_way[7:2];
-      default: state_set = read_set;
+      DESCEND: state_set <= descend_way[7:2];
+      EVICT, EVICT_DATA, EVICT_INCREMENT: state_set <= evict_way[7:2];
+      EVICT_PARENT, EVICT_FINISH: state_set <= evict_parent[7:2];
+      EVICT_COUNT: state_set <= evict_next == DESCEND ? descend_way[7:2] : read_set;
+      FILL_WAIT, FILL_VERIFY: state_set <= fill_way[7:2];
+      INSTALL: state_set <= parent_way[7:2];
+      COUNTER_READ, COUNTER_WORD: state_set <= node_way[7:2];
+      default: state_set <= read_set;
     endcase
   end
 
@@ -1044,15 +1061,24 @@ module cse_node_cache
     end
   end
 
-  assign root_read = root[state == FILL_START ? op_ctx : evict_ctx];
-  assign root_next = root_read + 56'd1;
+  assign root_read = root[op_ctx];
+  assign root_next = root[evict_ctx] + 56'd1;
   assign root_increment = state == EVICT_DATA && evict_parent_root;
-  assign root_data = rst_q ? '0 : (root_wr_valid ? root_wr_value : root_next);
+  assign root_data = rst_q ? '0 : root_wr_value;
+
+  // the incremented root is taken while the eviction waits in EVICT, one cycle before it is written
+  always_ff @(posedge clk) begin
+    if (state == EVICT) begin
+      root_bump <= root_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      if (rst_q || (root_wr_valid && root_wr_ctx == 3'(c)) || (root_increment && evict_ctx == 3'(c))) begin
+      if (rst_q || (root_wr_valid && root_wr_ctx == 3'(c))) begin
         root[c] <= root_data;
+      end else if (root_increment && evict_ctx == 3'(c)) begin
+        root[c] <= root_bump;
       end
     end
   end
@@ -1242,15 +1268,17 @@ module cse_node_cache
     end
   end
 
-  // busy contexts
-  always_comb begin
+  // busy contexts, registered because they feed the commit checks of the register block. A tree operation
+  // starts only for a line that is staged or restoring, and a node in the cache or the writeback buffer keeps
+  // its context from being flushed, so the extra cycle lets no commit through.
+  always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      tree_busy[c] = (op_request && op_ctx == 3'(c))
-                     || (flush_state != FLUSH_IDLE && flush_context == 3'(c))
-                     || clean_waiting[c]
-                     || (clean_active && clean_context == 3'(c))
-                     || (drop_state != DROP_IDLE && drop_context == 3'(c))
-                     || ctx_in_buffer[c];
+      tree_busy[c] <= (op_request && op_ctx == 3'(c))
+                      || (flush_state != FLUSH_IDLE && flush_context == 3'(c))
+                      || clean_waiting[c]
+                      || (clean_active && clean_context == 3'(c))
+                      || (drop_state != DROP_IDLE && drop_context == 3'(c))
+                      || ctx_in_buffer[c];
     end
   end
 
@@ -1304,7 +1332,7 @@ module cse_node_cache
         wb_words[wb_tail][b] <= node_rdata[b][111:0];
       end
       if (evict_parent_root) begin
-        wb_parent[wb_tail] <= root_next;
+        wb_parent[wb_tail] <= root_bump;
       end
     end
     if (state == EVICT_INCREMENT) begin
