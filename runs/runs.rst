@@ -28,6 +28,14 @@ Runs
      - not run
      - not run
      - 26,377
+   * - placement_node_cache_timing (767ec3f)
+     - detailed placement
+     - -3.27
+     - -0.0037
+     - -11.7 (before the tree)
+     - not run
+     - not run
+     - about 26,300
 
 CI
 --

@@ -33,12 +33,12 @@ run used.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core clock at SS, placed, setup | WNS no worse than -47 ps at placement | -15.7 ps, TNS -5.15 ns | `runs/placement_one_unit.rst`, 27e1528 |
-| utilization of the scan netlist | 46% | 45.9% (46.2% placed) | same |
+| core clock at SS, placed, setup | WNS no worse than -47 ps at placement | -3.27 ps, TNS -0.0037 ns (2 endpoints) | `runs/placement_node_cache_timing.rst`, 767ec3f |
+| utilization of the scan netlist | 46% | 45.9% (46.4% placed) | same |
 | outline | 4:1, long edges north and south | 481.68 x 120.42 um die | same |
-| SLVT share | at most 32% | 1.0% | same |
-| global-route usage over the MAC multiplier | at most 90% on every layer | 36.7% (M3, the highest) | same |
-| placed cells | about 50,000 (ceiling 100,000) | 106,582 instances | same |
+| SLVT share | at most 32% | 0.0% (3 of 99,790 cells) | same, `make check-slvt` |
+| global-route usage over the MAC multiplier | at most 90% on every layer | 36.7% (M3, the highest) | same, `make check-mac-congestion` |
+| placed cells | about 50,000 (ceiling 100,000) | 106,601 instances | same |
 | save line | 48 cycles at two round units | 76 cycles at one unit, open | bench workload, 27e1528 |
 | restore line | 48 cycles at two round units | 90 cycles at one unit, open | bench workload, 27e1528 |
 | restore data beat | 4 cycles | 2 | bench workload, 27e1528 |
@@ -51,7 +51,7 @@ run used.
 
 First synthesis at the planned two round units gave 108,574 cells, so
 `N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`): 99,435
-cells synthesized at one unit. The kept modules are `cse_aes_round` (8,480),
+cells synthesized at one unit, and 101,258 after the node cache timing fixes. The kept modules are `cse_aes_round` (8,480),
 `cse_mac` (7,039) and `cse_gf64_mul` (5,668); unit syntheses put the rest in the
 node cache (about 14,900), staging (13,300), the keystream buffer (12,200),
 restore control (9,100), the MAC buffer (8,750), save control (7,500) and the
