@@ -35,7 +35,7 @@ Runs
      - -11.7 (before the tree)
      - not run
      - not run
-     - about 26,300
+     - 26,302
 
 CI
 --
