@@ -77,4 +77,22 @@ port would add a cycle to the restore path, which has its 4-cycle bound, so it
 is left for the clock tree stage. The worst path before repair runs from the
 counter half select through the 56-bit increment to the node SRAM write data.
 
-Not run: clock tree, routing, fast-corner setup, sign-off timing.
+Congestion over the MAC multiplier region, from ``make check-mac-congestion``
+(global route of the placed database) and the SLVT count from ``make
+check-slvt``:
+
+.. code-block:: text
+
+   layer   demand um    free um    usage
+   M2          11871      39935    29.7%
+   M3          18277      49742    36.7%
+   M4          11317      37435    30.2%
+   M5           2613      34802     7.5%
+   M6           7466      24093    31.0%
+   M7              0      25962     0.0%
+   PASS: every layer at or under 90.0% in the MAC multiplier region
+   cells 99790, SLVT 3, other flavours {}
+   PASS: 0.0% of the cells are SLVT, at most 32%
+
+Not run: clock tree, routing (so no overflow or DRC count), fast-corner setup,
+sign-off timing.
