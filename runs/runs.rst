@@ -63,3 +63,7 @@ in ``tests/cases`` builds, and every run failed as it should:
    floorplan_bad: l2_rr_data[5] does not stand directly over fb_rd_data[5]; chain 5 branches; 114 scan flops on no chain
    flow_bad: STA-366 port 'l2_sw_parity' not found; SRAMs overlap; _132912_/VDD is not on VDD
    every check failed on its missing and its bad input
+
+``.ci/run`` on a clean clone of commit 767ec3f took 1,109 s and passed, with
+mutants at 253 s and four survivors in its draw, and ``signoff --early`` clean
+on lock, placement, exceptions, sdc and constrained (288 s).
