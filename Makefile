@@ -94,6 +94,11 @@ checks: check-utilization check-slvt check-mac-congestion check-floorplan
 check-cases:
 	env LIB_FILES='$(SLOW_LIBS)' scripts/check_cases.sh
 
+# no control output unknown after reset, in a four-state simulation
+.PHONY: check-x
+check-x:
+	scripts/check_x.sh
+
 # CI: the flow through global placement in a variant of its own, its checks, then the early sign-off run on the
 # placed database. Global placement runs without its timing and routability passes there, to keep CI short;
 # what CI judges (constraints, macros, supplies, pins and chains) does not depend on them.

@@ -91,9 +91,9 @@ Findings on the plan
      - high
      - Valid, dirty, child-count and LRU state are flops under reset, and the
        SRAM wrappers hold chip and write enables off while ``scan_en`` is high.
-     - every bench run starts from random state; signoff ``gatesim`` (not run
-       yet); the Icarus X check and the scan shift simulation (not written
-       yet)
+     - every bench run starts from random state; ``make check-x`` (Icarus,
+       no control output unknown after reset); signoff ``gatesim`` and the
+       scan shift simulation (not run yet)
    * - R9
      - Single M9 feed points 50 um apart give about 3.9% drop over the node
        cache zone.

@@ -230,7 +230,7 @@ module cse_mac_buffer
       case (state)
         IDLE: begin
           if (fill_complete && !lookup_waiting) begin
-            state <= fill_stale ? IDLE : INSTALL;
+            state <= state_t'(fill_stale ? IDLE : INSTALL);
           end else if (!wb_active && |save_need_wb) begin
             state <= WB_LOW;
           end else if (tg_valid && (op_turn || !lookup_busy || lookup_waiting)) begin
@@ -265,7 +265,7 @@ module cse_mac_buffer
         end
         WB_SEND: begin
           if (mb_wr_ready) begin
-            state <= wb_beat == 2'd3 ? IDLE : WB_LOW;
+            state <= state_t'(wb_beat == 2'd3 ? IDLE : WB_LOW);
           end
         end
         INSTALL: begin

@@ -532,7 +532,7 @@ module cse_node_cache
         end
         SEARCH_EVAL: begin
           if (|tag_match) begin
-            state <= level == 3'd0 ? COUNTER_READ : FILL_START;
+            state <= state_t'(level == 3'd0 ? COUNTER_READ : FILL_START);
           end else if (level == 3'd6) begin
             state <= FILL_START;
           end else begin
@@ -540,7 +540,7 @@ module cse_node_cache
           end
         end
         FILL_START: begin
-          state <= parent_is_root ? FILL_ISSUE : FILL_PARENT;
+          state <= state_t'(parent_is_root ? FILL_ISSUE : FILL_PARENT);
         end
         FILL_PARENT: begin
           state <= FILL_COUNTER;
@@ -574,7 +574,7 @@ module cse_node_cache
           state <= SET_READ;
         end
         DESCEND_EVAL: begin
-          state <= |tag_match ? DESCEND : DESCEND_PROBE;
+          state <= state_t'(|tag_match ? DESCEND : DESCEND_PROBE);
         end
         EVICT: begin
           if (!evict_dirty) begin
@@ -584,7 +584,7 @@ module cse_node_cache
           end
         end
         EVICT_DATA: begin
-          state <= evict_parent_root ? EVICT_FINISH : EVICT_PARENT;
+          state <= state_t'(evict_parent_root ? EVICT_FINISH : EVICT_PARENT);
         end
         EVICT_PARENT: begin
           state <= EVICT_INCREMENT;
@@ -607,14 +607,14 @@ module cse_node_cache
         end
         FILL_VERIFY: begin
           if (crypto_fill_done) begin
-            state <= verify_fail ? RESPOND : INSTALL;
+            state <= state_t'(verify_fail ? RESPOND : INSTALL);
           end
         end
         INSTALL: begin
           state <= INSTALL_COUNT;
         end
         INSTALL_COUNT: begin
-          state <= level == 3'd0 ? COUNTER_READ : FILL_START;
+          state <= state_t'(level == 3'd0 ? COUNTER_READ : FILL_START);
         end
         COUNTER_READ: begin
           state <= COUNTER_WORD;
@@ -632,7 +632,7 @@ module cse_node_cache
           state <= SET_READ;
         end
         FLUSH_EVAL: begin
-          state <= |flush_match ? EVICT : IDLE;
+          state <= state_t'(|flush_match ? EVICT : IDLE);
         end
         CLEAN_STEP: begin
           state <= SET_READ;
@@ -858,7 +858,7 @@ module cse_node_cache
       if (descend_childless) begin
         evict_way <= descend_way;
         evict_tag <= descend_tag;
-        evict_next <= descend_way == descend_top_way ? FILL_WAIT : DESCEND;
+        evict_next <= state_t'(descend_way == descend_top_way ? FILL_WAIT : DESCEND);
       end
     end
     if (state == DESCEND_EVAL) begin

@@ -206,7 +206,7 @@ module cse_restore
 
   assign rs_ctr_valid = |ctr_want & ~ctr_wait_q & ~rst_q;
   assign rs_ctr_ctx = slot_ctx_q[ctr_pick];
-  assign rs_ctr_index = slot_addr_q[ctr_pick][LINE_INDEX_W-1:0];
+  assign rs_ctr_index = LINE_INDEX_W'(slot_addr_q[ctr_pick]);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -236,7 +236,7 @@ module cse_restore
 
   assign lk_valid = |tag_want & ~tag_wait_q & ~rst_q;
   assign lk_ctx = slot_ctx_q[tag_pick];
-  assign lk_index = slot_addr_q[tag_pick][LINE_INDEX_W-1:0];
+  assign lk_index = LINE_INDEX_W'(slot_addr_q[tag_pick]);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin

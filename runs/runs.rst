@@ -67,3 +67,20 @@ in ``tests/cases`` builds, and every run failed as it should:
 ``.ci/run`` on a clean clone of commit 767ec3f took 1,109 s and passed, with
 mutants at 253 s and four survivors in its draw, and ``signoff --early`` clean
 on lock, placement, exceptions, sdc and constrained (288 s).
+
+Four-state check
+----------------
+
+``make check-x`` (Icarus 13, ``tests/xcheck_tb.sv``) printed ``XCHECK PASS`` on
+commit 9 after 767ec3f: no control output is unknown in 200 cycles after both
+resets, and an AHB read of ``ID`` returns 0x43534501. Icarus needed explicit
+enum casts in the node cache and MAC buffer state assignments and a cast in
+place of a part-select after a variable index in restore control; the twelve
+bench runs give the same figures with them. With a copy of ``cse_l2_port.sv``
+whose ``l2_rq_ready`` flop has no reset, the check fails:
+
+.. code-block:: text
+
+   XCHECK FAIL l2_rq_ready 20.702
+   FATAL: tests/xcheck_tb.sv:131: control output l2_rq_ready is not 0 or 1
+   check_x: failed, see build/xcheck/run.log

@@ -76,8 +76,9 @@ unit alone.
 - The save and restore line goals (48 cycles) are set for two round units; at
   one unit the design measures 76 and 90.
 - The design is twice the planned size; area reduction is open.
-- Clock tree, routing, GDS, the whole sign-off run in both modes, the scan shift
-  simulation and the Icarus X check are not done.
+- Clock tree, routing, GDS, the whole sign-off run in both modes and the scan
+  shift simulation are not done. The Icarus X check (`make check-x`) passes
+  and runs outside CI.
 - Four mutants survive the directed tests written for them: the restore
   lane's step compare, the keystream slot availability, the node cache's
   save-window guard and its fail event. The save-window guard may be
