@@ -72,7 +72,7 @@ Four-state check
 ----------------
 
 ``make check-x`` (Icarus 13, ``tests/xcheck_tb.sv``) printed ``XCHECK PASS`` on
-commit 9 after 767ec3f: no control output is unknown in 200 cycles after both
+commit 1f7938a: no control output is unknown in 200 cycles after both
 resets, and an AHB read of ``ID`` returns 0x43534501. Icarus needed explicit
 enum casts in the node cache and MAC buffer state assignments and a cast in
 place of a part-select after a variable index in restore control; the twelve
