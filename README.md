@@ -38,21 +38,21 @@ run used.
 | outline | 4:1, long edges north and south | 481.68 x 120.42 um die | same |
 | SLVT share | at most 32% | 0.0% (3 of 99,790 cells) | same, `make check-slvt` |
 | global-route usage over the MAC multiplier | at most 90% on every layer | 36.7% (M3, the highest) | same, `make check-mac-congestion` |
-| placed cells | about 50,000 (ceiling 100,000) | 106,601 instances | same |
+| placed cells | about 50,000 (ceiling 100,000) | 106,601 instances, over the ceiling | same |
 | save line | 48 cycles at two round units | 76 cycles at one unit, open | bench workload, 27e1528 |
 | restore line | 48 cycles at two round units | 90 cycles at one unit, open | bench workload, 27e1528 |
 | restore data beat | 4 cycles | 2 | bench workload, 27e1528 |
 | restore last beat | 24 cycles | 21 | bench workload, 27e1528 |
 | bench | twelve runs pass | pass | `signoff --only lock,design,bench`, 27e1528 |
 | coverage | 90% of lines and branches | pass | `signoff --only mutants,coverage`, cbedf25 |
-| mutants | 26 of 30 and 14 of 20 | pass, 7 survivors | `signoff --only mutants,coverage`, cbedf25 |
+| mutants | 26 of 30 and 14 of 20 | pass, 4 survivors | `signoff --only ...,mutants` in CI, 767ec3f |
 | CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,109 s, pass | clean clone of 767ec3f |
 | hold at FF, clock tree, routing, IR drop, DRC, LVS | met | not run | |
 
 First synthesis at the planned two round units gave 108,574 cells, so
 `N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`): 99,435
-cells synthesized at one unit, and 101,258 after the node cache timing fixes. The kept modules are `cse_aes_round` (8,480),
-`cse_mac` (7,039) and `cse_gf64_mul` (5,668); unit syntheses put the rest in the
+cells synthesized at one unit, and 101,258 after the node cache timing fixes.
+The kept modules are `cse_aes_round` (8,480), `cse_mac` (7,039) and `cse_gf64_mul` (5,668); unit syntheses put the rest in the
 node cache (about 14,900), staging (13,300), the keystream buffer (12,200),
 restore control (9,100), the MAC buffer (8,750), save control (7,500) and the
 registers (6,300). Those unit figures are estimates from syntheses of each
