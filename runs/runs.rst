@@ -84,3 +84,6 @@ whose ``l2_rq_ready`` flop has no reset, the check fails:
    XCHECK FAIL l2_rq_ready 20.702
    FATAL: tests/xcheck_tb.sv:131: control output l2_rq_ready is not 0 or 1
    check_x: failed, see build/xcheck/run.log
+
+``.ci/run`` on a clean clone of commit 0873ecc (with the Icarus casts) took
+1,173 s and passed, mutants at 272 s with four survivors.

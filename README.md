@@ -46,7 +46,7 @@ run used.
 | bench | twelve runs pass | pass | `signoff --only lock,design,bench`, 27e1528 |
 | coverage | 90% of lines and branches | pass | `signoff --only mutants,coverage`, cbedf25 |
 | mutants | 26 of 30 and 14 of 20 | pass, 4 survivors | `signoff --only ...,mutants` in CI, 767ec3f |
-| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,109 s, pass | clean clone of 767ec3f |
+| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,173 s, pass | clean clone of 0873ecc |
 | hold at FF, clock tree, routing, IR drop, DRC, LVS | met | not run | |
 
 First synthesis at the planned two round units gave 108,574 cells, so
