@@ -65,6 +65,26 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
-# clock tree
+# clock tree: SRAM clock pins off the net while the register tree is built, then on it (pre_cts.tcl, post_cts.tcl);
+# a BUFx12 tree whose wires are estimated on M5 (layer_rc.tcl); timing repair at both corners after the tree
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+	-sink_clustering_size 12 -sink_clustering_max_diameter 30
+export SRAM_CLOCK_LEVELS_UP = 2
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_BALANCE_STEP = 28
+export CLOCK_BALANCE_THRESHOLD = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# routing: signals on M2 to M7 with M1 for pin access, the tree on M4 to M7; antennas repaired after global and
+# detailed routing; each corner reads the extracted parasitics in the final report
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
+# every stage: the stock metric reports take minutes each at this size; the hooks write the reports that are read
+export SKIP_REPORT_METRICS = 1

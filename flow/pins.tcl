@@ -32,12 +32,13 @@ proc place_row {names layer side start pitch} {
     }
     dict set ::pin_tracks $side $index 1
     set center [expr {$offset + $index * $track}]
+    # pins are drawn along their layer's direction, vertical M5 on the long edges and horizontal M4 on the west
     switch $side {
-      north {set location [list $center $zone::die_height]}
-      south {set location [list $center 0]}
-      west {set location [list 0 $center]}
+      north {set location [list $center $zone::die_height]; set size {0.024 0.144}}
+      south {set location [list $center 0]; set size {0.024 0.144}}
+      west {set location [list 0 $center]; set size {0.144 0.024}}
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.144} -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $pitch}]
   }
 }

@@ -17,9 +17,14 @@ if {$region eq "NULL"} {
 set box [lindex [$region getBoundaries] 0]
 set region_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 
-# route as the flow does
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
+# route as the flow does, with its layer settings
+foreach {name value} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MIN_CLK_ROUTING_LAYER M4} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
+}
+source [file join $::env(PROJECT_DIR) flow fastroute.tcl]
+source [file join $::env(PROJECT_DIR) flow global_route.tcl]
 global_route -allow_congestion
 set segments_file [file join [file dirname $design] mac_congestion_segments.txt]
 grt::write_segments $segments_file
