@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 OPENROAD = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -threads 8 -exit
 
 .PHONY: all ci function bench unit model model-test picture
-.PHONY: synth floorplan place cts route finish flow-clean
+.PHONY: synth floorplan place cts route finish gds flow-clean
 
 # everything up to the placed database and its checks
 all: place checks picture
@@ -18,9 +18,9 @@ all: place checks picture
 # the README's test command
 ci: model-test function ci-flow
 
-# function: lock, design, the twelve bench runs and the mutants, by the sign-off command
+# function: lock, design, the bench runs, coverage and the mutants, by the sign-off command
 function:
-	signoff run signoff/nilgai_cse.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
+	signoff run signoff/nilgai_cse.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
 bench:
 	tests/run_bench.sh
@@ -68,6 +68,9 @@ route:
 finish:
 	$(ORFS) do-finish
 
+gds:
+	$(ORFS) do-gds
+
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
@@ -92,7 +95,7 @@ checks: check-utilization check-slvt check-mac-congestion check-floorplan
 
 # every check must fail on its bad input in tests/cases
 check-cases:
-	env LIB_FILES='$(SLOW_LIBS)' scripts/check_cases.sh
+	env LIB_FILES='$(SLOW_LIBS)' FAST_LIB_FILES='$(FAST_LIBS)' scripts/check_cases.sh
 
 # no control output unknown after reset, in a four-state simulation
 .PHONY: check-x
@@ -114,3 +117,56 @@ ci-flow:
 		$(OPENROAD) scripts/check_flow.tcl
 	env DESIGN_ODB=$(CI_RESULTS)/3_3_place_gp.odb PROJECT_DIR=$(CURDIR) $(OPENROAD) scripts/check_floorplan.tcl
 	signoff run signoff/nilgai_cse.toml --early build/flow/results/asap7/nilgai_cse/ci/3_3_place_gp.odb
+
+# scan shift through every chain, on the final database unless DESIGN_ODB names another
+.PHONY: check-scan-shift check-scan-shift-case
+check-scan-shift:
+	scripts/scan_shift.sh
+
+# the shift check must fail on a copy of the placed database with a short, a cut and two exchanged chains
+check-scan-shift-case:
+	if env DESIGN_ODB=$(PLACED) scripts/scan_shift.sh --case scan_shift_bad; then \
+		echo "scan_shift passed on its bad case"; exit 1; fi
+	test $$(grep -c "^SCAN FAIL \(chain\|scan_out\)" build/scan_shift/scan_shift_bad/run.log) -eq 4
+
+# skew and insertion delay overall, at the port registers and at the SRAMs, and the clock-gated share of flops
+.PHONY: clock-report
+FINAL = $(RESULTS)/6_final.odb
+FAST_LIBS = $(shell $(ORFS) -s print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+clock-report:
+	env DESIGN_ODB=$(FINAL) SPEF_FILE=$(RESULTS)/6_final.spef PROJECT_DIR=$(CURDIR) SLOW_LIB_FILES='$(SLOW_LIBS)' \
+		FAST_LIB_FILES='$(FAST_LIBS)' $(OPENROAD) scripts/clock_report.tcl
+
+# The release run: the flow from a clean folder to GDS, the whole sign-off run, then the project's own scripts on
+# the final database. Every step after the flow runs even when one before it failed; the target fails if any did.
+.PHONY: signoff flow-gds signoff-run project-checks
+flow-gds:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+	$(ORFS) synth
+	$(ORFS) do-floorplan
+	$(ORFS) do-place
+	$(ORFS) do-cts
+	$(ORFS) do-route
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+signoff-run:
+	signoff run signoff/nilgai_cse.toml --out build/signoff/nilgai_cse -j 8
+
+project-checks:
+	status=0; \
+	for target in check-scan-shift check-x clock-report check-utilization; do \
+		echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "FAIL: $$target"; status=1; }; \
+	done; \
+	for target in check-slvt check-floorplan; do \
+		echo "== $$target"; $(MAKE) --no-print-directory $$target PLACED=$(FINAL) || { echo "FAIL: $$target"; status=1; }; \
+	done; \
+	echo "== check-mac-congestion, global route of the tree database"; \
+	$(MAKE) --no-print-directory check-mac-congestion PLACED=$(RESULTS)/4_cts.odb || { echo "FAIL: check-mac-congestion"; status=1; }; \
+	exit $$status
+
+signoff: flow-gds
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status

@@ -48,6 +48,8 @@ run_case mac_congestion_bad check_mac_congestion $results/3_place.odb "layers ov
 run_case flow_bad check_flow $results/3_3_place_gp.odb "l2_sw_parity" \
   CHECK_SDC=tests/cases/flow_bad.sdc LIB_FILES="${LIB_FILES:?LIB_FILES names the slow libraries}"
 grep -h "^FAIL" $cases/flow_bad.log | head -8
+run_case clock_report_bad clock_report $results/4_cts.odb "clock tree of clk is not built" \
+  SLOW_LIB_FILES="$LIB_FILES" FAST_LIB_FILES="${FAST_LIB_FILES:?FAST_LIB_FILES names the fast libraries}"
 
 if [ $errors -ne 0 ]; then
   echo "$errors case runs went wrong"
