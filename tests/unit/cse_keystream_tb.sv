@@ -171,6 +171,27 @@ module cse_keystream_tb #(
     end
   end
 
+  // blocks in flight per slot, between buffer and scheduler
+  int outstanding [4] = '{0, 0, 0, 0};
+  int reuse_errors = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (rs_alloc_valid && rs_alloc_ready && outstanding[rs_alloc_slot] != 0) begin
+        reuse_errors++;
+        $display("FAIL restore line given slot %0d with %0d blocks in flight (cycle %0d)", rs_alloc_slot,
+                 outstanding[rs_alloc_slot], cycle);
+      end
+      if (sv_alloc_valid && sv_alloc_ready && outstanding[sv_alloc_slot] != 0) begin
+        reuse_errors++;
+        $display("FAIL save line given slot %0d with %0d blocks in flight (cycle %0d)", sv_alloc_slot,
+                 outstanding[sv_alloc_slot], cycle);
+      end
+      if (ks_req_valid && ks_req_ready) outstanding[ks_req_tag[4:3]]++;
+      if (ks_res_valid) outstanding[ks_res_tag[4:3]]--;
+    end
+  end
+
   // one line: allocate, wait for its blocks, compare, release
   task automatic run_line(input int n);
     logic [679:0] c;
@@ -260,6 +281,69 @@ module cse_keystream_tb #(
     end
   end
 
+  // save line n allocated and left in its slot
+  task automatic take_save(input int n, output logic [1:0] slot);
+    logic [679:0] c;
+    c = lines[n];
+    sv_alloc_valid <= 1'b1;
+    sv_alloc_ctx <= c[670:668];
+    sv_alloc_key_slot <= c[672];
+    sv_alloc_addr <= c[665:632];
+    sv_alloc_ctr <= c[631:576];
+    #1;
+    while (!sv_alloc_ready) begin
+      @(negedge clk);
+      #1;
+    end
+    slot = sv_alloc_slot;
+    @(negedge clk);
+    sv_alloc_valid <= 1'b0;
+  endtask
+
+  task automatic finish_save(input int n, input logic [1:0] slot);
+    logic [679:0] c;
+    c = lines[n];
+    while (!slot_ready[slot]) @(negedge clk);
+    sv_rd_slot <= slot;
+    #1;
+    pass_if(sv_rd_ks === {c[191:64], c[319:192], c[447:320], c[575:448]}, $sformatf("line %0d save keystream", n));
+    pass_if(sv_rd_mask === c[63:0], $sformatf("line %0d save mask", n));
+    sv_free_valid <= 1'b1;
+    sv_free_slot <= slot;
+    @(negedge clk);
+    sv_free_valid <= 1'b0;
+  endtask
+
+  // a save line dropped with its mask block in flight, as after a verification failure, while another
+  // waits for a slot; two full lines first leave the two highest slots with every block returned
+  bit release_done = 1'b0;
+
+  task automatic early_release();
+    logic [1:0] held;
+    logic [1:0] dropped;
+    logic [1:0] next;
+    take_save(6, held);
+    take_save(8, dropped);
+    finish_save(6, held);
+    finish_save(8, dropped);
+    take_save(0, held);
+    while (!slot_ready[held]) @(negedge clk);
+    take_save(2, dropped);
+    forever begin
+      @(posedge clk);
+      if (ks_req_valid && ks_req_ready && ks_req_tag == {dropped, 3'd4}) break;
+    end
+    @(negedge clk);
+    sv_free_valid <= 1'b1;
+    sv_free_slot <= dropped;
+    @(negedge clk);
+    sv_free_valid <= 1'b0;
+    take_save(4, next);
+    finish_save(4, next);
+    finish_save(0, held);
+    release_done = 1'b1;
+  endtask
+
   initial begin : save_driver
     wait (!rst);
     repeat (2) @(negedge clk);
@@ -313,9 +397,15 @@ module cse_keystream_tb #(
       repeat (5000) @(negedge clk);
     join_any
     pass_if(lines_done == 12 && nodes_done == 12, "all lines and node masks returned");
+    fork
+      early_release();
+      repeat (3000) @(negedge clk);
+    join_any
+    pass_if(release_done, "lines around an early release returned");
     pass_if(priority_errors == 0, "priority and slot limits");
+    pass_if(reuse_errors == 0, "no slot allocated with blocks in flight");
     $display("cse_keystream with %0d round units: %0d passed, %0d failed, %0d cycles", UNITS, passed, failed, cycle);
-    if (failed == 0 && passed == 56) $display("PASS cse_keystream %0d", UNITS);
+    if (failed == 0 && passed == 66) $display("PASS cse_keystream %0d", UNITS);
     else $display("FAIL cse_keystream %0d", UNITS);
     $finish;
   end

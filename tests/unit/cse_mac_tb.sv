@@ -97,7 +97,8 @@ module cse_mac_tb;
     end
   end
 
-  // lane R: each line starts as soon as r_can_start allows, every third one with a gap between beats
+  // lane R: each line starts 0 to 3 cycles after r_can_start allows, so that starts also meet the cycles after
+  // the previous line's last reduction; every third line has a gap between beats
   initial begin : restore_driver
     wait (!rst);
     for (int n = 0; n < 12; n++) begin
@@ -106,6 +107,7 @@ module cse_mac_tb;
       c = restore_cases[n];
       gap = n % 3 == 2 ? 3 : 0;
       while (!r_can_start) @(negedge clk);
+      repeat (n % 4) @(negedge clk);
       restore_expected_fail.push_back(int'(c[775:772]));
       restore_gapped.push_back(gap);
       for (int b = 0; b < 4; b++) begin

@@ -333,6 +333,21 @@ module cse_node_cache_tb;
     end
   end
 
+  // fail_event pulses once for each failure
+  int fail_events = 0;
+  logic fail_event_q = 1'b0;
+
+  always @(posedge clk) begin
+    fail_event_q <= fail_event;
+    if (!rst && fail_event) begin
+      fail_events++;
+      if (fail_event_q) begin
+        $error("fail_event high in two cycles in a row");
+        errors++;
+      end
+    end
+  end
+
   // reference: counters of saved lines
   int unsigned expected [logic [23:0]];
 
@@ -471,6 +486,7 @@ module cse_node_cache_tb;
 
   int reads_before;
   int writes_before;
+  int window_wait;
   logic [55:0] saved_root;
 
   initial begin
@@ -605,9 +621,10 @@ module cse_node_cache_tb;
     check_image(3'd2);
     memory[{10'b0, 3'd2, node_address(0, 21'd8)}][0] ^= 1'b1;
     restore(3'd2, 21'd8, 1'b1);
+    repeat (2) tick();
     checks++;
-    if (!failed[2]) begin
-      $error("tampered node did not fail the context");
+    if (!failed[2] || fail_events != 1 || fail_ctx != 3'd2) begin
+      $error("tampered node: failed %b, %0d fail events, fail_ctx %0d", failed[2], fail_events, fail_ctx);
       errors++;
     end
     restore(3'd2, 21'd520, 1'b1);
@@ -683,6 +700,38 @@ module cse_node_cache_tb;
     root_wr_valid = 1'b0;
     foreach (expected[key]) begin
       if (key[23:21] == 3'd1) restore(3'd1, key[20:0]);
+    end
+
+    // a save's leaf fill evicts a dirty leaf, whose write waits for the save window, and then fails
+    // verification; the failed save incremented no counter, so the write goes once the window falls
+    // (leaf sets 56 to 63 hold no interior node)
+    save(3'd5, line_in_set(60, 0, 0));
+    save(3'd5, line_in_set(61, 0, 0));
+    flush(3'd5);
+    restore(3'd5, line_in_set(61, 0, 0));
+    memory[{10'b0, 3'd5, node_address(0, line_in_set(60, 0, 0))}][0] ^= 1'b1;
+    for (int k = 0; k < 4; k++) save(3'd6, line_in_set(60, k, 0));
+    save_window_busy = 1'b1;
+    writes_before = node_writes;
+    fork
+      save(3'd5, line_in_set(60, 0, 1), 1'b1);
+      begin
+        repeat (2) tick();
+        while (!sv_ctr_done) tick();
+        tick();
+        save_window_busy = 1'b0;
+        window_wait = 0;
+        while (!nd_wr_valid && window_wait < 20) begin
+          tick();
+          window_wait++;
+        end
+      end
+    join
+    checks++;
+    if (writes_before != node_writes || window_wait > 2 || fail_events != 2) begin
+      $error("writeback after a failed save: %0d writes in the busy window, %0d cycles after it, %0d fail events",
+             node_writes - writes_before, window_wait, fail_events);
+      errors++;
     end
 
     $display("checks %0d, node writes %0d, node reads %0d, masks %0d, hashes %0d, drains %0d", checks, node_writes,
