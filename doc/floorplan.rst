@@ -116,8 +116,9 @@ every SRAM, which keeps standard cells out of that ring.
 Pins
 ----
 
-North and south pins are on M5 and west pins on M4, 0.024 x 0.144 um each, on
-the routing tracks with at least one free track between neighbours.
+North and south pins are on M5 (0.024 um wide, 0.144 um deep) and west pins on
+M4 (0.144 um deep, 0.024 um wide), drawn along their layer's direction, on the
+routing tracks with at least one free track between neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -211,6 +212,47 @@ upper half, so both ends lie near the chain's pins on the west edge. A chain
 never ends on the first stage of a synchronizer. ``SDFH`` has only ``QN``, so
 every chain inverts at each flop. ``scan_in[i]`` and ``scan_out[i]`` each get a
 ``BUFx2`` at the pin.
+
+Clock tree
+----------
+
+The tree of ``clk`` is built of ``BUFx12`` only, with sink clusters of at most
+12 registers within 30 um. Its wires are estimated with M5's resistance and
+capacitance (``flow/layer_rc.tcl``), and global routing puts clock nets on M4
+to M7. The platform's average of 51 ohm per mm would overstate them by more
+than two and a half times.
+
+The tree builder would put the nine SRAMs on a tree of their own that is not
+balanced with the registers. ``flow/pre_cts.tcl`` therefore takes their clock
+pins off ``clk`` before the tree is built, and ``flow/post_cts.tcl`` gives each
+SRAM a ``BUFx12`` of its own beside its clock pin, fed from the net two levels
+above the nearest leaf buffer. The SRAM then sees its clock about one buffer
+earlier than the registers around it. That is hold margin at its inputs, whose
+hold time is 50 ps in the macro's view, and setup margin on its outputs, which
+carry the longest paths of the node cache.
+
+The builder balances the 371 clock-gate branches against the free register
+tree only coarsely, with branch means between 340 and 540 ps at the slow
+corner. After the tree, ``post_cts.tcl`` measures each branch's mean register
+arrival and puts buffers in series at the root of every branch that arrives
+more than 20 ps early against the mean of all registers, one for each 28 ps.
+The SDC is then read again with propagated clocks, so that the port budgets
+count from the built tree's mean arrival, and setup and hold are repaired at
+the slow and fast corners together. ``make clock-report`` gives insertion delay
+and skew overall, at the port registers and at the SRAMs.
+
+Routing
+-------
+
+Signals are routed on M2 to M7, with M1 for pin access only, and M8 and M9
+carry supply only. Placement's routability estimate reads an even adjustment
+of 0.25 on every layer. The first global route with it used 35% of M2 to M4 and
+M6 but only 14% of M5 and 3% of M7, with no overflow, so global routing takes
+its own adjustments (``flow/global_route.tcl``): 0.50 on M2, which carries
+most pin access, 0.35 on M3, 0.30 on M4, 0.25 on M6 and 0.15 on M5 and M7.
+Antennas are repaired after global and after detailed routing, though the
+ASAP7 technology file has no antenna rules. The final report reads the
+extracted parasitics into the slow and the fast corner.
 
 Checks
 ------

@@ -1,5 +1,7 @@
 include = "signoff/nilgai_cse.limits.toml"
 design = "design.json"
+# 128,000 instances, flat: every tool gets four times its usual time-out
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/nilgai_cse/base/1_2_yosys.v"
