@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 OPENROAD = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -threads 8 -exit
 
 .PHONY: all ci function bench unit model model-test picture
-.PHONY: synth floorplan place cts route finish gds flow-clean
+.PHONY: synth floorplan place cts route detailed-route finish gds flow-clean
 
 # everything up to the placed database and its checks
 all: place checks picture
@@ -62,8 +62,15 @@ place:
 cts:
 	$(ORFS) do-cts
 
+# detailed routing is most of the run; it takes twelve of the machine's threads, the other stages eight
+ROUTE_THREADS = 12
+DETAILED_ROUTE = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 route:
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) $(DETAILED_ROUTE)
+
+detailed-route:
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) $(DETAILED_ROUTE)
 
 finish:
 	$(ORFS) do-finish
@@ -146,7 +153,8 @@ flow-gds:
 	$(ORFS) do-floorplan
 	$(ORFS) do-place
 	$(ORFS) do-cts
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) $(DETAILED_ROUTE)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 

@@ -81,6 +81,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # detailed routing; each corner reads the extracted parasitics in the final report
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# No repair at global route. Hold repair on its parasitics inserted a buffer every few seconds with 5,156
+# endpoints to go, because each insertion reroutes its nets; on placement estimates it left nets that the
+# incremental router did not know, and detailed placement then crashed in it (signal 11). Timing after routing
+# is left to an ECO stage on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

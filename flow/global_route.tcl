@@ -6,3 +6,4 @@ set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.25
 set_global_routing_layer_adjustment M7 0.15
+
