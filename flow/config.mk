@@ -90,6 +90,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+# the platform has no layout for the fakeram macros; the GDS holds them as empty cells, black boxes at sign-off
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # every stage: the stock metric reports take minutes each at this size; the hooks write the reports that are read
 export SKIP_REPORT_METRICS = 1

@@ -7,9 +7,9 @@ read_spef -corner slow $spef
 read_spef -corner fast $spef
 
 set report $::env(REPORTS_DIR)/6_corners.rpt
-report_worst_slack -max -corner slow > $report
-report_tns -max >> $report
-report_worst_slack -min -corner fast >> $report
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay max -corner slow -format end -group_path_count 100 >> $report
