@@ -36,6 +36,38 @@ Runs
      - not run
      - not run
      - 26,302
+   * - first_full_pass, placement (flow 6fdede8, RTL cf75993)
+     - detailed placement
+     - +7.82
+     - 0
+     - not measured (before the tree)
+     - not run
+     - not run
+     - 26,323 at floorplan
+   * - first_full_pass, clock_tree (flow 918175d)
+     - clock tree and repair
+     - -9.11
+     - -0.038
+     - -86.1
+     - not run
+     - not run
+     - not reported
+   * - first_full_pass, global route (flow 918175d)
+     - global route, no repair
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - not reported
+   * - first_full_pass, detailed route (flow 918175d)
+     - detailed route, not finished
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 38,893 after the first round
+     - not reported
 
 CI
 --
@@ -87,3 +119,39 @@ whose ``l2_rq_ready`` flop has no reset, the check fails:
 
 ``.ci/run`` on a clean clone of commit 0873ecc (with the Icarus casts) took
 1,173 s and passed, mutants at 272 s with four survivors.
+
+Scan shift and clock report
+---------------------------
+
+``scripts/scan_shift.sh`` on a copy of the placed database of commit cf75993
+(1 min 47 s, Verilator, cells modelled from Liberty) measured every chain at its
+flop count: chains 0 to 14 at 1,397 flops and chain 15 at 143, all inverting.
+On the same database with ``tests/cases/scan_shift_bad.tcl`` applied it failed:
+
+.. code-block:: text
+
+   SCAN FAIL chain 3 is 1396 flops long, not 1397
+   SCAN FAIL scan_out[7] shows scan_in[8] after 1397 cycles
+   SCAN FAIL scan_out[8] shows scan_in[7] after 1397 cycles
+   SCAN FAIL scan_out[12] repeats no scan input within 2794 cycles
+   SCAN FAIL 4 faults
+
+``scripts/clock_report.tcl`` on the release clock-tree database gave the
+figures in ``runs/clock_tree.rst`` (about 2 minutes, one session a corner). On
+the tree database with ``tests/cases/clock_report_bad.tcl`` applied, which
+takes the tree of ``clk`` out, and on the placed database before the tree, it
+failed:
+
+.. code-block:: text
+
+   FAIL: slow: the clock tree of clk is not built: 20964 of 20964 registers reach the port through no clock buffer
+   FAIL: fast: the clock tree of clk is not built: 20964 of 20964 registers reach the port through no clock buffer
+
+Function checks
+---------------
+
+``signoff run --only lock,design,bench,coverage,mutants`` at commit 85189e6
+(508 s at four jobs) passed all five: lines 99.42%, branches 99.25%, mutants
+90% of 30 and 95% of 20 in control logic, with the four survivors of earlier
+draws. ``make unit`` (77 s) passed with the new unit checks, each of which
+failed on its mutant in a copy of the RTL.

@@ -15,48 +15,58 @@ The placed design (one round unit): SRAMs dark grey, flops blue, the
 GF(2^64) multiplier orange in its region, the AES round unit green, other
 logic light blue.
 
-**Status: not signed off.** The design is built and placed at full size; clock
-tree, routing, GDS and the whole sign-off run are not done yet.
+**Status: not signed off.** The first full pass has taken the design from RTL
+through scan, the clock tree and global route (`runs/first_full_pass.rst`);
+detailed routing, GDS and the whole sign-off run are still open.
 
 ## Test command
 
     make ci
 
 `.ci/run` calls it on a clean checkout. It runs the reference model's self-test,
-`signoff run --only lock,design,bench,mutants`, the flow through global
+`signoff run --only lock,design,bench,coverage,mutants`, the flow through global
 placement with its checks, and `signoff run --early` on the placed database.
+
+`make signoff` rebuilds the layout from a clean flow folder to GDS (about three
+hours on eight and twelve threads), runs the whole sign-off and then the
+project's own scripts: the scan shift simulation, the four-state check, the
+clock report, utilization, SLVT share, floorplan and MAC-region congestion.
 
 ## Targets against results
 
-Figures come from the runs named in `runs/`; the commit is the RTL that the
-run used.
+Figures come from the runs named in `runs/`. The RTL of every layout figure is
+that of commit cf75993, which has not changed since.
 
-| target | specification | result | run, commit |
+| target | specification | result | run, commit of the flow |
 |---|---|---|---|
-| core clock at SS, placed, setup | WNS no worse than -47 ps at placement | -3.27 ps, TNS -0.0037 ns (2 endpoints) | `runs/placement_node_cache_timing.rst`, 767ec3f |
-| utilization of the scan netlist | 46% | 45.9% (46.4% placed) | same |
-| outline | 4:1, long edges north and south | 481.68 x 120.42 um die | same |
-| SLVT share | at most 32% | 0.0% (3 of 99,790 cells) | same, `make check-slvt` |
-| global-route usage over the MAC multiplier | at most 90% on every layer | 36.7% (M3, the highest) | same, `make check-mac-congestion` |
-| placed cells | about 50,000 (ceiling 100,000) | 106,601 instances, over the ceiling | same |
-| save line | 48 cycles at two round units | 76 cycles at one unit, open | bench workload, 27e1528 |
-| restore line | 48 cycles at two round units | 90 cycles at one unit, open | bench workload, 27e1528 |
-| restore data beat | 4 cycles | 2 | bench workload, 27e1528 |
-| restore last beat | 24 cycles | 21 | bench workload, 27e1528 |
-| bench | twelve runs pass | pass | `signoff --only lock,design,bench`, 27e1528 |
-| coverage | 90% of lines and branches | pass | `signoff --only mutants,coverage`, cbedf25 |
-| mutants | 26 of 30 and 14 of 20 | pass, 4 survivors | `signoff --only ...,mutants` in CI, 767ec3f |
-| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,173 s, pass | clean clone of 0873ecc |
-| hold at FF, clock tree, routing, IR drop, DRC, LVS | met | not run | |
+| core clock at SS, setup | no negative slack | +7.8 ps after placement repair; -9.1 ps, TNS -0.038 ns after the tree and its repair; routed: not yet measured | `runs/first_full_pass.rst`, 918175d |
+| fast corner, hold | no negative slack | -86.1 ps after the tree (north port registers, input hold) | `runs/clock_tree.rst`, 918175d |
+| port registers near the mean clock arrival | within 30 ps (sign-off `clocks`) | north +67.9 ps, south -23.2 ps, AHB 1.2 ps (SS, after the tree) | `make clock-report` on the tree database |
+| utilization of the scan netlist | 46% | 46.1% | `runs/first_full_pass.rst` |
+| outline | 4:1, long edges north and south | die 481.68 x 120.42 um, core 479.52 x 118.26 um | same |
+| SLVT share | at most 32% | 0.0% (2 of 99,982 cells) after placement | same, `make check-slvt` |
+| global-route usage over the MAC multiplier | at most 90% on every layer | 42.8% (M6, the highest), tree database | same, `make check-mac-congestion` |
+| global route | no overflow | none, 29.6% of the resources used | same |
+| cells | about 50,000 (ceiling 100,000) | 101,250 synthesized (sign-off `size` passes); 99,982 placed, about 123,000 after the tree and hold buffers | same |
+| save line | 48 cycles at two round units | 76 cycles at one unit, open | bench workload, `signoff --only ...,bench`, 85189e6 |
+| restore line | 48 cycles at two round units | 90 cycles at one unit, open | same |
+| restore data beat | 4 cycles | 2 | same |
+| restore last beat | 24 cycles | 21 | same |
+| bench | every run passes | pass | same |
+| coverage | 90% of lines and branches | 99.42% of lines, 99.25% of branches | same |
+| mutants | 85% of 30 and 70% of 20 in control | 90% and 95%, 4 survivors caught by unit checks only | same |
+| scan chains | 16, core-clock chains within one flop | 15 x 1,397 on `clk`, 143 on `hclk`; shift simulation passes on the placed database | `make check-floorplan`, `scripts/scan_shift.sh` |
+| clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | `make clock-report` |
+| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,173 s at 0873ecc; this landing's run is CI's own | |
+| detailed route, GDS, IR drop, DRC, LVS, power | sign-off | not finished in this pass | `runs/first_full_pass.rst` |
 
-First synthesis at the planned two round units gave 108,574 cells, so
-`N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`): 99,435
-cells synthesized at one unit, and 101,258 after the node cache timing fixes.
-The kept modules are `cse_aes_round` (8,480), `cse_mac` (7,039) and `cse_gf64_mul` (5,668); unit syntheses put the rest in the
-node cache (about 14,900), staging (13,300), the keystream buffer (12,200),
-restore control (9,100), the MAC buffer (8,750), save control (7,500) and the
-registers (6,300). Those unit figures are estimates from syntheses of each
-unit alone.
+Synthesis at the planned two round units gave 108,574 cells, so
+`N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`). The
+kept modules are `cse_aes_round` (8,480 cells), `cse_mac` (7,039) and
+`cse_gf64_mul` (5,668); syntheses of each unit alone put about 14,900 in the
+node cache, 13,300 in staging, 12,200 in the keystream buffer, 9,100 in
+restore control, 8,750 in the MAC buffer, 7,500 in save control and 6,300 in
+the registers.
 
 ## Closed
 
@@ -68,23 +78,45 @@ unit alone.
 - RTL of every unit at full size with the nine SRAM macros behind wrappers.
 - Testbench with twelve runs, from the specification, covering R1 to R8 and
   the second review's cases; bench, coverage and mutants pass in `signoff`.
-- Constraints for modes `func` and `shift`, the flow through detailed
-  placement, scan swap and stitching, and the project checks.
+- Constraints for modes `func` and `shift`, scan swap and stitching, and the
+  project checks.
+- The flow's stages through global route, each scripted and rebuilt from the
+  committed files: a clean clone rebuilt the clock-tree database bit for bit.
+  Clock tree with the project's own settings (`BUFx12` on M5 RC, SRAM clocks on
+  buffers of their own fed from the register tree, early clock-gate branches
+  delayed to the mean, repair at both corners after the tree); global route
+  with per-layer adjustments and no overflow.
+- Scan shift simulation (`scripts/scan_shift.sh`), clock report
+  (`scripts/clock_report.tcl`), the four-state check (`make check-x`), each
+  seen to fail on its bad input; coverage in CI.
 
 ## Open
 
+- Detailed routing, the final report with extracted parasitics, GDS and the
+  whole sign-off run in both modes did not finish in this pass; the first
+  detailed route took 35 minutes for its first of several rounds on twelve
+  threads and 46 GB (`runs/first_full_pass.rst`). RTL freeze waits for that
+  run.
+- No timing repair after the clock tree: repair at global route is off (its
+  hold repair takes hours on routed parasitics and crashed the router on
+  placement estimates), and the ECO stage on the routed database is not
+  written.
+- Hold at the north port registers (-86 ps at FF after the tree): they arrive
+  up to 68 ps after the mean clock arrival that the port budgets count from,
+  beyond the sign-off's 30 ps. Moving them to leaves of their own after the
+  tree made the spread worse in two attempts; the next is a tree step that
+  measures each candidate feed before it keeps it.
 - The save and restore line goals (48 cycles) are set for two round units; at
   one unit the design measures 76 and 90.
-- The design is twice the planned size; area reduction is open.
-- Clock tree, routing, GDS, the whole sign-off run in both modes and the scan
-  shift simulation are not done. The Icarus X check (`make check-x`) passes
-  and runs outside CI.
-- Four mutants survive the directed tests written for them: the restore
-  lane's step compare, the keystream slot availability, the node cache's
-  save-window guard and its fail event. The save-window guard may be
-  unreachable from the ports; that is not proved.
-- `make check-cases` (each project check fails on its bad input, recorded in
-  `runs/runs.rst`) runs outside CI, on the full placement.
+- The design is twice the planned size (101,250 synthesized cells against
+  about 50,000); area reduction is open.
+- Four mutants survive the bench: the restore lane's step compare (equivalent
+  at the ports), and the keystream slot availability, the node cache's
+  save-window guard and its fail event, which change only cycle timing that
+  the specification leaves free. Unit checks in `tests/unit` catch all four
+  (`make unit`), which sign-off's mutant count does not see.
+- `make check-cases` (each project check fails on its bad input) and
+  `make unit` run outside CI.
 
 ## Layout of the repository
 
