@@ -39,9 +39,9 @@ routing, at twelve.
      - 4.1
      - no overflow, 1,395,664 um
    * - detailed route
-     - not finished (first round 35 min 28 s)
+     - stopped in its third round after 1 h 27 min
      - 46.6
-     - 38,893 violations after the first round
+     - 38,893 violations after the first round, 5,410 after the second
    * - fill, final report, GDS
      - not run
      -
@@ -129,7 +129,25 @@ line keep-out and spacing crowd the rails' neighbours:
    Short                0   2273     87    806     53    894     89    479     36    391     10     15
    eolKeepOut           0   9993      0   1142      0   1390      0    243      0     93      0      6
 
-@@DRT_ROUND2@@
+The second round took 50 min 56 s and left 5,410 violations, so the router was
+converging, again mostly end-of-line keep-out and spacing on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    134      0     63      0     15      0      1
+   EOL                  0    329      0     63      0     47      0      3      0      2      0
+   Metal Spacing       92    106      0    853      0    115      0     23      0      5      0
+   Recheck             20    537      0    395      0     51      0      0      0      0      0
+   Short                0    147      2    132      1     64      0      3      0      0      0
+   eolKeepOut           0   1731      0    242      0    215      0     12      0      6      0
+
+The run was stopped at the start of its third round: at that rate the
+remaining rounds, fill, the final report and the GDS would not have ended in
+time for the sign-off run, and the machine was needed for CI. The router keeps
+no database between rounds, so the next run starts again from the global
+route (``make detailed-route``).
+
 
 Sign-off
 --------

@@ -61,12 +61,12 @@ Runs
      - not run
      - not reported
    * - first_full_pass, detailed route (flow 918175d)
-     - detailed route, not finished
+     - detailed route, stopped in its third round
      - not measured
      - not measured
      - not measured
      - 0
-     - 38,893 after the first round
+     - 38,893 after the first round, 5,410 after the second
      - not reported
 
 CI

@@ -93,9 +93,10 @@ the registers.
 ## Open
 
 - Detailed routing, the final report with extracted parasitics, GDS and the
-  whole sign-off run in both modes did not finish in this pass; the first
-  detailed route took 35 minutes for its first of several rounds on twelve
-  threads and 46 GB (`runs/first_full_pass.rst`). RTL freeze waits for that
+  whole sign-off run in both modes did not finish in this pass. The first
+  detailed route converged (38,893 violations after its first round, 5,410
+  after its second, 1 h 27 min on twelve threads at 46.6 GB) and was stopped
+  at its third (`runs/first_full_pass.rst`). RTL freeze waits for the sign-off
   run.
 - No timing repair after the clock tree: repair at global route is off (its
   hold repair takes hours on routed parasitics and crashed the router on
