@@ -149,4 +149,11 @@ budget that counts from the mean is what repair could not close (-86 ps at
 FF, ``u_l2_port.sw_pin_q``). Two attempts to move these registers to leaves of
 their own after the tree, fed higher up, were tried on a copy of the database
 and made the spread worse (to +80 ps and +204 ps), because the new feed's wire
-and edge rate were not known before the move. They are not in the flow.
+and edge rate were not known before the move. A third gives each group of
+late or early port registers on a leaf a ``BUFx12`` of its own, measures the
+group's arrival with the buffer fed one, two and three levels above the leaf,
+and keeps the best level. On the release tree database it took the port
+registers beyond 30 ps of the mean from 161 to 22 at SS (the latest from +67.9
+to +40.5 ps) and from 143 to 56 at FF, before repair; setup before repair went
+from -9.1 to -21.9 ps and hold from -86.1 to -129.2 ps. It has not been run
+through repair and routing, and is not in the flow yet.

@@ -105,8 +105,10 @@ the registers.
 - Hold at the north port registers (-86 ps at FF after the tree): they arrive
   up to 68 ps after the mean clock arrival that the port budgets count from,
   beyond the sign-off's 30 ps. Moving them to leaves of their own after the
-  tree made the spread worse in two attempts; the next is a tree step that
-  measures each candidate feed before it keeps it.
+  tree made the spread worse in two attempts; a third, which measures each
+  candidate feed before it keeps it, brought the latest to +40.5 ps on a copy
+  of the tree database but is not yet through repair and routing
+  (`runs/clock_tree.rst`).
 - The save and restore line goals (48 cycles) are set for two round units; at
   one unit the design measures 76 and 90.
 - The design is twice the planned size (101,250 synthesized cells against
