@@ -120,6 +120,11 @@ whose ``l2_rq_ready`` flop has no reset, the check fails:
 ``.ci/run`` on a clean clone of commit 0873ecc (with the Icarus casts) took
 1,173 s and passed, mutants at 272 s with four survivors.
 
+``.ci/run`` on a clean clone of commit 245db4f, with coverage now in the
+function checks, took 1,210 s and passed: mutants at 310 s, coverage 26 s, the
+flow through global placement of variant ``ci`` with its checks, and
+``signoff --early`` (exceptions, sdc and constrained at about 360 s).
+
 Scan shift and clock report
 ---------------------------
 

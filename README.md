@@ -57,7 +57,7 @@ that of commit cf75993, which has not changed since.
 | mutants | 85% of 30 and 70% of 20 in control | 90% and 95%, 4 survivors caught by unit checks only | same |
 | scan chains | 16, core-clock chains within one flop | 15 x 1,397 on `clk`, 143 on `hclk`; shift simulation passes on the placed database | `make check-floorplan`, `scripts/scan_shift.sh` |
 | clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | `make clock-report` |
-| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,173 s at 0873ecc; this landing's run is CI's own | |
+| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,210 s, pass | clean clone of 245db4f, `runs/runs.rst` |
 | detailed route, GDS, IR drop, DRC, LVS, power | sign-off | not finished in this pass | `runs/first_full_pass.rst` |
 
 Synthesis at the planned two round units gave 108,574 cells, so
