@@ -11,7 +11,7 @@ partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 
 ![placed design](runs/placed.png)
 
-The placed design (one round unit): SRAMs dark grey, flops blue, the
+The placed design of the first full pass (one round unit): SRAMs dark grey, flops blue, the
 GF(2^64) multiplier orange in its region, the AES round unit green, other
 logic light blue.
 
@@ -27,8 +27,8 @@ detailed routing, GDS and the whole sign-off run are still open.
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through global
 placement with its checks, and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds the layout from a clean flow folder to GDS (about three
-hours on eight and twelve threads), runs the whole sign-off and then the
+`make signoff` rebuilds the layout from a clean flow folder to GDS (estimated
+at three hours on eight and twelve threads; not yet run to its end), runs the whole sign-off and then the
 project's own scripts: the scan shift simulation, the four-state check, the
 clock report, utilization, SLVT share, floorplan and MAC-region congestion.
 
