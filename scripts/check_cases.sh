@@ -42,6 +42,10 @@ run_case() {
 
 run_case floorplan_bad check_floorplan $results/3_place.odb "not R0 or MY"
 grep -h "^FAIL" $cases/floorplan_bad.log
+if ! grep -q "is routed on M8" $cases/floorplan_bad.log; then
+  echo "floorplan_bad: check_floorplan did not report the wire on M8"
+  errors=$((errors + 1))
+fi
 run_case slvt_bad check_slvt $results/3_place.odb "FAIL: .* SLVT"
 run_case utilization_bad check_utilization $results/2_floorplan.odb "FAIL: utilization"
 run_case mac_congestion_bad check_mac_congestion $results/3_place.odb "layers over 90"

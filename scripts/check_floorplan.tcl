@@ -331,18 +331,27 @@ if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mat
 if {[dict get $settings MIN_ROUTING_LAYER] ne "M2" || [dict get $settings MAX_ROUTING_LAYER] ne "M7"} {
   fail "signal layers are [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], not M2 to M7"
 }
+# each routed net's wire, decoded path by path; the layer after every path, junction and via
+set decoder [odb::dbWireDecoder]
+set layer_ops [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+  $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
+set routed_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
+  incr routed_nets
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op ni $layer_ops} continue
+    set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
       fail "[$net getName] is routed on [$layer getName]"
       break
     }
   }
 }
+puts "routing layers: $routed_nets routed nets decoded"
 
 if {[llength $failures]} {
   foreach message $failures {

@@ -46,4 +46,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a signal net with a wire on M8, above the signal layers
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} {
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [[ord::get_db_tech] findLayer M8] ROUTED
+    $encoder addPoint [ord::microns_to_dbu 10.0] [ord::microns_to_dbu 20.0]
+    $encoder addPoint [ord::microns_to_dbu 30.0] [ord::microns_to_dbu 20.0]
+    $encoder end
+    break
+  }
+}
+
 odb::write_db [ord::get_db] $::env(CASE_ODB)
