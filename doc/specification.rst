@@ -861,3 +861,38 @@ line adds a leaf miss: the searches of the leaf and its parent, one fill and,
 once the cache is warm, the eviction of a dirty leaf, about 40 cycles with a
 zero parent counter, and about 40 cycles plus the read latency and the node MAC
 for a restore stream.
+
+Outline and RTL freeze
+----------------------
+
+The RTL is frozen at commit cf75993, with ``N_ROUND_UNITS`` 1: the RTL that
+the first full pass took through scan, the clock tree, routing and GDS to the
+whole sign-off run in modes ``func`` and ``shift`` (``runs/first_full_pass.rst``).
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message.
+
+The outline follows from 46% starting utilization of the first scan netlist,
+by the arithmetic of the floorplan document (section "Outline"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die
+     - 481.68 x 120.42 um, 4:1, long edges north (L2 slice) and south
+       (frame-buffer partition)
+   * - core
+     - 479.52 x 118.26 um (438 rows of 0.27 um), 1.08 um inside the die on
+       every side
+   * - standard cells as synthesized, scan flops at their scan twins' area,
+       nine SRAMs
+     - 13,977 + 1,538 + 10,486 = 26,001 um2
+   * - core area at 46%
+     - 56,523 um2 needed; 56,708 um2 drawn
+   * - starting utilization
+     - 45.9% by the arithmetic, 46.1% on the floorplan database
+       (``make check-utilization``)
+
+``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/config.mk`` hold these values and
+stay fixed with the RTL.
