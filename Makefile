@@ -78,6 +78,20 @@ finish:
 gds:
 	$(ORFS) do-gds
 
+# ECO stage on the routed database (flow/eco.tcl): repair against extracted parasitics and incremental routing,
+# in a variant of its own from the base variant's 5_route.odb; the final report and GDS then run there
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/nilgai_cse/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+.PHONY: eco
+eco:
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/nilgai_cse/eco $(FLOW_WORK)/reports/asap7/nilgai_cse/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	env ECO_INPUT=$(RESULTS)/5_route.odb $(ECO_ORFS) NUM_CORES=$(ROUTE_THREADS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 

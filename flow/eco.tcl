@@ -1,0 +1,175 @@
+# ECO stage on the routed database: setup and hold repair against the extracted parasitics at SS and FF, then
+# incremental global routing and detailed routing of the nets that changed, and filler cells again. It reads ECO_INPUT
+# (the base variant's 5_route.odb) and writes 6_1_fill.odb and 6_1_fill.sdc of its own variant, from which the
+# flow's final report and GDS steps run unchanged (make eco). It does not yet run to its end: see below.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_INPUT)
+
+# the project's SDC, with the tree built: the port budgets count from the mean arrival of this tree
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(FLOW_SDC_FILE)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  log_cmd source $::env(PLATFORM_DIR)/derate.tcl
+}
+log_cmd source $::env(LAYER_PARASITICS_FILE)
+
+define_process_corner -ext_model_index 0 X
+proc eco_extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/$name.spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  set setup 0
+  set hold 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -slack_max 0] {
+    incr setup
+  }
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max 0] {
+    incr hold
+  }
+  puts "eco: $label, $setup setup and $hold hold paths with negative slack"
+}
+
+# Guides for every net first, with the flow's layers and adjustments. The resizer takes the wires of the nets
+# that it changes from the global router, and the router's callbacks crash on changed cells unless it is set up
+# (signal 11 in GlobalRouter::addDirtyNet). Detailed routing later keeps the wires of the nets that did not
+# change.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set access_args {}
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd pin_access {*}$access_args
+set route_args {-congestion_iterations 30 -verbose}
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+  set route_args $::env(GLOBAL_ROUTE_ARGS)
+}
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$route_args
+
+eco_extract eco_before
+eco_report "routed database, extracted parasitics"
+
+# instances with their masters and places, and nets with their pins, before repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins [$net getName] [eco_net_pins $net]
+  }
+}
+
+# Nets that the resizer changes are routed globally as it goes; the others keep their extracted values.
+# Removing buffers crashed it here (signal 11 in Resizer::stitchTrees, from UnbufferMove), and buffering for
+# setup stopped it with RSZ-0074 (no global route to all pins of a net whose driver it had resized), with
+# placement estimates as well; so setup is repaired by sizing, threshold swaps and pin swaps only, and hold by
+# buffers.
+remove_fillers
+global_route -start_incremental
+set ::env(SKIP_BUFFER_REMOVAL) 1
+repair_timing_helper -setup -skip_buffering -skip_gate_cloning
+repair_timing_helper -hold
+
+# only new and resized cells move in legalisation
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    dict set changed $name 1
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    dict set changed $name 1
+  }
+}
+puts "eco: [dict size $changed] cells new, resized or moved"
+
+# the wires of every net on a changed cell, and of every net whose pins changed, are routed again
+set nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_net_pins $net]} {
+    dict set nets $name $net
+  }
+}
+foreach name [dict keys $changed] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+
+global_route -end_incremental
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd detailed_route {*}$arguments
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$arguments
+  incr rounds
+}
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets after detailed routing"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+eco_extract eco_after
+eco_report "after the ECO, extracted parasitics"
