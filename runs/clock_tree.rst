@@ -157,3 +157,50 @@ registers beyond 30 ps of the mean from 161 to 22 at SS (the latest from +67.9
 to +40.5 ps) and from 143 to 56 at FF, before repair; setup before repair went
 from -9.1 to -21.9 ps and hold from -86.1 to -129.2 ps. It has not been run
 through repair and routing, and is not in the flow yet.
+
+The third move in the flow
+--------------------------
+
+The third move was then run inside the tree stage, after the clock-gate
+branches were balanced and before repair, in a variant of its own from the
+release placement (``3_place.odb``, RTL cf75993, flow 1fd4fb7 with the move
+added to ``post_cts.tcl``). It gave the same port-register spread as on the
+copy, and repair then did worse than without it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - port registers beyond 30 ps (SS / FF)
+     - latest (SS)
+     - WNS (ps, SS)
+     - TNS (ns, SS)
+     - hold WNS (ps, FF)
+     - hold buffers
+     - time
+   * - release flow
+     - 161 / 143
+     - +67.9 ps
+     - -9.1
+     - -0.038
+     - -86.1
+     - 3,306
+     - 13 min 12 s
+   * - with the move
+     - 22 / 66
+     - +40.6 ps
+     - -8.65
+     - -0.016
+     - -129.2
+     - 11,202
+     - 26 min 20 s
+
+The worst hold paths after repair are no longer at the ports: they run from
+flops on clock-gate branches (clock at about 236 ps at FF) into the scan
+inputs of the key registers on the free register tree, whose upper stages
+have slowed to 64 ps each (clock at 366 ps). Each trial feed adds a
+``BUFx12`` input and its wire to a net high in the tree; the kept feeds load
+the free tree's upper buffers, which then clock everything below them later.
+The move is therefore not in the flow. A tree for the port registers that is
+built with them, rather than carved out of the finished tree, is the next
+approach.

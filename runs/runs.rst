@@ -68,6 +68,14 @@ Runs
      - 0
      - 38,893 after the first round, 5,410 after the second
      - not reported
+   * - first_full_pass, second detailed route, final report (flow 1fd4fb7)
+     - GDS, whole sign-off run (SIGNOFF FAIL)
+     - -306.2
+     - -248.7
+     - -93.3
+     - 0
+     - router 0; sign-off drc 0 in the rules judged
+     - 17,776 cells and 10,486 SRAMs
 
 CI
 --
@@ -160,3 +168,11 @@ Function checks
 90% of 30 and 95% of 20 in control logic, with the four survivors of earlier
 draws. ``make unit`` (77 s) passed with the new unit checks, each of which
 failed on its mutant in a copy of the RTL.
+
+``.ci/run`` on a clean clone of commit df68e4e (the ECO stage and the
+sign-off configuration of the first full pass), with an empty home folder,
+took 969 s and passed: mutants 276 s, coverage 23 s, the flow through global
+placement of variant ``ci`` with ``check_flow.tcl`` and ``check_floorplan.tcl``
+(now with its wire decoder, on a database without wires), and
+``signoff --early`` (exceptions, sdc and constrained at about 270 s). It ran
+beside the ECO attempt on eight threads.

@@ -9,15 +9,18 @@ partition, in a 4:1 strip between the L2 slice (north) and the frame-buffer
 partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 1.0625 GHz.
 
-![placed design](runs/placed.png)
+![routed design](runs/routed.png)
 
-The placed design of the first full pass (one round unit): SRAMs dark grey, flops blue, the
-GF(2^64) multiplier orange in its region, the AES round unit green, other
-logic light blue.
+The routed design of the first full pass (OpenROAD's routing view, scaled):
+the SRAMs at the west and east ends, the pins along the north and south edges
+and the AHB pins on the west edge.
 
-**Status: not signed off.** The first full pass has taken the design from RTL
-through scan, the clock tree and global route (`runs/first_full_pass.rst`);
-detailed routing, GDS and the whole sign-off run are still open.
+**Status: not signed off.** The first full pass has taken the RTL of commit
+cf75993 through scan, the clock tree, routing, fill and GDS, and the whole
+sign-off run in modes `func` and `shift` gave SIGNOFF FAIL: 21 checks pass
+(drc, lvs, routing, ir, power, gatesim and equiv among them), and slack,
+clocks, electrical and rtl fail (`runs/first_full_pass.rst`). The RTL is
+frozen at cf75993.
 
 ## Test command
 
@@ -27,38 +30,48 @@ detailed routing, GDS and the whole sign-off run are still open.
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through global
 placement with its checks, and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds the layout from a clean flow folder to GDS (estimated
-at three hours on eight and twelve threads; not yet run to its end), runs the whole sign-off and then the
-project's own scripts: the scan shift simulation, the four-state check, the
-clock report, utilization, SLVT share, floorplan and MAC-region congestion.
+`make signoff` rebuilds the layout from a clean flow folder to GDS, runs the
+whole sign-off and then the project's own scripts: the scan shift simulation,
+the four-state check, the clock report, utilization, SLVT share, floorplan and
+MAC-region congestion. By the stage times of the first full pass it takes
+about four and a half hours on eight threads, twelve in detailed routing, with
+about 49 GB of memory at its peak; it has not yet run from a clean checkout to
+its end.
 
 ## Targets against results
 
 Figures come from the runs named in `runs/`. The RTL of every layout figure is
-that of commit cf75993, which has not changed since.
+that of commit cf75993, frozen since. The routed figures come from the flow of
+commit 1fd4fb7 (its flow files are those of 321defc) and the whole sign-off run
+of `runs/first_full_pass.rst`, whose figures are in `runs/signoff.csv`.
 
 | target | specification | result | run, commit of the flow |
 |---|---|---|---|
-| core clock at SS, setup | no negative slack | +7.8 ps after placement repair; -9.1 ps, TNS -0.038 ns after the tree and its repair; routed: not yet measured | `runs/first_full_pass.rst`, 918175d |
-| fast corner, hold | no negative slack | -86.1 ps after the tree (north port registers, input hold) | `runs/clock_tree.rst`, 918175d |
-| port registers near the mean clock arrival | within 30 ps (sign-off `clocks`) | north +67.9 ps, south -23.2 ps, AHB 1.2 ps (SS, after the tree) | `make clock-report` on the tree database |
-| utilization of the scan netlist | 46% | 46.1% | `runs/first_full_pass.rst` |
+| core clock at SS, setup | no negative slack | -306.2 ps routed, 3,728 endpoints (TT +1.4 ps, FF +168.6 ps); -9.1 ps after the tree on placement estimates | sign-off run of the first full pass, 1fd4fb7 |
+| hold, every corner | no negative slack | -80.4 ps (SS), -84.4 ps (TT), -93.3 ps (FF), 2,199 endpoints at FF | same |
+| port registers near the mean clock arrival | within 5% of the period, 47.05 ps (sign-off `clocks`) | 54.1 ps at SS, 64 of 706 port registers over | same |
+| clock-pin slew | at most 60 ps at TT | 243.4 ps, 105 pins over | same |
+| signal slew and capacitance | Liberty limits | 408 pins over slew at SS (worst 699 ps), 5 over capacitance | same |
+| RTL against netlist | every register equal | 2 registers differ, 1 SRAM enable undecided (`rtl`) | same |
+| DRC, LVS, routing, antennas | clean | router 0; sign-off drc 0 in the rules judged; lvs and routing pass; no antenna violation (the kit has no antenna rules at sign-off) | same |
+| IR drop | sign-off `ir` | 1.25% (8.7 mV), pass | same |
+| power, bench workload at TT | reported | 79.4 mW, 62.9 mW of it in the SRAMs | same |
+| utilization of the scan netlist | 46% | 46.1%; 50.2% routed | `runs/first_full_pass.rst` |
 | outline | 4:1, long edges north and south | die 481.68 x 120.42 um, core 479.52 x 118.26 um | same |
-| SLVT share | at most 32% | 0.0% (2 of 99,982 cells) after placement | same, `make check-slvt` |
+| SLVT share | at most 32% | 0.6% on the final database (0.0% after placement) | `make check-slvt` on the first full pass |
 | global-route usage over the MAC multiplier | at most 90% on every layer | 42.8% (M6, the highest), tree database | same, `make check-mac-congestion` |
 | global route | no overflow | none, 29.6% of the resources used | same |
-| cells | about 50,000 (ceiling 100,000) | 101,250 synthesized (sign-off `size` passes); 99,982 placed, about 123,000 after the tree and hold buffers | same |
-| save line | 48 cycles at two round units | 76 cycles at one unit, open | bench workload, `signoff --only ...,bench`, 85189e6 |
+| cells | about 50,000 (ceiling 100,000) | 101,250 synthesized (sign-off `size` passes); 122,576 placed at sign-off | same |
+| save line | 48 cycles at two round units | 76 cycles at one unit, open | bench workload, same sign-off run |
 | restore line | 48 cycles at two round units | 90 cycles at one unit, open | same |
 | restore data beat | 4 cycles | 2 | same |
 | restore last beat | 24 cycles | 21 | same |
-| bench | every run passes | pass | same |
+| bench, gate-level simulation | every run passes | pass, pass | same |
 | coverage | 90% of lines and branches | 99.42% of lines, 99.25% of branches | same |
 | mutants | 85% of 30 and 70% of 20 in control | 90% and 95%, 4 survivors caught by unit checks only | same |
-| scan chains | 16, core-clock chains within one flop | 15 x 1,397 on `clk`, 143 on `hclk`; shift simulation passes on the placed database | `make check-floorplan`, `scripts/scan_shift.sh` |
-| clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | `make clock-report` |
-| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,210 s, pass | clean clone of 245db4f, `runs/runs.rst` |
-| detailed route, GDS, IR drop, DRC, LVS, power | sign-off | not finished in this pass | `runs/first_full_pass.rst` |
+| scan chains | 16, core-clock chains within one flop | 15 x 1,397 on `clk`, 143 on `hclk`; the shift simulation passes on the final database | `make check-scan-shift` on the first full pass |
+| clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | `make clock-report` on the tree database |
+| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 969 s, pass | clean clone of df68e4e, `runs/runs.rst` |
 
 Synthesis at the planned two round units gave 108,574 cells, so
 `N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`). The
@@ -71,44 +84,54 @@ the registers.
 ## Closed
 
 - Interface manual, specification and ordering chapter in `doc/`, with the
-  design review table in `doc/design_review.rst`.
+  design review table in `doc/design_review.rst`. RTL freeze and the outline
+  are declared in the specification (section "Outline and RTL freeze").
 - Rumur models of the ordering protocol (`make model`, outside CI).
 - Python reference model, bit-exact to the formats and checked against the
   FIPS-197 AES-256 vector.
 - RTL of every unit at full size with the nine SRAM macros behind wrappers.
 - Testbench with twelve runs, from the specification, covering R1 to R8 and
-  the second review's cases; bench, coverage and mutants pass in `signoff`.
-- Constraints for modes `func` and `shift`, scan swap and stitching, and the
-  project checks.
-- The flow's stages through global route, each scripted and rebuilt from the
-  committed files: a clean clone rebuilt the clock-tree database bit for bit.
-  Clock tree with the project's own settings (`BUFx12` on M5 RC, SRAM clocks on
-  buffers of their own fed from the register tree, early clock-gate branches
-  delayed to the mean, repair at both corners after the tree); global route
-  with per-layer adjustments and no overflow.
-- Scan shift simulation (`scripts/scan_shift.sh`), clock report
-  (`scripts/clock_report.tcl`), the four-state check (`make check-x`), each
-  seen to fail on its bad input; coverage in CI.
+  the second review's cases; bench, gate-level simulation, coverage and
+  mutants pass in `signoff`.
+- Constraints for modes `func` and `shift`, scan swap and stitching, the
+  crossings between `clk` and `hclk` listed for sign-off, and the project
+  checks.
+- Every stage of the flow from synthesis to GDS, scripted and rebuilt from the
+  committed files: a clean clone rebuilt the clock-tree database bit for bit,
+  and a second detailed route from the same global route repeated the first
+  one's rounds exactly. Clock tree with the project's own settings; global
+  route with per-layer adjustments and no overflow; detailed route on M1 to M7
+  with no violation; fill, the final report with the extracted parasitics in
+  each corner, and GDS.
+- The whole sign-off run of the first full pass, with every miss in
+  `signoff/pending`.
+- Scan shift simulation (`scripts/scan_shift.sh`, passing on the final
+  database), clock report (`scripts/clock_report.tcl`), the four-state check
+  (`make check-x`), each seen to fail on its bad input; coverage in CI.
 
 ## Open
 
-- Detailed routing, the final report with extracted parasitics, GDS and the
-  whole sign-off run in both modes did not finish in this pass. The first
-  detailed route converged (38,893 violations after its first round, 5,410
-  after its second, 1 h 27 min on twelve threads at 46.6 GB) and was stopped
-  at its third (`runs/first_full_pass.rst`). RTL freeze waits for the sign-off
-  run.
-- No timing repair after the clock tree: repair at global route is off (its
-  hold repair takes hours on routed parasitics and crashed the router on
-  placement estimates), and the ECO stage on the routed database is not
-  written.
-- Hold at the north port registers (-86 ps at FF after the tree): they arrive
-  up to 68 ps after the mean clock arrival that the port budgets count from,
-  beyond the sign-off's 30 ps. Moving them to leaves of their own after the
-  tree made the spread worse in two attempts; a third, which measures each
-  candidate feed before it keeps it, brought the latest to +40.5 ps on a copy
-  of the tree database but is not yet through repair and routing
-  (`runs/clock_tree.rst`).
+- Setup at SS: -306 ps after routing, against -9.1 ps after the tree on
+  placement estimates. The flow repairs nothing after the tree stage: repair
+  at global route is off (its hold repair takes hours on routed parasitics
+  and crashed the router on placement estimates), and the ECO stage on the
+  routed database (`flow/eco.tcl`, `make eco`) has not yet run to its end.
+  Five arrangements stopped inside the resizer (signal 11 or RSZ-0074); the
+  sixth repaired setup by sizing and threshold swaps alone from -306.2 ps to
+  -10.0 ps (71 endpoints) before routing, and its hold repair, routing and
+  sign-off run are still to come (`runs/first_full_pass.rst`).
+  The worst paths run from late clock-gate branches into SRAM inputs, whose
+  clocks hang above the leaves. Setup repair at global route comes next.
+- Hold at every corner (-93 ps at FF), the port-register skew (54.1 ps against
+  47.05) and the clock-pin slew (243 ps against 60). Moving the north port
+  registers after the tree brought them to +40.6 ps but tripled the hold
+  buffers (`runs/clock_tree.rst`); the long clock leaf wires are not yet
+  understood.
+- Signal slew and capacitance: no design repair after the tree stage.
+- `rtl`: two registers' next states differ from the RTL and one SRAM enable
+  is undecided; the netlist's register names for a 2-D array make the pairing
+  doubtful, and the cause is not found. Gate-level simulation of the bench
+  passes.
 - The save and restore line goals (48 cycles) are set for two round units; at
   one unit the design measures 76 and 90.
 - The design is twice the planned size (101,250 synthesized cells against
@@ -119,7 +142,8 @@ the registers.
   the specification leaves free. Unit checks in `tests/unit` catch all four
   (`make unit`), which sign-off's mutant count does not see.
 - `make check-cases` (each project check fails on its bad input) and
-  `make unit` run outside CI.
+  `make unit` run outside CI; `make signoff` has not run from a clean checkout
+  to its end.
 
 ## Layout of the repository
 
