@@ -118,8 +118,10 @@ the registers.
   routed database (`flow/eco.tcl`, `make eco`) has not yet run to its end.
   Five arrangements stopped inside the resizer (signal 11 or RSZ-0074); the
   sixth repaired setup by sizing and threshold swaps alone from -306.2 ps to
-  -10.0 ps (71 endpoints) before routing, and its hold repair, routing and
-  sign-off run are still to come (`runs/first_full_pass.rst`).
+  -10.0 ps (71 endpoints) and hold from -89.5 ps to +1.3 ps, by the
+  resizer's own figures before routing; the detailed routing of its 14,542
+  changed nets, its final report and a sign-off run on it are still to come
+  (`runs/first_full_pass.rst`).
   The worst paths run from late clock-gate branches into SRAM inputs, whose
   clocks hang above the leaves. Setup repair at global route comes next.
 - Hold at every corner (-93 ps at FF), the port-register skew (54.1 ps against
