@@ -281,8 +281,9 @@ mode ``func`` holds by case analysis. Hold repair then found 5,352 endpoints
 (with the 10 ps margin) and took the worst from -89.5 ps to +1.3 ps and the
 total to zero, short of the margin (RSZ-0064), for 1.9% more area. Legalising
 the 7,323 new, resized or moved cells left 14,542 nets to route again.
-Detailed routing of them had reached 30% of its first round (14,223
-violations, 21 GB, 9 min) when this stop ended the run; the final report and
+Detailed routing of them went about as slowly as a full route: 60% of its
+first round after 27 min (24,261 violations, 46 GB), when the run was stopped
+to land this record; the final report and
 a sign-off run on its result have not run. These slacks are the resizer's
 own, on extracted parasitics with global-route estimates for the changed
 nets, before detailed routing.
