@@ -53,6 +53,14 @@ synth:
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
+# each unit's share of the cells, from a synthesis that keeps every unit as a module (specification, "Size")
+UNIT_MODULES = cse_gf64_mul cse_mac cse_aes_round cse_aes_sched cse_keystream cse_node_cache cse_staging \
+	cse_mac_buffer cse_save cse_restore cse_l2_port cse_fb_port cse_ahb cse_regs cse_sync
+.PHONY: unit-sizes
+unit-sizes:
+	$(ORFS) FLOW_VARIANT=units SYNTH_KEEP_MODULES='$(UNIT_MODULES)' clean_synth synth
+	python3 scripts/unit_sizes.py $(FLOW_WORK)/reports/asap7/nilgai_cse/units/synth_stat.txt runs/unit_sizes.inc
+
 floorplan:
 	$(ORFS) do-floorplan
 

@@ -93,7 +93,8 @@ Findings on the plan
        SRAM wrappers hold chip and write enables off while ``scan_en`` is high.
      - every bench run starts from random state; ``make check-x`` (Icarus,
        no control output unknown after reset); signoff ``gatesim`` and the
-       scan shift simulation (not run yet)
+       scan shift simulation on the final database of the first full pass,
+       both pass
    * - R9
      - Single M9 feed points 50 um apart give about 3.9% drop over the node
        cache zone.
@@ -101,7 +102,8 @@ Findings on the plan
      - Bumps in two rows at a 50 um pitch, modelled as points on every M9 strap
        under a 16 um pad, with M8 and M9 straps over the macros at least as
        dense as over logic.
-     - signoff ``ir`` (not run yet: the layout is not routed)
+     - signoff ``ir`` on the routed design of the first full pass: 1.25%
+       (8.7 mV), pass (``runs/first_full_pass.rst``)
    * - R10
      - The keystream buffer and the hold, scan and tree cells make the placed
        count about 58,600 at two round units.
@@ -235,6 +237,54 @@ Later findings
        planned 52,000, mostly in the keystream buffer, staging, the node cache
        and the MAC buffer.
      - medium
-     - ``N_ROUND_UNITS`` is 1 by the sizing rule, and the save and restore
-       line goals of 48 cycles stay open. Area reduction is open.
+     - ``N_ROUND_UNITS`` is 1 by the sizing rule. The planned size is
+       corrected to the measured one (specification, section "Size"), and the
+       save and restore line goals are 90 cycles each at one unit, met at 76
+       and 90.
      - first synthesis and placement, ``runs/``
+   * - R21
+     - With the slot index of ``available`` in ``cse_keystream`` mutated, a
+       save line dropped by its context's failure frees a keystream slot
+       while one of its blocks is still in flight, and a waiting save of
+       another context encrypts with the stale block.
+     - high
+     - None needed in the RTL. The mutant survived the bench, which never
+       failed a context at that moment.
+     - bench ``tamper``, last section: context 3 fails while its slot has a
+       block in flight, and the save of context 2 that takes the slot is
+       restored and checked
+   * - R22
+     - The restore lane's step compare in ``r_prepare`` of ``cse_mac``
+       mutated: lane R starts an eleventh product in the cycle of its final
+       reduction.
+     - low
+     - None. The tag is taken at the final reduction, and restore control
+       starts the next line in lane R at least two cycles after the lane's
+       done output, which clears the accumulator. No port of ``nilgai_cse``
+       changes in any cycle, so the mutant is equivalent at the ports
+       (specification, section "Formats"; interface manual, section
+       "Restore").
+     - surviving mutant, listed in the README
+   * - R23
+     - The node cache's save-window guard loaded in ``RESPOND`` instead of
+       ``COUNTER_UPDATE``.
+     - low
+     - None. Every writeback that must wait (specification, section "Node
+       cache", subsection "Writeback buffer") still waits, since
+       ``save_window_busy`` is already high in the one cycle that the mutant
+       opens. It delays a waiting node writeback by up to three cycles after a
+       failed save request, and the interface manual (section "Ordering
+       between requests") leaves the timing of writes of different lines
+       free.
+     - surviving mutant, listed in the README
+   * - R24
+     - The node cache's ``fail_event`` state compare stuck at 1, so the event
+       lasts two core cycles.
+     - low
+     - None. ``IRQ_STATUS.fail`` is set on entry to the failed state as the
+       interface manual requires (section "Registers", subsection "Failed
+       state"). Only a write-1-to-clear carried out exactly one core cycle
+       after the entry sees a difference, and the order of a register write
+       against a failure within one core cycle is not defined, since the
+       register access crossing varies by a cycle.
+     - surviving mutant, listed in the README

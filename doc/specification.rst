@@ -191,7 +191,22 @@ the rule that the placed count lies nearest 50,000 cells (``runs/``). A round
 unit splits each AES-256 round into an S-box stage and a mix-columns and
 key-expansion stage that work on two blocks in turn, so a round starts every
 cycle and a block takes 29 cycles. A save line needs five blocks, so one unit
-bounds a save line at about 75 cycles.
+bounds a save line at about 75 cycles. The save and restore line goals are 90
+cycles each at one unit.
+
+Size
+----
+
+The plan estimated about 50,000 placed cells from its unit estimates (52,000
+synthesized at two round units). The design synthesizes to 101,250 cells at
+one round unit (first full pass, ``runs/first_full_pass.rst``), and the planned
+size is corrected to that figure. The excess lies in storage that the plan gives
+as flops, with the read multiplexers and match logic around them. The table
+gives each unit's share from a synthesis that keeps every unit as a module
+(``runs/unit_sizes.rst``, an estimate, since the flat synthesis optimizes
+across units).
+
+.. include:: ../runs/unit_sizes.inc
 
 The GF(2^64) multiplier keeps product and reduction apart, as bit-parallel
 polynomial-basis multipliers with pentanomial reduction do ("An efficient

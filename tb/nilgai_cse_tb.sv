@@ -232,6 +232,7 @@ module nilgai_cse_tb;
   longint wr_done_cycle [logic [35:0]];
   int exp_data_q [$];
   int exp_data_pending [8];
+  int optional_data_q [$];
   int exp_node_q [$];
   bit node_ok [logic [33:0]];
   bit tag_ok [logic [100:0]];
@@ -399,6 +400,7 @@ module nilgai_cse_tb;
         sw_pending[op_ctx(op)] = sw_pending[op_ctx(op)] - 1;
       end
       exp_data_q.delete();
+      optional_data_q.delete();
       exp_node_q.delete();
       for (int c = 0; c < 8; c++)
         exp_data_pending[c] = 0;
@@ -657,6 +659,19 @@ module nilgai_cse_tb;
                 phase_saves = phase_saves + 1;
                 phase_last_write = cycle;
               end
+            end
+          end
+          // a save that its context's failure may drop is written whole or not at all
+          for (int i = 0; i < optional_data_q.size() && !found; i++) begin
+            op = optional_data_q[i];
+            if (op_addr(op) == wr_addr) begin
+              found = 1'b1;
+              optional_data_q.delete(i);
+              for (int b = 0; b < 4; b++)
+                if (wr_beats[b] !== vec[op + 5 + b])
+                  fail($sformatf("ciphertext ctx %0d addr %h beat %0d: %h, expected %h", op_ctx(op), wr_addr, b,
+                                 wr_beats[b], vec[op + 5 + b]));
+              written_ctr[{op_ctx(op), wr_addr[20:0]}] = vec[op + 9][55:0];
             end
           end
           if (!found)
@@ -1187,8 +1202,12 @@ module nilgai_cse_tb;
           sw_q.push_back(pc);
           sw_pending[h[114:112]] = sw_pending[h[114:112]] + 1;
           if (h[96]) begin
-            exp_data_q.push_back(pc);
-            exp_data_pending[h[114:112]] = exp_data_pending[h[114:112]] + 1;
+            if (h[97]) begin
+              optional_data_q.push_back(pc);
+            end else begin
+              exp_data_q.push_back(pc);
+              exp_data_pending[h[114:112]] = exp_data_pending[h[114:112]] + 1;
+            end
             tag_ok[{mac_line_of(h[114:112], h[33:0]), h[2:0], vec[pc + 9][127:64]}] = 1'b1;
             pc = pc + 10;
           end else begin

@@ -213,7 +213,7 @@ class Run:
         self.save_number += 1
         return [self.rng.getrandbits(128) for _ in range(4)]
 
-    def one_save(self, ctx, index, region=None, after=False):
+    def one_save(self, ctx, index, region=None, after=False, optional=False):
         addr = self.address(ctx, index, region)
         plain = self.data_for(ctx, index)
         wait = self.last_restore.get(addr, -1) + 1
@@ -227,7 +227,7 @@ class Run:
             self.payload(plain)
             return None
         position = len(self.words)
-        self.header("SAVE", a=ctx, b=1, c=wait, d=addr)
+        self.header("SAVE", a=ctx, b=3 if optional else 1, c=wait, d=addr)
         self.payload(plain)
         self.payload(result.beats)
         self.payload([(result.tag << 64) | result.counter])
@@ -253,10 +253,13 @@ class Run:
     def lines(self, first, count, step):
         return [number(first) + i * number(step) for i in range(number(count))]
 
-    def ops_save(self, ctx, index, count="1", step="1", region=None, after="0"):
+    def ops_save(self, ctx, index, count="1", step="1", region=None, after="0", optional="0"):
+        """Saves of consecutive lines; optional=1 lets the bench accept a save that a failure of its context
+        drops, since the model cannot tell whether the line was still staged at the failure."""
         ctx = number(ctx)
         region = None if region is None else number(region)
-        return [lambda i=i: self.one_save(ctx, i, region, after == "1") for i in self.lines(index, count, step)]
+        return [lambda i=i: self.one_save(ctx, i, region, after == "1", optional == "1")
+                for i in self.lines(index, count, step)]
 
     def ops_restore(self, ctx, index, count="1", step="1", delay="0", region=None, after="0"):
         ctx = number(ctx)

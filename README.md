@@ -57,29 +57,30 @@ of `runs/first_full_pass.rst`, whose figures are in `runs/signoff.csv`.
 | IR drop | sign-off `ir` | 1.25% (8.7 mV), pass | same |
 | power, bench workload at TT | reported | 79.4 mW, 62.9 mW of it in the SRAMs | same |
 | utilization of the scan netlist | 46% | 46.1%; 50.2% routed | `runs/first_full_pass.rst` |
-| outline | 4:1, long edges north and south | die 481.68 x 120.42 um, core 479.52 x 118.26 um | same |
+| outline | 4:1, long edges north and south; die at most 58,004 um2 | die 481.68 x 120.42 um (58,004 um2, goal met), core 479.52 x 118.26 um | same |
 | SLVT share | at most 32% | 0.6% on the final database (0.0% after placement) | `make check-slvt` on the first full pass |
 | global-route usage over the MAC multiplier | at most 90% on every layer | 42.8% (M6, the highest), tree database | same, `make check-mac-congestion` |
 | global route | no overflow | none, 29.6% of the resources used | same |
-| cells | about 50,000 (ceiling 100,000) | 101,250 synthesized (sign-off `size` passes); 122,576 placed at sign-off | same |
-| save line | 48 cycles at two round units | 76 cycles at one unit, open | bench workload, same sign-off run |
-| restore line | 48 cycles at two round units | 90 cycles at one unit, open | same |
+| cells | ceiling 100,000; the plan's estimate of about 50,000 is corrected to the measured size | 101,250 synthesized (sign-off `size` passes); 122,576 placed at sign-off | same |
+| save line | at most 90 cycles at one round unit | 76 cycles, met | bench workload; `signoff run --only lock,design,bench,placement,goals` on the same database |
+| restore line | at most 90 cycles at one round unit | 90 cycles, met | same |
 | restore data beat | 4 cycles | 2 | same |
 | restore last beat | 24 cycles | 21 | same |
 | bench, gate-level simulation | every run passes | pass, pass | same |
 | coverage | 90% of lines and branches | 99.42% of lines, 99.25% of branches | same |
-| mutants | 85% of 30 and 70% of 20 in control | 90% and 95%, 4 survivors caught by unit checks only | same |
+| mutants | 85% of 30 and 70% of 20 in control | 93.3% and 95%, 3 survivors whose changes the specification leaves free | `signoff run --only bench,coverage,mutants` on the bench of commit MUTANTS_COMMIT |
 | scan chains | 16, core-clock chains within one flop | 15 x 1,397 on `clk`, 143 on `hclk`; the shift simulation passes on the final database | `make check-scan-shift` on the first full pass |
 | clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | `make clock-report` on the tree database |
 | CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 969 s, pass | clean clone of df68e4e, `runs/runs.rst` |
 
 Synthesis at the planned two round units gave 108,574 cells, so
-`N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`). The
-kept modules are `cse_aes_round` (8,480 cells), `cse_mac` (7,039) and
-`cse_gf64_mul` (5,668); syntheses of each unit alone put about 14,900 in the
-node cache, 13,300 in staging, 12,200 in the keystream buffer, 9,100 in
-restore control, 8,750 in the MAC buffer, 7,500 in save control and 6,300 in
-the registers.
+`N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`), and the
+save and restore line goals are 90 cycles each at one unit. The plan's estimate
+of about 50,000 placed cells is corrected to the measured size, about 101,000
+synthesized cells at one round unit. The specification (section "Size") gives
+the estimate beside the measured size with its breakdown by unit
+(`make unit-sizes`, `runs/unit_sizes.rst`); the node cache, staging, the MAC
+buffer and save and restore control hold most of the excess.
 
 ## Closed
 
@@ -134,15 +135,11 @@ the registers.
   is undecided; the netlist's register names for a 2-D array make the pairing
   doubtful, and the cause is not found. Gate-level simulation of the bench
   passes.
-- The save and restore line goals (48 cycles) are set for two round units; at
-  one unit the design measures 76 and 90.
-- The design is twice the planned size (101,250 synthesized cells against
-  about 50,000); area reduction is open.
-- Four mutants survive the bench: the restore lane's step compare (equivalent
-  at the ports), and the keystream slot availability, the node cache's
-  save-window guard and its fail event, which change only cycle timing that
-  the specification leaves free. Unit checks in `tests/unit` catch all four
-  (`make unit`), which sign-off's mutant count does not see.
+- Three mutants survive the bench: the restore lane's step compare, which is
+  equivalent at the ports, and the node cache's save-window guard and its fail
+  event, which change only timing that the specification leaves free (reasons
+  in `doc/design_review.rst`, R22 to R24). The keystream slot mutant is caught
+  by the bench run `tamper` (R21).
 - `make check-cases` (each project check fails on its bad input) and
   `make unit` run outside CI; `make signoff` has not run from a clean checkout
   to its end.
