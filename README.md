@@ -68,7 +68,7 @@ of `runs/first_full_pass.rst`, whose figures are in `runs/signoff.csv`.
 | restore last beat | 24 cycles | 21 | same |
 | bench, gate-level simulation | every run passes | pass, pass | same |
 | coverage | 90% of lines and branches | 99.42% of lines, 99.25% of branches | same |
-| mutants | 85% of 30 and 70% of 20 in control | 93.3% and 95%, 3 survivors whose changes the specification leaves free | `signoff run --only bench,coverage,mutants` on the bench of commit MUTANTS_COMMIT |
+| mutants | 85% of 30 and 70% of 20 in control | 93.3% and 95%, 3 survivors whose changes the specification leaves free | `signoff run --only bench,coverage,mutants` on the bench of commit 92b27b7 |
 | scan chains | 16, core-clock chains within one flop | 15 x 1,397 on `clk`, 143 on `hclk`; the shift simulation passes on the final database | `make check-scan-shift` on the first full pass |
 | clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | `make clock-report` on the tree database |
 | CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 969 s, pass | clean clone of df68e4e, `runs/runs.rst` |
