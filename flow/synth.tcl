@@ -2,6 +2,12 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# register arrays become one register per element before synthesis, which would otherwise widen an array's words
+# into one register (opt_mem_widen) and number its flops in a way that no longer names the RTL element
+yosys proc
+memory_collect
+memory_map
+
 # hierarchy kept for the multiplier, the MAC engine and the round units
 foreach name $::env(SYNTH_KEEP_MODULES) {
   set found [tee -q -s result.string select -list-mod =$name =$name\$*]
