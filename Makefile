@@ -200,3 +200,80 @@ signoff: flow-gds
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
+
+# Hand-off views of the routed block in build/handoff, from the database of HANDOFF_VARIANT or the files named one by
+# one. Each openroad or sta session holds one corner, on four threads, and the sessions run one after another.
+HANDOFF_VARIANT ?= base
+HANDOFF_RESULTS = $(FLOW_WORK)/results/asap7/nilgai_cse/$(HANDOFF_VARIANT)
+HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_SDC = flow/constraints/nilgai_cse.sdc
+HANDOFF = $(CURDIR)/build/handoff
+HANDOFF_CASES = $(HANDOFF)/cases
+HANDOFF_PRINT = $(shell $(ORFS) -s print-$(1) | sed -n 's/^$(1): //p')
+HANDOFF_STEP = env HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(HANDOFF)/nilgai_cse.odb \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 scripts/handoff/step.sh
+HANDOFF_OPENROAD = openroad -no_init -threads 4 -exit
+HANDOFF_STA = sta -no_init -threads 4 -exit
+HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
+.PHONY: handoff handoff-case pin-order
+
+handoff:
+	test -f $(HANDOFF_ODB)
+	test -f $(HANDOFF_GDS)
+	test $$(grep -c '^set_driving_cell ' $(HANDOFF_SDC)) -eq 1
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs $(HANDOFF)/sdc $(HANDOFF)/timing $(HANDOFF)/pins
+	printf "database %s\ngds %s\ncommit %s%s\n" $(HANDOFF_ODB) $(HANDOFF_GDS) $$(git rev-parse --short HEAD) \
+		"$$(git diff --quiet HEAD -- flow scripts || echo ', flow or scripts changed since')" > $(HANDOFF)/source.txt
+	cp $(HANDOFF_ODB) $(HANDOFF)/nilgai_cse.odb
+	cp $(HANDOFF_GDS) $(HANDOFF)/nilgai_cse.gds
+	cp $(HANDOFF_SDC) $(HANDOFF)/sdc/nilgai_cse.sdc
+	grep -v '^set_driving_cell ' $(HANDOFF_SDC) > $(HANDOFF)/sdc/nilgai_cse.model.sdc
+	$(HANDOFF_STEP) abstract $(HANDOFF_OPENROAD) scripts/handoff/abstract.tcl
+	$(HANDOFF_STEP) pin_order env PIN_ORDER_DIR=$(HANDOFF)/pins $(HANDOFF_OPENROAD) scripts/handoff/pin_order.tcl
+	$(HANDOFF_STEP) model_slow env HANDOFF_CORNER=slow LIB_FILES='$(SLOW_LIBS)' RCX_RULES=$(call HANDOFF_PRINT,RCX_RULES) \
+		MODEL_SDC=$(HANDOFF)/sdc/nilgai_cse.model.sdc $(HANDOFF_OPENROAD) scripts/handoff/model.tcl
+	$(HANDOFF_STEP) model_fast env HANDOFF_CORNER=fast LIB_FILES='$(FAST_LIBS)' RCX_RULES=$(call HANDOFF_PRINT,RCX_RULES) \
+		MODEL_SDC=$(HANDOFF)/sdc/nilgai_cse.model.sdc $(HANDOFF_OPENROAD) scripts/handoff/model.tcl
+	for mode in func shift; do \
+		$(HANDOFF_STEP) timing_$${mode}_slow env HANDOFF_MODE=$$mode HANDOFF_CORNER=slow LIB_FILES='$(SLOW_LIBS)' \
+			SDC_FILE=$(HANDOFF_SDC) $(HANDOFF_OPENROAD) scripts/handoff/timing.tcl || exit 1; \
+		$(HANDOFF_STEP) timing_$${mode}_fast env HANDOFF_MODE=$$mode HANDOFF_CORNER=fast LIB_FILES='$(FAST_LIBS)' \
+			SDC_FILE=$(HANDOFF_SDC) $(HANDOFF_OPENROAD) scripts/handoff/timing.tcl || exit 1; \
+	done
+	$(MAKE) --no-print-directory handoff-readback
+	for edge in north south west; do diff doc/pin_order_$$edge.rst $(HANDOFF)/pins/pin_order_$$edge.rst || exit 1; done
+	cat $(HANDOFF)/logs/times.txt
+
+# each view read back by its consumer
+.PHONY: handoff-readback
+HANDOFF_LEFS = $(call HANDOFF_PRINT,TECH_LEF) $(call HANDOFF_PRINT,SC_LEF) $(call HANDOFF_PRINT,ADDITIONAL_LEFS)
+handoff-readback:
+	$(HANDOFF_STEP) readback_gds $(HANDOFF_PYTHON) scripts/handoff/readback_gds.py $(HANDOFF)/nilgai_cse.gds \
+		$(HANDOFF)/views.counts
+	$(HANDOFF_STEP) readback_lef env HANDOFF_LEF=$(HANDOFF)/nilgai_cse.lef VIEW_COUNTS=$(HANDOFF)/views.counts \
+		TECH_LEF=$(call HANDOFF_PRINT,TECH_LEF) $(HANDOFF_OPENROAD) scripts/handoff/readback_lef.tcl
+	$(HANDOFF_STEP) readback_netlist env NETLIST=$(HANDOFF)/nilgai_cse.v NETLIST_KIND=simulation \
+		LEF_FILES='$(HANDOFF_LEFS)' VIEW_COUNTS=$(HANDOFF)/views.counts $(HANDOFF_OPENROAD) scripts/handoff/readback_netlist.tcl
+	$(HANDOFF_STEP) readback_lvs env NETLIST=$(HANDOFF)/nilgai_cse.lvs.v NETLIST_KIND=lvs \
+		LEF_FILES='$(HANDOFF_LEFS)' VIEW_COUNTS=$(HANDOFF)/views.counts $(HANDOFF_OPENROAD) scripts/handoff/readback_netlist.tcl
+	$(HANDOFF_STEP) readback_model_slow env MODEL_LIB=$(HANDOFF)/nilgai_cse.slow.lib $(HANDOFF_STA) \
+		scripts/handoff/readback_model.tcl
+	$(HANDOFF_STEP) readback_model_fast env MODEL_LIB=$(HANDOFF)/nilgai_cse.fast.lib $(HANDOFF_STA) \
+		scripts/handoff/readback_model.tcl
+	$(HANDOFF_STEP) readback_spef_slow env HANDOFF_CORNER=slow LIB_FILES='$(SLOW_LIBS)' $(HANDOFF_STA) \
+		scripts/handoff/readback_spef.tcl
+	$(HANDOFF_STEP) readback_spef_fast env HANDOFF_CORNER=fast LIB_FILES='$(FAST_LIBS)' $(HANDOFF_STA) \
+		scripts/handoff/readback_spef.tcl
+
+# the pin tables of doc/integration.rst, from the routed database
+pin-order:
+	env HANDOFF_ODB=$(HANDOFF_ODB) PIN_ORDER_DIR=doc $(HANDOFF_OPENROAD) scripts/handoff/pin_order.tcl
+
+# every read-back must fail on its bad input, and a changed pin table must stop make handoff
+handoff-case:
+	test -f $(HANDOFF)/views.counts
+	env HANDOFF_DIR=$(HANDOFF) TECH_LEF=$(call HANDOFF_PRINT,TECH_LEF) LEF_FILES='$(HANDOFF_LEFS)' \
+		SLOW_LIB_FILES='$(SLOW_LIBS)' OPENROAD='$(HANDOFF_OPENROAD)' STA='$(HANDOFF_STA)' PYTHON=$(HANDOFF_PYTHON) \
+		scripts/handoff/cases.sh
