@@ -53,6 +53,18 @@ synth:
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
+# wire RC of the estimates against the extraction of the routed database (run record "Wire RC calibration")
+WIRE_RC = $(CURDIR)/build/wire_rc
+.PHONY: wire-rc
+wire-rc:
+	mkdir -p $(WIRE_RC)
+	env RESULTS_DIR=$(RESULTS) WIRE_RC_DIR=$(WIRE_RC) WIRE_RC_LABEL=estimated \
+		LAYER_PARASITICS_FILE=$(CURDIR)/flow/layer_rc.tcl SLOW_LIB_FILES='$(SLOW_LIBS)' FAST_LIB_FILES='$(FAST_LIBS)' \
+		$(OPENROAD) scripts/wire_rc_fit.tcl
+	python3 scripts/wire_rc_fit.py --def $(RESULTS)/6_final.def --extracted $(RESULTS)/6_final.spef \
+		--estimated $(WIRE_RC)/estimated_slow.spef --wire-rc $(WIRE_RC)/estimated.wire_rc \
+		--pins $(WIRE_RC)/pins.txt --clock-nets $(WIRE_RC)/clock_nets.txt --stride 20 > $(WIRE_RC)/fit.txt
+
 # each unit's share of the cells, from a synthesis that keeps every unit as a module (specification, "Size")
 UNIT_MODULES = cse_gf64_mul cse_mac cse_aes_round cse_aes_sched cse_keystream cse_node_cache cse_staging \
 	cse_mac_buffer cse_save cse_restore cse_l2_port cse_fb_port cse_ahb cse_regs cse_sync
