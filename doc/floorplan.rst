@@ -64,17 +64,17 @@ macro and region scripts share them.
      - 30 um
      - AHB slave, registers, synchronizers, behind the west pins
    * - counter-node cache
-     - 101 um
-     - four node SRAMs in two facing pairs with a 12 um pin channel in each,
+     - 109 um
+     - four node SRAMs in two facing pairs with a 16 um pin channel in each,
        the tag SRAM beside them facing the controller
    * - datapath
-     - the rest (about 265 um)
+     - the rest (about 253 um)
      - restore column under ``l2_rr_*``, round units, MAC multiplier region,
        save column under ``l2_sw_*``
    * - staging and MAC buffer
-     - 78.5 um
+     - 82.5 um
      - the two staging SRAMs over the two MAC SRAMs, in two columns facing a
-       shared 12 um channel
+       shared 16 um channel
 
 SRAMs
 -----
@@ -96,13 +96,13 @@ every SRAM, which keeps standard cells out of that ring.
      - west end of the node-cache zone, centred in y
    * - node bank 1
      - R0
-     - 12 um east of bank 0, pins facing it
+     - 16 um east of bank 0, pins facing it
    * - node bank 2
      - MY
      - back to back with bank 1
    * - node bank 3
      - R0
-     - 12 um east of bank 2, pins facing it
+     - 16 um east of bank 2, pins facing it
    * - tags
      - MY
      - 2 um east of bank 3, pins facing the controller in the datapath
@@ -112,6 +112,21 @@ every SRAM, which keeps standard cells out of that ring.
    * - MAC restore and save banks
      - MY, R0
      - bottom of the staging zone, under the staging SRAMs, pins on the channel
+
+The pin channels were 12 um wide in the first full pass. Each carries the pins
+of two SRAMs (about 540 for a node pair), and the detours that the router took
+to reach them were the largest difference between estimated and routed wire
+(run record "Wire RC calibration"). They are 16 um wide from the second pass
+on, which leaves room for the cells that drive and capture those pins next to
+them.
+
+Global placement spreads the cells to a target density of 45%
+(``PLACE_DENSITY``). The standard cells of the scan netlist cover about a third
+of the core outside the SRAMs, so the first pass's 62% packed them into about
+half of it and left both ends of the strip, where the staging and node SRAMs
+stand, nearly empty; the staging logic was placed some 220 um from its SRAMs.
+At 45% the cells reach the SRAMs, and routing starts with fewer cells crowding
+the rails.
 
 Pins
 ----

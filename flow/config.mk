@@ -55,7 +55,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.45
 export MAC_REGION_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/release_region.tcl
@@ -66,14 +66,19 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # clock tree: SRAM clock pins off the net while the register tree is built, then on it (pre_cts.tcl, post_cts.tcl);
-# a BUFx12 tree whose wires are estimated on M5 (layer_rc.tcl); timing repair at both corners after the tree
+# clock gates split to one per leaf cluster; a BUFx12 tree whose wires are estimated on M5 (layer_rc.tcl); early
+# leaves delayed to the mean; design and timing repair at both corners after the tree
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CLOCK_GATE_MAX_SINKS = 12
+export CLOCK_GATE_MAX_DIAMETER = 20
+export CLOCK_GATE_SPLIT_CELL = ICGx2_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
-	-sink_clustering_size 12 -sink_clustering_max_diameter 30
-export SRAM_CLOCK_LEVELS_UP = 2
+	-sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+	-macro_clustering_size 12 -macro_clustering_max_diameter 30 -clk_nets {clk hclk}
+export SRAM_CLOCK_MARGIN = 20
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_STEP = 28
-export CLOCK_BALANCE_THRESHOLD = 20
+export CLOCK_BALANCE_THRESHOLD = 14
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
@@ -81,11 +86,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # detailed routing; each corner reads the extracted parasitics in the final report
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-# No repair at global route. Hold repair on its parasitics inserted a buffer every few seconds with 5,156
-# endpoints to go, because each insertion reroutes its nets; on placement estimates it left nets that the
-# incremental router did not know, and detailed placement then crashed in it (signal 11). Timing after routing
-# is left to an ECO stage on the routed database.
+# The stock repair at global route is off: its hold repair on global-route parasitics inserted a buffer every few
+# seconds with 5,156 endpoints to go. grt_repair.tcl repairs slew, capacitance and setup there inside one
+# incremental route, and hold only where the tree stage left misses.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

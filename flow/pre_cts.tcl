@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] sram_clock.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]
+
 # Before the tree: the SRAMs' clock pins leave the clock net, so that the tree builder balances the registers only
 # and does not build a separate macro tree. post_cts.tcl hangs each SRAM on the register tree again.
 set ::cse_sram_clock_pins {}
@@ -20,3 +23,9 @@ if {[llength $::cse_sram_clock_pins] != 9} {
   error "expected nine SRAM clock pins, found [llength $::cse_sram_clock_pins]"
 }
 puts "pre_cts: [llength $::cse_sram_clock_pins] SRAM clock pins taken off clk for the tree build"
+
+# one gate for each leaf cluster of registers
+cse_split_gates $::env(CLOCK_GATE_MAX_SINKS) $::env(CLOCK_GATE_MAX_DIAMETER) $::env(CLOCK_GATE_SPLIT_CELL)
+
+# legal places before the tree: the tree builder drops one of two sinks that share a location
+detailed_placement

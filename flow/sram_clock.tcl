@@ -1,6 +1,3 @@
-# Hangs each SRAM clock pin taken off by pre_cts.tcl on the register tree of clk: on the net SRAM_CLOCK_LEVELS_UP
-# levels above the ungated leaf buffer nearest to the pin. A net above the leaves clocks the SRAM earlier than its
-# registers, which gives hold room at its inputs (50 ps hold in the macro's view) and setup room on its outputs.
 proc cse_clock_tree_nets {root_name} {
   # nets of the ungated tree below ROOT_NAME: through buffers and inverters only, never through a clock gate
   set block [ord::get_db_block]
@@ -41,47 +38,61 @@ proc cse_clock_tree_nets {root_name} {
   return [list $parent $driver $leaves]
 }
 
-proc cse_hang_srams {levels_up} {
+# Hangs each SRAM clock pin taken off by pre_cts.tcl on a buffer of its own beside the pin, so that the pin's load
+# stays off the register branches. The buffer hangs on the nearest net of the register tree whose driver's output arrives early enough
+# that the SRAM pin, after the buffer and its wire, comes at or before the mean register arrival less margin_ps;
+# cse_balance_leaves then pads it to the mean. Needs propagated clocks and parasitics.
+proc cse_hang_srams_timed {margin_ps} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
   lassign [cse_clock_tree_nets clk] parent driver leaves
-  if {![llength $leaves]} {
-    error "no register leaf on the clk tree"
+  set target [cse_mean [dict values [cse_register_arrivals]]]
+
+  # each net below the root with its driver's place and output arrival
+  set candidates {}
+  dict for {name buffer} $driver {
+    set pin [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    lappend candidates [list $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [expr {[$path arrival] * 1e12}]]
   }
+
   set index 0
   foreach name $::cse_sram_clock_pins {
     set inst [$block findInst $name]
     set iterm [$inst findITerm clk]
     lassign [$iterm getAvgXY] ok px py
+    set px [ord::dbu_to_microns $px]
+    set py [ord::dbu_to_microns $py]
+
+    # a buffer's delay, and the wire's as 0.1 ps a um, the estimate that the choice rests on
     set best {}
-    set best_distance {}
-    foreach leaf $leaves {
-      if {![dict exists $driver $leaf]} {
+    foreach candidate $candidates {
+      lassign $candidate net x y arrival
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      set predicted [expr {$arrival + 30.0 + 0.1 * $distance}]
+      if {$predicted > $target - $margin_ps} {
         continue
       }
-      lassign [[dict get $driver $leaf] getLocation] bx by
-      set distance [expr {abs($bx - $px) + abs($by - $py)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance $predicted]
       }
     }
     if {$best eq ""} {
-      error "no buffered leaf of clk for $name"
+      error "no net of the clk tree early enough for $name"
     }
-    set target $best
-    for {set i 0} {$i < $levels_up} {incr i} {
-      set up [dict get $parent $target]
-      if {$up eq ""} {
-        break
-      }
-      set target $up
-    }
+    lassign $best target_net distance predicted
 
-    # a buffer of its own beside the pin, so that the SRAM's pin and wire load no register branch
     set box [$inst getBBox]
     set gap [ord::microns_to_dbu 1.5]
-    if {$px - [$box xMin] < [$box xMax] - $px} {
+    set pin_x [ord::microns_to_dbu $px]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
       set x [expr {[$box xMin] - $gap - [$master getWidth]}]
     } else {
       set x [expr {[$box xMax] + $gap}]
@@ -89,13 +100,13 @@ proc cse_hang_srams {levels_up} {
     set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
     set net [odb::dbNet_create $block sram_clk_$index]
     $net setSigType CLOCK
-    $buffer setLocation $x $py
+    $buffer setLocation $x [ord::microns_to_dbu $py]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$block findNet $target]
+    [$buffer findITerm A] connect [$block findNet $target_net]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts [format "sram_clock: %s by %s from %s (leaf %s, %.1f um from its buffer)" $name [$buffer getName] $target \
-      $best [ord::dbu_to_microns $best_distance]]
+    puts [format "sram_clock: %s by %s from %s, %.1f um away, %.1f ps predicted against a mean of %.1f ps" \
+      $name [$buffer getName] $target_net $distance $predicted $target]
     incr index
   }
   global_connect
@@ -130,32 +141,6 @@ proc cse_mean {values} {
   return [expr {$sum / [llength $values]}]
 }
 
-# registers below a clock gate, through the buffers of its branch
-proc cse_gate_registers {gate} {
-  set registers {}
-  set queue [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend registers [$inst getName]
-      }
-    }
-  }
-  return $registers
-}
-
 # a chain of COUNT buffers in series between the driver of NET and its loads
 proc cse_insert_chain {net count location prefix} {
   set block [ord::get_db_block]
@@ -181,59 +166,58 @@ proc cse_insert_chain {net count location prefix} {
   }
 }
 
-# The tree builder balances the clock-gate branches against the free register tree only coarsely (branch means
-# from 340 to 540 ps at the slow corner). Each branch that arrives early against the mean of all registers gets
-# buffers in series at its root, the gate's output or the free tree's root buffer.
-proc cse_balance_branches {step_ps threshold_ps} {
+# The tree builder balances its leaves by its own delay model only: gates add their delay to the registers below
+# them, and the SRAMs' own buffers hang above the leaves. Every net that clocks registers or an SRAM directly, and
+# that arrives early against the mean of all registers of clk, gets buffers in series between its driver and its
+# sinks, one for each step_ps. A late net is left as it is.
+proc cse_balance_leaves {step_ps threshold_ps} {
   set block [ord::get_db_block]
   set ::cse_balance_index 0
   set arrivals [cse_register_arrivals]
   set target [cse_mean [dict values $arrivals]]
-
-  set branches {}
-  set gated [dict create]
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set registers [cse_gate_registers $inst]
-      lappend branches [list [$inst getName] [[$inst findITerm GCLK] getNet] [$inst getLocation] $registers]
-      foreach name $registers {
-        dict set gated $name 1
-      }
-    }
-  }
-  set root [$block findInst clkbuf_regs_0_clk]
-  if {$root ne "NULL"} {
-    set free {}
-    foreach name [dict keys $arrivals] {
-      if {![dict exists $gated $name]} {
-        lappend free $name
-      }
-    }
-    lappend branches [list free [[$root findITerm A] getNet] [$root getLocation] $free]
-  }
-
-  puts [format "clock balance: %d registers, mean arrival %.1f ps" [dict size $arrivals] $target]
-  set added 0
-  foreach branch $branches {
-    lassign $branch name net location registers
-    set values {}
-    foreach register $registers {
-      if {[dict exists $arrivals $register]} {
-        lappend values [dict get $arrivals $register]
-      }
-    }
-    if {![llength $values] || $net eq "NULL"} {
+  set srams 0
+  foreach pin [get_pins -hierarchical */clk] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[lsearch -exact $::cse_sram_clock_pins [$inst getName]] < 0} {
       continue
     }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      error "no clock arrival at the SRAM [$inst getName]"
+    }
+    dict set arrivals [$inst getName] [expr {[$path arrival] * 1e12}]
+    incr srams
+  }
+  if {$srams != [llength $::cse_sram_clock_pins]} {
+    error "found $srams of [llength $::cse_sram_clock_pins] SRAM clock pins"
+  }
+
+  set groups [dict create]
+  dict for {name arrival} $arrivals {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]]
+    dict lappend groups [[$iterm getNet] getName] $arrival
+  }
+
+  puts [format "clock balance: %d registers, mean arrival %.1f ps, %d leaf nets" [dict size $arrivals] $target \
+    [dict size $groups]]
+  set added 0
+  set delayed 0
+  dict for {name values} $groups {
     set mean [cse_mean $values]
     set count [expr {int(round(($target - $mean) / $step_ps))}]
     if {$target - $mean < $threshold_ps || $count < 1} {
       continue
     }
-    cse_insert_chain $net $count $location clock_balance
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock net $name has no driver"
+    }
+    cse_insert_chain $net $count [[$driver getInst] getLocation] clock_balance
     incr added $count
-    puts [format "clock balance: %s, %d registers at %.1f ps, %d buffers" $name [llength $values] $mean $count]
+    incr delayed
   }
   global_connect
-  puts "clock balance: $added buffers ahead of early branches"
+  puts "clock balance: $added buffers on $delayed early leaf nets"
 }

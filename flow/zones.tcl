@@ -26,7 +26,7 @@ namespace eval zone {
   }
 
   # a channel between two SRAMs whose pins face each other, and the gap beside a pinless edge
-  variable pin_channel 12.0
+  variable pin_channel 16.0
   variable macro_gap 2.0
 
   variable register_zone_end [expr {$core_left + 30.0}]

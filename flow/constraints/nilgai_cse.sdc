@@ -96,7 +96,10 @@ if {$mode ne "func"} {
   hold_still [concat $core_scan_inputs $fabric_scan_inputs] [concat $core_scan_outputs $fabric_scan_outputs]
 }
 if {$mode eq "flow"} {
-  set_input_delay {*}$core -max 0 [get_ports scan_en]
+  # scan_en is held through every shift and every capture, and neither sign-off mode times it (func holds it low,
+  # shift high), so the flow gives its setup paths one shift period instead of one core period. Its hold paths keep
+  # the budget of the other scan ports, so that shift paths still get hold repair.
+  set_input_delay {*}$core -max [expr {$core_period - 10000}] [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
 }
 

@@ -1,0 +1,26 @@
+# setup repair on the global route's parasitics, and hold where the tree stage left misses; only the nets that
+# repair and legalization touch are routed again
+
+# the stage's SDC is the one written after the tree; the project SDC is read again so that the port budgets'
+# reference register is chosen on this stage's clock arrivals
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing_helper -hold
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
