@@ -1,12 +1,13 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK = $(CURDIR)/build/flow
-RESULTS = $(FLOW_WORK)/results/asap7/nilgai_cse/base
+VARIANT ?= base
+RESULTS = $(FLOW_WORK)/results/asap7/nilgai_cse/$(VARIANT)
 
 # the platform sets DONT_USE_CELLS after the design's configuration, so the addition goes on the command line;
 # DFFHQx4 has no scan twin
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
 OPENROAD = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -threads 8 -exit
 
 .PHONY: all ci function bench unit model model-test picture
@@ -108,6 +109,17 @@ eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	env ECO_INPUT=$(RESULTS)/5_route.odb $(ECO_ORFS) NUM_CORES=$(ROUTE_THREADS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
+# threshold swaps only, on the filled database; no routing
+.PHONY: eco-threshold
+eco-threshold:
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/nilgai_cse/eco $(FLOW_WORK)/reports/asap7/nilgai_cse/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	env ECO_INPUT=$(RESULTS)/6_1_fill.odb ECO_MODE=threshold $(ECO_ORFS) NUM_CORES=$(ROUTE_THREADS) run \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds

@@ -1,7 +1,8 @@
 # ECO stage on the routed database: setup and hold repair against the extracted parasitics at SS and FF, then
 # incremental global routing and detailed routing of the nets that changed, and filler cells again. It reads ECO_INPUT
 # (the base variant's 5_route.odb) and writes 6_1_fill.odb and 6_1_fill.sdc of its own variant, from which the
-# flow's final report and GDS steps run unchanged (make eco). It does not yet run to its end: see below.
+# flow's final report and GDS steps run unchanged (make eco). The full mode has not yet run to its end; the
+# threshold mode (ECO_MODE=threshold, make eco-threshold) reads the filled database and needs no routing.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -59,117 +60,160 @@ log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.
 eco_extract eco_before
 eco_report "routed database, extracted parasitics"
 
-# instances with their masters and places, and nets with their pins, before repair
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc eco_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+# Threshold mode: setup repaired by swapping cells to their SLVT twins only, in rounds against fresh extraction. A
+# twin has the same footprint and pins, so the routed wires stay as they are and the fill needs no change; the
+# stage starts from the filled database and ends without detailed routing. The global route above is still needed:
+# a swap calls the router's callbacks, which crash when it has not run (signal 11 in GlobalRouter::addDirtyNet).
+proc eco_threshold_round {round} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getMaster]
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set net_pins [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set net_pins [$net getName] [eco_net_pins $net]
-  }
-}
-
-# Nets that the resizer changes are routed globally as it goes; the others keep their extracted values.
-# Removing buffers crashed it here (signal 11 in Resizer::stitchTrees, from UnbufferMove), and buffering for
-# setup stopped it with RSZ-0074 (no global route to all pins of a net whose driver it had resized), with
-# placement estimates as well; so setup is repaired by sizing, threshold swaps and pin swaps only, and hold by
-# buffers.
-remove_fillers
-global_route -start_incremental
-set ::env(SKIP_BUFFER_REMOVAL) 1
-repair_timing_helper -setup -skip_buffering -skip_gate_cloning
-repair_timing_helper -hold
-
-# only new and resized cells move in legalisation
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+  global_route -start_incremental
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
+    -skip_buffer_removal -skip_last_gasp -repair_tns 100 -verbose
+  global_route -end_incremental
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set old [dict get $before [$inst getName]]
+    set new [$inst getMaster]
+    if {$old eq $new} {
+      continue
     }
-  } else {
-    dict set changed $name 1
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      error "eco: [$inst getName] changed footprint from [$old getName] to [$new getName]"
+    }
+    incr swapped
   }
+  puts "eco: round $round, $swapped cells swapped to another threshold, footprints unchanged"
+  eco_extract eco_round_$round
+  eco_report "after threshold round $round, extracted parasitics"
+  return $swapped
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![dict exists $changed [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    dict set changed $name 1
-  }
-}
-puts "eco: [dict size $changed] cells new, resized or moved"
 
-# the wires of every net on a changed cell, and of every net whose pins changed, are routed again
-set nets [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_net_pins $net]} {
-    dict set nets $name $net
-  }
-}
-foreach name [dict keys $changed] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+if {[env_var_equals ECO_MODE threshold]} {
+  for {set round 1} {$round <= $::env(ECO_THRESHOLD_ROUNDS)} {incr round} {
+    if {[sta::worst_slack_cmd max] >= 0 || [eco_threshold_round $round] == 0} {
+      break
     }
   }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+} else {
+
+  # instances with their masters and places, and nets with their pins, before repair
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+  }
+  set net_pins [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set net_pins [$net getName] [eco_net_pins $net]
+    }
+  }
+
+  # Nets that the resizer changes are routed globally as it goes; the others keep their extracted values.
+  # Removing buffers crashed it here (signal 11 in Resizer::stitchTrees, from UnbufferMove), and buffering for
+  # setup stopped it with RSZ-0074 (no global route to all pins of a net whose driver it had resized), with
+  # placement estimates as well; so setup is repaired by sizing, threshold swaps and pin swaps only, and hold by
+  # buffers.
+  remove_fillers
+  global_route -start_incremental
+  set ::env(SKIP_BUFFER_REMOVAL) 1
+  repair_timing_helper -setup -skip_buffering -skip_gate_cloning
+  repair_timing_helper -hold
+
+  # only new and resized cells move in legalisation
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      dict set changed $name 1
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+      dict set changed $name 1
+    }
+  }
+  puts "eco: [dict size $changed] cells new, resized or moved"
+
+  # the wires of every net on a changed cell, and of every net whose pins changed, are routed again
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_net_pins $net]} {
+      dict set nets $name $net
+    }
+  }
+  foreach name [dict keys $changed] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $nets] nets to route again"
+
+  global_route -end_incremental
+
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  log_cmd detailed_route {*}$arguments
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$arguments
+    incr rounds
+  }
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets after detailed routing"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  eco_extract eco_after
+  eco_report "after the ECO, extracted parasitics"
 }
-puts "eco: [dict size $nets] nets to route again"
-
-global_route -end_incremental
-
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd detailed_route {*}$arguments
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$arguments
-  incr rounds
-}
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets after detailed routing"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-eco_extract eco_after
-eco_report "after the ECO, extracted parasitics"

@@ -10,9 +10,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Setup repair here works on the worst fifth of the failing endpoints: each move reroutes its nets, and a pass over
+# all 4,762 of the second pass went at about 70 endpoints a minute. The rest is left to the ECO stage.
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper -setup
+repair_timing_helper -setup -repair_tns $::env(GRT_REPAIR_TNS_PERCENT)
 if {[sta::worst_slack_cmd min] < 0} {
   repair_timing_helper -hold
 }

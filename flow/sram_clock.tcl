@@ -141,8 +141,8 @@ proc cse_mean {values} {
   return [expr {$sum / [llength $values]}]
 }
 
-# a chain of COUNT buffers in series between the driver of NET and its loads
-proc cse_insert_chain {net count location prefix} {
+# a chain of COUNT buffers in series between the driver of NET and its loads, or only the load ONLY
+proc cse_insert_chain {net count location prefix {only ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
   lassign $location x y
@@ -152,12 +152,14 @@ proc cse_insert_chain {net count location prefix} {
     set buffer [odb::dbInst_create $block $master $name]
     set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
-    foreach iterm [$net getITerms] {
+    set loads [expr {$only ne "" ? [list $only] : [$net getITerms]}]
+    foreach iterm $loads {
       if {![$iterm isOutputSignal]} {
         $iterm disconnect
         $iterm connect $branch
       }
     }
+    set only ""
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
     $buffer setLocation $x $y
@@ -214,7 +216,16 @@ proc cse_balance_leaves {step_ps threshold_ps} {
     if {$driver eq "NULL"} {
       error "clock net $name has no driver"
     }
-    cse_insert_chain $net $count [[$driver getInst] getLocation] clock_balance
+
+    # a gate's padding goes ahead of its clock pin, so that the delay is given to its enable paths rather than
+    # taken from them
+    set gate [$driver getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      set pin [$gate findITerm CLK]
+      cse_insert_chain [$pin getNet] $count [$gate getLocation] clock_balance $pin
+    } else {
+      cse_insert_chain $net $count [$gate getLocation] clock_balance
+    }
     incr added $count
     incr delayed
   }
