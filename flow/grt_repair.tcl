@@ -19,7 +19,12 @@ if {[sta::worst_slack_cmd min] < 0} {
   repair_timing_helper -hold
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# The incremental route of the repaired nets left overflow that it could not remove (GRT-0116 after 2,136 hold
+# buffers in the second pass), so the repaired design is routed globally again in full, with the congestion rounds
+# of the first route.
+global_route -end_incremental -allow_congestion
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -76,6 +76,38 @@ Runs
      - 0
      - router 0; sign-off drc 0 in the rules judged
      - 17,776 cells and 10,486 SRAMs
+   * - eco_threshold on the first full pass (fd9d606, one round)
+     - threshold swaps on the routed database, final report
+     - -57.25
+     - -5.98
+     - -88.19
+     - 0
+     - unchanged wires
+     - 1,183 cells swapped, no area change
+   * - clock_tree_leaves trials on the first pass's placement (4608d7a)
+     - clock tree, before repair
+     - see the record
+     - see the record
+     - 3,526 misses (kept tree), 1,644 with the scan order
+     - not run
+     - not run
+     - not reported
+   * - p1: first pass's synthesis, 45% density, split gates (stopped)
+     - global route
+     - -99.3 after the tree, -215.6 on global route
+     - -112.8, -224.1
+     - -18.8 after the tree (14,806 hold buffers), -56.8 on global route
+     - 0 (32.0% used)
+     - not run
+     - not reported
+   * - second_pass (p2), flow of 4608d7a with the fitted wire RC
+     - global route with repair
+     - -1.65 placed, -156.2 after the tree, -222.8 on global route, -106.3 after its repair
+     - -0.003, -189.5, -257.0, -105.3
+     - +6.8 after the tree (7,216 buffers), -76.4 on global route
+     - 0 (32.2% used)
+     - not yet run
+     - not reported
 
 CI
 --

@@ -1,0 +1,91 @@
+Second pass
+===========
+
+The second pass (variant ``p2`` in ``build/flow``) runs the RTL of commit
+cf75993 through the flow of commit 4608d7a: synthesis with the register arrays
+mapped per element, the 16 um SRAM pin channels, placement at 45% density with
+the fitted wire RC, the clock gates split to the leaves, the scan chains in
+leaf order, design and timing repair after the tree, and setup and hold repair
+at global route. Every stage ran on four to six threads beside other work.
+
+Placement
+---------
+
+At 45% density the cells reach both ends of the strip (``runs/placed.png`` of
+the first pass against ``runs/second_pass_placed.png``). Setup after placement
+repair read -1.65 ps on the fitted wire RC. Where the logic on each SRAM's pins
+lies, by the median x of the cells that drive its inputs and load its outputs
+(``3_place.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM (pins at x, um)
+     - first pass, drivers / loads
+     - second pass, drivers / loads
+   * - node bank 0 (47.8)
+     - 98.5 / 102.3
+     - 100.1 / 105.2
+   * - node bank 3 (113.2)
+     - 103.8 / 117.0
+     - 111.0 / 105.9
+   * - staging high (430.4)
+     - 435.8 / 329.2
+     - 432.0 / 356.2
+   * - MAC save bank (446.4)
+     - 380.2 / 323.8
+     - 444.8 / 398.2
+
+The staging unit's own cells stay around x = 207 um (180.6 in the first pass),
+some 200 um from its SRAMs, and the logic of node banks 0 and 1 stays in the
+second channel's area, about 50 um from their pins. Spreading moved the MAC
+buffer's and staging's loads towards their SRAMs but not the units' logic; the
+node-cache and staging zones are not yet laid out from the data flow.
+
+Global route
+------------
+
+No overflow after 13 extra rounds, 32.2% of the resources used (29.6% in the
+first pass):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              783214        401147           51.22%             0 /  0 /  0
+   M3             1361331        582265           42.77%             0 /  0 /  0
+   M4             1129207        568659           50.36%             0 /  0 /  0
+   M5             1487742        237155           15.94%             0 /  0 /  0
+   M6              946470        392361           41.46%             0 /  0 /  0
+   M7             1150560         27912            2.43%             0 /  0 /  0
+   Total          6858524       2209499           32.22%             0 /  0 /  0
+
+On the global route's parasitics setup read -222.8 ps (TNS -257.0 ns) and hold
+-76.4 ps before repair, against -156.2 ps and +6.8 ps on the placement
+estimates after the tree stage.
+
+Repair at global route
+----------------------
+
+``grt_repair.tcl`` first repaired setup on every failing endpoint, at about 70
+endpoints a minute with each move rerouting its nets; that run was stopped, and
+the stage now repairs the worst 20% (952 of 4,762). That pass took 976 s and
+left -106.3 ps (TNS -105.3 ns, 3,233 endpoints); the worst paths are clock-gate
+enables behind the synchronized reset, which no sizing closes:
+
+.. code-block:: text
+
+       final |      15 |    1402 |       49 |     13 |    48 |    +0.0% | -106.281 |    -3598.8 |  -105329.8 |   3233 | clock_gate_split_2094/ENA
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Hold repair then found 1,360 endpoints and inserted 2,136 buffers in 1,650 s.
+The incremental route of the changed nets could not remove the overflow that
+they left, and the stage stopped after an hour without a database:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 2136 hold buffers.
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The stage now ends the incremental route with ``-allow_congestion`` and routes
+the repaired design globally again in full, with the congestion rounds of the
+first route.

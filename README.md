@@ -15,12 +15,17 @@ The routed design of the first full pass (OpenROAD's routing view, scaled):
 the SRAMs at the west and east ends, the pins along the north and south edges
 and the AHB pins on the west edge.
 
-**Status: not signed off.** The first full pass has taken the RTL of commit
-cf75993 through scan, the clock tree, routing, fill and GDS, and the whole
-sign-off run in modes `func` and `shift` gave SIGNOFF FAIL: 21 checks pass
-(drc, lvs, routing, ir, power, gatesim and equiv among them), and slack,
-clocks, electrical and rtl fail (`runs/first_full_pass.rst`). The RTL is
-frozen at cf75993.
+**Status: not signed off.** The first full pass took the RTL of commit cf75993
+through scan, the clock tree, routing, fill and GDS, and its whole sign-off run
+in modes `func` and `shift` gave SIGNOFF FAIL: 21 checks pass (drc, lvs,
+routing, ir, power, gatesim and equiv among them), and slack, clocks,
+electrical and rtl fail (`runs/first_full_pass.rst`). A threshold-swap ECO on
+its routed database took setup from -306.2 to -57.3 ps on fresh extraction
+without touching a wire (`runs/eco_threshold.rst`). The second pass, with the
+clock gates split to the leaves, the fitted wire RC, repair at the tree and at
+global route, and the synthesis that keeps every register's RTL name, has run
+to global route (`runs/second_pass.rst`); its detailed route had not started
+when these figures were written. The RTL is frozen at cf75993.
 
 ## Test command
 
@@ -36,7 +41,14 @@ the four-state check, the clock report, utilization, SLVT share, floorplan and
 MAC-region congestion. By the stage times of the first full pass it takes
 about four and a half hours on eight threads, twelve in detailed routing, with
 about 49 GB of memory at its peak; it has not yet run from a clean checkout to
-its end.
+its end, and it does not yet run the ECO stage.
+
+Other targets: `make handoff` builds the hand-off views into `build/handoff`
+and reads each back with its consumer (`doc/integration.rst`),
+`make eco-threshold` runs the threshold-swap ECO on a routed database,
+`make wire-rc` fits the estimates' wire RC to a routed database, and
+`make unit-sizes` writes each unit's share of the cells. `VARIANT=NAME` picks
+the flow variant in `build/flow`.
 
 ## Targets against results
 
@@ -109,32 +121,61 @@ buffer and save and restore control hold most of the excess.
 - Scan shift simulation (`scripts/scan_shift.sh`, passing on the final
   database), clock report (`scripts/clock_report.tcl`), the four-state check
   (`make check-x`), each seen to fail on its bad input; coverage in CI.
+- The save and restore line goals (90 cycles each at one round unit) and the
+  die-area goal are met (`signoff run --only lock,design,bench,placement,goals`
+  on the first full pass's database); the specification gives the planned size
+  beside the measured one, by unit.
+- Wire RC of the estimates fitted to the extracted routed database
+  (`runs/wire_rc.rst`).
+- Clock tree: gates split to the leaves, SRAM clocks hung by arrival, early
+  leaves padded, scan chains reordered by leaf. On the first pass's placement
+  the registers of `clk` spread over 46.6 ps against 102.3 ps, every port group
+  and SRAM lies within 28.1 ps of the mean, and the hold misses before repair
+  fell from 5,998 to 1,644 (`runs/clock_tree_leaves.rst`).
+- Synthesis that keeps every register's RTL name; the `rtl` check passes on its
+  netlist (`runs/rtl_check.rst`).
+- Threshold-swap ECO on a routed database with no rerouting
+  (`runs/eco_threshold.rst`).
+- Hand-off views with a read-back of each by its consumer, and the chip
+  integration notes with generated pin orders (`doc/integration.rst`); the
+  views so far come from the first full pass, which is not signed off.
 
 ## Open
 
-- Setup at SS: -306 ps after routing, against -9.1 ps after the tree on
-  placement estimates. The flow repairs nothing after the tree stage: repair
-  at global route is off (its hold repair takes hours on routed parasitics
-  and crashed the router on placement estimates), and the ECO stage on the
-  routed database (`flow/eco.tcl`, `make eco`) has not yet run to its end.
-  Five arrangements stopped inside the resizer (signal 11 or RSZ-0074); the
-  sixth repaired setup by sizing and threshold swaps alone from -306.2 ps to
-  -10.0 ps (71 endpoints) and hold from -89.5 ps to +1.3 ps, by the
-  resizer's own figures before routing; the detailed routing of its 14,542
-  changed nets, its final report and a sign-off run on it are still to come
-  (`runs/first_full_pass.rst`).
-  The worst paths run from late clock-gate branches into SRAM inputs, whose
-  clocks hang above the leaves. Setup repair at global route comes next.
-- Hold at every corner (-93 ps at FF), the port-register skew (54.1 ps against
-  47.05) and the clock-pin slew (243 ps against 60). Moving the north port
-  registers after the tree brought them to +40.6 ps but tripled the hold
-  buffers (`runs/clock_tree.rst`); the long clock leaf wires are not yet
-  understood.
-- Signal slew and capacitance: no design repair after the tree stage.
-- `rtl`: two registers' next states differ from the RTL and one SRAM enable
-  is undecided; the netlist's register names for a 2-D array make the pairing
-  doubtful, and the cause is not found. Gate-level simulation of the bench
-  passes.
+- Setup at SS. The first full pass routed at -306.2 ps; the threshold ECO
+  brought that database to -57.3 ps (386 failing paths) on fresh extraction.
+  With the wire RC fitted to the routed database (`runs/wire_rc.rst`), the
+  second pass reads -156.2 ps after the tree and -106.3 ps after repair at
+  global route (3,233 endpoints). Its worst paths are structural and no sizing
+  closes them: the synchronized core reset fans out through eight buffer levels
+  into the clock-gate enables, and node-cache paths of twenty gates end at the
+  SRAM write data and the way state. A register stage at the node SRAM inputs
+  and a pipelined reset fan-out are RTL and architecture changes, not yet made.
+- Hold after routing. The second pass closed hold at the tree stage (+6.8 ps,
+  7,216 buffers), read -76.4 ps on global-route parasitics, and was repairing
+  its 1,360 endpoints there when these figures were written; each buffer
+  reroutes its nets, at about 15 endpoints a minute.
+- Port-register skew and clock-pin slew on a routed database: the tree of the
+  second pass keeps the port groups within 40.0 ps of the mean (limit 47.05)
+  on placement estimates; no routed figure yet.
+- Signal slew and capacitance after routing: the tree and global-route stages
+  now repair them (39 slew misses left after the tree in the second pass).
+- `rtl`: the synthesis script now keeps every register's RTL name, and the
+  check passes on its netlist (`runs/rtl_check.rst`); the routed database of the
+  first full pass keeps the old names, so the two rows stay in
+  `signoff/pending` until a routed database of the new synthesis is signed.
+- Floorplan: the node SRAM channels are wider and placement spreads to 45%, but
+  the logic of node banks 0 and 1 stays about 50 um from their pins and the
+  staging unit's logic about 200 um from its SRAMs (`runs/second_pass.rst`).
+- Detailed routing time and memory: 2 h 40 min and 48.9 GB on twelve threads in
+  the first pass; not yet measured on the second pass's spread placement.
+  Limiting the allocator's arenas (`MALLOC_ARENA_MAX=2`) slowed pin access
+  more than twofold and was dropped.
+- The full ECO mode (sizing and hold buffers with detailed rerouting of the
+  changed nets) has not run to its end; `make signoff` does not run an ECO.
+- The flow's constraints bound `rst_n` and `hresetn` by `set_max_delay` from
+  the reference register's clock arrival, which makes the bound tighter than
+  941 ps reads; noted in the hand-off notes, not changed.
 - Three mutants survive the bench: the restore lane's step compare, which is
   equivalent at the ports, and the node cache's save-window guard and its fail
   event, which change only timing that the specification leaves free (reasons
@@ -142,7 +183,7 @@ buffer and save and restore control hold most of the excess.
   by the bench run `tamper` (R21).
 - `make check-cases` (each project check fails on its bad input) and
   `make unit` run outside CI; `make signoff` has not run from a clean checkout
-  to its end.
+  to its end. Release 1.0 waits for the closure work.
 
 ## Layout of the repository
 
