@@ -113,15 +113,22 @@ eco:
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
-# threshold swaps only, on the filled database; no routing
+# threshold swaps only, on the filled database, in rounds against fresh extraction; no routing
+ECO_THRESHOLD_ROUNDS = 2
 .PHONY: eco-threshold
 eco-threshold:
 	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/nilgai_cse/eco $(FLOW_WORK)/reports/asap7/nilgai_cse/eco
 	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
-	env ECO_INPUT=$(RESULTS)/6_1_fill.odb ECO_MODE=threshold $(ECO_ORFS) NUM_CORES=$(ROUTE_THREADS) run \
-		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(ECO_RESULTS)/6_1_fill.odb
+	for round in $$(seq $(ECO_THRESHOLD_ROUNDS)); do \
+		swaps=$(ECO_RESULTS)/eco_swaps_$$round.txt; \
+		env ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=threshold ECO_SWAPS=$$swaps $(ECO_ORFS) \
+			NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
+		test -f $$swaps || exit 1; \
+		test -s $$swaps || break; \
+		env DESIGN_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SWAPS=$$swaps $(OPENROAD) flow/eco_apply.tcl || exit 1; \
+	done
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
 flow-clean:

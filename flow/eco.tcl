@@ -60,46 +60,32 @@ log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.
 eco_extract eco_before
 eco_report "routed database, extracted parasitics"
 
-# Threshold mode: setup repaired by swapping cells to their SLVT twins only, in rounds against fresh extraction. A
-# twin has the same footprint and pins, so the routed wires stay as they are and the fill needs no change; the
-# stage starts from the filled database and ends without detailed routing. The global route above is still needed:
-# a swap calls the router's callbacks, which crash when it has not run (signal 11 in GlobalRouter::addDirtyNet).
-proc eco_threshold_round {round} {
+# Threshold mode: the swaps to SLVT twins that setup repair picks against the extracted parasitics are written to
+# ECO_SWAPS, and flow/eco_apply.tcl makes them on the database in a session of its own. A twin has the same
+# footprint and pins, so no wire and no filler changes. The swaps are not written from this session: the resizer
+# needs the global route set up above (a swap without it crashed in GlobalRouter::addDirtyNet), and the router then
+# takes the wires of every net on a swapped cell as dirty; ending its incremental route left 5,083 nets open.
+if {[env_var_equals ECO_MODE threshold]} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getMaster]
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
   repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
     -skip_buffer_removal -skip_last_gasp -repair_tns 100 -verbose
-  global_route -end_incremental
+  set swaps [open $::env(ECO_SWAPS) w]
   set swapped 0
   foreach inst [$block getInsts] {
     set old [dict get $before [$inst getName]]
-    set new [$inst getMaster]
-    if {$old eq $new} {
-      continue
-    }
-    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-      error "eco: [$inst getName] changed footprint from [$old getName] to [$new getName]"
-    }
-    incr swapped
-  }
-  puts "eco: round $round, $swapped cells swapped to another threshold, footprints unchanged"
-  eco_extract eco_round_$round
-  eco_report "after threshold round $round, extracted parasitics"
-  return $swapped
-}
-
-if {[env_var_equals ECO_MODE threshold]} {
-  for {set round 1} {$round <= $::env(ECO_THRESHOLD_ROUNDS)} {incr round} {
-    if {[sta::worst_slack_cmd max] >= 0 || [eco_threshold_round $round] == 0} {
-      break
+    set new [[$inst getMaster] getName]
+    if {$old ne $new} {
+      puts $swaps [list [$inst getName] $old $new]
+      incr swapped
     }
   }
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  close $swaps
+  puts "eco: $swapped threshold swaps written to $::env(ECO_SWAPS)"
 } else {
 
   # instances with their masters and places, and nets with their pins, before repair

@@ -1,23 +1,20 @@
 Threshold ECO on the routed database
 ====================================
 
-``make eco-threshold VARIANT=base ROUTE_THREADS=4`` ran ``flow/eco.tcl`` in
-its threshold mode on the filled, routed database of the first full pass
-(``base/6_1_fill.odb``, flow 1fd4fb7, RTL cf75993), at the flow of commit
-fd9d606 less the rounds (one round, written into variant ``eco``). The
-flow's final report then extracted the result and read it into each corner.
-
-Method
-------
-
 Every LVT cell of the platform has an SLVT twin with the same footprint and
-pins, so a swap changes neither the routing nor the fill. The stage extracts
-the routed database with the platform's rules, reads the result into both
+pins, so swapping a cell to its twin changes neither the routing nor the fill.
+The threshold mode of ``flow/eco.tcl`` (``make eco-threshold``) extracts the
+routed, filled database with the platform's rules, reads the result into both
 corners, and runs ``repair_timing -setup`` with the threshold swap as its only
-move. A check after the repair stops the stage if any swapped cell changed its
-footprint. The global route is set up first (pin access 882 s, routing 10 s on
-the existing guides), because a swap calls the router's callbacks, and the
-first attempt without it stopped on the first swap:
+move. Both runs below started from the first full pass (``base/6_1_fill.odb``,
+flow 1fd4fb7, RTL cf75993).
+
+First run: the swaps opened 5,083 nets
+--------------------------------------
+
+The first run (flow of commit fd9d606, one round) wrote the database from the
+session that ran the resizer. A swap calls the global router's callbacks, and
+without a global route the first swap stopped the session:
 
 .. code-block:: text
 
@@ -27,47 +24,37 @@ first attempt without it stopped on the first swap:
     4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
     6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
 
-Result
-------
+With the global route set up first (pin access 882 s, routing 10 s on the
+existing guides) and the repair between ``global_route -start_incremental`` and
+``-end_incremental``, the run swapped 1,183 cells:
 
 .. code-block:: text
 
    eco: routed database, extracted parasitics, 3728 setup and 2137 hold paths with negative slack
-       final |       0 |    1183 |        0 |      0 |     0 |    +0.0% | -152.682 |    -7855.9 |   -34789.3 |   1460 | u_node_cache.g_bank\[1\].u_nodes.u_ram/wd_in[108]
    eco: 1183 cells swapped to another threshold, footprints unchanged
    eco: after the threshold swaps, extracted parasitics, 386 setup and 2294 hold paths with negative slack
 
-.. list-table::
-   :header-rows: 1
+The final report then read -57.25 ps of setup and -88.19 ps of hold, but the
+whole sign-off run on that database showed why: ending the incremental route
+had taken the wires of the nets on the swapped cells, and the extraction gave
+those nets no parasitics, so the timing does not count.
 
-   * -
-     - before (first full pass)
-     - after one round
-   * - setup WNS at SS (ps)
-     - -306.16
-     - -57.25
-   * - setup TNS at SS (ns)
-     - -248.7
-     - -5.98
-   * - paths failing setup
-     - 3,728
-     - 386
-   * - hold WNS at FF (ps)
-     - -93.34
-     - -88.19
-   * - SLVT cells
-     - 0.6%
-     - 1.5%
+.. code-block:: text
 
-The resizer's own figure (-152.7 ps) is far below the extraction's because it
-estimates again every net whose driver it swaps, with the fitted wire RC, and
-those estimates exceed the extracted values on the short nets that dominate
-(run record "Wire RC calibration"); a second round against fresh extraction
-starts from the extracted figures, and the stage now runs
-``ECO_THRESHOLD_ROUNDS`` rounds (2). The worst path after the round runs from
-a scan flop of the save unit through eleven gates into ``u_save.window_q[2]``
-(-57.3 ps); hold is unchanged, since a swap to a faster threshold can only
-shorten paths, and hold needs buffers and therefore rerouting.
+   fail opens: 5083 of 123162 nets open: l2_rq_ctx[2] (hold23989/A on M1 at 117.865 102.402 um does not reach port l2_rq_ctx[2]), ...
+   fail gds/wires: 23 wires, vias or pins of the database are missing from the GDS
+   fail SS: 5083 of 123153 loaded nets have no or partial parasitics (unrouted or open?)
 
-Not run on this database: the whole sign-off run (started separately, see
-``runs/runs.rst``), and a second round.
+That sign-off run was stopped once ``lvs`` and ``parasitics`` had failed.
+
+Second form
+-----------
+
+A swap made by ``swapMaster`` in a session that has read only the database
+neither crashes nor touches a wire (tried on three cells of the first pass's
+database). The resizer's session now only writes the swaps it picks to a file,
+and ``flow/eco_apply.tcl`` makes them on the database in a session of its own,
+checking each instance's old master and the twin's footprint. ``make
+eco-threshold`` runs ``ECO_THRESHOLD_ROUNDS`` rounds (2), each against fresh
+extraction, then the flow's final report and GDS. Its run on the first pass's
+database is recorded below once it has ended.

@@ -77,12 +77,12 @@ Runs
      - router 0; sign-off drc 0 in the rules judged
      - 17,776 cells and 10,486 SRAMs
    * - eco_threshold on the first full pass (fd9d606, one round)
-     - threshold swaps on the routed database, final report
-     - -57.25
-     - -5.98
-     - -88.19
+     - threshold swaps, final report; 5,083 nets left open
+     - -57.25, not valid (open nets have no parasitics)
+     - -5.98, not valid
+     - -88.19, not valid
      - 0
-     - unchanged wires
+     - sign-off lvs: 5,083 opens, 23 shapes missing from the GDS
      - 1,183 cells swapped, no area change
    * - clock_tree_leaves trials on the first pass's placement (4608d7a)
      - clock tree, before repair

@@ -20,8 +20,9 @@ through scan, the clock tree, routing, fill and GDS, and its whole sign-off run
 in modes `func` and `shift` gave SIGNOFF FAIL: 21 checks pass (drc, lvs,
 routing, ir, power, gatesim and equiv among them), and slack, clocks,
 electrical and rtl fail (`runs/first_full_pass.rst`). A threshold-swap ECO on
-its routed database took setup from -306.2 to -57.3 ps on fresh extraction
-without touching a wire (`runs/eco_threshold.rst`). The second pass, with the
+its routed database is written (`runs/eco_threshold.rst`); its first run left
+5,083 nets open, so its timing figures do not count, and its second form is
+being checked. The second pass, with the
 clock gates split to the leaves, the fitted wire RC, repair at the tree and at
 global route, and the synthesis that keeps every register's RTL name, has run
 to global route (`runs/second_pass.rst`); its detailed route had not started
@@ -134,17 +135,15 @@ buffer and save and restore control hold most of the excess.
   fell from 5,998 to 1,644 (`runs/clock_tree_leaves.rst`).
 - Synthesis that keeps every register's RTL name; the `rtl` check passes on its
   netlist (`runs/rtl_check.rst`).
-- Threshold-swap ECO on a routed database with no rerouting
-  (`runs/eco_threshold.rst`).
 - Hand-off views with a read-back of each by its consumer, and the chip
   integration notes with generated pin orders (`doc/integration.rst`); the
   views so far come from the first full pass, which is not signed off.
 
 ## Open
 
-- Setup at SS. The first full pass routed at -306.2 ps; the threshold ECO
-  brought that database to -57.3 ps (386 failing paths) on fresh extraction.
-  With the wire RC fitted to the routed database (`runs/wire_rc.rst`), the
+- Setup at SS. The first full pass routed at -306.2 ps. The threshold ECO's
+  first run reported -57.3 ps, but it had opened 5,083 nets and the figure
+  does not count (`runs/eco_threshold.rst`). With the wire RC fitted to the routed database (`runs/wire_rc.rst`), the
   second pass reads -156.2 ps after the tree and -106.3 ps after repair at
   global route (3,233 endpoints). Its worst paths are structural and no sizing
   closes them: the synchronized core reset fans out through eight buffer levels
