@@ -56,5 +56,40 @@ database). The resizer's session now only writes the swaps it picks to a file,
 and ``flow/eco_apply.tcl`` makes them on the database in a session of its own,
 checking each instance's old master and the twin's footprint. ``make
 eco-threshold`` runs ``ECO_THRESHOLD_ROUNDS`` rounds (2), each against fresh
-extraction, then the flow's final report and GDS. Its run on the first pass's
-database is recorded below once it has ended.
+extraction, then the flow's final report and GDS.
+
+Its run on the first pass's database (flow of commit 6987821, three threads)
+picked the same 1,183 swaps in its first round, and ``eco_apply.tcl`` made
+them. The second round's extraction of the result gave:
+
+.. code-block:: text
+
+   eco_apply: 1183 cells swapped
+   worst slack max -152.68
+   worst slack min -89.48
+   tns max -34789.57
+   eco: routed database, extracted parasitics, 1460 setup and 2141 hold paths with negative slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted, both corners loaded
+     - first full pass
+     - after one round of swaps
+   * - setup WNS at SS (ps)
+     - -306.16
+     - -152.68
+   * - setup TNS (ns)
+     - -248.7
+     - -34.8
+   * - paths failing setup
+     - 3,728
+     - 1,460
+   * - hold WNS at FF (ps)
+     - -93.34
+     - -89.48
+
+The second round was stopped before it wrote its swaps, to leave the memory to
+the second pass's detailed route (38.6 GB), so neither the final report nor a
+sign-off run has yet been made on this database, and its wires have not yet
+been checked by sign-off's ``lvs``.

@@ -84,6 +84,14 @@ Runs
      - 0
      - sign-off lvs: 5,083 opens, 23 shapes missing from the GDS
      - 1,183 cells swapped, no area change
+   * - eco_threshold on the first full pass (6987821, swaps made in a session of their own)
+     - one round of threshold swaps, extracted in the next round's session
+     - -152.68
+     - -34.8
+     - -89.48
+     - 0
+     - not yet checked
+     - 1,183 cells swapped, no area change
    * - clock_tree_leaves trials on the first pass's placement (4608d7a)
      - clock tree, before repair
      - see the record

@@ -89,3 +89,41 @@ they left, and the stage stopped after an hour without a database:
 The stage now ends the incremental route with ``-allow_congestion`` and routes
 the repaired design globally again in full, with the congestion rounds of the
 first route.
+
+The stage with that change (flow of commit 9602d5c) ran to its end in 66 min
+on eight threads: setup repair on the worst fifth (896 s), hold repair with
+2,136 buffers (1,521 s), and the full global route of the repaired design with
+no overflow:
+
+.. code-block:: text
+
+   Total          6858522       2207406           32.18%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1516186 um
+   worst slack max -110.58
+   worst slack min -21.40
+   tns max -125613.62
+   slew misses 77, capacitance misses 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - on global-route parasitics
+     - before repair
+     - after repair and the second route
+   * - setup WNS at SS (ps)
+     - -222.8
+     - -110.6
+   * - setup TNS (ns)
+     - -257.0
+     - -125.6
+   * - hold WNS (ps)
+     - -76.4
+     - -21.4
+   * - slew misses
+     - not counted
+     - 77
+
+Global wire grew from 1,395,664 um in the first pass to 1,516,186 um, with the
+cells spread to 45% and 9,352 hold buffers (7,216 at the tree, 2,136 at global
+route). Detailed routing started from
+this database on twelve threads.

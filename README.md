@@ -21,8 +21,9 @@ in modes `func` and `shift` gave SIGNOFF FAIL: 21 checks pass (drc, lvs,
 routing, ir, power, gatesim and equiv among them), and slack, clocks,
 electrical and rtl fail (`runs/first_full_pass.rst`). A threshold-swap ECO on
 its routed database is written (`runs/eco_threshold.rst`); its first run left
-5,083 nets open, so its timing figures do not count, and its second form is
-being checked. The second pass, with the
+5,083 nets open, so its figures do not count, and its second form took setup
+from -306.2 to -152.7 ps (extracted) with 1,183 swaps, before any sign-off
+check of its wires. The second pass, with the
 clock gates split to the leaves, the fitted wire RC, repair at the tree and at
 global route, and the synthesis that keeps every register's RTL name, has run
 to global route (`runs/second_pass.rst`); its detailed route had not started
@@ -143,7 +144,8 @@ buffer and save and restore control hold most of the excess.
 
 - Setup at SS. The first full pass routed at -306.2 ps. The threshold ECO's
   first run reported -57.3 ps, but it had opened 5,083 nets and the figure
-  does not count (`runs/eco_threshold.rst`). With the wire RC fitted to the routed database (`runs/wire_rc.rst`), the
+  does not count; its second form reached -152.7 ps on extraction
+  (`runs/eco_threshold.rst`). With the wire RC fitted to the routed database (`runs/wire_rc.rst`), the
   second pass reads -156.2 ps after the tree and -106.3 ps after repair at
   global route (3,233 endpoints). Its worst paths are structural and no sizing
   closes them: the synchronized core reset fans out through eight buffer levels
