@@ -127,3 +127,119 @@ Global wire grew from 1,395,664 um in the first pass to 1,516,186 um, with the
 cells spread to 45% and 9,352 hold buffers (7,216 at the tree, 2,136 at global
 route). Detailed routing started from
 this database on twelve threads.
+
+Detailed route
+--------------
+
+Detailed routing ran on twelve threads from that global route (flow of commit
+9602d5c) and reached no violation after seven rounds, with no antenna
+violation. Routing took 53 min 5 s (2 h 40 min in the first pass) and the stage
+58 min 47 s, with pin access 3 min 43 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - violations after it, first pass
+     - time, first pass
+     - violations after it, second pass
+     - time, second pass
+   * - 1
+     - 38,893
+     - 39 min 15 s
+     - 34,436
+     - 17 min 11 s
+   * - 2
+     - 5,410
+     - 53 min 36 s
+     - 4,416
+     - 20 min 22 s
+   * - 3
+     - 3,794
+     - 32 min 0 s
+     - 2,760
+     - 9 min 59 s
+   * - 4
+     - 113
+     - 18 min 3 s
+     - 54
+     - 4 min 28 s
+   * - 5 and later
+     - 7, 4, 2, 2, 0
+     - 16 min 47 s
+     - 3, 3, 0
+     - 58 s
+
+The first round still leaves most of its violations on M2 beside the rails:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0      0   1745      0    238      0    221      0      7      0      7      0      1
+   Metal Spacing      113      0    812      0   1656      0    419      0     36      0     41      0      3
+   Short                0      1   2508    116    631     52    541     25    194     17    238     12     11
+   eolKeepOut           0      0  11260      0    885      0    835      0     78      0     48      0      3
+
+Spreading the cells cut each round's time by half or more, but not the memory:
+the stage peaked at 46.4 GB (48,685,912 kB) on twelve threads, against 48.9 GB
+in the first pass, at the edge of the machine's 47 GB; no swap was used. The
+memory follows the thread count and the design, so ``make signoff`` needs
+fewer routing threads to stay in memory with room to spare; that is not yet
+measured.
+
+Final report
+------------
+
+Fill, the final report with the extracted parasitics read into each corner,
+and GDS followed (12 min). On the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted, each corner
+     - first full pass
+     - second pass
+   * - setup WNS at SS (ps)
+     - -306.16
+     - -116.43
+   * - setup TNS at SS (ns)
+     - -248.7
+     - -96.1
+   * - hold WNS at FF (ps)
+     - -93.34
+     - -25.01
+
+The worst setup path runs from ``u_node_cache.word_high`` through sixteen gates
+of the counter increment into the write data of node bank 3, and loses 98 ps
+to the clocks: the launching register sits behind a split gate whose routed
+output took 78.5 ps, while the SRAM's clock, balanced to the mean on placement
+estimates, arrives at 354.6 ps:
+
+.. code-block:: text
+
+   78.5  427.5 ^ clock_gate_split_1954/GCLK (ICGx2_ASAP7_75t_L)
+   25.0  452.5 ^ clock_balance_415/Y (BUFx12_ASAP7_75t_L)
+   ...
+   34.1 1353.9 v _120569_/Y (OAI21x1_ASAP7_75t_L)
+    3.4 1357.3 v u_node_cache.g_bank[3].u_nodes.u_ram/wd_in[54] (fakeram_256x128)
+   32.8 1293.4 ^ clock_balance_566/Y (BUFx12_ASAP7_75t_L)
+    2.2 1295.6 ^ u_node_cache.g_bank[3].u_nodes.u_ram/clk (fakeram_256x128)
+        -116.4   slack (VIOLATED)
+
+The worst hold path at FF is a scan input between two flops of
+``u_node_cache.fill_beat`` on different gates, whose routed clocks differ by
+89 ps (a gate's output at 13.9 ps on one, 46.2 ps on the other, and a loaded
+upper buffer at 63.4 ps):
+
+.. code-block:: text
+
+   13.9  202.7 ^ clock_gate_split_1826/GCLK (ICGx2_ASAP7_75t_L)
+  ...
+   63.4  227.5 ^ clkbuf_5_14__f_clk/Y (BUFx12_ASAP7_75t_L)
+   46.2  304.9 ^ clock_gate_split_756/GCLK (ICGx2_ASAP7_75t_L)
+        -25.0   slack (VIOLATED)
+
+So after routing the split gates' own outputs spread the arrivals again: the
+gates drive their registers with no buffer, and ``ICGx2`` delays range from
+about 14 to 79 ps on routed wires. The balancing that pads early leaves reads
+placement estimates only.

@@ -9,25 +9,26 @@ partition, in a 4:1 strip between the L2 slice (north) and the frame-buffer
 partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 1.0625 GHz.
 
-![routed design](runs/routed.png)
-
-The routed design of the first full pass (OpenROAD's routing view, scaled):
-the SRAMs at the west and east ends, the pins along the north and south edges
-and the AHB pins on the west edge.
-
 **Status: not signed off.** The first full pass took the RTL of commit cf75993
 through scan, the clock tree, routing, fill and GDS, and its whole sign-off run
 in modes `func` and `shift` gave SIGNOFF FAIL: 21 checks pass (drc, lvs,
 routing, ir, power, gatesim and equiv among them), and slack, clocks,
-electrical and rtl fail (`runs/first_full_pass.rst`). A threshold-swap ECO on
-its routed database is written (`runs/eco_threshold.rst`); its first run left
-5,083 nets open, so its figures do not count, and its second form took setup
-from -306.2 to -152.7 ps (extracted) with 1,183 swaps, before any sign-off
-check of its wires. The second pass, with the
-clock gates split to the leaves, the fitted wire RC, repair at the tree and at
-global route, and the synthesis that keeps every register's RTL name, has run
-to global route (`runs/second_pass.rst`); its detailed route had not started
-when these figures were written. The RTL is frozen at cf75993.
+electrical and rtl fail (`runs/first_full_pass.rst`). The second pass (flow of
+commit 9602d5c, same RTL) splits the clock gates to the leaves, estimates wires
+with the fitted RC, repairs at the tree and at global route, keeps every
+register's RTL name in synthesis, and routes in 53 minutes instead of 2 h 40
+min; its final report reads -116.4 ps of setup at SS and -25.0 ps of hold at FF
+on the extracted parasitics, against -306.2 and -93.3 ps
+(`runs/second_pass.rst`). Its whole sign-off run had not ended when these
+figures were written. A threshold-swap ECO on the first pass took setup from
+-306.2 to -152.7 ps without a routing change (`runs/eco_threshold.rst`). The
+RTL is frozen at cf75993.
+
+![routed second pass](runs/second_pass_routed.png)
+
+The routed design of the second pass (OpenROAD's routing view, scaled): the
+node SRAMs at the west end, the staging and MAC-buffer SRAMs at the east end,
+the pins along the north and south edges and the AHB pins on the west edge.
 
 ## Test command
 
@@ -61,12 +62,12 @@ of `runs/first_full_pass.rst`, whose figures are in `runs/signoff.csv`.
 
 | target | specification | result | run, commit of the flow |
 |---|---|---|---|
-| core clock at SS, setup | no negative slack | -306.2 ps routed, 3,728 endpoints (TT +1.4 ps, FF +168.6 ps); -9.1 ps after the tree on placement estimates | sign-off run of the first full pass, 1fd4fb7 |
-| hold, every corner | no negative slack | -80.4 ps (SS), -84.4 ps (TT), -93.3 ps (FF), 2,199 endpoints at FF | same |
+| core clock at SS, setup | no negative slack | -306.2 ps routed, 3,728 endpoints (TT +1.4 ps, FF +168.6 ps); second pass -116.4 ps (TNS -96.1 ns) in the flow's final report | sign-off run of the first full pass, 1fd4fb7; final report of the second pass, 9602d5c |
+| hold, every corner | no negative slack | -80.4 ps (SS), -84.4 ps (TT), -93.3 ps (FF), 2,199 endpoints at FF; second pass -25.0 ps at FF in the final report | same |
 | port registers near the mean clock arrival | within 5% of the period, 47.05 ps (sign-off `clocks`) | 54.1 ps at SS, 64 of 706 port registers over | same |
 | clock-pin slew | at most 60 ps at TT | 243.4 ps, 105 pins over | same |
 | signal slew and capacitance | Liberty limits | 408 pins over slew at SS (worst 699 ps), 5 over capacitance | same |
-| RTL against netlist | every register equal | 2 registers differ, 1 SRAM enable undecided (`rtl`) | same |
+| RTL against netlist | every register equal | 2 registers differ, 1 SRAM enable undecided (`rtl`); every item passes on the synthesis of 503efba | same; `runs/rtl_check.rst` |
 | DRC, LVS, routing, antennas | clean | router 0; sign-off drc 0 in the rules judged; lvs and routing pass; no antenna violation (the kit has no antenna rules at sign-off) | same |
 | IR drop | sign-off `ir` | 1.25% (8.7 mV), pass | same |
 | power, bench workload at TT | reported | 79.4 mW, 62.9 mW of it in the SRAMs | same |
@@ -142,23 +143,23 @@ buffer and save and restore control hold most of the excess.
 
 ## Open
 
-- Setup at SS. The first full pass routed at -306.2 ps. The threshold ECO's
-  first run reported -57.3 ps, but it had opened 5,083 nets and the figure
-  does not count; its second form reached -152.7 ps on extraction
-  (`runs/eco_threshold.rst`). With the wire RC fitted to the routed database (`runs/wire_rc.rst`), the
-  second pass reads -156.2 ps after the tree and -106.3 ps after repair at
-  global route (3,233 endpoints). Its worst paths are structural and no sizing
-  closes them: the synchronized core reset fans out through eight buffer levels
-  into the clock-gate enables, and node-cache paths of twenty gates end at the
-  SRAM write data and the way state. A register stage at the node SRAM inputs
-  and a pipelined reset fan-out are RTL and architecture changes, not yet made.
-- Hold after routing. The second pass closed hold at the tree stage (+6.8 ps,
-  7,216 buffers), read -76.4 ps on global-route parasitics, and was repairing
-  its 1,360 endpoints there when these figures were written; each buffer
-  reroutes its nets, at about 15 endpoints a minute.
-- Port-register skew and clock-pin slew on a routed database: the tree of the
-  second pass keeps the port groups within 40.0 ps of the mean (limit 47.05)
-  on placement estimates; no routed figure yet.
+- Setup at SS: -116.4 ps routed in the second pass (final report). The
+  threshold ECO's first run reported -57.3 ps on the first pass, but it had
+  opened 5,083 nets and the figure does not count; its second form reached
+  -152.7 ps there (`runs/eco_threshold.rst`), and its run on the second pass
+  had not ended when these figures were written. The worst paths are
+  structural: node-cache paths of sixteen to twenty gates into the SRAM write
+  data and the way state, and the synchronized core reset fanning out through
+  eight buffer levels into the clock-gate enables. A register stage at the node
+  SRAM inputs and a pipelined reset fan-out are RTL and architecture changes,
+  not yet made.
+- Hold and skew after routing: the split gates drive their registers with no
+  buffer, and their routed delays range from about 14 to 79 ps, which costs
+  98 ps on the worst setup path and gives the worst hold miss (-25.0 ps, a scan
+  input between two gates). Hold repair at global route takes 25 minutes
+  (2,136 buffers), since each buffer reroutes its nets.
+- Port-register skew and clock-pin slew on the routed second pass: sign-off
+  `clocks` had not reported when these figures were written.
 - Signal slew and capacitance after routing: the tree and global-route stages
   now repair them (39 slew misses left after the tree in the second pass).
 - `rtl`: the synthesis script now keeps every register's RTL name, and the
@@ -168,10 +169,11 @@ buffer and save and restore control hold most of the excess.
 - Floorplan: the node SRAM channels are wider and placement spreads to 45%, but
   the logic of node banks 0 and 1 stays about 50 um from their pins and the
   staging unit's logic about 200 um from its SRAMs (`runs/second_pass.rst`).
-- Detailed routing time and memory: 2 h 40 min and 48.9 GB on twelve threads in
-  the first pass; not yet measured on the second pass's spread placement.
-  Limiting the allocator's arenas (`MALLOC_ARENA_MAX=2`) slowed pin access
-  more than twofold and was dropped.
+- Detailed routing memory: the second pass routed in 53 min (2 h 40 min in the
+  first pass) but still peaked at 46.4 GB on twelve threads, at the edge of the
+  machine; `make signoff` needs fewer routing threads to stay in memory, not
+  yet measured. Limiting the allocator's arenas (`MALLOC_ARENA_MAX=2`) slowed
+  pin access more than twofold and was dropped.
 - The full ECO mode (sizing and hold buffers with detailed rerouting of the
   changed nets) has not run to its end; `make signoff` does not run an ECO.
 - The flow's constraints bound `rst_n` and `hresetn` by `set_max_delay` from
