@@ -116,6 +116,14 @@ Runs
      - 0 (32.2% used)
      - not yet run
      - not reported
+   * - second_pass (p2), global route with the second full route (9602d5c), detailed route, final report
+     - GDS
+     - -110.6 on global route after repair; -116.43 extracted
+     - -125.6; -96.1 extracted
+     - -21.4 on global route; -25.01 extracted (FF)
+     - 0 (32.18% used)
+     - router 0 after seven rounds (34,436 after the first), 53 min on twelve threads, peak 46.4 GB
+     - not reported
 
 CI
 --
