@@ -19,8 +19,12 @@ with the fitted RC, repairs at the tree and at global route, keeps every
 register's RTL name in synthesis, and routes in 53 minutes instead of 2 h 40
 min; its final report reads -116.4 ps of setup at SS and -25.0 ps of hold at FF
 on the extracted parasitics, against -306.2 and -93.3 ps
-(`runs/second_pass.rst`). Its whole sign-off run had not ended when these
-figures were written. A threshold-swap ECO on the first pass took setup from
+(`runs/second_pass.rst`). Its whole sign-off run, not ended when these figures
+were written, has so far passed lvs, parasitics, equiv, crossings and the
+bench, and its `slack` check reads -116.4 ps of setup at SS with 3,102
+endpoints and hold misses at 47 endpoints at FF (-25.0 ps), against 2,199 in
+the first pass; `electrical` counts 92 slew pins at SS and no capacitance
+miss. A threshold-swap ECO on the first pass took setup from
 -306.2 to -152.7 ps without a routing change (`runs/eco_threshold.rst`). The
 RTL is frozen at cf75993.
 
