@@ -93,3 +93,63 @@ The second round was stopped before it wrote its swaps, to leave the memory to
 the second pass's detailed route (38.6 GB), so neither the final report nor a
 sign-off run has yet been made on this database, and its wires have not yet
 been checked by sign-off's ``lvs``.
+
+On the second pass
+------------------
+
+``make eco-threshold VARIANT=p2 ROUTE_THREADS=4`` (flow of commit 6987821) ran
+both rounds on the routed second pass, then the final report and GDS:
+
+.. code-block:: text
+
+   eco: routed database, extracted parasitics, 3102 setup and 52 hold paths with negative slack
+   eco: 1074 threshold swaps written to .../eco/eco_swaps_1.txt
+   eco_apply: 1074 cells swapped
+   eco: routed database, extracted parasitics, 625 setup and 53 hold paths with negative slack
+   eco: 250 threshold swaps written to .../eco/eco_swaps_2.txt
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted
+     - second pass
+     - after round 1
+     - after round 2 (final report)
+   * - setup WNS at SS (ps)
+     - -116.43
+     - -71.77
+     - -71.77
+   * - setup TNS (ns)
+     - -96.1
+     - -9.43
+     - -5.76
+   * - paths failing setup
+     - 3,102
+     - 625
+     - not counted
+   * - hold WNS at FF (ps)
+     - -25.01
+     - -24.98
+     - -24.98
+   * - SLVT cells
+     - not measured
+     -
+     - 2.5% (``check_slvt.tcl``)
+
+The second round lowered the total but not the worst path, which already runs
+on SLVT cells where swapping helps; it is the node cache's counter increment
+into node bank 3 and needs a shorter path or a later SRAM clock.
+
+``signoff run --only slack,clocks,electrical,lvs,parasitics,routing`` on the
+result (synthesis of the second pass, ``eco/6_final.odb`` and ``.gds``) passed
+``lvs`` and ``parasitics``, so the swaps left every wire in place, and read
+(``clocks`` and ``routing`` had not reported when this was written):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.071768 ns (at least 0), u_sync.rst_q$_DFF_P_/QN to clock_gate_split_2094/ENA; 300 of 46544 endpoints miss, by 5.757 ns in all
+   fail hold/func/FF: -0.02498 ns (at least 0), u_node_cache.fill_beat[1][108]$_DFFE_PP_/QN to u_node_cache.fill_beat[2][108]$_DFFE_PP_/SI; 48 of 46443 endpoints miss, by 0.4404 ns in all
+   fail slew/func/SS: 77 pins over; worst place24235/A 0.4759 ns (at most 0.32)
+
+The worst setup path is now the synchronized reset into a split gate's
+enable.

@@ -124,6 +124,22 @@ Runs
      - 0 (32.18% used)
      - router 0 after seven rounds (34,436 after the first), 53 min on twelve threads, peak 46.4 GB
      - not reported
+   * - second_pass (p2), whole sign-off run (SIGNOFF FAIL, 24 pass)
+     - sign-off
+     - -116.4, 3,102 endpoints
+     - -96.05
+     - -25.0, 47 endpoints
+     - 0
+     - drc, lvs and routing pass
+     - 18,128 cells and 10,486 SRAMs
+   * - eco_threshold on the second pass (6987821, two rounds, 1,324 swaps)
+     - final report and sign-off slack, clocks, electrical, lvs
+     - -71.77, 300 endpoints
+     - -5.76
+     - -24.98, 48 endpoints
+     - 0
+     - lvs passes
+     - SLVT 2.5% of the cells
 
 CI
 --

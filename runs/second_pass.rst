@@ -243,3 +243,53 @@ So after routing the split gates' own outputs spread the arrivals again: the
 gates drive their registers with no buffer, and ``ICGx2`` delays range from
 about 14 to 79 ps on routed wires. The balancing that pads early leaves reads
 placement estimates only.
+
+Whole sign-off run
+------------------
+
+``signoff run`` on the second pass's files (synthesis ``p2/1_2_yosys.v``,
+``p2/6_final.odb`` and ``.gds``) with the configuration and pending rows of
+``signoff/`` at commit 6de6a47, modes ``func`` and ``shift``, six to eight
+jobs beside the ECO (about 63 min):
+
+.. code-block:: text
+
+   SIGNOFF FAIL nilgai_cse (not signed off): 24 passed; failed: rtl, clocks, electrical, record; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first full pass
+     - second pass
+   * - slack, setup at SS
+     - -306.2 ps, 3,728 endpoints
+     - -116.4 ps, 3,102 endpoints, 96.05 ns
+   * - slack, hold at FF
+     - -93.3 ps, 2,199 endpoints
+     - -25.0 ps, 47 endpoints
+   * - clocks, port skew at SS
+     - 54.1 ps, 64 of 706 over
+     - 58.1 ps, 7 of 706 over (``u_fb_port.fb_rd_ready``)
+   * - clocks, clock-pin slew at TT
+     - 243.4 ps, 105 pins over
+     - passes
+   * - electrical, slew at SS
+     - 408 pins over
+     - 92 pins over (worst 535.5 ps at ``place24235/A``)
+   * - electrical, capacitance
+     - 5 pins over
+     - passes
+   * - rtl
+     - 2 registers differ, 1 SRAM enable undecided
+     - every item proved (100 of 64,715 compare points on random cycles)
+   * - lvs, drc, routing, ir, power, gatesim, equiv, mutants, crossings
+     - pass
+     - pass (power 86.0 mW)
+
+``rtl``, ``clocks`` and ``electrical`` fail partly on pending rows that no
+longer match anything (``rtl:registers``, ``rtl:macros``, ``clocks:slew/*``,
+``electrical:capacitance/*``), and ``record`` because ``design.json`` records
+the first pass's figures. Those rows and records stay as they are while the
+sign-off configuration names the first pass's files; they change when it names
+a routed database of the current flow.

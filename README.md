@@ -19,14 +19,16 @@ with the fitted RC, repairs at the tree and at global route, keeps every
 register's RTL name in synthesis, and routes in 53 minutes instead of 2 h 40
 min; its final report reads -116.4 ps of setup at SS and -25.0 ps of hold at FF
 on the extracted parasitics, against -306.2 and -93.3 ps
-(`runs/second_pass.rst`). Its whole sign-off run, not ended when these figures
-were written, has so far passed lvs, parasitics, equiv, crossings and the
-bench, and its `slack` check reads -116.4 ps of setup at SS with 3,102
-endpoints and hold misses at 47 endpoints at FF (-25.0 ps), against 2,199 in
-the first pass; `electrical` counts 92 slew pins at SS and no capacitance
-miss. A threshold-swap ECO on the first pass took setup from
--306.2 to -152.7 ps without a routing change (`runs/eco_threshold.rst`). The
-RTL is frozen at cf75993.
+(`runs/second_pass.rst`). Its whole sign-off run gave SIGNOFF FAIL with 24
+checks passing: `rtl` now proves every register, and clock-pin slew and
+capacitance pass, while setup (-116.4 ps, 3,102 endpoints), hold (-25.0 ps, 47
+endpoints at FF), port skew (58.1 ps, 7 of 706 port registers over 47.05) and
+signal slew (92 pins) fail. The threshold ECO (`make eco-threshold`, 1,324
+swaps to SLVT twins, no wire changed) then took setup to -71.8 ps with 300
+endpoints (`runs/eco_threshold.rst`). The sign-off configuration in `signoff/`
+still names the first pass's files, and `signoff/pending` describes them; the
+second pass was signed from a copy that names its files. The RTL is frozen at
+cf75993.
 
 ![routed second pass](runs/second_pass_routed.png)
 
@@ -60,21 +62,23 @@ the flow variant in `build/flow`.
 ## Targets against results
 
 Figures come from the runs named in `runs/`. The RTL of every layout figure is
-that of commit cf75993, frozen since. The routed figures come from the flow of
-commit 1fd4fb7 (its flow files are those of 321defc) and the whole sign-off run
-of `runs/first_full_pass.rst`, whose figures are in `runs/signoff.csv`.
+that of commit cf75993, frozen since. The first pass's routed figures come from
+the flow of commit 1fd4fb7 and its whole sign-off run
+(`runs/first_full_pass.rst`, `runs/signoff.csv`); the second pass's from the
+flow of commit 9602d5c and its whole sign-off run (`runs/second_pass.rst`);
+the ECO's from commit 6987821 (`runs/eco_threshold.rst`).
 
 | target | specification | result | run, commit of the flow |
 |---|---|---|---|
-| core clock at SS, setup | no negative slack | -306.2 ps routed, 3,728 endpoints (TT +1.4 ps, FF +168.6 ps); second pass -116.4 ps (TNS -96.1 ns) in the flow's final report | sign-off run of the first full pass, 1fd4fb7; final report of the second pass, 9602d5c |
-| hold, every corner | no negative slack | -80.4 ps (SS), -84.4 ps (TT), -93.3 ps (FF), 2,199 endpoints at FF; second pass -25.0 ps at FF in the final report | same |
-| port registers near the mean clock arrival | within 5% of the period, 47.05 ps (sign-off `clocks`) | 54.1 ps at SS, 64 of 706 port registers over | same |
-| clock-pin slew | at most 60 ps at TT | 243.4 ps, 105 pins over | same |
-| signal slew and capacitance | Liberty limits | 408 pins over slew at SS (worst 699 ps), 5 over capacitance | same |
-| RTL against netlist | every register equal | 2 registers differ, 1 SRAM enable undecided (`rtl`); every item passes on the synthesis of 503efba | same; `runs/rtl_check.rst` |
+| core clock at SS, setup | no negative slack | first pass -306.2 ps, 3,728 endpoints; second pass -116.4 ps, 3,102 endpoints; after the threshold ECO -71.8 ps, 300 endpoints | sign-off runs of the first pass (1fd4fb7), the second pass (9602d5c) and its ECO (6987821) |
+| hold, every corner | no negative slack | first pass -93.3 ps at FF, 2,199 endpoints; second pass -17.0 ps (SS), -19.6 ps (TT), -25.0 ps (FF), 47 endpoints at FF | same |
+| port registers near the mean clock arrival | within 5% of the period, 47.05 ps (sign-off `clocks`) | first pass 54.1 ps at SS, 64 of 706 over; second pass 58.1 ps, 7 of 706 over | same |
+| clock-pin slew | at most 60 ps at TT | first pass 243.4 ps, 105 pins over; second pass passes | same |
+| signal slew and capacitance | Liberty limits | first pass 408 pins over slew at SS, 5 over capacitance; second pass 92 over slew, none over capacitance; after the ECO 77 over slew | same |
+| RTL against netlist | every register equal | first pass: 2 registers differ, 1 SRAM enable undecided; second pass: every item proved | same; `runs/rtl_check.rst` |
 | DRC, LVS, routing, antennas | clean | router 0; sign-off drc 0 in the rules judged; lvs and routing pass; no antenna violation (the kit has no antenna rules at sign-off) | same |
 | IR drop | sign-off `ir` | 1.25% (8.7 mV), pass | same |
-| power, bench workload at TT | reported | 79.4 mW, 62.9 mW of it in the SRAMs | same |
+| power, bench workload at TT | reported | 79.4 mW (first pass), 86.0 mW (second pass), estimates on typical-only SRAM views | same |
 | utilization of the scan netlist | 46% | 46.1%; 50.2% routed | `runs/first_full_pass.rst` |
 | outline | 4:1, long edges north and south; die at most 58,004 um2 | die 481.68 x 120.42 um (58,004 um2, goal met), core 479.52 x 118.26 um | same |
 | SLVT share | at most 32% | 0.6% on the final database (0.0% after placement) | `make check-slvt` on the first full pass |
@@ -139,37 +143,39 @@ buffer and save and restore control hold most of the excess.
   the registers of `clk` spread over 46.6 ps against 102.3 ps, every port group
   and SRAM lies within 28.1 ps of the mean, and the hold misses before repair
   fell from 5,998 to 1,644 (`runs/clock_tree_leaves.rst`).
-- Synthesis that keeps every register's RTL name; the `rtl` check passes on its
-  netlist (`runs/rtl_check.rst`).
+- Synthesis that keeps every register's RTL name; the `rtl` check proves every
+  item on its netlist (`runs/rtl_check.rst`) and on the routed second pass.
+- Threshold-swap ECO on a routed database (`make eco-threshold`): 1,324 swaps
+  on the second pass with every wire kept (sign-off `lvs` passes), setup
+  -116.4 to -71.8 ps (`runs/eco_threshold.rst`).
+- Detailed routing time: 53 min on the second pass's spread placement,
+  against 2 h 40 min (`runs/second_pass.rst`).
 - Hand-off views with a read-back of each by its consumer, and the chip
   integration notes with generated pin orders (`doc/integration.rst`); the
   views so far come from the first full pass, which is not signed off.
 
 ## Open
 
-- Setup at SS: -116.4 ps routed in the second pass (final report). The
-  threshold ECO's first run reported -57.3 ps on the first pass, but it had
-  opened 5,083 nets and the figure does not count; its second form reached
-  -152.7 ps there (`runs/eco_threshold.rst`), and its run on the second pass
-  had not ended when these figures were written. The worst paths are
-  structural: node-cache paths of sixteen to twenty gates into the SRAM write
-  data and the way state, and the synchronized core reset fanning out through
-  eight buffer levels into the clock-gate enables. A register stage at the node
-  SRAM inputs and a pipelined reset fan-out are RTL and architecture changes,
-  not yet made.
+- Setup at SS: -71.8 ps and 300 endpoints after the threshold ECO on the second
+  pass (-116.4 ps before it). The worst paths are structural: node-cache paths
+  of sixteen to twenty gates into the SRAM write data and the way state, and
+  the synchronized core reset fanning out through eight buffer levels into the
+  split gates' enables. A register stage at the node SRAM inputs and a
+  pipelined reset fan-out are RTL and architecture changes, not yet made. The
+  threshold ECO's first run (-57.3 ps on the first pass) had opened 5,083 nets
+  and does not count.
 - Hold and skew after routing: the split gates drive their registers with no
   buffer, and their routed delays range from about 14 to 79 ps, which costs
-  98 ps on the worst setup path and gives the worst hold miss (-25.0 ps, a scan
-  input between two gates). Hold repair at global route takes 25 minutes
-  (2,136 buffers), since each buffer reroutes its nets.
-- Port-register skew and clock-pin slew on the routed second pass: sign-off
-  `clocks` had not reported when these figures were written.
-- Signal slew and capacitance after routing: the tree and global-route stages
-  now repair them (39 slew misses left after the tree in the second pass).
-- `rtl`: the synthesis script now keeps every register's RTL name, and the
-  check passes on its netlist (`runs/rtl_check.rst`); the routed database of the
-  first full pass keeps the old names, so the two rows stay in
-  `signoff/pending` until a routed database of the new synthesis is signed.
+  98 ps on the second pass's worst setup path and gives the worst hold miss
+  (-25.0 ps, a scan input between two gates; 47 endpoints at FF). Port skew is
+  58.1 ps at one south port register, 7 of 706 over. Hold repair at global
+  route takes 25 minutes (2,136 buffers), since each buffer reroutes its nets.
+- Signal slew: 92 pins over at SS on the second pass, 77 after the ECO.
+- The pending rows and `design.json`'s recorded figures describe the first
+  pass, whose files the sign-off configuration names; `make signoff` rebuilds
+  the base variant with the current flow, which now differs from the second
+  pass in its tree stage (gates legalized before the tree, gate padding ahead
+  of the gate) and does not run the ECO.
 - Floorplan: the node SRAM channels are wider and placement spreads to 45%, but
   the logic of node banks 0 and 1 stays about 50 um from their pins and the
   staging unit's logic about 200 um from its SRAMs (`runs/second_pass.rst`).
