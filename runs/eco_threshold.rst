@@ -141,9 +141,11 @@ on SLVT cells where swapping helps; it is the node cache's counter increment
 into node bank 3 and needs a shorter path or a later SRAM clock.
 
 ``signoff run --only slack,clocks,electrical,lvs,parasitics,routing`` on the
-result (synthesis of the second pass, ``eco/6_final.odb`` and ``.gds``) passed
-``lvs`` and ``parasitics``, so the swaps left every wire in place, and read
-(``clocks`` and ``routing`` had not reported when this was written):
+result (synthesis of the second pass, ``eco/6_final.odb`` and ``.gds``, six
+jobs, 29 min) passed ``lvs``, ``parasitics`` and ``routing``, so the swaps left
+every wire in place; ``clocks`` failed on port skew as before the ECO (58.1 ps,
+7 of 706 over) and on its stale pending row for clock-pin slew, which passes.
+It read:
 
 .. code-block:: text
 
