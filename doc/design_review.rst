@@ -288,3 +288,29 @@ Later findings
        against a failure within one core cycle is not defined, since the
        register access crossing varies by a cycle.
      - surviving mutant, listed in the README
+   * - R25
+     - Every unit registers the synchronized core reset locally (``rst_q``),
+       and flat synthesis merged the fourteen equal registers into one. Its
+       fan-out spans the strip: in the second pass after the threshold ECO it
+       reached split clock gates' enables through five buffers and was the
+       worst setup path (-71.8 ps at SS).
+     - medium
+     - ``flow/synth.tcl`` marks each unit's ``rst_q`` register to be kept
+       (``SYNTH_KEEP_REGISTERS``), so each unit keeps its own; the RTL is
+       unchanged.
+     - synthesis log line ``keep: 14 registers rst_q`` (the script stops when
+       the name matches no register); sign-off ``rtl`` and ``equiv`` on the
+       netlist of the third pass (``runs/third_pass.rst``)
+   * - R26
+     - In the node cache, ``word_high`` chose the counter half ahead of the
+       56-bit increment, so its fan-out buffers lay on the path into the node
+       SRAMs' write data, ``rs_ctr_value`` and ``wb_parent`` (-67.9 ps at SS
+       after the threshold ECO of the second pass, 129 of 300 failing
+       endpoints).
+     - medium
+     - Both halves are incremented and ``word_high`` picks the result after
+       the adders. The function is unchanged.
+     - a SAT miter of the old and new expressions of ``word_counter_next``
+       and ``word_next`` (proof found, and a version with the halves swapped
+       fails it, ``runs/third_pass.rst``); the bench runs of ``make
+       function``

@@ -29,6 +29,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_KEEP_MODULES = cse_gf64_mul cse_mac cse_aes_round
+# registers kept apart in every unit, which synthesis would merge (flow/synth.tcl)
+export SYNTH_KEEP_REGISTERS = rst_q
 export SYNTH_ARGS = -noabc
 export SYNTH_DONT_USE = *_ASAP7_75t_SL
 export ADDER_MAP_FILE =
@@ -68,13 +70,18 @@ export TNS_END_PERCENT = 100
 # clock tree: SRAM clock pins off the net while the register tree is built, then on it (pre_cts.tcl, post_cts.tcl);
 # clock gates split to one per leaf cluster; a BUFx12 tree whose wires are estimated on M5 (layer_rc.tcl); early
 # leaves delayed to the mean; design and timing repair at both corners after the tree
+# The tree builder takes the gates as macro sinks and the ungated registers as a tree of their own (clk_regs), and
+# padded that tree with two delay buffers to the gates' clock pins: those registers then came 115 to 170 ps after the
+# gates' clock pins and launched the worst setup paths of the second pass. No delay buffers here
+# (-delay_buffer_derate 0); the early leaves are padded to the mean after the tree (post_cts.tcl).
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CLOCK_GATE_MAX_SINKS = 12
 export CLOCK_GATE_MAX_DIAMETER = 20
 export CLOCK_GATE_SPLIT_CELL = ICGx2_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
 	-sink_clustering_size 12 -sink_clustering_max_diameter 30 \
-	-macro_clustering_size 12 -macro_clustering_max_diameter 30 -clk_nets {clk hclk}
+	-macro_clustering_size 12 -macro_clustering_max_diameter 30 -clk_nets {clk hclk} \
+	-delay_buffer_derate 0
 export SRAM_CLOCK_MARGIN = 20
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_STEP = 28

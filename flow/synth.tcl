@@ -8,6 +8,19 @@ yosys proc
 memory_collect
 memory_map
 
+# Each unit's local reset register (rst_q <= rst) stays its own flop. They all sample the same synchronized reset, so
+# opt_merge made one flop of them (u_sync.rst_q in the second pass), whose fan-out over the whole strip went through five
+# buffers ahead of the enable logic of the clock gates and was the worst setup path after the ECO
+# (runs/eco_threshold.rst).
+foreach name $::env(SYNTH_KEEP_REGISTERS) {
+  set found [tee -q -s result.string select -list c:\$driver\$$name]
+  if {[string trim $found] eq ""} {
+    error "SYNTH_KEEP_REGISTERS names $name, whose register the design does not contain"
+  }
+  puts "keep: [llength [split [string trim $found] \n]] registers $name"
+  setattr -set keep 1 c:\$driver\$$name
+}
+
 # hierarchy kept for the multiplier, the MAC engine and the round units
 foreach name $::env(SYNTH_KEEP_MODULES) {
   set found [tee -q -s result.string select -list-mod =$name =$name\$*]

@@ -465,10 +465,17 @@ module cse_node_cache
     endcase
   end
 
+  // both halves are incremented and the half is chosen after the adders, so that word_high, whose fan-out spans
+  // the whole word, does not lie ahead of the 56-bit carry chain on the path into the node SRAMs' write data
+  logic [CTR_W-1:0] low_counter_next;
+  logic [CTR_W-1:0] high_counter_next;
+
   assign word_counter = word_high ? word_q[111:56] : word_q[55:0];
-  assign word_counter_next = word_counter + 56'd1;
-  assign word_next = word_high ? {word_q[127:112], word_counter_next, word_q[55:0]}
-                               : {word_q[127:56], word_counter_next};
+  assign low_counter_next = word_q[55:0] + 56'd1;
+  assign high_counter_next = word_q[111:56] + 56'd1;
+  assign word_counter_next = word_high ? high_counter_next : low_counter_next;
+  assign word_next = word_high ? {word_q[127:112], high_counter_next, word_q[55:0]}
+                               : {word_q[127:56], low_counter_next};
 
   // writeback buffer lookup
   logic [1:0] buffer_hit;
