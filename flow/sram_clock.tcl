@@ -141,7 +141,8 @@ proc cse_mean {values} {
   return [expr {$sum / [llength $values]}]
 }
 
-# a chain of COUNT buffers in series between the driver of NET and its loads, or only the load ONLY
+# a chain of COUNT buffers in series between the driver of NET and its loads, or only the loads ONLY (a list of
+# iterms)
 proc cse_insert_chain {net count location prefix {only ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
@@ -152,7 +153,7 @@ proc cse_insert_chain {net count location prefix {only ""}} {
     set buffer [odb::dbInst_create $block $master $name]
     set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
-    set loads [expr {$only ne "" ? [list $only] : [$net getITerms]}]
+    set loads [expr {[llength $only] ? $only : [$net getITerms]}]
     foreach iterm $loads {
       if {![$iterm isOutputSignal]} {
         $iterm disconnect
@@ -219,12 +220,21 @@ proc cse_balance_leaves {step_ps threshold_ps} {
 
     # a gate's padding goes ahead of its clock pin, so that the delay is given to its enable paths rather than
     # taken from them
+    # A tree net that drives registers also drives buffers of the tree below it: only its registers and SRAMs are
+    # padded. Padding the whole net (the third pass's tree stage) delayed the leaf buffers below it as well, and
+    # their registers came 60 to 80 ps after the mean.
     set gate [$driver getInst]
     if {[string match ICG* [[$gate getMaster] getName]]} {
       set pin [$gate findITerm CLK]
-      cse_insert_chain [$pin getNet] $count [$gate getLocation] clock_balance $pin
+      cse_insert_chain [$pin getNet] $count [$gate getLocation] clock_balance [list $pin]
     } else {
-      cse_insert_chain $net $count [$gate getLocation] clock_balance
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [dict exists $arrivals [[$iterm getInst] getName]]} {
+          lappend sinks $iterm
+        }
+      }
+      cse_insert_chain $net $count [$gate getLocation] clock_balance $sinks
     }
     incr added $count
     incr delayed
