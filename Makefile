@@ -99,36 +99,46 @@ finish:
 gds:
 	$(ORFS) do-gds
 
-# ECO stage on the routed database (flow/eco.tcl): repair against extracted parasitics and incremental routing,
-# in a variant of its own from the base variant's 5_route.odb; the final report and GDS then run there
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/nilgai_cse/eco
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
-.PHONY: eco
-eco:
-	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/nilgai_cse/eco $(FLOW_WORK)/reports/asap7/nilgai_cse/eco
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	env ECO_INPUT=$(RESULTS)/5_route.odb $(ECO_ORFS) NUM_CORES=$(ROUTE_THREADS) run \
-		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
-
-# threshold swaps only, on the filled database, in rounds against fresh extraction; no routing
+# ECO stage on the routed database (flow/eco.tcl), in a variant of its own (ECO_VARIANT) from the filled database of
+# VARIANT: ECO_THRESHOLD_ROUNDS rounds of threshold swaps, each against fresh extraction and made by eco_apply.tcl
+# with no routing, then the flow's final report and GDS there. The repair round (eco-repair: slew, capacitance,
+# setup by sizing, hold by buffers, the changed cells legalized and their nets routed) is not part of it: its
+# detailed route of the second pass's database grew to 42 GB at a fifth of its first round on four threads
+# (runs/third_pass.rst), so it does not fit beside anything on this machine.
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/nilgai_cse/$(ECO_VARIANT)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_THRESHOLD_ROUNDS = 2
-.PHONY: eco-threshold
-eco-threshold:
-	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/nilgai_cse/eco $(FLOW_WORK)/reports/asap7/nilgai_cse/eco
+ECO_RUN = $(ECO_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+.PHONY: eco eco-start eco-threshold eco-repair eco-final
+eco:
+	$(MAKE) --no-print-directory eco-start
+	$(MAKE) --no-print-directory eco-threshold
+	$(MAKE) --no-print-directory eco-final
+
+eco-start:
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/nilgai_cse/$(ECO_VARIANT) \
+		$(FLOW_WORK)/reports/asap7/nilgai_cse/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+
+# threshold swaps only, on the filled database; no routing
+eco-threshold:
 	for round in $$(seq $(ECO_THRESHOLD_ROUNDS)); do \
 		swaps=$(ECO_RESULTS)/eco_swaps_$$round.txt; \
-		env ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=threshold ECO_SWAPS=$$swaps $(ECO_ORFS) \
-			NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
+		env ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=threshold ECO_SWAPS=$$swaps $(ECO_RUN) \
+			RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
 		test -f $$swaps || exit 1; \
 		test -s $$swaps || break; \
 		env DESIGN_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SWAPS=$$swaps $(OPENROAD) flow/eco_apply.tcl || exit 1; \
 	done
+
+# one repair round with routing of the changed nets, on the variant's filled database, which it rewrites
+eco-repair:
+	env ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=repair $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_repair
+
+eco-final:
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
 flow-clean:
@@ -197,10 +207,14 @@ clock-report:
 	env DESIGN_ODB=$(FINAL) SPEF_FILE=$(RESULTS)/6_final.spef PROJECT_DIR=$(CURDIR) SLOW_LIB_FILES='$(SLOW_LIBS)' \
 		FAST_LIB_FILES='$(FAST_LIBS)' $(OPENROAD) scripts/clock_report.tcl
 
-# The release run: the flow from a clean folder to GDS, the whole sign-off run, then the project's own scripts on
-# the final database. Every step after the flow runs even when one before it failed; the target fails if any did.
-.PHONY: signoff flow-gds signoff-run project-checks
-flow-gds:
+# The release run: the flow from a clean folder to the routed and filled database, the ECO stage in its own variant
+# (SIGNED_VARIANT), its final report and GDS, the whole sign-off run on them (signoff/nilgai_cse.toml names that
+# variant's files), then the project's own scripts on the final database. Every step after the flow runs even when
+# one before it failed; the target fails if any did.
+SIGNED_VARIANT = eco
+SIGNED = $(FLOW_WORK)/results/asap7/nilgai_cse/$(SIGNED_VARIANT)
+.PHONY: signoff flow-route flow-gds signoff-run project-checks
+flow-route:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	$(ORFS) synth
 	$(ORFS) do-floorplan
@@ -208,6 +222,10 @@ flow-gds:
 	$(ORFS) do-cts
 	$(ORFS) do-5_1_grt
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) $(DETAILED_ROUTE)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+
+# the flow alone to its own final report and GDS, with no ECO
+flow-gds: flow-route
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
@@ -216,17 +234,22 @@ signoff-run:
 
 project-checks:
 	status=0; \
-	for target in check-scan-shift check-x clock-report check-utilization; do \
+	for target in check-scan-shift clock-report; do \
+		echo "== $$target"; $(MAKE) --no-print-directory $$target VARIANT=$(SIGNED_VARIANT) \
+			DESIGN_ODB=$(SIGNED)/6_final.odb || { echo "FAIL: $$target"; status=1; }; \
+	done; \
+	for target in check-x check-utilization; do \
 		echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "FAIL: $$target"; status=1; }; \
 	done; \
 	for target in check-slvt check-floorplan; do \
-		echo "== $$target"; $(MAKE) --no-print-directory $$target PLACED=$(FINAL) || { echo "FAIL: $$target"; status=1; }; \
+		echo "== $$target"; $(MAKE) --no-print-directory $$target PLACED=$(SIGNED)/6_final.odb || { echo "FAIL: $$target"; status=1; }; \
 	done; \
 	echo "== check-mac-congestion, global route of the tree database"; \
 	$(MAKE) --no-print-directory check-mac-congestion PLACED=$(RESULTS)/4_cts.odb || { echo "FAIL: check-mac-congestion"; status=1; }; \
 	exit $$status
 
-signoff: flow-gds
+signoff: flow-route
+	$(MAKE) --no-print-directory eco ECO_VARIANT=$(SIGNED_VARIANT)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
@@ -234,7 +257,7 @@ signoff: flow-gds
 
 # Hand-off views of the routed block in build/handoff, from the database of HANDOFF_VARIANT or the files named one by
 # one. Each openroad or sta session holds one corner, on four threads, and the sessions run one after another.
-HANDOFF_VARIANT ?= base
+HANDOFF_VARIANT ?= $(SIGNED_VARIANT)
 HANDOFF_RESULTS = $(FLOW_WORK)/results/asap7/nilgai_cse/$(HANDOFF_VARIANT)
 HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds

@@ -886,6 +886,22 @@ whole sign-off run in modes ``func`` and ``shift`` (``runs/first_full_pass.rst``
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit message.
 
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - c085b5b
+     - node cache: both 56-bit counter halves incremented, the half chosen
+       after the adders; function unchanged (SAT miter of the old and new
+       expressions)
+     - the second pass's sign-off timing after its ECO: 129 of 300 failing
+       endpoints ran from ``word_high`` through the increment (design review
+       R26, ``runs/third_pass.rst``)
+
 The outline follows from 46% starting utilization of the first scan netlist,
 by the arithmetic of the floorplan document (section "Outline"):
 

@@ -1,8 +1,11 @@
 # ECO stage on the routed database: setup and hold repair against the extracted parasitics at SS and FF, then
 # incremental global routing and detailed routing of the nets that changed, and filler cells again. It reads ECO_INPUT
 # (the base variant's 5_route.odb) and writes 6_1_fill.odb and 6_1_fill.sdc of its own variant, from which the
-# flow's final report and GDS steps run unchanged (make eco). The full mode has not yet run to its end; the
-# threshold mode (ECO_MODE=threshold, make eco-threshold) reads the filled database and needs no routing.
+# flow's final report and GDS steps run unchanged. Two modes: threshold (ECO_MODE=threshold) writes threshold swaps
+# to a file and needs no routing; repair (the default) repairs slew and capacitance, then setup by sizing and
+# threshold, then hold by buffers, legalizes the changed cells only and routes the nets that changed (make
+# eco-repair). make eco runs the threshold rounds, then the final report and GDS; the repair round's detailed route
+# grew to 42 GB at a fifth of its first round on the second pass (runs/third_pass.rst) and is left out of it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -118,9 +121,14 @@ if {[env_var_equals ECO_MODE threshold]} {
   # buffers.
   remove_fillers
   global_route -start_incremental
+  repair_design_helper
   set ::env(SKIP_BUFFER_REMOVAL) 1
   repair_timing_helper -setup -skip_buffering -skip_gate_cloning
   repair_timing_helper -hold
+  report_worst_slack -max
+  report_worst_slack -min
+  puts "eco: after repair, estimated on the changed nets: slew misses [sta::max_slew_violation_count],\
+    capacitance misses [sta::max_capacitance_violation_count]"
 
   # only new and resized cells move in legalisation
   set changed [dict create]

@@ -1,5 +1,5 @@
-# setup repair on the global route's parasitics, and hold where the tree stage left misses; only the nets that
-# repair and legalization touch are routed again
+# setup repair on the global route's parasitics, and hold where the tree stage left misses; the repaired design is
+# then routed globally again in full
 
 # the stage's SDC is the one written after the tree; the project SDC is read again so that the port budgets'
 # reference register is chosen on this stage's clock arrivals
@@ -10,9 +10,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Setup repair here works on the worst fifth of the failing endpoints: each move reroutes its nets, and a pass over
-# all 4,762 of the second pass went at about 70 endpoints a minute. The rest is left to the ECO stage.
-global_route -start_incremental
+# Setup repair here works on the worst fifth of the failing endpoints; the rest is left to the ECO stage. The
+# repair runs outside the global router's incremental mode, as in the stock flow: inside it (the second pass's
+# arrangement, where each move rerouted its nets), the third pass stopped twice in setup repair with GRT-0229
+# (edge usage 65535 against 3400, runs/third_pass.rst). Nets that the repair changes are estimated from placement
+# while it runs.
 repair_design_helper
 repair_timing_helper -setup -repair_tns $::env(GRT_REPAIR_TNS_PERCENT)
 if {[sta::worst_slack_cmd min] < 0} {
@@ -20,10 +22,9 @@ if {[sta::worst_slack_cmd min] < 0} {
 }
 detailed_placement
 
-# The incremental route of the repaired nets left overflow that it could not remove (GRT-0116 after 2,136 hold
-# buffers in the second pass), so the repaired design is routed globally again in full, with the congestion rounds
-# of the first route.
-global_route -end_incremental -allow_congestion
+# The repaired design is routed globally again in full, with the congestion rounds of the first route (an
+# incremental route of the repaired nets had left overflow it could not remove, GRT-0116 after 2,136 hold buffers in
+# the second pass).
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 estimate_parasitics -global_routing

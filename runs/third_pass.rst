@@ -79,6 +79,139 @@ loaded, ``4_cts.odb``):
      - 332.9 / 369.8 / 408.8
      - 369.7 / 395.6 / 442.0
 
+The padding of the leaves
+-------------------------
+
+The first run of the new tree (variant ``p3``) ended the tree stage at -52.7
+ps, and its global route read -311.0 ps of setup and -141.2 ps of hold before
+repair. Its latest registers (``u_node_cache.level[1]``, ``state[2]``,
+``descend_way[0]``) sat on the ungated tree behind two ``clock_balance``
+buffers:
+
+.. code-block:: text
+
+   clkbuf_4_1__f_clk_regs/Y      350.31 ^
+   clock_balance_249/Y           373.82 ^
+   clock_balance_250/Y           411.50 ^   9 loads, 47.7 fF
+   clkbuf_leaf_0_clk_regs/Y      484.37 ^   12 registers
+   u_node_cache.level[1]/CLK     485.18 ^
+
+The level-4 net clocked two registers directly besides its leaf buffers. The
+balancing step (``cse_balance_leaves``) saw an early register net and put its
+chain between the driver and every load, so the leaf buffers below moved 60 ps
+later as well. It now pads only the registers and SRAMs of such a net (variant
+``p4``, same placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, after its repair (SS, both corners loaded)
+     - second pass
+     - ``p3``
+     - ``p4``
+   * - setup WNS (ps)
+     - -156.21
+     - -52.69
+     - -8.36
+   * - setup TNS (ns)
+     - -189.5
+     - -12.6
+     - -0.050
+   * - hold WNS (ps)
+     - +6.83
+     - +9.56
+     - +9.56
+   * - hold buffers
+     - 7,216
+     - 6,917
+     - 6,846
+   * - ungated registers, latest arrival (ps, SS, one corner)
+     - 459.7
+     - 516.9
+     - 464.7
+
+Global route
+------------
+
+Before repair, on the global route's parasitics (both corners loaded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, before repair
+     - second pass
+     - ``p3``
+     - ``p4``
+   * - setup WNS (ps, SS)
+     - -222.76
+     - -310.98
+     - -223.50
+   * - hold WNS (ps, FF)
+     - -76.42
+     - -141.15
+     - -123.65
+
+Setup repair there (inside ``global_route -start_incremental``, the second
+pass's arrangement) stopped both ``p3`` and ``p4``, after 1,760 and 636
+iterations:
+
+.. code-block:: text
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (11, 121) usage=65535 limit=3400
+   Error: global_route.tcl, 121 GRT-0229
+
+``grt_repair.tcl`` now repairs outside the incremental mode, as the stock flow
+does, and routes the repaired design again in full.
+
+The tree on global-route parasitics
+-----------------------------------
+
+The tree stage balances the leaves on placement estimates. The global route of
+``p4``'s tree database, its parasitics written as SPEF and read one corner at a
+time (``estimate_parasitics -global_routing -spef_file``), shows a late tail
+that the estimates did not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock arrival (ps): min / mean / max
+     - estimates, SS
+     - global route, SS
+     - estimates, FF
+     - global route, FF
+   * - registers below a gate
+     - 410.2 / 431.9 / 485.8
+     - 427.9 / 452.5 / 558.1
+     - 238.1 / 252.8 / 299.4
+     - 250.2 / 267.7 / 360.2
+   * - registers on the ungated tree
+     - 416.3 / 434.3 / 464.7
+     - 424.7 / 453.5 / 540.2
+     - 240.4 / 255.1 / 280.3
+     - 247.7 / 270.1 / 347.0
+   * - gates' clock pins
+     - 369.7 / 395.6 / 442.0
+     - 387.7 / 418.1 / 525.0
+     - 217.6 / 234.4 / 276.5
+     - 230.0 / 250.1 / 342.7
+
+At SS, 898 of 24,488 clock pins lie more than 40 ps after the mean, on 161
+leaf nets, and 237 more than 80 ps. The latest sit behind long upper wires of
+the tree, for example:
+
+.. code-block:: text
+
+   clkbuf_5_15__f_clk/Y (BUFx12_ASAP7_75t_L)      349.47 ^
+   wire30247/Y (BUFx16f_ASAP7_75t_SL)             378.11 ^   5 loads, 37.6 fF
+   clkbuf_leaf_30_clk/Y (BUFx12_ASAP7_75t_L)      501.30 ^   123.2 ps of wire and cell
+   clock_gate_split_1669/GCLK (ICGx2_ASAP7_75t_L) 557.59 ^
+   u_node_cache.wb_words[0][102]/CLK              558.07 ^
+
+These late launches and captures are what the global route's -223.5 ps setup
+and -123.7 ps hold come from. A tree with buffers along its long wires
+(``-distance_between_buffers 40 -branching_point_buffers_distance 20``,
+variant ``p5``) is the next trial.
+
 The merged reset registers
 --------------------------
 
@@ -97,3 +230,60 @@ The old and new expressions were proved equal by a Yosys SAT miter (``miter
 SUCCESS!", 4,665 variables); the same miter with the halves swapped in the new
 expression gives "model found: FAIL!". ``make function`` passed on the new RTL
 (lock, design, 16 bench items, coverage, mutants; 5 min on eight jobs).
+
+The ECO's repair round and routing memory
+-----------------------------------------
+
+The repair mode of ``flow/eco.tcl`` (``make eco-repair``: slew and capacitance,
+setup by sizing and threshold, hold by buffers, the changed cells legalized
+with the rest locked, the changed nets routed again) ran on the second pass's
+database after its threshold ECO (variant ``ecot``, four threads). The resizer
+part worked: 19 buffers for 23 slew nets, 17 cells upsized, 621 hold buffers
+for 603 endpoints (hold margin 10 ps at both corners), and on the estimates
+setup from -71.8 to -47.7 ps and hold to +10.0 ps; 658 cells new, resized or
+moved and 1,335 nets to route again. Its detailed route did not fit: the first
+round over the whole die grew without bound although it found nothing to
+mend.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:03:39, memory = 21679.11 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:08:15, memory = 41986.89 (MB).
+
+It was stopped there, with 1 GB of the machine's 47 GB left. A second try
+with jemalloc in place of the C library's allocator (``LD_PRELOAD``) read
+20,728 MB at 10%, so the growth is not the allocator's, and that try was
+stopped too. The full detailed route of the second pass had reached 40.7 GB
+after its first round on twelve threads (``runs/second_pass.rst``), so the
+router's memory on this design follows the first round's progress over the
+die, not the thread count. ``make eco`` therefore runs the threshold rounds
+only, and the repair round stays a target of its own.
+
+Hold by threshold swaps
+-----------------------
+
+Since the repair round's routing does not fit, hold was tried by swaps alone:
+an own script swapped cells on each failing hold path to their next slower
+twin (SLVT to LVT to RVT, same footprint), only where the setup slack through
+the cell stayed at least 30 ps at every corner, and wrote the swaps for
+``eco_apply.tcl``. On the second pass after its threshold ECO (53 hold
+endpoints at the three corners, worst -24.98 ps at FF) it found two cells in
+three rounds and changed nothing:
+
+.. code-block:: text
+
+   eco_hold: 53 hold endpoints with negative slack, worst -24.98 ps
+   eco_hold: round 1, 1 cells swapped, 53 hold endpoints left, worst -24.98 ps, setup -71.77 ps
+   eco_hold: round 2, 1 cells swapped, 53 hold endpoints left, worst -24.98 ps, setup -71.77 ps
+   eco_hold: round 3, 0 cells swapped, 53 hold endpoints left, worst -24.98 ps, setup -71.77 ps
+
+The failing hold paths are scan hops (a register's output straight into the
+next register's scan input), whose only cell is the launching register, and
+those registers carry setup-critical paths as well. Slowing them costs setup,
+so hold there needs delay cells on the hop, which needs routing. The script
+was not kept. Its first two versions stopped the session with signal 11 in
+``PathExpanded::expand``: reading a path end after any other timing query (a
+pin's slack) or swap.

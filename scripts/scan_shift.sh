@@ -7,7 +7,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
-design_odb=${DESIGN_ODB:-build/flow/results/asap7/nilgai_cse/base/6_final.odb}
+design_odb=${DESIGN_ODB:-build/flow/results/asap7/nilgai_cse/eco/6_final.odb}
 netlist=${NETLIST:-}
 build=build/scan_shift
 
