@@ -99,6 +99,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 export GRT_REPAIR_TNS_PERCENT = 20
+# edges over capacity that the global route after repair may leave to detailed routing (grt_repair.tcl)
+export GRT_REPAIR_MAX_OVERFLOW = 20
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -140,6 +140,38 @@ Runs
      - 0
      - lvs passes
      - SLVT 2.5% of the cells
+   * - third_pass p3 (RTL c085b5b, flow c085b5b: rst_q kept, counter halves, no delay buffers)
+     - global route, repair stopped (GRT-0229)
+     - -1.31 placed, -52.7 after the tree, -311.0 on global route before repair
+     - -0.001, -12.6, -362.7
+     - +9.6 after the tree (6,917 buffers), -141.2 on global route
+     - 0 (32.5% used)
+     - not run
+     - not reported
+   * - third_pass p4 (flow 3bcc84d: only registers padded)
+     - global route, repair stopped (GRT-0229)
+     - -8.36 after the tree, -223.5 on global route before repair
+     - -0.050, -211.5
+     - +9.6 after the tree (6,846 buffers), -123.7 on global route
+     - 0 (32.4% used)
+     - not run
+     - not reported
+   * - third_pass p4, repair outside the incremental mode (flow f1e29c6)
+     - global route after repair, stopped (GRT-0116, one edge over)
+     - setup repair 1,092 s, not reported after it
+     - not reported
+     - hold repair 1,979 s, 2,661 buffers
+     - 1 edge on M4 after 30 rounds (32.9% used)
+     - not run
+     - not reported
+   * - third_pass p5 (p4 with -distance_between_buffers 40), tree stage and a global-route probe
+     - global route, no repair
+     - -15.58 after the tree, -175.65 on the probe's global route
+     - -1.39 after the tree
+     - +4.5 after the tree (8,457 buffers), -70.6 on the probe
+     - not reported
+     - not run
+     - not reported
 
 CI
 --

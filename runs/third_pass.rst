@@ -161,7 +161,27 @@ iterations:
    Error: global_route.tcl, 121 GRT-0229
 
 ``grt_repair.tcl`` now repairs outside the incremental mode, as the stock flow
-does, and routes the repaired design again in full.
+does, and routes the repaired design again in full. On ``p4`` that
+arrangement ran its setup repair to the end (1,092 s, the worst fifth of 2,761
+failing endpoints; 37 buffers, 433 cells resized of which 290 to another
+threshold, 9 cloned) and its hold repair (1,979 s, 2,661 buffers for 1,649
+endpoints; the worst, -106.4 ps at ``u_node_cache.descend_way[0]``, a capture
+on the late tail below). The full global route after it ended its 30 rounds
+with one edge over capacity and stopped the stage:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4             1129207        590705           52.31%             1 /  0 /  1
+   Total          6857928       2258526           32.93%             1 /  0 /  1
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The stage now lets detailed routing take up to ``GRT_REPAIR_MAX_OVERFLOW`` (20)
+edges over capacity, counted from the congestion report, and stops above that
+(the same count, run alone on that report, reads 1 and stops with a limit of
+0). The
+stage of ``p4`` was started again with it (1 h 31 min a run); its result is not
+in this record.
 
 The tree on global-route parasitics
 -----------------------------------
@@ -208,9 +228,44 @@ the tree, for example:
    u_node_cache.wb_words[0][102]/CLK              558.07 ^
 
 These late launches and captures are what the global route's -223.5 ps setup
-and -123.7 ps hold come from. A tree with buffers along its long wires
-(``-distance_between_buffers 40 -branching_point_buffers_distance 20``,
-variant ``p5``) is the next trial.
+and -123.7 ps hold come from. The net ``net30246`` from ``wire30247`` to its
+five leaf buffers spans 54.6 x 60.2 um with 206 um of guides, and the leaf
+net of ``clkbuf_leaf_30_clk`` spans 50.2 x 12.6 um with 155 um of guides,
+although its cluster was formed within 30 um.
+
+Buffers along the tree's long wires
+-----------------------------------
+
+Variant ``p5`` (same placement) built the tree with buffers along its wires
+(``-distance_between_buffers 40 -branching_point_buffers_distance 20``). It
+shortened the late tail on the global route but did not remove its worst, and
+cost insertion delay, hold buffers and setup at the tree stage; it is not
+kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``p4``
+     - ``p5``
+   * - tree stage: setup WNS (ps) / TNS (ns)
+     - -8.36 / -0.050
+     - -15.58 / -1.39
+   * - tree stage: hold WNS (ps), hold buffers
+     - +9.56, 6,846
+     - +4.50, 8,457
+   * - mean register arrival at SS, estimates (ps)
+     - 431.9
+     - 569.4
+   * - global route, same script: setup / hold WNS (ps)
+     - -181.42 / -76.61
+     - -175.65 / -70.62
+   * - clock pins above the mean at SS on the global route: +40 / +60 / +80 ps
+     - 898 / 567 / 237
+     - 727 / 231 / 109
+   * - latest clock pin against the mean (ps)
+     - +105
+     - +99
 
 The merged reset registers
 --------------------------

@@ -9,26 +9,27 @@ partition, in a 4:1 strip between the L2 slice (north) and the frame-buffer
 partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 1.0625 GHz.
 
-**Status: not signed off.** The first full pass took the RTL of commit cf75993
-through scan, the clock tree, routing, fill and GDS, and its whole sign-off run
-in modes `func` and `shift` gave SIGNOFF FAIL: 21 checks pass (drc, lvs,
-routing, ir, power, gatesim and equiv among them), and slack, clocks,
-electrical and rtl fail (`runs/first_full_pass.rst`). The second pass (flow of
-commit 9602d5c, same RTL) splits the clock gates to the leaves, estimates wires
-with the fitted RC, repairs at the tree and at global route, keeps every
-register's RTL name in synthesis, and routes in 53 minutes instead of 2 h 40
-min; its final report reads -116.4 ps of setup at SS and -25.0 ps of hold at FF
-on the extracted parasitics, against -306.2 and -93.3 ps
-(`runs/second_pass.rst`). Its whole sign-off run gave SIGNOFF FAIL with 24
-checks passing: `rtl` now proves every register, and clock-pin slew and
-capacitance pass, while setup (-116.4 ps, 3,102 endpoints), hold (-25.0 ps, 47
-endpoints at FF), port skew (58.1 ps, 7 of 706 port registers over 47.05) and
-signal slew (92 pins) fail. The threshold ECO (`make eco-threshold`, 1,324
-swaps to SLVT twins, no wire changed) then took setup to -71.8 ps with 300
-endpoints (`runs/eco_threshold.rst`). The sign-off configuration in `signoff/`
-still names the first pass's files, and `signoff/pending` describes them; the
-second pass was signed from a copy that names its files. The RTL is frozen at
-cf75993.
+**Status: not signed off.** Two full passes have reached GDS and a whole
+sign-off run; neither passes. The second (flow of commit 9602d5c, RTL
+cf75993) read -116.4 ps of setup at SS and -25.0 ps of hold at FF on
+sign-off's extraction, and -71.8 ps after the threshold ECO
+(`runs/second_pass.rst`, `runs/eco_threshold.rst`). Its failing endpoints
+after the ECO came from three start points, whose causes the third pass takes
+on (`runs/third_pass.rst`): synthesis had merged the fourteen units' reset
+registers into one (now kept apart), the node cache chose the counter half
+ahead of a 56-bit increment (now after it; RTL commit c085b5b, function
+unchanged by a SAT proof), and the tree builder padded the ungated register
+tree 114 to 172 ps late against the gates' clock pins (no delay buffers now),
+while the flow's own balancing padded whole tree nets instead of their
+registers (fixed). The tree stage of the third pass (variant `p4`) ends at
+-8.4 ps of setup against -156.2 ps in the second pass. On the global route's
+parasitics the tree shows a late tail that the estimates do not (898 clock
+pins more than 40 ps after the mean at SS, the latest +105 ps), which sets the
+global route's -223.5 ps setup and -123.7 ps hold before repair; that tail is
+the open cause now. `make signoff` now runs the ECO stage and signs its
+variant, and has not yet run from a clean checkout. The RTL is frozen at
+cf75993 with one change since, listed in the specification (section "Outline
+and RTL freeze").
 
 ![routed second pass](runs/second_pass_routed.png)
 
@@ -44,25 +45,32 @@ the pins along the north and south edges and the AHB pins on the west edge.
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through global
 placement with its checks, and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds the layout from a clean flow folder to GDS, runs the
-whole sign-off and then the project's own scripts: the scan shift simulation,
-the four-state check, the clock report, utilization, SLVT share, floorplan and
-MAC-region congestion. By the stage times of the first full pass it takes
-about four and a half hours on eight threads, twelve in detailed routing, with
-about 49 GB of memory at its peak; it has not yet run from a clean checkout to
-its end, and it does not yet run the ECO stage.
+`make signoff` rebuilds the layout from a clean flow folder to the routed and
+filled database, runs the ECO stage (`make eco`: threshold swaps in rounds
+against fresh extraction, no wire changed) in the variant `eco` with its final
+report and GDS, runs the whole sign-off on that variant (the files that
+`signoff/nilgai_cse.toml` names) and then the project's own scripts: the scan
+shift simulation, the four-state check, the clock report, utilization, SLVT
+share, floorplan and MAC-region congestion. By the stage times of the second
+and third passes it takes about five hours on eight threads, twelve in detailed
+routing, with about 49 GB of memory at its peak in detailed routing; it has not
+yet run from a clean checkout to its end.
 
 Other targets: `make handoff` builds the hand-off views into `build/handoff`
-and reads each back with its consumer (`doc/integration.rst`),
-`make eco-threshold` runs the threshold-swap ECO on a routed database,
-`make wire-rc` fits the estimates' wire RC to a routed database, and
-`make unit-sizes` writes each unit's share of the cells. `VARIANT=NAME` picks
-the flow variant in `build/flow`.
+and reads each back with its consumer (`doc/integration.rst`), `make eco`
+runs the ECO stage on the routed database of `VARIANT`, `make eco-repair` its
+repair round (sizing and hold buffers with the changed nets routed again; it
+does not fit the machine's memory, `runs/third_pass.rst`), `make wire-rc` fits
+the estimates' wire RC to a routed database, and `make unit-sizes` writes each
+unit's share of the cells. `VARIANT=NAME` picks the flow variant in
+`build/flow`.
 
 ## Targets against results
 
-Figures come from the runs named in `runs/`. The RTL of every layout figure is
-that of commit cf75993, frozen since. The first pass's routed figures come from
+Figures come from the runs named in `runs/`. The RTL of every sign-off figure
+is that of commit cf75993; the third pass (RTL c085b5b, one change since the
+freeze) has no sign-off figure yet, and its stage figures are in
+`runs/third_pass.rst`. The first pass's routed figures come from
 the flow of commit 1fd4fb7 and its whole sign-off run
 (`runs/first_full_pass.rst`, `runs/signoff.csv`); the second pass's from the
 flow of commit 9602d5c and its whole sign-off run (`runs/second_pass.rst`);
@@ -145,11 +153,22 @@ buffer and save and restore control hold most of the excess.
   fell from 5,998 to 1,644 (`runs/clock_tree_leaves.rst`).
 - Synthesis that keeps every register's RTL name; the `rtl` check proves every
   item on its netlist (`runs/rtl_check.rst`) and on the routed second pass.
-- Threshold-swap ECO on a routed database (`make eco-threshold`): 1,324 swaps
+- Threshold-swap ECO on a routed database (`make eco`): 1,324 swaps
   on the second pass with every wire kept (sign-off `lvs` passes), setup
   -116.4 to -71.8 ps (`runs/eco_threshold.rst`).
 - Detailed routing time: 53 min on the second pass's spread placement,
   against 2 h 40 min (`runs/second_pass.rst`).
+- The second pass's worst setup paths traced to their causes and fixed ahead
+  of the third pass (`runs/third_pass.rst`, design review R25 and R26): each
+  unit keeps its own reset register through synthesis; the node cache
+  increments both counter halves and chooses after the adders (RTL c085b5b,
+  proved equal by a SAT miter); the tree builder no longer pads the ungated
+  register tree (`-delay_buffer_derate 0`); the flow's balancing pads only the
+  registers of a tree net. The third pass's tree stage reads -8.4 ps against
+  -156.2 ps in the second pass.
+- `make signoff` runs the ECO stage and signs its variant; repair at global
+  route runs outside the router's incremental mode, where it had stopped twice
+  with GRT-0229.
 - Hand-off views with a read-back of each by its consumer, and the chip
   integration notes with generated pin orders (`doc/integration.rst`); the
   views so far come from the first full pass, which is not signed off.
@@ -157,35 +176,45 @@ buffer and save and restore control hold most of the excess.
 ## Open
 
 - Setup at SS: -71.8 ps and 300 endpoints after the threshold ECO on the second
-  pass (-116.4 ps before it). The worst paths are structural: node-cache paths
-  of sixteen to twenty gates into the SRAM write data and the way state, and
-  the synchronized core reset fanning out through eight buffer levels into the
-  split gates' enables. A register stage at the node SRAM inputs and a
-  pipelined reset fan-out are RTL and architecture changes, not yet made. The
-  threshold ECO's first run (-57.3 ps on the first pass) had opened 5,083 nets
-  and does not count.
-- Hold and skew after routing: the split gates drive their registers with no
-  buffer, and their routed delays range from about 14 to 79 ps, which costs
-  98 ps on the second pass's worst setup path and gives the worst hold miss
-  (-25.0 ps, a scan input between two gates; 47 endpoints at FF). Port skew is
-  58.1 ps at one south port register, 7 of 706 over. Hold repair at global
-  route takes 25 minutes (2,136 buffers), since each buffer reroutes its nets.
-- Signal slew: 92 pins over at SS on the second pass, 77 after the ECO.
-- The pending rows and `design.json`'s recorded figures describe the first
-  pass, whose files the sign-off configuration names; `make signoff` rebuilds
-  the base variant with the current flow, which now differs from the second
-  pass in its tree stage (gates legalized before the tree, gate padding ahead
-  of the gate) and does not run the ECO.
+  pass (-116.4 ps before it), the files that the sign-off configuration names.
+  Its three causes (the merged reset registers, the half select ahead of the
+  counter increment, the padded ungated tree) are fixed in the third pass,
+  which is not yet routed: its tree stage reads -8.4 ps on estimates, and its
+  global route -223.5 ps before repair, from the tree's late tail below
+  (`runs/third_pass.rst`).
+- The clock tree on routed parasitics: the tree is balanced on placement
+  estimates (registers within 24 ps from the tenth to the ninetieth
+  percentile), but on the global route 898 clock pins lie more than 40 ps after
+  the mean at SS and the latest +105 ps, behind long upper wires of the tree
+  whose routes run half as long again as their cluster spans. Buffers along
+  the wires (variant `p5`) halved the count beyond +60 ps but not the worst,
+  at 137 ps more insertion and 1,600 more hold buffers. Balancing against the
+  global route's parasitics and shorter leaf connections are the next steps.
+- Hold at FF: -25.0 ps, 48 endpoints after the ECO, all scan hops between
+  registers of different split gates. The ECO adds no hold buffers: its repair
+  round works (621 hold buffers, setup -71.8 to -47.7 ps on estimates) but its
+  detailed route of the changed nets grew to 42 GB at a fifth of its first
+  round and was stopped, with or without jemalloc; slower threshold twins on
+  the hops cost the launching registers' setup.
+- Port skew: 58.1 ps at one south port register on the ungated tree, 7 of 706
+  over 47.05 (second pass); at the third pass's tree stage the south group's
+  latest is +31.3 ps on estimates.
+- Signal slew: 77 pins over at SS after the ECO (92 before it).
+- Global route after repair: the third pass's repair took 51 minutes (setup
+  1,092 s, hold 1,979 s with 2,661 buffers) and its full route after it left
+  one edge over on M4 after 30 rounds, which stopped the stage; the stage now
+  lets detailed routing take up to 20 such edges and was started again.
 - Floorplan: the node SRAM channels are wider and placement spreads to 45%, but
   the logic of node banks 0 and 1 stays about 50 um from their pins and the
   staging unit's logic about 200 um from its SRAMs (`runs/second_pass.rst`).
-- Detailed routing memory: the second pass routed in 53 min (2 h 40 min in the
-  first pass) but still peaked at 46.4 GB on twelve threads, at the edge of the
-  machine; `make signoff` needs fewer routing threads to stay in memory, not
-  yet measured. Limiting the allocator's arenas (`MALLOC_ARENA_MAX=2`) slowed
-  pin access more than twofold and was dropped.
-- The full ECO mode (sizing and hold buffers with detailed rerouting of the
-  changed nets) has not run to its end; `make signoff` does not run an ECO.
+- Detailed routing memory: the second pass's full detailed route peaked at
+  46.4 GB on twelve threads, 40.7 GB of it after the first round, and the
+  ECO's incremental route grew in the same way on four threads, so the memory
+  follows the first round's progress over the die, not the thread count; the
+  cause inside the router is not found.
+- `make signoff` has not run from a clean checkout; its stages have run one by
+  one in variants. Its sign-off figures in `runs/signoff.csv` are recorded
+  from the second pass after its ECO.
 - The flow's constraints bound `rst_n` and `hresetn` by `set_max_delay` from
   the reference register's clock arrival, which makes the bound tighter than
   941 ps reads; noted in the hand-off notes, not changed.
@@ -195,8 +224,7 @@ buffer and save and restore control hold most of the excess.
   in `doc/design_review.rst`, R22 to R24). The keystream slot mutant is caught
   by the bench run `tamper` (R21).
 - `make check-cases` (each project check fails on its bad input) and
-  `make unit` run outside CI; `make signoff` has not run from a clean checkout
-  to its end. Release 1.0 waits for the closure work.
+  `make unit` run outside CI. Release 1.0 waits for the closure work.
 
 ## Layout of the repository
 
