@@ -155,3 +155,26 @@ It read:
 
 The worst setup path is now the synchronized reset into a split gate's
 enable.
+
+Whole sign-off run
+------------------
+
+The configuration in ``signoff/`` names the ECO variant (commit 5347b52, its
+pending rows describing this database). The whole sign-off run on the second
+pass after its threshold ECO, from a copy of that configuration naming the
+second pass's synthesis netlist (the base variant in the build folder still
+held the first pass's), with the RTL of commit c085b5b, eight jobs, 73 min and
+``--record``, gave SIGNOFF OPEN: 25 checks
+pass, and slack, clocks and electrical fail only on their pending rows.
+``equiv`` and ``rtl`` pass the second pass's netlist against the new RTL; the
+``rtl`` check notes that 105 of 64,715 compare points (the MAC multiplier's
+``full_q``) rest on 20,000 random cycles rather than a proof.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.071768 ns (at least 0), u_sync.rst_q$_DFF_P_/QN to clock_gate_split_2094/ENA; 300 of 46544 endpoints miss, by 5.757 ns in all
+   fail hold/func/FF: -0.02498 ns (at least 0), u_node_cache.fill_beat[1][108]$_DFFE_PP_/QN to u_node_cache.fill_beat[2][108]$_DFFE_PP_/SI; 48 of 46443 endpoints miss, by 0.4404 ns in all
+   fail port_skew/func/SS/clk: 0.058098 ns (at most 0.04705), u_fb_port.fb_rd_ready$_SDFF_PP0_/CLK at 0.4356, mean 0.3775; 7 of 706 port registers over
+   fail slew/func/SS: 77 pins over; worst place24235/A 0.4759 ns (at most 0.32), u_node_cache.fill_beat[0][83]$_DFFE_PP_/D 0.4688 ns (at most 0.32)
+   figures: ... cell_area_um2=18128 wire_length_um=1.2752e+06 power_mw=86.01 period_ns=0.941 setup_slack_ns=-0.071768 hold_slack_ns=-0.02498 timed_endpoints=93878 ...
+   SIGNOFF OPEN nilgai_cse (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -140,6 +140,14 @@ Runs
      - 0
      - lvs passes
      - SLVT 2.5% of the cells
+   * - second pass after the threshold ECO, whole sign-off run on the configured files (SIGNOFF OPEN, 25 pass)
+     - sign-off, figures recorded in runs/signoff.csv
+     - -71.77, 300 endpoints
+     - -5.76
+     - -24.98, 48 endpoints (FF)
+     - 0
+     - drc, lvs and routing pass
+     - 18,128 cells and SRAMs; 86.0 mW at TT
    * - third_pass p3 (RTL c085b5b, flow c085b5b: rst_q kept, counter halves, no delay buffers)
      - global route, repair stopped (GRT-0229)
      - -1.31 placed, -52.7 after the tree, -311.0 on global route before repair

@@ -233,6 +233,15 @@ five leaf buffers spans 54.6 x 60.2 um with 206 um of guides, and the leaf
 net of ``clkbuf_leaf_30_clk`` spans 50.2 x 12.6 um with 155 um of guides,
 although its cluster was formed within 30 um.
 
+Against the estimates, the arrival at the input of each of the 4,572 clock
+buffers and gates moves by +21.3 ps on average on the global route, and by up
+to +98.1 ps (``clkbuf_leaf_0_clk_regs`` and ``clkbuf_leaf_15_clk_regs``, 376.6
+to 474.7 ps at SS). Their parent net ``clknet_4_1__leaf_clk_regs`` has ten
+pins within 136.4 x 15.4 um and 445 um of guides on M4 to M7 (the guides'
+boxes summed, via boxes included), so the route runs far longer than the
+Steiner tree that the estimate reads; the next largest moves (+70 to +84 ps)
+are gates behind nets of the same kind.
+
 Buffers along the tree's long wires
 -----------------------------------
 

@@ -13,7 +13,10 @@ partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 sign-off run; neither passes. The second (flow of commit 9602d5c, RTL
 cf75993) read -116.4 ps of setup at SS and -25.0 ps of hold at FF on
 sign-off's extraction, and -71.8 ps after the threshold ECO
-(`runs/second_pass.rst`, `runs/eco_threshold.rst`). Its failing endpoints
+(`runs/second_pass.rst`, `runs/eco_threshold.rst`). The configuration in
+`signoff/` names that ECO's files, and its whole sign-off run gives SIGNOFF
+OPEN: 25 checks pass, and setup, hold, port skew and signal slew fail on their
+pending rows (run at commit 5347b52). Its failing endpoints
 after the ECO came from three start points, whose causes the third pass takes
 on (`runs/third_pass.rst`): synthesis had merged the fourteen units' reset
 registers into one (now kept apart), the node cache chose the counter half
@@ -78,6 +81,7 @@ the ECO's from commit 6987821 (`runs/eco_threshold.rst`).
 
 | target | specification | result | run, commit of the flow |
 |---|---|---|---|
+| whole sign-off on the configured files | SIGNOFF PASS | SIGNOFF OPEN on the second pass after its threshold ECO: 25 checks pass, slack, clocks and electrical fail on their pending rows | whole run with `--record` at commit 5347b52 (`runs/eco_threshold.rst`) |
 | core clock at SS, setup | no negative slack | first pass -306.2 ps, 3,728 endpoints; second pass -116.4 ps, 3,102 endpoints; after the threshold ECO -71.8 ps, 300 endpoints | sign-off runs of the first pass (1fd4fb7), the second pass (9602d5c) and its ECO (6987821) |
 | hold, every corner | no negative slack | first pass -93.3 ps at FF, 2,199 endpoints; second pass -17.0 ps (SS), -19.6 ps (TT), -25.0 ps (FF), 47 endpoints at FF | same |
 | port registers near the mean clock arrival | within 5% of the period, 47.05 ps (sign-off `clocks`) | first pass 54.1 ps at SS, 64 of 706 over; second pass 58.1 ps, 7 of 706 over | same |
@@ -213,8 +217,8 @@ buffer and save and restore control hold most of the excess.
   follows the first round's progress over the die, not the thread count; the
   cause inside the router is not found.
 - `make signoff` has not run from a clean checkout; its stages have run one by
-  one in variants. Its sign-off figures in `runs/signoff.csv` are recorded
-  from the second pass after its ECO.
+  one in variants. The sign-off figures in `runs/signoff.csv` are recorded
+  from the second pass after its ECO (SIGNOFF OPEN, 25 checks passing).
 - The flow's constraints bound `rst_n` and `hresetn` by `set_max_delay` from
   the reference register's clock arrival, which makes the bound tighter than
   941 ps reads; noted in the hand-off notes, not changed.
