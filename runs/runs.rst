@@ -172,6 +172,14 @@ Runs
      - 1 edge on M4 after 30 rounds (32.9% used)
      - not run
      - not reported
+   * - third_pass p4, global route with the overflow allowance (flow 5347b52)
+     - global route after repair
+     - -113.28 after repair
+     - -30.9
+     - -27.73 after repair (2,661 buffers)
+     - 1 edge on M4, left to detailed routing (32.9% used)
+     - detailed route started, not finished in this record
+     - not reported
    * - third_pass p5 (p4 with -distance_between_buffers 40), tree stage and a global-route probe
      - global route, no repair
      - -15.58 after the tree, -175.65 on the probe's global route

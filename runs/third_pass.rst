@@ -180,8 +180,39 @@ The stage now lets detailed routing take up to ``GRT_REPAIR_MAX_OVERFLOW`` (20)
 edges over capacity, counted from the congestion report, and stops above that
 (the same count, run alone on that report, reads 1 and stops with a limit of
 0). The
-stage of ``p4`` was started again with it (1 h 31 min a run); its result is not
-in this record.
+stage of ``p4`` was started again with it (flow 5347b52) and ran through, with
+the same repair (2,661 hold buffers) and the same one edge over on M4, which
+detailed routing takes:
+
+.. code-block:: text
+
+   global route after repair: 1 edges over capacity
+   worst slack max -113.28
+   worst slack min -27.73
+   tns max -30933.35
+   slew misses 116, capacitance misses 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route after repair (both corners loaded)
+     - second pass
+     - ``p4``
+   * - setup WNS (ps) / TNS (ns)
+     - -110.58 / -125.6
+     - -113.28 / -30.9
+   * - hold WNS (ps)
+     - -21.40
+     - -27.73
+   * - hold buffers at this stage
+     - 2,136
+     - 2,661
+   * - stage time
+     - 66 min
+     - 1 h 54 min beside other runs (setup repair 1,369 s, hold 2,677 s)
+
+The total fell to a quarter, the worst not at all: the worst paths still
+launch or capture on the tree's late tail.
 
 The tree on global-route parasitics
 -----------------------------------
