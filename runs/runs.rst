@@ -178,7 +178,7 @@ Runs
      - -30.9
      - -27.73 after repair (2,661 buffers)
      - 1 edge on M4, left to detailed routing (32.9% used)
-     - detailed route started, not finished in this record
+     - 32,668 after the first round (22.7 min, 42.4 GB; 47.1 GB in the second); end not recorded
      - not reported
    * - third_pass p5 (p4 with -distance_between_buffers 40), tree stage and a global-route probe
      - global route, no repair

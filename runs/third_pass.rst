@@ -382,3 +382,23 @@ so hold there needs delay cells on the hop, which needs routing. The script
 was not kept. Its first two versions stopped the session with signal 11 in
 ``PathExpanded::expand``: reading a path end after any other timing query (a
 pin's slack) or swap.
+
+Detailed route of ``p4`` (partial)
+----------------------------------
+
+The detailed route of ``p4`` (twelve threads) started at 00:59:56 after the
+global route with one edge over. Its first round took 22 min 39 s and left
+32,668 violations (34,436 in the second pass), most of them end-of-line
+keep-out and recheck markers on M2; the process read 42.4 GB at the end of the
+first round (peak 44.5 GB) and 47.1 GB during the second, with the machine's
+47 GB then fully used and no swap touched. It was still in its second round
+when this record was written; its end, the final report and the extracted
+timing of the third pass are not in this record.
+
+.. code-block:: text
+
+       Completing 100% with 20850 violations.
+       elapsed time = 00:22:31, memory = 42441.73 (MB).
+   [INFO DRT-0199]   Number of violations = 32668.
+   [INFO DRT-0267] cpu time = 03:57:13, elapsed time = 00:22:39, memory = 40981.08 (MB), peak = 44469.70 (MB)
+       elapsed time = 00:09:24, memory = 47128.71 (MB).

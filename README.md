@@ -209,7 +209,9 @@ buffer and save and restore control hold most of the excess.
   one edge over on M4 after 30 rounds, which stopped the stage; the stage now
   lets detailed routing take up to 20 such edges. Run again that way, it ends
   at -113.3 ps setup (TNS -30.9 ns against -125.6 in the second pass) and
-  -27.7 ps hold; its detailed route is not yet recorded.
+  -27.7 ps hold; its detailed route left 32,668 violations after its first
+  round (22.7 min) and reached 47.1 GB in its second, the machine's whole
+  memory; its end is not recorded (`runs/third_pass.rst`).
 - Floorplan: the node SRAM channels are wider and placement spreads to 45%, but
   the logic of node banks 0 and 1 stays about 50 um from their pins and the
   staging unit's logic about 200 um from its SRAMs (`runs/second_pass.rst`).
