@@ -94,9 +94,15 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # The stock repair at global route is off: its hold repair on global-route parasitics inserted a buffer every few
-# seconds with 5,156 endpoints to go. grt_repair.tcl repairs slew, capacitance and setup there inside one
-# incremental route, and hold only where the tree stage left misses.
+# seconds with 5,156 endpoints to go. grt_repair.tcl repairs slew, capacitance and setup there, and hold only where
+# misses are left, then routes the repaired design again in full.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing assigns layers by resistance as well as congestion. Without it the tree database's global route
+# read -132.2 ps of setup and -85.5 ps of hold at SS, and 579 clock pins more than 40 ps after the mean, the latest
+# +118.9 ps; with it +2.1 ps, -25.7 ps and 67 pins, the latest +52.2 ps, as the estimates have it (+53.7 ps). By
+# the platform's layer values M6 and M7 have 0.26 to 0.62 times the resistance of M2 to M4 per um
+# (runs/fourth_pass.rst). grt_repair.tcl and eco.tcl route with it too.
+export ENABLE_RESISTANCE_AWARE = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 export GRT_REPAIR_TNS_PERCENT = 20
 # edges over capacity that the global route after repair may leave to detailed routing (grt_repair.tcl)

@@ -58,6 +58,9 @@ set route_args {-congestion_iterations 30 -verbose}
 if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
   set route_args $::env(GLOBAL_ROUTE_ARGS)
 }
+if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
+  lappend route_args -resistance_aware
+}
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$route_args
 
 eco_extract eco_before

@@ -27,8 +27,11 @@ detailed_placement
 # the second pass). After 2,661 hold buffers the third pass's full route ended its 30 rounds with one edge over on M4
 # and stopped with GRT-0116; the stage now goes on with at most GRT_REPAIR_MAX_OVERFLOW edges over, which detailed
 # routing resolves, and stops above that.
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS) \
-  -allow_congestion
+set route_args [concat $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
+if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
+  lappend route_args -resistance_aware
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$route_args
 set overflow 0
 set report [open $::env(REPORTS_DIR)/congestion_post_repair.rpt]
 foreach line [split [read $report] "\n"] {
