@@ -66,6 +66,25 @@ wire-rc:
 		--estimated $(WIRE_RC)/estimated_slow.spef --wire-rc $(WIRE_RC)/estimated.wire_rc \
 		--pins $(WIRE_RC)/pins.txt --clock-nets $(WIRE_RC)/clock_nets.txt --stride 20 > $(WIRE_RC)/fit.txt
 
+# global route of VARIANT's tree database with one set of options, and the clock arrivals and worst slack at SS on
+# its parasitics; nothing in the flow's folders changes (run record "Fourth pass")
+GRT_PROBE = $(CURDIR)/build/grt_probe
+GRT_PROBE_NAME ?= flow
+GRT_PROBE_CLOCK_LAYERS ?= M4-M7
+GRT_PROBE_NDR ?= none
+GRT_PROBE_RESISTANCE ?= 1
+GRT_PROBE_ESTIMATES ?= 0
+GRT_PROBE_ADJUSTMENTS ?= stage
+.PHONY: grt-probe
+grt-probe:
+	mkdir -p $(GRT_PROBE)/$(GRT_PROBE_NAME)
+	env DESIGN_ODB=$(RESULTS)/4_cts.odb DESIGN_SDC=$(RESULTS)/4_cts.sdc LIB_FILES='$(SLOW_LIBS)' \
+		PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 GRT_PROBE_CLOCK_LAYERS=$(GRT_PROBE_CLOCK_LAYERS) \
+		GRT_PROBE_NDR=$(GRT_PROBE_NDR) GRT_PROBE_RESISTANCE=$(GRT_PROBE_RESISTANCE) \
+		GRT_PROBE_ESTIMATES=$(GRT_PROBE_ESTIMATES) GRT_PROBE_ADJUSTMENTS=$(GRT_PROBE_ADJUSTMENTS) openroad -no_init -threads 2 -exit scripts/grt_probe.tcl \
+		> $(GRT_PROBE)/$(GRT_PROBE_NAME)/probe.log 2>&1 || { tail -20 $(GRT_PROBE)/$(GRT_PROBE_NAME)/probe.log; exit 1; }
+	grep -E '^(probe:|worst slack|tns)' $(GRT_PROBE)/$(GRT_PROBE_NAME)/probe.log
+
 # each unit's share of the cells, from a synthesis that keeps every unit as a module (specification, "Size")
 UNIT_MODULES = cse_gf64_mul cse_mac cse_aes_round cse_aes_sched cse_keystream cse_node_cache cse_staging \
 	cse_mac_buffer cse_save cse_restore cse_l2_port cse_fb_port cse_ahb cse_regs cse_sync

@@ -27,20 +27,43 @@ detailed_placement
 # the second pass). After 2,661 hold buffers the third pass's full route ended its 30 rounds with one edge over on M4
 # and stopped with GRT-0116; the stage now goes on with at most GRT_REPAIR_MAX_OVERFLOW edges over, which detailed
 # routing resolves, and stops above that.
+# The router writes the congestion report only when edges are left over, so the count is read from its final
+# congestion table (its Total line) as well: with no report file that total must be 0, and with one the report's
+# edges are counted. A route whose table has no Total line stops the stage.
+set congestion_report $::env(REPORTS_DIR)/congestion_post_repair.rpt
+file delete -force $congestion_report
 set route_args [concat $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
 if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
   lappend route_args -resistance_aware
 }
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$route_args
-set overflow 0
-set report [open $::env(REPORTS_DIR)/congestion_post_repair.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[regexp {violation type: Horizontal congestion|violation type: Vertical congestion} $line]} {
-    incr overflow
+tee -variable route_log [list global_route -congestion_report_file $congestion_report {*}$route_args]
+set table_overflow ""
+foreach line [split $route_log "\n"] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> total]} {
+    set table_overflow $total
   }
 }
-close $report
-puts "global route after repair: $overflow edges over capacity"
+if {$table_overflow eq ""} {
+  error "global route after repair: no Total line in the router's final congestion table"
+}
+if {[file exists $congestion_report]} {
+  set overflow 0
+  set report [open $congestion_report]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {violation type: Horizontal congestion|violation type: Vertical congestion} $line]} {
+      incr overflow
+    }
+  }
+  close $report
+  if {$overflow == 0} {
+    error "global route after repair: $congestion_report lists no edge over capacity, the router's table $table_overflow"
+  }
+} elseif {$table_overflow == 0} {
+  set overflow 0
+} else {
+  error "global route after repair: total overflow $table_overflow in the router's table but no $congestion_report"
+}
+puts "global route after repair: $overflow edges over capacity (total overflow $table_overflow in the router's table)"
 if {$overflow > $::env(GRT_REPAIR_MAX_OVERFLOW)} {
   error "global route after repair: $overflow edges over capacity, more than $::env(GRT_REPAIR_MAX_OVERFLOW)"
 }
