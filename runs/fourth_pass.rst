@@ -108,3 +108,107 @@ What the probe shows:
 The flow now sets ``ENABLE_RESISTANCE_AWARE = 1`` (the stage's first global
 route), and ``flow/grt_repair.tcl`` and ``flow/eco.tcl`` pass
 ``-resistance_aware`` to their own global routes (commit df754fe).
+
+The global-route stage
+----------------------
+
+The stage of ``make signoff`` (variant ``base``, flow bec1ae5; its first
+try, variant ``r1`` on six threads with the same tree database, gave the
+same figures before repair and then stopped on the congestion report that the
+router had not written, which bec1ae5 fixes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route stage, both corners loaded
+     - third pass (``p4``, flow 5347b52)
+     - fourth pass (flow bec1ae5)
+   * - first global route
+     - no overflow
+     - no overflow (13 min, resistance-aware, 0.0 total overflow)
+   * - before repair: setup WNS (ps) / TNS (ns), hold WNS (ps)
+     - -223.5 / -211.5, -123.65
+     - -13.10 / -0.19, -36.67
+   * - setup repair (worst fifth of the failing endpoints)
+     - 2,761 endpoints failing, 1,092 s
+     - 28 endpoints failing, 74 s
+   * - hold repair
+     - 2,661 buffers, 1,979 s
+     - 881 buffers, 794 s
+   * - global route after repair
+     - 1 edge over on M4
+     - none
+   * - after repair: setup WNS (ps) / TNS (ns), hold WNS (ps)
+     - -113.28 / -30.9, -27.73
+     - -82.50 / -2.60, -1.17
+   * - slew misses after repair
+     - 116
+     - 80
+   * - stage time
+     - 1 h 54 min
+     - 53 min 37 s
+
+Setup before repair is within 14 ps of the tree stage's, but the route after
+repair loses 69 ps of it. Read on the stage's database
+(``estimate_parasitics -global_routing``, SS alone), the 107 failing
+endpoints are 51 clock-gate enables (worst -82.5 ps) and 56 register and SRAM
+inputs (worst -64.7 ps at ``u_node_cache.rs_ctr_value[55]``), all of the
+latter in the node cache but one in the MAC (``u_mac/s_words[0][46]``,
+-10.5 ps).
+The worst path launches at ``u_node_cache.state[5]`` on the ungated register
+tree (409.9 ps, behind the tree builder's two delay buffers ``delaybuf_0`` and
+``delaybuf_1``, which ``-delay_buffer_derate 0`` did not remove) and is
+captured at a clock gate 332.3 ps after the edge; one NAND2x1 on it drives a
+routed net of 27.0 fF at 356.3 ps of slew:
+
+.. code-block:: text
+
+   clkbuf_leaf_15_clk_regs/Y (BUFx12_ASAP7_75t_L)      408.5 ^
+   u_node_cache.state[5]$_SDFFE_PP0P_/QN (SDFHx1)       482.4 v
+   ...
+   _135153_/Y (NAND2x1_ASAP7_75t_L)    27.0 fF  356.3   791.8 ^
+   wire30210/A (BUFx6f_ASAP7_75t_L)             384.8   847.9 ^
+   ...
+   clock_gate_split_1000/ENA (ICGx2_ASAP7_75t_L)       1269.1 v
+   clock_gate_split_1000/CLK                            1273.3 ^ (332.3 after the edge)
+   slack (VIOLATED)                                     -82.5
+
+The stage's design repair ran on the first route (14 slew misses, 23
+buffers); after the final route the stage reads 80 slew misses, and nothing
+repairs slew on the final global route.
+
+Repair on the final global route
+--------------------------------
+
+``flow/grt_repair.tcl`` now runs design repair and setup repair (the worst
+fifth again) once more after the full route, inside ``global_route
+-start_incremental`` and ``-end_incremental``, so that the nets they change
+are routed as they go, and counts the incremental route's overflow from its
+own congestion table. The round was run on the stage database of ``make
+signoff`` above (``5_1_grt.odb``, three threads, in a variant of its own),
+first as a separate script and then as the committed lines of
+``grt_repair.tcl``, with the same result both times:
+
+.. code-block:: text
+
+   worst slack max -82.50
+   worst slack min -1.17
+   tns max -2595.92
+   slew misses 80, capacitance misses 0
+   [INFO RSZ-0034] Found 22 slew violations.
+   [INFO RSZ-0038] Inserted 29 buffers in 22 nets.
+   [INFO RSZ-0094] Found 89 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 17 out of 89 (20.00%) violating endpoints...
+   [INFO RSZ-0051] Resized 21 instances: 5 up, 0 up match, 0 down, 16 VT
+   Total          6857929          7011            0.10%             0 /  0 /  0
+   incremental route after the final repair: 0 edges over capacity (total overflow 0 in the router's table)
+   worst slack max 5.70
+   worst slack min -1.17
+   tns max 0.00
+   slew misses 0, capacitance misses 0
+
+So the global-route stage of the next ``make signoff`` ends with setup met on
+its parasitics, no slew or capacitance miss, and hold at -1.17 ps (its hold
+repair's leftover at a 10 ps margin). That stage and everything after it have
+not run yet with this round; the ``make signoff`` below routes the database
+from before it.
