@@ -212,3 +212,132 @@ its parasitics, no slew or capacitance miss, and hold at -1.17 ps (its hold
 repair's leftover at a 10 ps margin). That stage and everything after it have
 not run yet with this round; the ``make signoff`` below routes the database
 from before it.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+``make signoff`` ran once from a clean clone with an empty build folder
+(``build`` a link to an empty folder), started at 03:29:37 UTC on commit
+df754fe. At 04:33:46, during the first global route of its global-route stage
+and before any file that differs between the two commits had been read, the
+clone was fast-forwarded to bec1ae5, whose ``flow/grt_repair.tcl`` no longer
+stops on the congestion report that the router does not write (the stages
+already run read no file that bec1ae5 changes). Every later step read the
+files of bec1ae5. The round on the final global route (commit 9e743ca) came
+after this run and is not in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (ORFS log, elapsed)
+     - time
+     - peak memory
+   * - synthesis (``1_2_yosys``)
+     - 4 min 46 s
+     - 0.9 GB
+   * - floorplan and placement (``2_*``, ``3_*``)
+     - 18 min 32 s
+     - 2.1 GB
+   * - clock tree (``4_1_cts``)
+     - 32 min 6 s
+     - 2.5 GB
+   * - global route (``5_1_grt``)
+     - 53 min 36 s
+     - 4.5 GB
+   * - detailed route (``5_2_route``, twelve threads)
+     - 1 h 17 min 12 s
+     - 47.0 GB (48.2 GB by ``time``), 0.6 GB of swap
+   * - fill cells, fill
+     - 34 s
+     - 1.1 GB
+
+The tree stage gave the third pass's figures again (-8.36 ps, +9.56 ps,
+6,846 hold buffers), and the global-route stage the figures in the table
+above.
+
+Detailed routing converged in eight rounds to no violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 33313.
+   [INFO DRT-0267] cpu time = 03:46:46, elapsed time = 00:21:35, memory = 42149.67 (MB), peak = 44494.85 (MB)
+   [INFO DRT-0199]   Number of violations = 4114.
+   [INFO DRT-0267] cpu time = 04:53:43, elapsed time = 00:28:00, memory = 43030.96 (MB), peak = 47026.02 (MB)
+   [INFO DRT-0199]   Number of violations = 2185.
+   [INFO DRT-0199]   Number of violations = 76.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 12:12:33, elapsed time = 01:10:30, memory = 41751.79 (MB), peak = 47026.02 (MB)
+
+Its memory, read every 30 s from the process (``VmRSS``), rose in the first
+round with the round's progress over the die and not with its violations:
+1.9 GB after pin access, 12.0 GB as the first round started, 34.9 GB at 20%
+(0 violations so far), 38.9 GB at 60%, 44.4 GB at 80%, 45.1 GB at its end;
+the second round held 44.4 to 48.0 GB, and the later rounds 46 to 47 GB. A
+24 GB swap file had been added to the machine for this run; 0.6 GB of it was
+used. The third pass's ECO route, which the flow runs without
+``-output_maze``, grew the same way on four threads (``runs/third_pass.rst``),
+so neither that option nor the thread count accounts for it; its cause inside
+the router is not found.
+
+The ECO stage of the run (``make eco``, variant ``eco``) read the routed,
+filled database with the platform's extraction in both corners:
+
+.. code-block:: text
+
+   worst slack max -94.00
+   worst slack min -5.33
+   tns max -2677.33
+   eco: routed database, extracted parasitics, 97 setup and 9 hold paths with negative slack
+   eco: 33 threshold swaps written to .../eco/eco_swaps_1.txt
+   eco_apply: 33 cells swapped
+   worst slack max 0.88
+   worst slack min -5.33
+   tns max 0.00
+   eco: routed database, extracted parasitics, 0 setup and 9 hold paths with negative slack
+   eco: 0 threshold swaps written to .../eco/eco_swaps_2.txt
+
+Routed and extracted, the database read 11.5 ps worse than its global route
+(-94.0 against -82.5 ps); 33 swaps to SLVT twins then met setup on the
+extraction. The flow's final report in that variant (``6_corners.rpt``, the
+extracted SPEF read into each corner) agrees: setup +0.88 ps at SS, TNS 0,
+hold -5.33 ps at FF. Its list of hold endpoints at FF has 35 below zero (32
+in ``u_fb_port``, 2 in ``u_mac_buffer``, 1 in ``u_node_cache``; the ECO's own
+count of 9 paths is taken with ``find_timing_paths`` and both corners loaded).
+The worst setup path at SS runs from the node cache's level register on the
+ungated tree into a node SRAM's address:
+
+.. code-block:: text
+
+   clkbuf_leaf_0_clk_regs/Y (BUFx12_ASAP7_75t_L)         403.1 ^
+   u_node_cache.level[1]$_SDFFCE_PN0P_/QN (SDFHx1)        473.6 ^
+   _117513_/Y (AO21x2_ASAP7_75t_L)                        831.6 v
+   place21805/Y (BUFx6f_ASAP7_75t_L)               112.0  943.7 v
+   _117551_/Y (OR3x1_ASAP7_75t_L)                   89.6 1089.6 v
+   place21030/Y (BUFx3_ASAP7_75t_L)                      1198.5 v
+   u_node_cache.g_bank[0].u_nodes.u_ram/addr_in[3]       1207.6 v
+   sram_clkbuf_2/Y -> u_ram/clk                          1286.5 ^ (345.5 after the edge)
+   library setup time                                     -50.0
+   slack (MET)                                              0.9
+
+The worst hold path at FF is a south-edge port register captured late on the
+ungated tree, whose leaf buffer takes 50 ps there:
+
+.. code-block:: text
+
+   clock_gate_split_45/GCLK (ICGx2_ASAP7_75t_L)           206.1 ^
+   u_mac_buffer.restore_mline[24][7]$_DFFE_PP_/QN         238.0 v
+   hold37131/Y, hold32210/Y, hold37132/Y (BUFx2)          269.8 v
+   u_fb_port.mb_rd_data[82]$_DFF_P_/SI                    269.8 v
+   clkbuf_4_8__f_clk_regs/Y (BUFx12_ASAP7_75t_L)          210.0 ^
+   clkbuf_leaf_195_clk_regs/Y (BUFx12_ASAP7_75t_L)  50.0  259.9 ^
+   u_fb_port.mb_rd_data[82]$_DFF_P_/CLK                   261.5 ^
+   clock uncertainty 8.0, library hold time 5.7           275.2
+   slack (VIOLATED)                                        -5.3
+
+The routed layout (``runs/fourth_pass_routed.png``, the final report's
+routing view scaled to 1,200 pixels):
+
+.. image:: fourth_pass_routed.png

@@ -13,30 +13,29 @@ partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 sign-off run; neither passes. The second (flow of commit 9602d5c, RTL
 cf75993) read -116.4 ps of setup at SS and -25.0 ps of hold at FF on
 sign-off's extraction, and -71.8 ps after the threshold ECO
-(`runs/second_pass.rst`, `runs/eco_threshold.rst`). The configuration in
-`signoff/` names that ECO's files, and its whole sign-off run gives SIGNOFF
-OPEN: 25 checks pass, and setup, hold, port skew and signal slew fail on their
-pending rows (run at commit 5347b52). Its failing endpoints
-after the ECO came from three start points, whose causes the third pass takes
-on (`runs/third_pass.rst`): synthesis had merged the fourteen units' reset
-registers into one (now kept apart), the node cache chose the counter half
-ahead of a 56-bit increment (now after it; RTL commit c085b5b, function
-unchanged by a SAT proof), and the tree builder padded the ungated register
-tree 114 to 172 ps late against the gates' clock pins (no delay buffers now),
-while the flow's own balancing padded whole tree nets instead of their
-registers (fixed). The tree stage of the third pass (variant `p4`) ends at
--8.4 ps of setup against -156.2 ps in the second pass. On the global route's
-parasitics the tree shows a late tail that the estimates do not (898 clock
-pins more than 40 ps after the mean at SS, the latest +105 ps), which sets the
-global route's -223.5 ps setup and -123.7 ps hold before repair; that tail is
-the open cause now. `make signoff` now runs the ECO stage and signs its
-variant, and has not yet run from a clean checkout. The RTL is frozen at
-cf75993 with one change since, listed in the specification (section "Outline
-and RTL freeze").
+(`runs/second_pass.rst`, `runs/eco_threshold.rst`); its whole sign-off run
+gives SIGNOFF OPEN with 25 checks passing. The third pass removed that pass's
+three causes (merged reset registers, the counter half chosen ahead of a
+56-bit increment, a padded ungated register tree; `runs/third_pass.rst`) and
+left a gap between the tree stage's estimates (-8.4 ps) and the global route
+(-223.5 ps before repair). The fourth pass (`runs/fourth_pass.rst`) found that
+gap in the global router's layer assignment: routed by resistance as well as
+congestion, the same tree database reads -13.1 ps before repair instead of
+-223.5 ps, and its clock pins' late tail shrinks to the estimates' own.
+`make signoff` then ran from a clean checkout (commit bec1ae5): its global
+route after repair read -82.5 ps, its routed and extracted database -94.0 ps,
+and after the ECO's 33 threshold swaps setup is met on the flow's extraction
+(+0.88 ps at SS, TNS 0) with hold at -5.33 ps at FF (35 endpoints, 32 of them
+south port registers on the ungated tree). Its whole sign-off run is
+running at the time of this commit. A repair round on the final global route (commit 9e743ca,
+after that run) takes the same stage database from -82.5 to +5.7 ps with no
+slew miss; it is judged at global route only.
+The RTL is frozen at cf75993 with one change since, listed in the
+specification (section "Outline and RTL freeze").
 
-![routed second pass](runs/second_pass_routed.png)
+![routed fourth pass](runs/fourth_pass_routed.png)
 
-The routed design of the second pass (OpenROAD's routing view, scaled): the
+The routed design of the fourth pass after its ECO (OpenROAD's routing view, scaled): the
 node SRAMs at the west end, the staging and MAC-buffer SRAMs at the east end,
 the pins along the north and south edges and the AHB pins on the west edge.
 
@@ -54,16 +53,19 @@ against fresh extraction, no wire changed) in the variant `eco` with its final
 report and GDS, runs the whole sign-off on that variant (the files that
 `signoff/nilgai_cse.toml` names) and then the project's own scripts: the scan
 shift simulation, the four-state check, the clock report, utilization, SLVT
-share, floorplan and MAC-region congestion. By the stage times of the second
-and third passes it takes about five hours on eight threads, twelve in detailed
-routing, with about 49 GB of memory at its peak in detailed routing; it has not
-yet run from a clean checkout to its end.
+share, floorplan and MAC-region congestion. It has run once from a clean
+checkout (commit bec1ae5, `runs/fourth_pass.rst`): synthesis 5 min, floorplan
+and placement 19 min, clock tree 32 min, global route 54 min, detailed route
+1 h 17 min on twelve threads (eight elsewhere), the ECO stage 33 min and the
+sign-off run still running at the time of this commit. Detailed routing peaks at 47 GB, the machine's whole memory, and
+touched 0.6 GB of a swap file added for it.
 
 Other targets: `make handoff` builds the hand-off views into `build/handoff`
 and reads each back with its consumer (`doc/integration.rst`), `make eco`
 runs the ECO stage on the routed database of `VARIANT`, `make eco-repair` its
 repair round (sizing and hold buffers with the changed nets routed again; it
-does not fit the machine's memory, `runs/third_pass.rst`), `make wire-rc` fits
+does not fit the machine's memory, `runs/third_pass.rst`), `make grt-probe` routes a tree database globally with one set of options and
+reports slack and clock arrivals on its parasitics, `make wire-rc` fits
 the estimates' wire RC to a routed database, and `make unit-sizes` writes each
 unit's share of the cells. `VARIANT=NAME` picks the flow variant in
 `build/flow`.
@@ -173,56 +175,46 @@ buffer and save and restore control hold most of the excess.
 - `make signoff` runs the ECO stage and signs its variant; repair at global
   route runs outside the router's incremental mode, where it had stopped twice
   with GRT-0229.
+- The gap between the tree stage's estimates and the global route, found in
+  the router's layer assignment (fourth pass, `runs/fourth_pass.rst`): routed
+  by resistance as well as congestion, the third pass's tree database reads
+  -13.1 ps before repair against -223.5 ps, and its clock pins' late tail
+  shrinks to the estimates' own (`make grt-probe` compares six arrangements).
+- `make signoff` from a clean checkout, once, to GDS, the ECO stage and the
+  whole sign-off run (commit bec1ae5); detailed routing converged to no
+  violation in 1 h 17 min.
 - Hand-off views with a read-back of each by its consumer, and the chip
   integration notes with generated pin orders (`doc/integration.rst`); the
   views so far come from the first full pass, which is not signed off.
 
 ## Open
 
-- Setup at SS: -71.8 ps and 300 endpoints after the threshold ECO on the second
-  pass (-116.4 ps before it), the files that the sign-off configuration names.
-  Its three causes (the merged reset registers, the half select ahead of the
-  counter increment, the padded ungated tree) are fixed in the third pass,
-  which is not yet routed: its tree stage reads -8.4 ps on estimates, and its
-  global route -223.5 ps before repair, from the tree's late tail below
-  (`runs/third_pass.rst`).
-- The clock tree on routed parasitics: the tree is balanced on placement
-  estimates (registers within 24 ps from the tenth to the ninetieth
-  percentile), but on the global route 898 clock pins lie more than 40 ps after
-  the mean at SS and the latest +105 ps, behind long upper wires of the tree
-  whose routes run half as long again as their cluster spans. Buffers along
-  the wires (variant `p5`) halved the count beyond +60 ps but not the worst,
-  at 137 ps more insertion and 1,600 more hold buffers. Balancing against the
-  global route's parasitics and shorter leaf connections are the next steps.
-- Hold at FF: -25.0 ps, 48 endpoints after the ECO, all scan hops between
-  registers of different split gates. The ECO adds no hold buffers: its repair
-  round works (621 hold buffers, setup -71.8 to -47.7 ps on estimates) but its
-  detailed route of the changed nets grew to 42 GB at a fifth of its first
-  round and was stopped, with or without jemalloc; slower threshold twins on
-  the hops cost the launching registers' setup.
-- Port skew: 58.1 ps at one south port register on the ungated tree, 7 of 706
-  over 47.05 (second pass); at the third pass's tree stage the south group's
-  latest is +31.3 ps on estimates.
-- Signal slew: 77 pins over at SS after the ECO (92 before it).
-- Global route after repair: the third pass's repair took 51 minutes (setup
-  1,092 s, hold 1,979 s with 2,661 buffers) and its full route after it left
-  one edge over on M4 after 30 rounds, which stopped the stage; the stage now
-  lets detailed routing take up to 20 such edges. Run again that way, it ends
-  at -113.3 ps setup (TNS -30.9 ns against -125.6 in the second pass) and
-  -27.7 ps hold; its detailed route left 32,668 violations after its first
-  round (22.7 min) and reached 47.1 GB in its second, the machine's whole
-  memory; its end is not recorded (`runs/third_pass.rst`).
+- Setup at SS on the files that the sign-off configuration names: the fourth
+  pass's `make signoff` (commit bec1ae5) meets it on the flow's own
+  extraction after its ECO (+0.88 ps, `runs/fourth_pass.rst`); its sign-off
+  figure is in the targets table. Its margin is under a picosecond, and the
+  worst paths still run from node-cache registers on the ungated tree, which
+  the tree builder still pads with two delay buffers (`delaybuf_0`,
+  `delaybuf_1`) although `-delay_buffer_derate 0` is set.
+- The repair round on the final global route (commit 9e743ca, +5.7 ps and no
+  slew miss at global route) has not been routed or signed off.
+- Hold at FF: -5.33 ps and 35 endpoints on the fourth pass after its ECO (the
+  flow's final report), 32 of them south port registers of `u_fb_port` on the
+  ungated tree, whose leaf buffers take 50 ps at FF. The ECO adds no hold
+  buffers (see the routing memory below).
+- Port skew and signal slew: the second pass's sign-off figures (58.1 ps
+  against 47.05, 77 pins over slew at SS) stand until the fourth pass's
+  sign-off run ends.
 - Floorplan: the node SRAM channels are wider and placement spreads to 45%, but
   the logic of node banks 0 and 1 stays about 50 um from their pins and the
   staging unit's logic about 200 um from its SRAMs (`runs/second_pass.rst`).
-- Detailed routing memory: the second pass's full detailed route peaked at
-  46.4 GB on twelve threads, 40.7 GB of it after the first round, and the
-  ECO's incremental route grew in the same way on four threads, so the memory
-  follows the first round's progress over the die, not the thread count; the
-  cause inside the router is not found.
-- `make signoff` has not run from a clean checkout; its stages have run one by
-  one in variants. The sign-off figures in `runs/signoff.csv` are recorded
-  from the second pass after its ECO (SIGNOFF OPEN, 25 checks passing).
+- Detailed routing memory: the fourth pass's detailed route peaked at 47.0 GB
+  on twelve threads (the machine's whole memory, 0.6 GB of swap), rising with
+  the first round's progress over the die (34.9 GB at a fifth of it, with no
+  violation found yet); the ECO's route without `-output_maze` grew the same
+  way on four threads, so neither the option nor the thread count explains it,
+  and the cause inside the router is not found. `make eco-repair` (hold
+  buffers, sizing) needs such a route and is left out of `make signoff`.
 - The flow's constraints bound `rst_n` and `hresetn` by `set_max_delay` from
   the reference register's clock arrival, which makes the bound tighter than
   941 ps reads; noted in the hand-off notes, not changed.
