@@ -207,11 +207,29 @@ first as a separate script and then as the committed lines of
    tns max 0.00
    slew misses 0, capacitance misses 0
 
-So the global-route stage of the next ``make signoff`` ends with setup met on
-its parasitics, no slew or capacitance miss, and hold at -1.17 ps (its hold
-repair's leftover at a 10 ps margin). That stage and everything after it have
-not run yet with this round; the ``make signoff`` below routes the database
-from before it.
+The whole global-route stage of commit 9e743ca then ran from the same tree
+database (variant ``p6``, four threads, beside the sign-off run below; 1 h 10
+min 40 s). It repeated the stage's figures up to the full route after repair
+(-82.50 ps, 80 slew misses) and ended the new round with:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 29 buffers in 22 nets.
+   [INFO RSZ-0094] Found 72 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 14 out of 72 (20.00%) violating endpoints...
+   [INFO RSZ-0051] Resized 26 instances: 5 up, 0 up match, 0 down, 21 VT
+   incremental route after the final repair: 0 edges over capacity (total overflow 0 in the router's table)
+   worst slack max 0.90
+   worst slack min -1.17
+   tns max 0.00
+   slew misses 0, capacitance misses 0
+
+(72 endpoints there against 89 when the round ran on the database read back
+from disk; both end with no failing setup endpoint.) So the global-route
+stage of the next ``make signoff`` ends with setup met on its parasitics, no
+slew or capacitance miss, and hold at -1.17 ps (its hold repair's leftover at
+a 10 ps margin). Detailed routing and sign-off have not run with this round;
+the ``make signoff`` below routes the database from before it.
 
 ``make signoff`` from a clean checkout
 --------------------------------------
@@ -341,3 +359,73 @@ The routed layout (``runs/fourth_pass_routed.png``, the final report's
 routing view scaled to 1,200 pixels):
 
 .. image:: fourth_pass_routed.png
+
+The whole sign-off run of ``make signoff`` (the files that
+``signoff/nilgai_cse.toml`` names: the ECO variant's database and GDS, the
+synthesis netlist of ``base``; eight jobs, 69 min) ended:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 37 items passed, 1081 s
+           fail pending/setup/*: nothing fails under the pending row nilgai_cse:slack:setup/*: remove the row
+           fail hold/func/FF: -0.005326 ns (at least 0), u_mac_buffer.restore_mline[24][7]$_DFFE_PP_/QN to u_fb_port.mb_rd_data[82]$_DFF_P_/SI; 10 of 46660 endpoints miss, by 0.021 ns in all
+           fail hold/shift/FF: -0.005326 ns (at least 0), ...; 9 of 46263 endpoints miss, by 0.02094 ns in all
+   OPEN  clocks       15 of 16 items passed, 3276 s
+           fail port_skew/func/SS/clk: 0.049777 ns (at most 0.04705), u_fb_port.mb_rd_data[114]$_DFF_P_/CLK at 0.4303, mean 0.3805; 3 of 706 port registers over
+   OPEN  electrical   7 of 13 items passed, 1070 s
+           fail slew/func/SS: 110 pins over; worst _130508_/B 0.4183 ns (at most 0.32), clock_gate_split_799/SE 0.4181 ns (at most 0.32)
+           fail slew/func/TT: 71 pins over; ...
+           fail slew/func/FF: 68 pins over; ...
+   FAIL  record       16 of 20 items passed, 0 s
+           fail excepted_endpoints: 2170, recorded as 2178 (within 0.02)
+           fail hold_slack_ns: -0.005326, recorded as -0.02498 (within 0.0188)
+           fail power_mw: 89.74, recorded as 86.01 (within 1.72)
+           fail setup_slack_ns: 0.000878, recorded as -0.071768 (within 0.0188)
+   SIGNOFF FAIL nilgai_cse (not signed off): 24 passed; failed: slack, record; open: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+(``lock`` reads N/A because the clone's parent folder holds no locked copy to
+compare; the project's ``signoff/nilgai_cse.limits.toml`` is the locked file
+unchanged.) Read from its timing folders (``sta.tsv`` of each mode and corner),
+the worst slacks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, worst slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +0.88
+     - +160.1
+     - +225.7
+   * - setup, shift
+     - +477.1
+     - +602.5
+     - +673.2
+   * - hold, func
+     - +14.8
+     - +3.7
+     - -5.33
+   * - hold, shift
+     - +3.7
+     - +2.9
+     - -5.33
+
+Setup is met at every corner in both modes, for the first time on this
+design. The two FAIL items are bookkeeping and one class: the setup row in
+``signoff/pending`` (the second pass's) has nothing left under it and is now
+removed, and ``record`` compares against the figures recorded from the second
+pass, since ``make signoff`` ran the sign-off without ``--record`` (the
+Makefile now passes it). Hold at FF misses by 5.33 ps at 10 endpoints: 8 are
+``u_fb_port`` registers on the ungated tree (``mb_rd_data``, ``skid_addr``,
+``skid_data``) and 2 MAC-buffer scan hops. Port skew misses by 2.7 ps at 3 of
+706 port registers, the same ``u_fb_port`` registers. Of the 110 slew pins at
+SS, 73 are clock gates' scan-enable pins on one net (``net30365``: 94 loads,
+one BUFx24, 40.0 x 27.5 um), and the rest node-cache and MAC nets; the
+global-route stage of this run repaired slew on its first route only.
+
+The run's figures: 103,770 synthesized cells, die 58,004 um2, cell area
+18,131 um2, wire 1,284,400 um, power 89.74 mW (typical-only SRAM views, an
+estimate), setup +0.878 ps, hold -5.326 ps, 94,312 timed endpoints; the
+bench's save line 76 cycles and restore line 90 (goals met).

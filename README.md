@@ -9,8 +9,8 @@ partition, in a 4:1 strip between the L2 slice (north) and the frame-buffer
 partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 1.0625 GHz.
 
-**Status: not signed off.** Two full passes have reached GDS and a whole
-sign-off run; neither passes. The second (flow of commit 9602d5c, RTL
+**Status: not signed off.** Three full passes (the first, the second and the
+fourth) have reached GDS and a whole sign-off run; none passes. The second (flow of commit 9602d5c, RTL
 cf75993) read -116.4 ps of setup at SS and -25.0 ps of hold at FF on
 sign-off's extraction, and -71.8 ps after the threshold ECO
 (`runs/second_pass.rst`, `runs/eco_threshold.rst`); its whole sign-off run
@@ -25,11 +25,15 @@ congestion, the same tree database reads -13.1 ps before repair instead of
 `make signoff` then ran from a clean checkout (commit bec1ae5): its global
 route after repair read -82.5 ps, its routed and extracted database -94.0 ps,
 and after the ECO's 33 threshold swaps setup is met on the flow's extraction
-(+0.88 ps at SS, TNS 0) with hold at -5.33 ps at FF (35 endpoints, 32 of them
-south port registers on the ungated tree). Its whole sign-off run is
-running at the time of this commit. A repair round on the final global route (commit 9e743ca,
-after that run) takes the same stage database from -82.5 to +5.7 ps with no
-slew miss; it is judged at global route only.
+(+0.88 ps at SS, TNS 0) with hold at -5.33 ps at FF (35 endpoints in the
+flow's final report, 32 of them south port registers on the ungated tree). Its whole sign-off run gives
+SIGNOFF FAIL with 24 checks passing: setup is met at every corner in both
+modes (+0.88 ps at SS), hold misses by 5.33 ps at FF (10 endpoints), port
+skew by 2.7 ps (3 of 706 port registers), 110 pins miss their slew limit at
+SS, and two failures are bookkeeping (a stale pending row for setup, now
+removed, and `record` against the second pass's figures). A repair round on the final global route (commit 9e743ca,
+after that run) ends its global-route stage at +0.9 ps instead of -82.5 ps,
+with no slew miss; it is judged at global route only.
 The RTL is frozen at cf75993 with one change since, listed in the
 specification (section "Outline and RTL freeze").
 
@@ -57,7 +61,7 @@ share, floorplan and MAC-region congestion. It has run once from a clean
 checkout (commit bec1ae5, `runs/fourth_pass.rst`): synthesis 5 min, floorplan
 and placement 19 min, clock tree 32 min, global route 54 min, detailed route
 1 h 17 min on twelve threads (eight elsewhere), the ECO stage 33 min and the
-sign-off run still running at the time of this commit. Detailed routing peaks at 47 GB, the machine's whole memory, and
+sign-off run 69 min. Detailed routing peaks at 47 GB, the machine's whole memory, and
 touched 0.6 GB of a swap file added for it.
 
 Other targets: `make handoff` builds the hand-off views into `build/handoff`
@@ -72,43 +76,43 @@ unit's share of the cells. `VARIANT=NAME` picks the flow variant in
 
 ## Targets against results
 
-Figures come from the runs named in `runs/`. The RTL of every sign-off figure
-is that of commit cf75993; the third pass (RTL c085b5b, one change since the
-freeze) has no sign-off figure yet, and its stage figures are in
-`runs/third_pass.rst`. The first pass's routed figures come from
-the flow of commit 1fd4fb7 and its whole sign-off run
-(`runs/first_full_pass.rst`, `runs/signoff.csv`); the second pass's from the
-flow of commit 9602d5c and its whole sign-off run (`runs/second_pass.rst`);
-the ECO's from commit 6987821 (`runs/eco_threshold.rst`).
+Figures come from the runs named in `runs/`. The fourth pass's come from
+`make signoff` on a clean checkout of commit bec1ae5 (RTL c085b5b, one change
+since the freeze; `runs/fourth_pass.rst`); the earlier passes' from the flow
+of commit 1fd4fb7 (first), 9602d5c (second) and the ECO of 6987821 (second
+pass after its threshold ECO), each with the RTL of cf75993
+(`runs/first_full_pass.rst`, `runs/second_pass.rst`,
+`runs/eco_threshold.rst`). The repair round of commit 9e743ca on the final
+global route has no routed or sign-off figure yet.
 
 | target | specification | result | run, commit of the flow |
 |---|---|---|---|
-| whole sign-off on the configured files | SIGNOFF PASS | SIGNOFF OPEN on the second pass after its threshold ECO: 25 checks pass, slack, clocks and electrical fail on their pending rows | whole run with `--record` at commit 5347b52 (`runs/eco_threshold.rst`) |
-| core clock at SS, setup | no negative slack | first pass -306.2 ps, 3,728 endpoints; second pass -116.4 ps, 3,102 endpoints; after the threshold ECO -71.8 ps, 300 endpoints | sign-off runs of the first pass (1fd4fb7), the second pass (9602d5c) and its ECO (6987821) |
-| hold, every corner | no negative slack | first pass -93.3 ps at FF, 2,199 endpoints; second pass -17.0 ps (SS), -19.6 ps (TT), -25.0 ps (FF), 47 endpoints at FF | same |
-| port registers near the mean clock arrival | within 5% of the period, 47.05 ps (sign-off `clocks`) | first pass 54.1 ps at SS, 64 of 706 over; second pass 58.1 ps, 7 of 706 over | same |
-| clock-pin slew | at most 60 ps at TT | first pass 243.4 ps, 105 pins over; second pass passes | same |
-| signal slew and capacitance | Liberty limits | first pass 408 pins over slew at SS, 5 over capacitance; second pass 92 over slew, none over capacitance; after the ECO 77 over slew | same |
-| RTL against netlist | every register equal | first pass: 2 registers differ, 1 SRAM enable undecided; second pass: every item proved | same; `runs/rtl_check.rst` |
-| DRC, LVS, routing, antennas | clean | router 0; sign-off drc 0 in the rules judged; lvs and routing pass; no antenna violation (the kit has no antenna rules at sign-off) | same |
-| IR drop | sign-off `ir` | 1.25% (8.7 mV), pass | same |
-| power, bench workload at TT | reported | 79.4 mW (first pass), 86.0 mW (second pass), estimates on typical-only SRAM views | same |
-| utilization of the scan netlist | 46% | 46.1%; 50.2% routed | `runs/first_full_pass.rst` |
-| outline | 4:1, long edges north and south; die at most 58,004 um2 | die 481.68 x 120.42 um (58,004 um2, goal met), core 479.52 x 118.26 um | same |
-| SLVT share | at most 32% | 0.6% on the final database (0.0% after placement) | `make check-slvt` on the first full pass |
+| whole sign-off on the configured files | SIGNOFF PASS | SIGNOFF FAIL on the fourth pass: 24 checks pass; `slack` fails on hold and on the stale setup row (now removed), `record` on figures recorded from the second pass (the Makefile now records); clocks and electrical open on their pending rows | `make signoff`, bec1ae5 |
+| core clock at SS, setup | no negative slack | fourth pass +0.88 ps at SS, met at every corner in both modes; second pass after its ECO -71.8 ps, 300 endpoints; first pass -306.2 ps | `make signoff`, bec1ae5; earlier passes as above |
+| hold, every corner | no negative slack | fourth pass -5.33 ps at FF (10 endpoints), +3.7 ps at TT, +14.8 ps at SS; second pass -25.0 ps at FF; first pass -93.3 ps | same |
+| port registers near the mean clock arrival | within 5% of the period, 47.05 ps (sign-off `clocks`) | fourth pass 49.8 ps, 3 of 706 over; second pass 58.1 ps, 7 over; first pass 54.1 ps, 64 over | same |
+| clock-pin slew | at most 60 ps at TT | passes (fourth and second pass); first pass 243.4 ps | same |
+| signal slew and capacitance | Liberty limits | fourth pass 110 pins over slew at SS, 71 at TT, 68 at FF, none over capacitance; second pass after its ECO 77 over slew at SS | same |
+| RTL against netlist | every register equal | fourth pass: every item passes (98 of 64,739 compare points rest on 20,000 random cycles, as the tool notes); first pass: 2 registers differed | same; `runs/rtl_check.rst` |
+| DRC, LVS, routing, antennas | clean | fourth pass: router 0 after eight rounds; sign-off drc, lvs and routing pass; the kit has no antenna rules at sign-off | same |
+| IR drop | sign-off `ir` | passes (fourth pass); 1.25% (8.7 mV) on the first pass | same |
+| power, bench workload at TT | reported | 89.74 mW (fourth pass), 86.0 mW (second), 79.4 mW (first); estimates on typical-only SRAM views | same |
+| utilization of the scan netlist | 46% | 46.1%; 50.2% routed (first pass) | `runs/first_full_pass.rst` |
+| outline | 4:1, long edges north and south; die at most 58,004 um2 | die 481.68 x 120.42 um (58,004 um2, goal met), core 479.52 x 118.26 um | `make signoff`, bec1ae5 (`goals`) |
+| SLVT share | at most 32% | 0.6% on the first pass's final database | `make check-slvt` on the first full pass |
 | global-route usage over the MAC multiplier | at most 90% on every layer | 42.8% (M6, the highest), tree database | same, `make check-mac-congestion` |
-| global route | no overflow | none, 29.6% of the resources used | same |
-| cells | ceiling 100,000; the plan's estimate of about 50,000 is corrected to the measured size | 101,250 synthesized (sign-off `size` passes); 122,576 placed at sign-off | same |
-| save line | at most 90 cycles at one round unit | 76 cycles, met | bench workload; `signoff run --only lock,design,bench,placement,goals` on the same database |
+| global route | no overflow | fourth pass: none before or after repair (32.2% and 32.3% of the resources used) | `make signoff`, bec1ae5 |
+| cells | ceiling 100,000; the plan's estimate of about 50,000 is corrected to the measured size | 103,770 synthesized (sign-off `size` passes) | same |
+| save line | at most 90 cycles at one round unit | 76 cycles, met | same (`goals`) |
 | restore line | at most 90 cycles at one round unit | 90 cycles, met | same |
 | restore data beat | 4 cycles | 2 | same |
 | restore last beat | 24 cycles | 21 | same |
 | bench, gate-level simulation | every run passes | pass, pass | same |
-| coverage | 90% of lines and branches | 99.42% of lines, 99.25% of branches | same |
-| mutants | 85% of 30 and 70% of 20 in control | 93.3% and 95%, 3 survivors whose changes the specification leaves free | `signoff run --only bench,coverage,mutants` on the bench of commit 92b27b7 |
+| coverage | 90% of lines and branches | passes (`coverage`, 3 of 3 items) | same |
+| mutants | 85% of 30 and 70% of 20 in control | passes; 3 survivors whose changes the specification leaves free | same |
 | scan chains | 16, core-clock chains within one flop | 15 x 1,397 on `clk`, 143 on `hclk`; the shift simulation passes on the final database | `make check-scan-shift` on the first full pass |
 | clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | `make clock-report` on the tree database |
-| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 969 s, pass | clean clone of df68e4e, `runs/runs.rst` |
+| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,485 s, pass | clean clone of bec1ae5 |
 
 Synthesis at the planned two round units gave 108,574 cells, so
 `N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`), and the
@@ -183,28 +187,36 @@ buffer and save and restore control hold most of the excess.
 - `make signoff` from a clean checkout, once, to GDS, the ECO stage and the
   whole sign-off run (commit bec1ae5); detailed routing converged to no
   violation in 1 h 17 min.
+- Setup at every corner in both modes on the fourth pass's sign-off run
+  (+0.88 ps at SS, `make signoff` on bec1ae5), with the RTL, LVS, DRC,
+  routing, IR, power, gate-level, coverage and mutant checks passing.
 - Hand-off views with a read-back of each by its consumer, and the chip
   integration notes with generated pin orders (`doc/integration.rst`); the
   views so far come from the first full pass, which is not signed off.
 
 ## Open
 
-- Setup at SS on the files that the sign-off configuration names: the fourth
-  pass's `make signoff` (commit bec1ae5) meets it on the flow's own
-  extraction after its ECO (+0.88 ps, `runs/fourth_pass.rst`); its sign-off
-  figure is in the targets table. Its margin is under a picosecond, and the
-  worst paths still run from node-cache registers on the ungated tree, which
-  the tree builder still pads with two delay buffers (`delaybuf_0`,
-  `delaybuf_1`) although `-delay_buffer_derate 0` is set.
-- The repair round on the final global route (commit 9e743ca, +5.7 ps and no
-  slew miss at global route) has not been routed or signed off.
-- Hold at FF: -5.33 ps and 35 endpoints on the fourth pass after its ECO (the
-  flow's final report), 32 of them south port registers of `u_fb_port` on the
-  ungated tree, whose leaf buffers take 50 ps at FF. The ECO adds no hold
-  buffers (see the routing memory below).
-- Port skew and signal slew: the second pass's sign-off figures (58.1 ps
-  against 47.05, 77 pins over slew at SS) stand until the fourth pass's
-  sign-off run ends.
+- The repair round on the final global route (commit 9e743ca): its whole
+  global-route stage ends at +0.9 ps with no slew miss (variant `p6`), but it
+  has not been routed or signed off.
+- Hold at FF: -5.33 ps at 10 endpoints in sign-off (35 in the flow's final
+  report), 8 of them south port registers of `u_fb_port` on the ungated tree,
+  whose leaf buffers take 50 ps at FF, and 2 MAC-buffer scan hops. The ECO
+  adds no hold buffers (see the routing memory below).
+- Port skew: 49.8 ps at SS against 47.05, 3 of 706 port registers over, the
+  same `u_fb_port` registers on the ungated tree (fourth pass, sign-off).
+- Signal slew: 110 pins over at SS, 71 at TT, 68 at FF on the fourth pass; 73
+  of those at SS are clock gates' scan-enable pins on one net of 94 loads. The
+  stage repaired slew on its first global route only; the round of 9e743ca
+  repairs it on the final route (no miss at global route) and is not yet
+  routed.
+- Setup margin: the fourth pass meets setup by 0.88 ps at SS; its worst paths
+  run from node-cache registers on the ungated tree, which the tree builder
+  still pads with two delay buffers (`delaybuf_0`, `delaybuf_1`) although
+  `-delay_buffer_derate 0` is set.
+- The sign-off figures in `runs/signoff.csv` are still the second pass's:
+  the fourth pass's run did not record (`record` fails on them); the Makefile
+  now passes `--record`.
 - Floorplan: the node SRAM channels are wider and placement spreads to 45%, but
   the logic of node banks 0 and 1 stays about 50 um from their pins and the
   staging unit's logic about 200 um from its SRAMs (`runs/second_pass.rst`).
