@@ -102,8 +102,13 @@ What the probe shows:
   with no failing endpoint and the tail at the estimates', with the clock
   nets on the flow's layers. It moved little wire (the final congestion
   report of ``even_resistance`` against ``even_plain``: M7 4.76% used against
-  1.84%, M5 10.94% against 11.66%, M2 43.69% against 44.79%), so it is the
-  few long or critical nets that it lifts.
+  1.84%, M5 10.94% against 11.66%, M2 43.69% against 44.79%), so it changes
+  the layers of a small share of the wire; which nets it lifts was not
+  listed.
+
+On a variant with no tree database the probe stops (``Error: grt_probe.tcl,
+19 no .../nonexistent/4_cts.odb``, make's status 2); its stop on a database
+without clock nets was not run.
 
 The flow now sets ``ENABLE_RESISTANCE_AWARE = 1`` (the stage's first global
 route), and ``flow/grt_repair.tcl`` and ``flow/eco.tcl`` pass
@@ -429,3 +434,35 @@ The run's figures: 103,770 synthesized cells, die 58,004 um2, cell area
 18,131 um2, wire 1,284,400 um, power 89.74 mW (typical-only SRAM views, an
 estimate), setup +0.878 ps, hold -5.326 ps, 94,312 timed endpoints; the
 bench's save line 76 cycles and restore line 90 (goals met).
+
+The project's scripts on the signed database (the last part of ``make
+signoff``) passed the scan shift through all 16 chains, the clock report at
+both corners, the four-state check, utilization (46.5%), SLVT share (1.3%)
+the floorplan check and the MAC-region congestion of the tree database's
+global route (43.2% on M6, the highest). ``make signoff`` ended after 5 h 4
+min 13 s (``/usr/bin/time``) with status 2, from the sign-off run's failure;
+every project script passed. The routed tree, from the clock report on
+the extracted SPEF (arrival at the register clock pins, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock report, routed and extracted
+     - SS: min / mean / max, skew
+     - FF: min / mean / max, skew
+   * - ``clk``, 20,942 registers
+     - 359.6 / 380.5 / 430.5, 70.9 (7.5% of the period)
+     - 209.4 / 223.5 / 267.8, 58.4
+   * - ``hclk``, 143 registers
+     - 98.3 / 105.9 / 113.5, 15.2
+     - 56.4 / 60.4 / 64.5, 8.1
+   * - port registers against the mean: ``l2_*`` north / ``fb_*`` south / ``ahb_*`` west
+     - -16.0 to +11.3 / -15.2 to +49.8 / -7.7 to +7.5
+     - -10.7 to +12.5 / -9.9 to +44.0 / -4.0 to +4.1
+   * - SRAM clock pins against the mean of ``clk``
+     - 22.8 early to 6.5 late
+     - 14.1 early to 4.7 late
+
+The first full pass's routed tree spread from 398.5 to 517.5 ps at SS (119
+ps). The latest registers now are the south port registers on the ungated
+tree (+49.8 ps), which set both the port-skew miss and most hold misses.

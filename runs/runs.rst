@@ -189,19 +189,27 @@ Runs
      - not run
      - not reported
    * - fourth_pass, make signoff from a clean checkout (flow bec1ae5, resistance-aware global route)
-     - GDS, ECO and the whole sign-off run
-     - -82.50 after global-route repair, -94.00 routed and extracted, +0.88 after the ECO's 33 swaps (final report)
+     - GDS, ECO and the whole sign-off run (SIGNOFF FAIL, 24 checks pass; 5 h 4 min in all)
+     - -82.50 after global-route repair, -94.00 routed and extracted, +0.88 after the ECO's 33 swaps (final report and sign-off)
      - -2.60 at global route, -2.68 routed, 0 after the ECO
-     - -1.17 at global route (881 buffers), -5.33 after the ECO (35 endpoints)
+     - -1.17 at global route (881 buffers), -5.33 after the ECO (35 endpoints in the final report, 10 in sign-off)
      - none before or after repair (32.2% and 32.3% used)
      - 0 after eight rounds (1 h 17 min, twelve threads, peak 47.0 GB)
      - not reported
-   * - fourth_pass gfix: repair round on the final global route of that run (flow 9e743ca)
+   * - fourth_pass gfix: repair round on the final global route of that run, on its database read back (flow 9e743ca)
      - global route after the round
      - +5.70
      - 0
      - -1.17
      - 0 edges over (incremental route)
+     - not run
+     - not reported
+   * - fourth_pass p6: the whole global-route stage of flow 9e743ca from the same tree database
+     - global route after the final round
+     - -82.50 after the full route, +0.90 after the round
+     - 0
+     - -1.17
+     - 0 edges over after either route
      - not run
      - not reported
 

@@ -61,7 +61,7 @@ share, floorplan and MAC-region congestion. It has run once from a clean
 checkout (commit bec1ae5, `runs/fourth_pass.rst`): synthesis 5 min, floorplan
 and placement 19 min, clock tree 32 min, global route 54 min, detailed route
 1 h 17 min on twelve threads (eight elsewhere), the ECO stage 33 min and the
-sign-off run 69 min. Detailed routing peaks at 47 GB, the machine's whole memory, and
+sign-off run 69 min, 5 h 4 min in all. Detailed routing peaks at 47 GB, the machine's whole memory, and
 touched 0.6 GB of a swap file added for it.
 
 Other targets: `make handoff` builds the hand-off views into `build/handoff`
@@ -97,10 +97,10 @@ global route has no routed or sign-off figure yet.
 | DRC, LVS, routing, antennas | clean | fourth pass: router 0 after eight rounds; sign-off drc, lvs and routing pass; the kit has no antenna rules at sign-off | same |
 | IR drop | sign-off `ir` | passes (fourth pass); 1.25% (8.7 mV) on the first pass | same |
 | power, bench workload at TT | reported | 89.74 mW (fourth pass), 86.0 mW (second), 79.4 mW (first); estimates on typical-only SRAM views | same |
-| utilization of the scan netlist | 46% | 46.1%; 50.2% routed (first pass) | `runs/first_full_pass.rst` |
+| utilization of the scan netlist | 46% | 46.5% (within 2 points) | `make signoff`, bec1ae5 (`check-utilization`) |
 | outline | 4:1, long edges north and south; die at most 58,004 um2 | die 481.68 x 120.42 um (58,004 um2, goal met), core 479.52 x 118.26 um | `make signoff`, bec1ae5 (`goals`) |
-| SLVT share | at most 32% | 0.6% on the first pass's final database | `make check-slvt` on the first full pass |
-| global-route usage over the MAC multiplier | at most 90% on every layer | 42.8% (M6, the highest), tree database | same, `make check-mac-congestion` |
+| SLVT share | at most 32% | 1.3% on the fourth pass's final database | `make signoff`, bec1ae5 (`check-slvt`) |
+| global-route usage over the MAC multiplier | at most 90% on every layer | 43.2% (M6, the highest), tree database | `make signoff`, bec1ae5 (`check-mac-congestion`) |
 | global route | no overflow | fourth pass: none before or after repair (32.2% and 32.3% of the resources used) | `make signoff`, bec1ae5 |
 | cells | ceiling 100,000; the plan's estimate of about 50,000 is corrected to the measured size | 103,770 synthesized (sign-off `size` passes) | same |
 | save line | at most 90 cycles at one round unit | 76 cycles, met | same (`goals`) |
@@ -110,8 +110,8 @@ global route has no routed or sign-off figure yet.
 | bench, gate-level simulation | every run passes | pass, pass | same |
 | coverage | 90% of lines and branches | passes (`coverage`, 3 of 3 items) | same |
 | mutants | 85% of 30 and 70% of 20 in control | passes; 3 survivors whose changes the specification leaves free | same |
-| scan chains | 16, core-clock chains within one flop | 15 x 1,397 on `clk`, 143 on `hclk`; the shift simulation passes on the final database | `make check-scan-shift` on the first full pass |
-| clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | `make clock-report` on the tree database |
+| scan chains | 16, core-clock chains within one flop | 2 x 1,397 and 13 x 1,396 on `clk`, 143 on `hclk`; the shift simulation passes on the final database | `make signoff`, bec1ae5 (`check-scan-shift`) |
+| clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | `make signoff`, bec1ae5 (`clock-report`) |
 | CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,485 s, pass | clean clone of bec1ae5 |
 
 Synthesis at the planned two round units gave 108,574 cells, so
