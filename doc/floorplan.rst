@@ -265,6 +265,13 @@ of 0.25 on every layer. The first global route with it used 35% of M2 to M4 and
 M6 but only 14% of M5 and 3% of M7, with no overflow, so global routing takes
 its own adjustments (``flow/global_route.tcl``): 0.50 on M2, which carries
 most pin access, 0.35 on M3, 0.30 on M4, 0.25 on M6 and 0.15 on M5 and M7.
+Global routing assigns layers by resistance as well as congestion
+(``ENABLE_RESISTANCE_AWARE``): M6 and M7 have 0.26 to 0.62 times the
+resistance per um of M2 to M4, and without it the tree database's setup read
+-181.4 ps on its global route against -8.4 ps on the estimates; with it the
+stage's first global route reads -13.1 ps (run record "Fourth pass"). The global-route stage repairs
+setup and hold, routes the design again in full, and repairs design and setup
+once more on that route inside an incremental route.
 Antennas are repaired after global and after detailed routing, though the
 ASAP7 technology file has no antenna rules. The final report reads the
 extracted parasitics into the slow and the fast corner.
