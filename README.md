@@ -112,7 +112,7 @@ global route has no routed or sign-off figure yet.
 | mutants | 85% of 30 and 70% of 20 in control | passes; 3 survivors whose changes the specification leaves free | same |
 | scan chains | 16, core-clock chains within one flop | 2 x 1,397 and 13 x 1,396 on `clk`, 143 on `hclk`; the shift simulation passes on the final database | `make signoff`, bec1ae5 (`check-scan-shift`) |
 | clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | `make signoff`, bec1ae5 (`clock-report`) |
-| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,485 s, pass | clean clone of bec1ae5 |
+| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,632 s, pass | clean clone of 191ac17 (1,485 s on bec1ae5) |
 
 Synthesis at the planned two round units gave 108,574 cells, so
 `N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`), and the
