@@ -55,7 +55,8 @@ placement with its checks, and `signoff run --early` on the placed database.
 filled database, runs the ECO stage (`make eco`: threshold swaps in rounds
 against fresh extraction, no wire changed) in the variant `eco` with its final
 report and GDS, runs the whole sign-off on that variant (the files that
-`signoff/nilgai_cse.toml` names) and then the project's own scripts: the scan
+`signoff/nilgai_cse.toml` names), writing its figures to `runs/signoff.csv`
+(`--record`, added after the run below), and then the project's own scripts: the scan
 shift simulation, the four-state check, the clock report, utilization, SLVT
 share, floorplan and MAC-region congestion. It has run once from a clean
 checkout (commit bec1ae5, `runs/fourth_pass.rst`): synthesis 5 min, floorplan
