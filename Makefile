@@ -129,10 +129,11 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/nilgai_cse/$(ECO_VARIANT)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_THRESHOLD_ROUNDS = 2
 ECO_RUN = $(ECO_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-.PHONY: eco eco-start eco-threshold eco-repair eco-final
+.PHONY: eco eco-start eco-threshold eco-clock eco-repair eco-final
 eco:
 	$(MAKE) --no-print-directory eco-start
 	$(MAKE) --no-print-directory eco-threshold
+	$(MAKE) --no-print-directory eco-clock
 	$(MAKE) --no-print-directory eco-final
 
 eco-start:
@@ -152,6 +153,15 @@ eco-threshold:
 		test -s $$swaps || break; \
 		env DESIGN_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SWAPS=$$swaps $(OPENROAD) flow/eco_apply.tcl || exit 1; \
 	done
+
+# threshold swaps of clock cells for hold at FF and for the tree's late leaves (flow/eco_clock.tcl); no routing
+ECO_CLOCK_SWAPS = $(ECO_RESULTS)/eco_clock_swaps.txt
+eco-clock:
+	env ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=clock ECO_SWAPS=$(ECO_CLOCK_SWAPS) \
+		ECO_CLOCK_TCL=$(CURDIR)/flow/eco_clock.tcl ECO_CLOCK=clk ECO_LATE_PS=40 ECO_HOLD_MARGIN_PS=1 ECO_CLOCK_ROUNDS=3 \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock
+	test -f $(ECO_CLOCK_SWAPS)
+	env DESIGN_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SWAPS=$(ECO_CLOCK_SWAPS) $(OPENROAD) flow/eco_apply.tcl
 
 # one repair round with routing of the changed nets, on the variant's filled database, which it rewrites
 eco-repair:

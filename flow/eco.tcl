@@ -1,11 +1,13 @@
 # ECO stage on the routed database: setup and hold repair against the extracted parasitics at SS and FF, then
 # incremental global routing and detailed routing of the nets that changed, and filler cells again. It reads ECO_INPUT
 # (the base variant's 5_route.odb) and writes 6_1_fill.odb and 6_1_fill.sdc of its own variant, from which the
-# flow's final report and GDS steps run unchanged. Two modes: threshold (ECO_MODE=threshold) writes threshold swaps
-# to a file and needs no routing; repair (the default) repairs slew and capacitance, then setup by sizing and
-# threshold, then hold by buffers, legalizes the changed cells only and routes the nets that changed (make
-# eco-repair). make eco runs the threshold rounds, then the final report and GDS; the repair round's detailed route
-# grew to 42 GB at a fifth of its first round on the second pass (runs/third_pass.rst) and is left out of it.
+# flow's final report and GDS steps run unchanged. Three modes: threshold (ECO_MODE=threshold) writes threshold swaps
+# for setup to a file and needs no routing; clock (ECO_MODE=clock) writes threshold swaps of clock buffers for hold
+# and for the tree's late leaves, also with no routing; repair (the default) repairs slew and capacitance, then setup
+# by sizing and threshold, then hold by buffers, legalizes the changed cells only and routes the nets that changed
+# (make eco-repair). make eco runs the threshold rounds and the clock round, then the final report and GDS; the
+# repair round's detailed route grew to 42 GB at a fifth of its first round on the second pass (runs/third_pass.rst)
+# and is left out of it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -42,8 +44,10 @@ proc eco_report {label} {
     incr hold
   }
   puts "eco: $label, $setup setup and $hold hold paths with negative slack"
+  puts "eco: $label, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 }
 
+if {![env_var_equals ECO_MODE clock]} {
 # Guides for every net first, with the flow's layers and adjustments. The resizer takes the wires of the nets
 # that it changes from the global router, and the router's callbacks crash on changed cells unless it is set up
 # (signal 11 in GlobalRouter::addDirtyNet). Detailed routing later keeps the wires of the nets that did not
@@ -62,6 +66,7 @@ if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
   lappend route_args -resistance_aware
 }
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$route_args
+}
 
 eco_extract eco_before
 eco_report "routed database, extracted parasitics"
@@ -71,7 +76,9 @@ eco_report "routed database, extracted parasitics"
 # footprint and pins, so no wire and no filler changes. The swaps are not written from this session: the resizer
 # needs the global route set up above (a swap without it crashed in GlobalRouter::addDirtyNet), and the router then
 # takes the wires of every net on a swapped cell as dirty; ending its incremental route left 5,083 nets open.
-if {[env_var_equals ECO_MODE threshold]} {
+if {[env_var_equals ECO_MODE clock]} {
+  source $::env(ECO_CLOCK_TCL)
+} elseif {[env_var_equals ECO_MODE threshold]} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {

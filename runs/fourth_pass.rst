@@ -466,3 +466,65 @@ the extracted SPEF (arrival at the register clock pins, ps):
 The first full pass's routed tree spread from 398.5 to 517.5 ps at SS (119
 ps). The latest registers now are the south port registers on the ungated
 tree (+49.8 ps), which set both the port-skew miss and most hold misses.
+
+After the pass: a clock round in the ECO stage
+----------------------------------------------
+
+The hold misses and the port-skew miss share one cause: the leaves of the
+ungated tree at the south port area arrive late. The worst hold path's capture
+leaf, ``clkbuf_leaf_195_clk_regs``, sits at (205.2, 7.3) um, 57 um from its
+branch driver ``clkbuf_4_8__f_clk_regs`` at (234.2, 35.1); at FF the wire
+between them takes 23.2 ps and arrives with 73.5 ps of slew, and the leaf then
+takes 26.8 ps (its neighbours take 16 to 22). The launching registers hang on
+a gated branch that arrives at 206.5 ps; the capture pin at 261.5 ps.
+
+``flow/eco_clock.tcl`` (``make eco-clock``, now part of ``make eco`` after the
+threshold rounds) swaps clock cells to their SLVT twins, which keep footprint
+and pins, so no wire changes: first the cells that drive registers more than
+40 ps after the mean latency (midway between early and late, at each corner, as
+the port budgets count it), then, in up to three rounds, the cell that drives
+the capture register of each endpoint with less than 1 ps of hold slack, or the
+next cell up the tree where that one is SLVT already. Each swap is tried alone
+and kept only if the worst setup slack stays at or above zero and the hold
+shortfall does not grow (for a hold swap, it must shrink).
+
+Run on a copy of this pass's signed database (variant ``clk4``, ``make
+eco-clock ECO_VARIANT=clk4`` on four threads, 9 min), it kept 17 swaps (11 for
+late leaves, 6 for hold: leaves 171, 174 and 195, one clock gate, and the
+branch drivers ``clkbuf_4_8__f`` and ``clkbuf_3_4_0``) and undid one. The
+result, timed by a session set up as sign-off's (the same Liberty files,
+sign-off's SPEF of each corner, the committed SDC, one corner a session; the
+wires are unchanged, so the SPEF still holds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fourth pass, signed database
+     - sign-off (before)
+     - clock round (variant ``clk4``, same timing session)
+   * - setup, func, SS
+     - +0.88 ps
+     - +0.88 ps
+   * - hold, func, FF / TT / SS
+     - -5.33 / +3.7 / +14.8 ps
+     - +1.43 / +9.04 / +14.77 ps
+   * - hold, shift, FF / TT / SS
+     - -5.33 / +2.9 / +3.7 ps
+     - +0.89 / +2.69 / +3.50 ps
+   * - hold endpoints below zero, func FF
+     - 10
+     - 0
+   * - latest register after the mean latency, SS / TT / FF
+     - +49.8 ps at SS (``u_fb_port.mb_rd_data[114]``)
+     - +42.2 / +38.5 / +40.0 ps
+   * - ``u_fb_port.mb_rd_data[82]`` after the mean, SS
+     - +49.7 ps
+     - +6.3 ps
+   * - earliest register before the mean, SS
+     - -20.9 ps
+     - -20.7 ps
+
+The last rows are over all 20,942 registers of ``clk``, a superset of the 706
+port registers that sign-off judges, so no register there is beyond the 47.05
+ps budget. This is a timing session of this project, not the sign-off run; the
+next ``make signoff`` runs the round on its own database.

@@ -1,0 +1,191 @@
+# Clock round of the ECO stage (ECO_MODE=clock), sourced by eco.tcl after extraction: threshold swaps of clock cells
+# to their SLVT twins, written to ECO_SWAPS and made by eco_apply.tcl. A twin has the footprint and pins of its
+# cell, so no wire and no filler changes, and neither does any other cell.
+#
+# Why: on the routed fourth pass the hold misses at FF (-5.33 ps, 10 endpoints) were all captured by registers on
+# four leaves of the ungated tree in the south port area (clkbuf_leaf_195, 174, 171 and 153), launched from
+# MAC-buffer registers on gated branches; and the registers over the port budget sat on the same leaves. The first
+# of them sits 57 um from its branch driver: 23 ps of wire and 73 ps of slew at its input at FF, so that its
+# registers were captured 38 ps after the mean clock arrival at FF and 54 ps at SS (runs/fourth_pass.rst). Faster
+# cells at those leaves and their branch drivers bring the leaves back towards the mean: the four leaves and their
+# two drivers as SLVT moved those registers 16.6 ps earlier at SS and 6 ps at FF, left no hold miss at FF and left
+# the worst setup slack at SS unchanged (+0.88 ps), in sign-off's own timing of that database.
+#
+# Two kinds of candidate, each tried alone and kept only if it does not make things worse:
+#  - late leaves: a clock cell driving registers of clock ECO_CLOCK whose latest arrival, at the slow corner, is more
+#    than ECO_LATE_PS after the mean arrival over all its registers;
+#  - hold leaves, in up to ECO_CLOCK_ROUNDS rounds: the clock cell driving the capture register of each endpoint with
+#    hold slack under ECO_HOLD_MARGIN_PS; where that cell is SLVT already, the next cell up the tree.
+# A swap is kept when the worst setup slack stays at or above min(0, its value before the round) and the hold
+# shortfall (the sum over endpoints of slack under ECO_HOLD_MARGIN_PS) does not grow; for a hold leaf it must also
+# shrink. Times are in the SDC's unit (ps).
+
+set clock_name $::env(ECO_CLOCK)
+set late_ps $::env(ECO_LATE_PS)
+set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+set rounds $::env(ECO_CLOCK_ROUNDS)
+set db [ord::get_db]
+
+# the SLVT twin of an LVT master with the same footprint, or empty
+proc eco_twin {master} {
+  if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+    return ""
+  }
+  set old [[ord::get_db] findMaster $master]
+  set new [[ord::get_db] findMaster $twin]
+  if {$new eq "NULL" || [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+    return ""
+  }
+  return $twin
+}
+
+# the instance that drives the net on a pin, or empty at a port
+proc eco_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    return [get_full_name [get_cells -of_objects $driver]]
+  }
+  return ""
+}
+
+# the first clock cell up the tree from a clock pin that has an SLVT twin, or empty
+proc eco_clock_candidate {pin} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set name [eco_driver $pin]
+    if {$name eq ""} {
+      return ""
+    }
+    set master [get_property [get_cells $name] ref_name]
+    if {[eco_twin $master] ne ""} {
+      return $name
+    }
+    # an SLVT cell already: go up through its clock input, the only input of a buffer or inverter, CLK of a gate
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      set inputs [get_pins -quiet $name/CLK]
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set pin [lindex $inputs 0]
+  }
+  return ""
+}
+
+proc eco_setup_wns {} {
+  return [expr {[sta::worst_slack_cmd max] * 1e12}]
+}
+
+# hold endpoints under the margin, and the sum of their shortfall
+proc eco_hold_short {margin} {
+  set short 0.0
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set slack [get_property $path slack]
+    set short [expr {$short + ($margin - $slack)}]
+    lappend ends [get_property $path endpoint]
+  }
+  return [list $short $ends]
+}
+
+set ::eco_swaps [dict create]
+set ::eco_setup_floor [expr {min(0.0, [eco_setup_wns])}]
+set ::eco_hold_margin $hold_margin
+lassign [eco_hold_short $hold_margin] ::eco_hold_short hold_ends
+puts [format "eco clock: before, setup %.2f ps, %d hold endpoints under %.1f ps, shortfall %.2f ps" \
+  [eco_setup_wns] [llength $hold_ends] $hold_margin $::eco_hold_short]
+
+# try one swap; keep it or undo it
+proc eco_try {name kind} {
+  global eco_swaps eco_setup_floor eco_hold_margin eco_hold_short
+  set old [get_property [get_cells $name] ref_name]
+  set new [eco_twin $old]
+  replace_cell [get_cells $name] $new
+  set setup [eco_setup_wns]
+  lassign [eco_hold_short $eco_hold_margin] short ends
+  set keep [expr {$setup >= $eco_setup_floor && $short <= $eco_hold_short + 1e-6}]
+  if {$kind eq "hold" && $short >= $eco_hold_short - 1e-6} {
+    set keep 0
+  }
+  if {$keep} {
+    dict set eco_swaps $name [list $old $new]
+    puts [format "eco clock: %s %s -> %s kept (%s): setup %.2f ps, hold shortfall %.2f -> %.2f ps, %d endpoints" \
+      $name $old $new $kind $setup $eco_hold_short $short [llength $ends]]
+    set eco_hold_short $short
+  } else {
+    replace_cell [get_cells $name] $old
+    puts [format "eco clock: %s %s -> %s undone (%s): setup %.2f ps, hold shortfall %.2f -> %.2f ps" \
+      $name $old $new $kind $setup $eco_hold_short $short]
+  }
+  return $keep
+}
+
+# late leaves: the latency of each register of the clock, midway between early and late, against the mean at each
+# corner, as the port budgets count it (::clock_arrival::measure, from the SDC's helper)
+lassign [::clock_arrival::measure $clock_name] measured pins means
+if {![dict size $means]} {
+  error "eco clock: no register latency of clock $clock_name"
+}
+set late [dict create]
+dict for {pin corners} $pins {
+  set offset -1e9
+  dict for {corner time} $corners {
+    set offset [expr {max($offset, ($time - [dict get $means $corner]) * 1e12)}]
+  }
+  if {$offset > $late_ps} {
+    set candidate [eco_clock_candidate $pin]
+    if {$candidate ne ""} {
+      dict set late $candidate 1
+    }
+  }
+}
+dict for {corner mean} $means {
+  puts [format "eco clock: mean latency of %s at %s %.2f ps over %d registers" $clock_name $corner [expr {$mean * 1e12}] \
+    [dict size $pins]]
+}
+puts [format "eco clock: %d clock cells drive registers more than %.1f ps after the mean" [dict size $late] $late_ps]
+foreach name [lsort [dict keys $late]] {
+  eco_try $name late
+}
+
+# hold leaves at the fast corner
+for {set round 1} {$round <= $rounds} {incr round} {
+  lassign [eco_hold_short $hold_margin] short ends
+  set candidates [dict create]
+  foreach end $ends {
+    set inst [get_cells -of_objects $end]
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        set candidate [eco_clock_candidate $pin]
+        if {$candidate ne ""} {
+          dict set candidates $candidate 1
+        }
+      }
+    }
+  }
+  puts "eco clock: round $round, [llength $ends] hold endpoints, [dict size $candidates] clock cells to try"
+  if {[dict size $candidates] == 0} {
+    break
+  }
+  set kept 0
+  foreach name [lsort [dict keys $candidates]] {
+    incr kept [eco_try $name hold]
+  }
+  if {$kept == 0} {
+    break
+  }
+}
+
+set file [open $::env(ECO_SWAPS) w]
+dict for {name pair} $::eco_swaps {
+  puts $file [list $name {*}$pair]
+}
+close $file
+lassign [eco_hold_short $hold_margin] short ends
+puts [format "eco clock: %d clock swaps written to %s; setup %.2f ps, %d hold endpoints under %.1f ps" \
+  [dict size $::eco_swaps] $::env(ECO_SWAPS) [eco_setup_wns] [llength $ends] $hold_margin]
+eco_report "after the clock swaps, extracted parasitics"
