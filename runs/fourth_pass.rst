@@ -499,32 +499,36 @@ wires are unchanged, so the SPEF still holds):
 .. list-table::
    :header-rows: 1
 
-   * - fourth pass, signed database
-     - sign-off (before)
-     - clock round (variant ``clk4``, same timing session)
+   * - fourth pass, signed database, timed alike
+     - before (sign-off's database)
+     - clock round (variant ``clk4``)
    * - setup, func, SS
      - +0.88 ps
      - +0.88 ps
    * - hold, func, FF / TT / SS
-     - -5.33 / +3.7 / +14.8 ps
+     - -5.33 / +3.65 / +14.77 ps
      - +1.43 / +9.04 / +14.77 ps
    * - hold, shift, FF / TT / SS
-     - -5.33 / +2.9 / +3.7 ps
+     - not run in this session (sign-off: -5.33 / +2.9 / +3.7 ps)
      - +0.89 / +2.69 / +3.50 ps
    * - hold endpoints below zero, func FF
      - 10
      - 0
    * - latest register after the mean latency, SS / TT / FF
-     - +49.8 ps at SS (``u_fb_port.mb_rd_data[114]``)
-     - +42.2 / +38.5 / +40.0 ps
-   * - ``u_fb_port.mb_rd_data[82]`` after the mean, SS
-     - +49.7 ps
-     - +6.3 ps
+     - +50.02 / +45.87 / +44.23 ps (``u_fb_port.skid_data[88]``)
+     - +42.18 / +38.53 / +40.01 ps
+   * - registers more than 47.05 ps from the mean, SS
+     - 23
+     - 0
+   * - ``u_fb_port.mb_rd_data[82]`` after the mean, SS / FF
+     - +27.33 / +22.12 ps
+     - +6.31 / +14.66 ps
    * - earliest register before the mean, SS
-     - -20.9 ps
-     - -20.7 ps
+     - -20.87 ps
+     - -20.68 ps
 
-The last rows are over all 20,942 registers of ``clk``, a superset of the 706
-port registers that sign-off judges, so no register there is beyond the 47.05
-ps budget. This is a timing session of this project, not the sign-off run; the
+The latency rows are over all 20,942 registers of ``clk`` (midway between
+early and late, as the port budgets count it), a superset of the 706 port
+registers that sign-off judges; sign-off's own figure before was +49.8 ps at
+SS, at ``u_fb_port.mb_rd_data[114]``. This is a timing session of this project, not the sign-off run; the
 next ``make signoff`` runs the round on its own database.
