@@ -5,11 +5,11 @@
 # Why: on the routed fourth pass the hold misses at FF (-5.33 ps, 10 endpoints) were all captured by registers on
 # four leaves of the ungated tree in the south port area (clkbuf_leaf_195, 174, 171 and 153), launched from
 # MAC-buffer registers on gated branches; and the registers over the port budget sat on the same leaves. The first
-# of them sits 57 um from its branch driver: 23 ps of wire and 73 ps of slew at its input at FF, so that its
-# registers were captured 38 ps after the mean clock arrival at FF and 54 ps at SS (runs/fourth_pass.rst). Faster
-# cells at those leaves and their branch drivers bring the leaves back towards the mean: the four leaves and their
-# two drivers as SLVT moved those registers 16.6 ps earlier at SS and 6 ps at FF, left no hold miss at FF and left
-# the worst setup slack at SS unchanged (+0.88 ps), in sign-off's own timing of that database.
+# of them sits 57 um from its branch driver: 23 ps of wire and 73 ps of slew at its input at FF, and its registers'
+# late arrival came 38 ps after the mean clock arrival at FF and 54 ps at SS (runs/fourth_pass.rst). Faster cells at
+# those leaves and their branch drivers bring the leaves back towards the mean: the four leaves and their two drivers
+# as SLVT moved that late arrival 16.6 ps earlier at SS and 6 ps at FF, left no hold miss at FF and left the worst
+# setup slack at SS unchanged (+0.88 ps), in a timing session of that database set up as sign-off's.
 #
 # Two kinds of candidate, each tried alone and kept only if it does not make things worse:
 #  - late leaves: a clock cell driving registers of clock ECO_CLOCK whose latest arrival, at the slow corner, is more
