@@ -12,8 +12,8 @@
 # setup slack at SS unchanged (+0.88 ps), in a timing session of that database set up as sign-off's.
 #
 # Two kinds of candidate, each tried alone and kept only if it does not make things worse:
-#  - late leaves: a clock cell driving registers of clock ECO_CLOCK whose latest arrival, at the slow corner, is more
-#    than ECO_LATE_PS after the mean arrival over all its registers;
+#  - late leaves: a clock cell driving registers of clock ECO_CLOCK whose latency (midway between early and late) is,
+#    at some corner, more than ECO_LATE_PS after the mean latency over all its registers there;
 #  - hold leaves, in up to ECO_CLOCK_ROUNDS rounds: the clock cell driving the capture register of each endpoint with
 #    hold slack under ECO_HOLD_MARGIN_PS; where that cell is SLVT already, the next cell up the tree.
 # A swap is kept when the worst setup slack stays at or above min(0, its value before the round) and the hold
