@@ -256,6 +256,17 @@ count from the built tree's mean arrival, and setup and hold are repaired at
 the slow and fast corners together. ``make clock-report`` gives insertion delay
 and skew overall, at the port registers and at the SRAMs.
 
+Some leaves end up far from their branch driver: on the fourth pass a leaf of
+the free tree in the south port area sat 57 um from it, and its registers were
+the latest of the tree, set the port-skew miss and captured most hold misses.
+The ECO stage therefore ends with a clock round (``flow/eco_clock.tcl``) on the
+routed and extracted database: clock cells that drive registers more than 40
+ps after the mean latency, and those that drive the capture register of a hold
+endpoint under 1 ps (or the next cell up where that one is SLVT already), are
+swapped to their SLVT twins one at a time, each kept only if setup and the
+hold shortfall do not get worse. A twin has the same footprint and pins, so no
+wire changes (run record "Fourth pass", the clock round).
+
 Routing
 -------
 
