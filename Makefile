@@ -170,6 +170,11 @@ eco-repair:
 eco-final:
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
+# slew headroom on VARIANT's global route (scripts/grt_slew.tcl)
+.PHONY: grt-slew
+grt-slew:
+	env GRT_SLEW_LIMIT_PS=320 $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/grt_slew.tcl RUN_LOG_NAME_STEM=grt_slew
+
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 

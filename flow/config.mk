@@ -107,6 +107,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 export GRT_REPAIR_TNS_PERCENT = 20
 # edges over capacity that the global route after repair may leave to detailed routing (grt_repair.tcl)
 export GRT_REPAIR_MAX_OVERFLOW = 20
+# slew limit kept in hand, in percent, by design repair on the final global route (grt_repair.tcl): on the fifth
+# pass the routed nets came out up to 15% slower than that route had them (runs/fifth_pass.rst)
+export GRT_FINAL_SLEW_MARGIN = 20
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

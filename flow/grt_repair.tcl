@@ -86,9 +86,15 @@ puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_
 # (runs/fourth_pass.rst). Design repair and setup repair (the worst fifth again) run once more on this route, inside
 # an incremental route, which routes the nets that they change as they go. On the fourth pass's stage database this
 # round inserted 29 buffers on 22 nets and resized 21 cells, and gave +5.7 ps, no failing setup endpoint and no slew
-# miss on its parasitics. Hold is not repaired here.
+# miss on its parasitics. Hold is not repaired here. Design repair here keeps GRT_FINAL_SLEW_MARGIN percent of each
+# slew limit in hand: on the fifth pass (make signoff of commit 35c1fa2) this round left no slew miss on the global
+# route but 585 pins above 80% of their limit, and the routed and extracted design had 31 pins over at SS, up to 15%
+# over. With 20% kept, the same stage inserted 140 buffers on 91 nets here (29 on 22 without), left no pin above 80%
+# and read +0.95 ps of setup (+0.90 without), with no edge over capacity (variant s20, runs/fifth_pass.rst).
 global_route -start_incremental
+set ::env(SLEW_MARGIN) $::env(GRT_FINAL_SLEW_MARGIN)
 repair_design_helper
+unset ::env(SLEW_MARGIN)
 repair_timing_helper -setup -repair_tns $::env(GRT_REPAIR_TNS_PERCENT)
 detailed_placement
 set congestion_report $::env(REPORTS_DIR)/congestion_post_final_repair.rpt
