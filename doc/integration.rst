@@ -7,15 +7,18 @@ is delivered as one hardened block with nine SRAM macros. These notes give
 what the chip needs to place, connect, time and test it.
 
 **The block is not signed off.** The views come from the routed database of
-the first full pass (flow of commit 1fd4fb7, RTL of commit cf75993), on which
-setup misses by 306.2 ps at SS and hold by 93.3 ps at FF, and sign-off ended
-with SIGNOFF FAIL (run record "First full pass"). The pin positions, the outline,
-the power pins and the scan structure are fixed and will not change. Timing
-views, netlists and parasitics will be replaced when a closed database is
-handed over. ``make handoff`` takes the database from ``HANDOFF_VARIANT``
-(``base`` by default, ``eco`` for the ECO stage's variant), or from
-``HANDOFF_ODB`` and ``HANDOFF_GDS`` directly. Timing figures below come from
-``make handoff`` on the base database unless another run is named.
+the fifth pass (``make signoff`` of commit 35c1fa2, RTL c085b5b; run record
+"Fifth pass"), on which setup and hold are met at every corner in both modes,
+the port registers lie within their budget and every sign-off check passes
+except one: 31 pins miss their slew limit at SS (10 at TT, 8 at FF), the worst
+by 47.8 ps, at clock gates' scan-enable pins and node-cache nets inside the
+block. No port pin is among them. The pin positions, the outline, the power
+pins and the scan structure are fixed and will not change; timing views,
+netlists and parasitics will be replaced when the slew misses are repaired.
+``make handoff`` takes the database from ``HANDOFF_VARIANT`` (``eco``, the
+signed variant, by default), or from ``HANDOFF_ODB`` and ``HANDOFF_GDS``
+directly. Timing figures below come from ``make handoff`` on that database
+(16 min 53 s, every read-back passed) unless another run is named.
 
 Outline, pin edges and layers
 -----------------------------
@@ -78,7 +81,7 @@ Clocks
      - north edge, M5, x = 240.828 um
      - 941 ps (1.0625 GHz)
      - 10 ns
-     - 20,955 flops and the nine SRAMs
+     - 20,942 flops and the nine SRAMs
    * - ``hclk``, fabric (AHB-Lite)
      - west edge, M4
      - 2.5 ns (400 MHz)
@@ -106,35 +109,35 @@ between early and late arrival, is:
      - spread
    * - ``clk``
      - SS
-     - 398.5
-     - 436.3
-     - 517.5
-     - 119.0
+     - 359.0
+     - 379.9
+     - 424.2
+     - 65.3
    * - ``clk``
      - FF
-     - 232.7
-     - 259.9
-     - 346.5
-     - 113.8
+     - 209.0
+     - 223.2
+     - 265.6
+     - 56.6
    * - ``hclk``
      - SS
-     - 135.2
-     - 137.6
-     - 140.1
-     - 4.9
+     - 98.2
+     - 106.0
+     - 113.5
+     - 15.3
    * - ``hclk``
      - FF
-     - 78.4
-     - 80.7
-     - 83.7
-     - 5.3
+     - 56.4
+     - 60.4
+     - 64.5
+     - 8.2
 
-The SRAM clock pins see ``clk`` between 389.6 and 475.4 ps at SS and between
-224.4 and 302.1 ps at FF. The Liberty model carries the insertion as the
-clock-tree path of each clock pin (``clk`` 340.2 to 480.8 ps at SS and 204.3 to
-333.5 ps at FF, ``hclk`` 113.6 to 123.5 ps and 68.1 to 75.9 ps), so timing
-at the chip level with the model includes the block's own tree. The chip's
-clock must reach the neighbours' port registers about one mean insertion
+The SRAM clock pins see ``clk`` between 357.4 and 386.9 ps at SS and between
+209.2 and 228.3 ps at FF. The Liberty model carries the insertion as the
+clock-tree path of each clock pin (rising edge, ``clk`` 306.6 to 383.3 ps at
+SS and 187.0 to 250.3 ps at FF, ``hclk`` 72.3 to 92.7 ps and 44.5 to 55.3 ps),
+so timing at the chip level with the model includes the block's own tree. The
+chip's clock must reach the neighbours' port registers about one mean insertion
 after it reaches ``clk`` (see the port budgets below).
 
 Resets
@@ -214,15 +217,14 @@ not at its clock port. The SDC gives each budget with
 ``-reference_pin`` at the register whose clock arrival lies nearest the mean
 of its clock (``at_mean_arrival`` of the sign-off command's SDC library), so
 an input on the north edge may arrive up to 376 ps after the mean register
-arrival of ``clk`` (436.3 ps after the port edge at SS), and an output leaves
+arrival of ``clk`` (379.9 ps after the port edge at SS), and an output leaves
 the neighbour 376 ps for its wire and setup before the next edge at that
 arrival. The chip meets the budgets when the
 neighbours' registers are clocked with the block's mean arrival. The
 reference register is chosen in each timing session at its own corner, so
 the written SDC of each mode and corner names its own reference, and a slack
 against it can differ by a few ps from sign-off's, which chooses once over
-its corners (mode ``shift`` at SS: +257.8 ps here, +262.8 ps in sign-off, on
-the reset input path).
+its corners.
 
 Ports that a mode does not use hold still in it. In mode ``shift`` the
 functional ports, and in mode ``func`` the scan ports, are bounded to 941 ps
@@ -236,9 +238,9 @@ specification's exceptions are ``fb_wr_ready`` and ``fb_rq_ready``, which
 also drive the load enable of their own pin register. In the routed netlist
 ``l2_rr_ready`` and ``fb_wr_ready`` also reach a clock-gate enable, and those
 are their edges' worst input setup paths. The worst port paths against these
-budgets on the base database are:
+budgets are:
 
-.. list-table:: Worst port slack in mode ``func`` (ps), make handoff on the first full pass
+.. list-table:: Worst port slack in mode ``func`` (ps), make handoff on the fifth pass
    :header-rows: 1
 
    * - edge
@@ -249,52 +251,49 @@ budgets on the base database are:
      - output hold
    * - north
      - SS
-     - +17.6
-     - -69.7
-     - +170.7
-     - +113.2
+     - +42.1
+     - +29.5
+     - +195.5
+     - +88.0
    * - north
      - FF
-     - +243.7
-     - -66.5
-     - +337.6
-     - +66.2
+     - +250.5
+     - +3.3
+     - +353.2
+     - +39.9
    * - south
      - SS
-     - -0.1
-     - -33.6
-     - +306.6
-     - +63.3
-   * - south
-     - FF
-     - +216.1
-     - -32.1
-     - +402.4
-     - +26.6
-   * - west
-     - SS
-     - +262.8
-     - +19.5
-     - +673.4
-     - +97.8
-   * - west
-     - FF
-     - +528.5
-     - +4.1
-     - +799.8
      - +47.4
+     - +32.7
+     - +240.2
+     - +76.6
+   * - south
+     - FF
+     - +227.2
+     - +1.8
+     - +356.1
+     - +33.2
+   * - west
+     - SS
+     - +477.6
+     - +33.0
+     - +743.4
+     - +86.8
+   * - west
+     - FF
+     - +673.7
+     - +10.1
+     - +839.2
+     - +41.6
 
 On the west edge the worst input setup path is the ``rst_n`` bound and the
 worst output setup path is a held-still ``scan_out`` pin. The AHB-Lite ports
-alone have +972.9 ps (inputs) and +1,087.6 ps (outputs) of setup slack at SS,
-and +1,085.5 ps and +1,152.9 ps at FF. On the south edge ``fb_wr_ready``
-misses setup by 0.1 ps at SS into a clock-gate enable.
-
-The input hold misses come from port registers clocked later than the mean
-(``l2_sw_data[125]`` at SS, for example), the same cause as the port-register
-skew that sign-off reports (54.1 ps against 47.05 ps). Until a closed database
-replaces this one, a neighbour that holds its outputs 70 ps past the clock edge
-at the block's mean arrival covers the misses. The worst port paths pass no SRAM.
+alone have +1,015.8 ps (inputs) and +1,076.2 ps (outputs) of setup slack at
+SS, and +1,113.6 ps and +1,148.3 ps at FF. Every port path meets its budget at
+both corners; the thinnest are input hold at FF on the south edge
+(``fb_rd_data[122]``, +1.8 ps) and the north edge (``l2_sw_data[11]``,
++3.3 ps), so a neighbour must not launch earlier than the block's mean clock
+arrival. The worst port paths pass no SRAM.
 
 Power
 -----
@@ -310,23 +309,23 @@ The specification allows 3% static IR drop on each rail, and the drop of the
 block and of the chip grid add up. Sign-off fed the block from every M9 strap
 as an ideal supply and found:
 
-.. list-table:: Static IR drop, sign-off run of the first full pass (0.7 V)
+.. list-table:: Static IR drop, sign-off run of the fifth pass (0.7 V)
    :header-rows: 1
 
    * - rail
      - block
      - left for the chip grid up to the M9 straps
    * - ``VDD``
-     - 0.91% (6.3 mV)
-     - 2.09% (14.7 mV)
+     - 1.05% (7.35 mV)
+     - 1.95% (13.65 mV)
    * - ``VSS``
-     - 1.25% (8.7 mV)
-     - 1.75% (12.3 mV)
+     - 1.55% (10.8 mV)
+     - 1.45% (10.2 mV)
 
-The chip grid must therefore hold every M9 strap of the block within 1.75% of
-the supply on ``VSS`` and 2.09% on ``VDD``, across all straps, under full-rate
+The chip grid must therefore hold every M9 strap of the block within 1.45% of
+the supply on ``VSS`` and 1.95% on ``VDD``, across all straps, under full-rate
 operation. The block's figure counts 4 mW for each SRAM. The power of the bench
-workload at TT is 79.4 mW, 62.9 mW of it in the SRAMs (same run).
+workload at TT is 89.81 mW, 62.9 mW of it in the SRAMs (same run).
 
 Scan
 ----
@@ -338,10 +337,14 @@ Scan
      - clock
      - input, output
      - length (flops)
-   * - 0 to 14
+   * - 0 and 1
      - ``clk``
      - ``scan_in[i]``, ``scan_out[i]``
      - 1,397 each
+   * - 2 to 14
+     - ``clk``
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 1,396 each
    * - 15
      - ``hclk``
      - ``scan_in[15]``, ``scan_out[15]``
@@ -350,11 +353,11 @@ Scan
 Chain i's pins lie in the i-th sixteenth of the west edge from the south, and
 chains 0 to 14 hold the core flops in bands from south to north. No chain
 changes clock domain, so there is no lockup latch. The scan flops (``SDFH``)
-have only an inverting output, so each flop inverts, and every chain, being of
-odd length, delivers its pattern inverted. ``scan_en`` opens every clock gate
+have only an inverting output, so each flop inverts, and a chain of odd length
+delivers its pattern inverted, one of even length as it went in. ``scan_en`` opens every clock gate
 and selects every scan input, and holds the SRAMs' chip and write enables off.
-The shift simulation of the final database (``make check-scan-shift``, first
-full pass) found every chain at its length and polarity.
+The shift simulation of the final database (``make check-scan-shift``, fifth
+pass) found every chain at its length and polarity.
 
 Keep-outs and routing over the block
 ------------------------------------
@@ -389,7 +392,7 @@ Throughput and latency
 ----------------------
 
 With one AES round unit (``N_ROUND_UNITS`` = 1), the bench workload of the
-sign-off run of the first full pass (RTL cf75993) saves 256 lines, restores
+sign-off run of the fifth pass (RTL c085b5b) saves 256 lines, restores
 them and then runs save and restore streams of two contexts together, against
 a memory model with 100 cycles of read latency:
 
@@ -413,7 +416,7 @@ a memory model with 100 cycles of read latency:
      - 21
 
 At 941 ps a save line every 76 cycles is 0.89 GB/s and a restore line every 90
-cycles 0.76 GB/s, rates that hold only once the block closes at that period.
+cycles 0.76 GB/s, at the period that setup meets on the fifth pass.
 
 Hand-off views
 --------------
@@ -480,7 +483,7 @@ hold one process corner, so both SPEF files carry the same parasitics, and the
 corners differ in their Liberty only. ``ahb_htrans[0]`` has no arc in the
 model, since the block does not read it.
 
-.. list-table:: Timing in the reports (ps), make handoff on the first full pass
+.. list-table:: Timing in the reports (ps), make handoff on the fifth pass
    :header-rows: 1
 
    * - mode
@@ -489,17 +492,17 @@ model, since the block does not read it.
      - worst hold slack
    * - ``func``
      - SS
-     - -306.2 (estimate, into an SRAM)
-     - -80.4
+     - +1.3 (estimate, into an SRAM)
+     - +10.8
    * - ``func``
      - FF
-     - +168.6 (estimate, into an SRAM)
-     - -93.3
+     - +227.2
+     - +1.4
    * - ``shift``
      - SS
-     - +257.8
-     - +1.9
+     - +472.9
+     - +31.2
    * - ``shift``
      - FF
-     - +525.5
-     - -20.1
+     - +666.9
+     - +8.6

@@ -212,6 +212,30 @@ Runs
      - 0 edges over after either route
      - not run
      - not reported
+   * - fourth_pass clk4: the ECO's clock round on a copy of the signed database (flow 5b9650d)
+     - ECO, clock round (no routing)
+     - +0.88 (unchanged)
+     - 0
+     - -5.33 -> +0.89 (shift) and +1.43 (func), timed as sign-off in a project session
+     - not changed
+     - not changed
+     - not reported
+   * - fifth_pass, make signoff from a clean checkout (35c1fa2: final-route repair round and the ECO's clock round)
+     - GDS, ECO and the whole sign-off run (SIGNOFF OPEN, 26 checks pass, open: electrical, slew)
+     - +0.90 after the global-route stage, -27.10 routed and extracted, +1.43 after 14 threshold swaps, +1.33 after 24 clock swaps and in sign-off
+     - 0 at global route, -0.11 routed, 0 after the ECO
+     - -1.17 at global route, -5.86 routed, +1.36 in sign-off (func and shift)
+     - none (32.31% used)
+     - 0 after seven rounds (1 h 12 min 30 s, twelve threads, peak 47.6 GB); sign-off drc 0
+     - 18,137 (cells), die 58,004
+   * - fifth_pass s20: the global-route stage of flow f5b1421 (20% slew margin in the final round) from that run's tree database
+     - global route after the final round
+     - +0.95
+     - 0
+     - -1.17
+     - 0 edges over
+     - not run
+     - not reported
 
 CI
 --
