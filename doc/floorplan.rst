@@ -282,7 +282,10 @@ resistance per um of M2 to M4, and without it the tree database's setup read
 -181.4 ps on its global route against -8.4 ps on the estimates; with it the
 stage's first global route reads -13.1 ps (run record "Fourth pass"). The global-route stage repairs
 setup and hold, routes the design again in full, and repairs design and setup
-once more on that route inside an incremental route.
+once more on that route inside an incremental route. That last design repair
+keeps 20% of each slew limit in hand (``GRT_FINAL_SLEW_MARGIN``), since routing
+made the nets that it had left near their limit up to 15% slower (run record
+"Fifth pass"; judged at global route, not yet routed).
 Antennas are repaired after global and after detailed routing, though the
 ASAP7 technology file has no antenna rules. The final report reads the
 extracted parasitics into the slow and the fast corner.
