@@ -10,7 +10,8 @@ partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 1.0625 GHz.
 
 **Status: not signed off.** The fifth pass (`make signoff` from a clean
-checkout, commit 35c1fa2; `runs/fifth_pass.rst`) gives SIGNOFF OPEN with 26
+checkout, commit 35c1fa2: started on 53ab91c and fast-forwarded before any
+changed file was read; `runs/fifth_pass.rst`) gives SIGNOFF OPEN with 26
 checks passing and one class open: 31 pins miss their slew limit at SS (10 at
 TT, 8 at FF), the worst by 47.8 ps, on clock gates' scan-enable pins and
 node-cache nets inside the block, listed in `signoff/pending`. Setup is met at
