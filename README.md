@@ -106,7 +106,7 @@ commit f5b1421 has only a global-route figure (variant `s20`).
 | scan chains | 16, core-clock chains within one flop | 2 x 1,397 and 13 x 1,396 on `clk`, 143 on `hclk`; the shift simulation passes on the final database | `make signoff`, 35c1fa2 (`check-scan-shift`) |
 | clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | `make signoff`, 35c1fa2 (`clock-report`) |
 | hand-off views | every view read back by its consumer | `make handoff` passes on the fifth pass's database (16 min 53 s), with the pin tables in `doc/` regenerated from it | `make handoff` in the clone of 35c1fa2 |
-| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,377 s, pass | clean clone of 1b5459c |
+| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,219 s, pass | clean clone of 4dd5a5b (later commits change docs only; 1,377 s on 1b5459c) |
 
 Synthesis at the planned two round units gave 108,574 cells, so
 `N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`), and the
