@@ -175,6 +175,15 @@ eco-final:
 grt-slew:
 	env GRT_SLEW_LIMIT_PS=320 $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/grt_slew.tcl RUN_LOG_NAME_STEM=grt_slew
 
+# how far the logic on each SRAM's pins sits from them, with the worst slack into and out of each SRAM, on
+# VARIANT's SRAM_REACH_DB (scripts/sram_reach.tcl; finding 2 in runs/pin_channels.rst)
+SRAM_REACH_DB ?= 3_place.odb
+.PHONY: sram-reach
+sram-reach:
+	env SRAM_REACH_DB=$(SRAM_REACH_DB) $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/sram_reach.tcl \
+		RUN_LOG_NAME_STEM=sram_reach
+	grep '^sram_reach' $(FLOW_WORK)/logs/asap7/nilgai_cse/$(VARIANT)/sram_reach.log
+
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 

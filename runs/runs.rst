@@ -236,6 +236,38 @@ Runs
      - 0 edges over
      - not run
      - not reported
+   * - pin_channels pins: the cells on the SRAM pins bound to the pin channels in global placement (scripts/pin_groups.tcl)
+     - detailed placement
+     - -167.92 on the fitted wire RC (the place stage's own repair, on the platform's, ended at -3.19)
+     - -103.96
+     - not run
+     - not run
+     - not run
+     - not reported
+   * - pin_channels units: the node cache's and staging's registers bound to their zones
+     - detailed placement
+     - -343.13 (own repair: -162.73)
+     - -49.89
+     - not run
+     - not run
+     - not run
+     - not reported
+   * - pin_channels rcfix: the flow's placement with its setup repair on the fitted wire RC
+     - detailed placement
+     - -7.74 (the flow's placement without it: -92.69)
+     - -0.19 (-28.41)
+     - not run
+     - not run
+     - not run
+     - not reported
+   * - pin_channels pinsrc: pins with the repair of rcfix
+     - placement repair, stopped
+     - -33.88 after 1,380 repair iterations (-204.64 at their start)
+     - -2.33
+     - not run
+     - not run
+     - not run
+     - not reported
 
 CI
 --
