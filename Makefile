@@ -120,7 +120,9 @@ gds:
 
 # ECO stage on the routed database (flow/eco.tcl), in a variant of its own (ECO_VARIANT) from the filled database of
 # VARIANT: ECO_THRESHOLD_ROUNDS rounds of threshold swaps, each against fresh extraction and made by eco_apply.tcl
-# with no routing, then the flow's final report and GDS there. The repair round (eco-repair: slew, capacitance,
+# with no routing, the clock round (flow/eco_clock.tcl) in the flow's two-corner session, then again in sessions of
+# one corner and one mode as sign-off times them (eco-clock-corners), then the flow's final report and GDS there.
+# The repair round (eco-repair: slew, capacitance,
 # setup by sizing, hold by buffers, the changed cells legalized and their nets routed) is not part of it: its
 # detailed route of the second pass's database grew to 42 GB at a fifth of its first round on four threads
 # (runs/third_pass.rst), so it does not fit beside anything on this machine.
@@ -134,6 +136,7 @@ eco:
 	$(MAKE) --no-print-directory eco-start
 	$(MAKE) --no-print-directory eco-threshold
 	$(MAKE) --no-print-directory eco-clock
+	$(MAKE) --no-print-directory eco-clock-corners
 	$(MAKE) --no-print-directory eco-final
 
 eco-start:
@@ -162,6 +165,41 @@ eco-clock:
 		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock
 	test -f $(ECO_CLOCK_SWAPS)
 	env DESIGN_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SWAPS=$(ECO_CLOCK_SWAPS) $(OPENROAD) flow/eco_apply.tcl
+
+# the clock round again in sessions of one corner and one mode, as sign-off times them (flow/eco_clock.tcl): hold
+# rounds in mode shift at the fast corner, then in mode func at the fast corner after trying the first session's
+# swaps there; every swap found is then tried in mode func at the slow corner (setup) and in mode shift at the fast
+# corner again, and only those kept by every session are made
+ECO_CLOCK_ENV = ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=clock ECO_CLOCK_TCL=$(CURDIR)/flow/eco_clock.tcl \
+	ECO_CLOCK=clk ECO_LATE_PS=1e9 ECO_HOLD_MARGIN_PS=1
+ECO_CLOCK_STEPS = shift_fast func_fast func_slow shift_check
+# Every clock gate's output arc carries the condition "(ENA) + (!ENA * SE)" in the kit's Liberty; with scan_en held at
+# 1 in mode shift, a session reading it found a clock arrival at 2,445 of the 20,942 registers of clk
+# (run record "Sixth pass"). The sessions of one corner read copies without that condition, made here in the build.
+ECO_LIBERTY = $(CURDIR)/build/eco_liberty
+ECO_LIBS = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(ECO_LIBERTY)/$(notdir $(lib)),$(lib)))
+ECO_CLOCK_FILE = $(ECO_RESULTS)/eco_clock_$(1).txt
+.PHONY: eco-clock-corners
+eco-clock-corners:
+	rm -f $(foreach step,$(ECO_CLOCK_STEPS),$(call ECO_CLOCK_FILE,$(step)))
+	rm -rf $(ECO_LIBERTY) && mkdir -p $(ECO_LIBERTY)
+	for lib in $(filter %.lib,$(foreach lib,$(SLOW_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))); do \
+		grep -q 'when : "(ENA) + (!ENA \* SE)";' $$lib || { echo "no gate condition in $$lib"; exit 1; }; \
+		sed -e '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(ECO_LIBERTY)/$$(basename $$lib) || exit 1; \
+	done
+	env $(ECO_CLOCK_ENV) ECO_CORNER=fast ECO_LIB_FILES='$(call ECO_LIBS,$(FAST_LIBS))' SIGNOFF_MODE=shift ECO_CLOCK_ROUNDS=3 \
+		ECO_SWAPS=$(call ECO_CLOCK_FILE,shift_fast) $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock_shift_fast
+	env $(ECO_CLOCK_ENV) ECO_CORNER=fast ECO_LIB_FILES='$(call ECO_LIBS,$(FAST_LIBS))' SIGNOFF_MODE=func ECO_CLOCK_ROUNDS=3 \
+		ECO_VERIFY_SWAPS=$(call ECO_CLOCK_FILE,shift_fast) ECO_SWAPS=$(call ECO_CLOCK_FILE,func_fast) \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock_func_fast
+	env $(ECO_CLOCK_ENV) ECO_CORNER=slow ECO_LIB_FILES='$(call ECO_LIBS,$(SLOW_LIBS))' SIGNOFF_MODE=func ECO_CLOCK_ROUNDS=0 \
+		ECO_VERIFY_SWAPS=$(call ECO_CLOCK_FILE,func_fast) ECO_SWAPS=$(call ECO_CLOCK_FILE,func_slow) \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock_func_slow
+	env $(ECO_CLOCK_ENV) ECO_CORNER=fast ECO_LIB_FILES='$(call ECO_LIBS,$(FAST_LIBS))' SIGNOFF_MODE=shift ECO_CLOCK_ROUNDS=0 \
+		ECO_VERIFY_SWAPS=$(call ECO_CLOCK_FILE,func_slow) ECO_SWAPS=$(call ECO_CLOCK_FILE,shift_check) \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock_shift_check
+	test -f $(call ECO_CLOCK_FILE,shift_check)
+	env DESIGN_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SWAPS=$(call ECO_CLOCK_FILE,shift_check) $(OPENROAD) flow/eco_apply.tcl
 
 # one repair round with routing of the changed nets, on the variant's filled database, which it rewrites
 eco-repair:

@@ -10,8 +10,44 @@
 # and is left out of it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# ECO_CORNER (slow or fast) loads that corner alone (the libraries in ECO_LIB_FILES), as each sign-off session does: the SDC's port budgets count from
+# the register nearest the mean clock arrival at every loaded corner, so a session with both corners can choose
+# another reference register than sign-off and time the ports a few ps apart from it (run record "Sixth pass")
+if {[info exists ::env(ECO_CORNER)] && $::env(ECO_CORNER) ne ""} {
+  if {![info exists ::env(ECO_LIB_FILES)] || [llength $::env(ECO_LIB_FILES)] < 5} {
+    error "eco: ECO_CORNER is $::env(ECO_CORNER), and ECO_LIB_FILES names no libraries of it"
+  }
+  foreach library $::env(ECO_LIB_FILES) {
+    if {![file exists $library]} {
+      error "eco: no $library"
+    }
+    log_cmd read_liberty $library
+  }
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
 log_cmd read_db $::env(ECO_INPUT)
+
+set eco_one_corner [expr {[info exists ::env(ECO_CORNER)] && $::env(ECO_CORNER) ne ""}]
+define_process_corner -ext_model_index 0 X
+proc eco_extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/$name.spef
+  write_spef $spef
+  if {$::eco_one_corner} {
+    read_spef $spef
+  } else {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  }
+}
+# A session of one corner reads the extracted parasitics before the SDC, as sign-off does: the SDC chooses the
+# register that the port budgets count from by the clock arrivals at the time it is read, and before extraction
+# those arrivals have no wire delay (on the sixth pass the two-corner session chose u_fb_port.fb_wr_addr[21] where
+# sign-off chose u_keystream.ctr[1][16], run record "Sixth pass").
+if {$eco_one_corner} {
+  eco_extract eco_before
+}
 
 # the project's SDC, with the tree built: the port budgets count from the mean arrival of this tree
 set ::clock_tree_built 1
@@ -20,15 +56,6 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   log_cmd source $::env(PLATFORM_DIR)/derate.tcl
 }
 log_cmd source $::env(LAYER_PARASITICS_FILE)
-
-define_process_corner -ext_model_index 0 X
-proc eco_extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/$name.spef
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
 
 proc eco_report {label} {
   puts "eco: $label"
@@ -68,7 +95,9 @@ if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$route_args
 }
 
-eco_extract eco_before
+if {!$eco_one_corner} {
+  eco_extract eco_before
+}
 eco_report "routed database, extracted parasitics"
 
 # Threshold mode: the swaps to SLVT twins that setup repair picks against the extracted parasitics are written to

@@ -19,6 +19,15 @@
 # A swap is kept when the worst setup slack stays at or above min(0, its value before the round) and the hold
 # shortfall (the sum over endpoints of slack under ECO_HOLD_MARGIN_PS) does not grow; for a hold leaf it must also
 # shrink. Times are in the SDC's unit (ps).
+#
+# The session times the mode that SIGNOFF_MODE names (the flow's own mode without it) at the corners that it loads
+# (ECO_CORNER in eco.tcl loads one). Sign-off times modes func and shift one corner to a session, and the SDC's
+# port budgets count from the register nearest the mean clock arrival at every loaded corner, so the flow's
+# two-corner session can time the ports a few ps apart from it: on the sixth pass one scan input missed hold by
+# 0.65 ps at FF in mode shift after this round had left every hold endpoint of its session above 1 ps (run record
+# "Sixth pass"). make eco therefore runs the round again in sessions of one corner and one mode
+# (eco-clock-corners): hold rounds alone (no late leaves, ECO_LATE_PS very large), each later session first trying
+# the swaps of the one before under its own rule (ECO_VERIFY_SWAPS), and only the swaps kept by the last are made.
 
 set clock_name $::env(ECO_CLOCK)
 set late_ps $::env(ECO_LATE_PS)
@@ -92,6 +101,11 @@ proc eco_hold_short {margin} {
   return [list $short $ends]
 }
 
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? "mode $::env(SIGNOFF_MODE)" : "the flow's mode"}]
+puts "eco clock: timing in $mode"
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "eco clock: port budgets of [lindex [split $key ,] 0] count from [join [lrange [split $key ,] 1 end] ,]"
+}
 set ::eco_swaps [dict create]
 set ::eco_setup_floor [expr {min(0.0, [eco_setup_wns])}]
 set ::eco_hold_margin $hold_margin
@@ -122,6 +136,25 @@ proc eco_try {name kind} {
       $name $old $new $kind $setup $eco_hold_short $short]
   }
   return $keep
+}
+
+# swaps found in another mode's session, each tried under this mode's rule (the file's lines: cell, old, new)
+if {[info exists ::env(ECO_VERIFY_SWAPS)] && $::env(ECO_VERIFY_SWAPS) ne ""} {
+  if {![file exists $::env(ECO_VERIFY_SWAPS)]} {
+    error "eco clock: no $::env(ECO_VERIFY_SWAPS)"
+  }
+  set file [open $::env(ECO_VERIFY_SWAPS)]
+  set proposed [split [string trim [read $file]] "\n"]
+  close $file
+  puts "eco clock: [llength $proposed] swaps of $::env(ECO_VERIFY_SWAPS) to try in this mode"
+  foreach line $proposed {
+    lassign $line name old new
+    set master [get_property [get_cells $name] ref_name]
+    if {$master ne $old || [eco_twin $old] ne $new} {
+      error "eco clock: $name is $master, not $old with twin $new"
+    }
+    eco_try $name verify
+  }
 }
 
 # late leaves: the latency of each register of the clock, midway between early and late, against the mean at each
