@@ -175,18 +175,21 @@ ECO_CLOCK_ENV = ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=clock ECO_CLOCK_T
 ECO_CLOCK_STEPS = shift_fast func_fast func_slow shift_check
 # Every clock gate's output arc carries the condition "(ENA) + (!ENA * SE)" in the kit's Liberty; with scan_en held at
 # 1 in mode shift, a session reading it found a clock arrival at 2,445 of the 20,942 registers of clk
-# (run record "Sixth pass"). The sessions of one corner read copies without that condition, made here in the build.
+# (run record "Sixth pass"). The sessions of one corner, and the timing reports of make handoff, read copies without
+# that condition, made in the build by ungated-liberty.
 ECO_LIBERTY = $(CURDIR)/build/eco_liberty
 ECO_LIBS = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(ECO_LIBERTY)/$(notdir $(lib)),$(lib)))
 ECO_CLOCK_FILE = $(ECO_RESULTS)/eco_clock_$(1).txt
-.PHONY: eco-clock-corners
-eco-clock-corners:
-	rm -f $(foreach step,$(ECO_CLOCK_STEPS),$(call ECO_CLOCK_FILE,$(step)))
+.PHONY: eco-clock-corners ungated-liberty
+ungated-liberty:
 	rm -rf $(ECO_LIBERTY) && mkdir -p $(ECO_LIBERTY)
 	for lib in $(filter %.lib,$(foreach lib,$(SLOW_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))); do \
 		grep -q 'when : "(ENA) + (!ENA \* SE)";' $$lib || { echo "no gate condition in $$lib"; exit 1; }; \
 		sed -e '/when : "(ENA) + (!ENA \* SE)";/d' $$lib > $(ECO_LIBERTY)/$$(basename $$lib) || exit 1; \
 	done
+
+eco-clock-corners: ungated-liberty
+	rm -f $(foreach step,$(ECO_CLOCK_STEPS),$(call ECO_CLOCK_FILE,$(step)))
 	env $(ECO_CLOCK_ENV) ECO_CORNER=fast ECO_LIB_FILES='$(call ECO_LIBS,$(FAST_LIBS))' SIGNOFF_MODE=shift ECO_CLOCK_ROUNDS=3 \
 		ECO_SWAPS=$(call ECO_CLOCK_FILE,shift_fast) $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock_shift_fast
 	env $(ECO_CLOCK_ENV) ECO_CORNER=fast ECO_LIB_FILES='$(call ECO_LIBS,$(FAST_LIBS))' SIGNOFF_MODE=func ECO_CLOCK_ROUNDS=3 \
@@ -373,10 +376,11 @@ handoff:
 		MODEL_SDC=$(HANDOFF)/sdc/nilgai_cse.model.sdc $(HANDOFF_OPENROAD) scripts/handoff/model.tcl
 	$(HANDOFF_STEP) model_fast env HANDOFF_CORNER=fast LIB_FILES='$(FAST_LIBS)' RCX_RULES=$(call HANDOFF_PRINT,RCX_RULES) \
 		MODEL_SDC=$(HANDOFF)/sdc/nilgai_cse.model.sdc $(HANDOFF_OPENROAD) scripts/handoff/model.tcl
+	$(MAKE) --no-print-directory ungated-liberty
 	for mode in func shift; do \
-		$(HANDOFF_STEP) timing_$${mode}_slow env HANDOFF_MODE=$$mode HANDOFF_CORNER=slow LIB_FILES='$(SLOW_LIBS)' \
+		$(HANDOFF_STEP) timing_$${mode}_slow env HANDOFF_MODE=$$mode HANDOFF_CORNER=slow LIB_FILES='$(call ECO_LIBS,$(SLOW_LIBS))' \
 			SDC_FILE=$(HANDOFF_SDC) $(HANDOFF_OPENROAD) scripts/handoff/timing.tcl || exit 1; \
-		$(HANDOFF_STEP) timing_$${mode}_fast env HANDOFF_MODE=$$mode HANDOFF_CORNER=fast LIB_FILES='$(FAST_LIBS)' \
+		$(HANDOFF_STEP) timing_$${mode}_fast env HANDOFF_MODE=$$mode HANDOFF_CORNER=fast LIB_FILES='$(call ECO_LIBS,$(FAST_LIBS))' \
 			SDC_FILE=$(HANDOFF_SDC) $(HANDOFF_OPENROAD) scripts/handoff/timing.tcl || exit 1; \
 	done
 	$(MAKE) --no-print-directory handoff-readback
