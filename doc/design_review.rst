@@ -103,7 +103,9 @@ Findings on the plan
        under a 16 um pad, with M8 and M9 straps over the macros at least as
        dense as over logic.
      - signoff ``ir`` on the routed design of the first full pass: 1.25%
-       (8.7 mV), pass (``runs/first_full_pass.rst``)
+       (8.7 mV), pass (``runs/first_full_pass.rst``); on the sixth pass,
+       1.55% (10.8 mV) on ``VSS`` and 1.05% on ``VDD``, pass
+       (``runs/sixth_pass.rst``)
    * - R10
      - The keystream buffer and the hold, scan and tree cells make the placed
        count about 58,600 at two round units.

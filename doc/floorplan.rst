@@ -118,7 +118,12 @@ of two SRAMs (about 540 for a node pair), and the detours that the router took
 to reach them were the largest difference between estimated and routed wire
 (run record "Wire RC calibration"). They are 16 um wide from the second pass
 on, which leaves room for the cells that drive and capture those pins next to
-them.
+them. The placer still keeps the drivers of node bank 0 a median 55 um from
+its pins and the staging SRAMs' read-data loads 76 to 91 um away (``make
+sram-reach``). Binding the pin cells to the channels, or a unit's registers to
+its zone, made placement timing worse, not better, because that logic also
+serves the datapath and the ports; neither is in the flow (run record "Pin
+channels").
 
 Global placement spreads the cells to a target density of 45%
 (``PLACE_DENSITY``). The standard cells of the scan netlist cover about a third
@@ -265,7 +270,14 @@ ps after the mean latency, and those that drive the capture register of a hold
 endpoint under 1 ps (or the next cell up where that one is SLVT already), are
 swapped to their SLVT twins one at a time, each kept only if setup and the
 hold shortfall do not get worse. A twin has the same footprint and pins, so no
-wire changes (run record "Fourth pass", the clock round).
+wire changes (run record "Fourth pass", the clock round). The round then runs
+again for hold in sessions of one corner and one mode, as sign-off times them
+(``eco-clock-corners``): each reads the extracted parasitics before the SDC, so
+that the port budgets count from the same reference register as sign-off's,
+and reads copies of the sequential Liberty without the clock gates' arc
+condition, with which a session in mode ``shift`` finds a clock at only 2,445
+of the 20,942 registers of ``clk``. Only the swaps that every session keeps are made (run
+record "Sixth pass").
 
 Routing
 -------
@@ -285,7 +297,8 @@ setup and hold, routes the design again in full, and repairs design and setup
 once more on that route inside an incremental route. That last design repair
 keeps 20% of each slew limit in hand (``GRT_FINAL_SLEW_MARGIN``), since routing
 made the nets that it had left near their limit up to 15% slower (run record
-"Fifth pass"; judged at global route, not yet routed).
+"Fifth pass"). Routed on the sixth pass, it left no slew or capacitance
+miss at any corner (run record "Sixth pass").
 Antennas are repaired after global and after detailed routing, though the
 ASAP7 technology file has no antenna rules. The final report reads the
 extracted parasitics into the slow and the fast corner.

@@ -6,19 +6,19 @@ strip between the L2 slice (north) and the frame-buffer partition (south) and
 is delivered as one hardened block with nine SRAM macros. These notes give
 what the chip needs to place, connect, time and test it.
 
-**The block is not signed off.** The views come from the routed database of
-the fifth pass (``make signoff`` of commit 35c1fa2, RTL c085b5b; run record
-"Fifth pass"), on which setup and hold are met at every corner in both modes,
-the port registers lie within their budget and every sign-off check passes
-except one: 31 pins miss their slew limit at SS (10 at TT, 8 at FF), the worst
-by 47.8 ps, at clock gates' scan-enable pins and node-cache nets inside the
-block. No port pin is among them. The pin positions, the outline, the power
-pins and the scan structure are fixed and will not change; timing views,
-netlists and parasitics will be replaced when the slew misses are repaired.
+**The block passes sign-off but is not yet released.** The views come from
+the routed database of the sixth pass (run record "Sixth pass": ``make
+signoff`` from a clean checkout of bb37985, then a restart from the ECO
+stage's new step on the flow of commit 13f36ba, RTL c085b5b), which gives
+SIGNOFF PASS: setup and hold are met at every corner in both modes, the port
+registers lie within their budget and no pin misses its slew or capacitance
+limit. Release 1.0 waits for ``make signoff`` of that flow from an empty
+folder. The pin positions, the outline, the power pins and the scan structure
+are fixed and will not change.
 ``make handoff`` takes the database from ``HANDOFF_VARIANT`` (``eco``, the
 signed variant, by default), or from ``HANDOFF_ODB`` and ``HANDOFF_GDS``
 directly. Timing figures below come from ``make handoff`` on that database
-(16 min 53 s, every read-back passed) unless another run is named.
+(12 min 37 s, every read-back passed) unless another run is named.
 
 Outline, pin edges and layers
 -----------------------------
@@ -240,7 +240,7 @@ also drive the load enable of their own pin register. In the routed netlist
 are their edges' worst input setup paths. The worst port paths against these
 budgets are:
 
-.. list-table:: Worst port slack in mode ``func`` (ps), make handoff on the fifth pass
+.. list-table:: Worst port slack in mode ``func`` (ps), make handoff on the sixth pass
    :header-rows: 1
 
    * - edge
@@ -251,48 +251,48 @@ budgets are:
      - output hold
    * - north
      - SS
-     - +42.1
-     - +29.5
-     - +195.5
-     - +88.0
+     - +43.5
+     - +30.8
+     - +197.6
+     - +88.6
    * - north
      - FF
-     - +250.5
-     - +3.3
-     - +353.2
-     - +39.9
-   * - south
-     - SS
-     - +47.4
-     - +32.7
-     - +240.2
-     - +76.6
-   * - south
-     - FF
-     - +227.2
-     - +1.8
-     - +356.1
-     - +33.2
-   * - west
-     - SS
-     - +477.6
-     - +33.0
-     - +743.4
-     - +86.8
-   * - west
-     - FF
-     - +673.7
-     - +10.1
-     - +839.2
+     - +250.7
+     - +2.8
+     - +356.7
      - +41.6
+   * - south
+     - SS
+     - +46.5
+     - +37.7
+     - +239.5
+     - +77.5
+   * - south
+     - FF
+     - +224.4
+     - +2.4
+     - +356.9
+     - +34.7
+   * - west
+     - SS
+     - +476.7
+     - +33.2
+     - +743.9
+     - +86.6
+   * - west
+     - FF
+     - +671.8
+     - +10.3
+     - +839.9
+     - +41.4
 
 On the west edge the worst input setup path is the ``rst_n`` bound and the
 worst output setup path is a held-still ``scan_out`` pin. The AHB-Lite ports
-alone have +1,015.8 ps (inputs) and +1,076.2 ps (outputs) of setup slack at
-SS, and +1,113.6 ps and +1,148.3 ps at FF. Every port path meets its budget at
+alone have +1,016.3 ps (inputs) and +1,076.5 ps (outputs) of setup slack at
+SS, and +1,114.0 ps and +1,148.3 ps at FF. Every port path meets its budget at
 both corners; the thinnest are input hold at FF on the south edge
-(``fb_rd_data[122]``, +1.8 ps) and the north edge (``l2_sw_data[11]``,
-+3.3 ps), so a neighbour must not launch earlier than the block's mean clock
+(``fb_rd_data[122]``, +2.4 ps) and the north edge (``l2_sw_data[11]``,
++2.8 ps), so a neighbour must not launch earlier than the block's mean clock
 arrival. The worst port paths pass no SRAM.
 
 Power
@@ -309,15 +309,15 @@ The specification allows 3% static IR drop on each rail, and the drop of the
 block and of the chip grid add up. Sign-off fed the block from every M9 strap
 as an ideal supply and found:
 
-.. list-table:: Static IR drop, sign-off run of the fifth pass (0.7 V)
+.. list-table:: Static IR drop, sign-off run of the sixth pass (0.7 V)
    :header-rows: 1
 
    * - rail
      - block
      - left for the chip grid up to the M9 straps
    * - ``VDD``
-     - 1.05% (7.35 mV)
-     - 1.95% (13.65 mV)
+     - 1.05% (7.34 mV)
+     - 1.95% (13.66 mV)
    * - ``VSS``
      - 1.55% (10.8 mV)
      - 1.45% (10.2 mV)
@@ -356,7 +356,7 @@ changes clock domain, so there is no lockup latch. The scan flops (``SDFH``)
 have only an inverting output, so each flop inverts, and a chain of odd length
 delivers its pattern inverted, one of even length as it went in. ``scan_en`` opens every clock gate
 and selects every scan input, and holds the SRAMs' chip and write enables off.
-The shift simulation of the final database (``make check-scan-shift``, fifth
+The shift simulation of the final database (``make check-scan-shift``, sixth
 pass) found every chain at its length and polarity.
 
 Keep-outs and routing over the block
@@ -392,7 +392,7 @@ Throughput and latency
 ----------------------
 
 With one AES round unit (``N_ROUND_UNITS`` = 1), the bench workload of the
-sign-off run of the fifth pass (RTL c085b5b) saves 256 lines, restores
+sign-off run of the sixth pass (RTL c085b5b) saves 256 lines, restores
 them and then runs save and restore streams of two contexts together, against
 a memory model with 100 cycles of read latency:
 
@@ -416,7 +416,7 @@ a memory model with 100 cycles of read latency:
      - 21
 
 At 941 ps a save line every 76 cycles is 0.89 GB/s and a restore line every 90
-cycles 0.76 GB/s, at the period that setup meets on the fifth pass.
+cycles 0.76 GB/s, at the period that setup meets on the sixth pass.
 
 Hand-off views
 --------------
@@ -481,9 +481,14 @@ SDC without ``set_driving_cell``, because ``write_timing_model`` would
 otherwise count the input driver into every arc. The kit's extraction rules
 hold one process corner, so both SPEF files carry the same parasitics, and the
 corners differ in their Liberty only. ``ahb_htrans[0]`` has no arc in the
-model, since the block does not read it.
+model, since the block does not read it. The timing reports read copies of the
+kit's sequential Liberty without the clock gates' arc condition
+``(ENA) + (!ENA * SE)``, made in the build (``make ungated-liberty``): with the
+kit's files a session in mode ``shift`` finds a clock arrival at only 2,445 of
+the 20,942 registers of ``clk``, and the fifth pass's reports, made that way,
+read +8.6 ps of hold at FF in mode ``shift`` where sign-off read +1.36 ps.
 
-.. list-table:: Timing in the reports (ps), make handoff on the fifth pass
+.. list-table:: Timing in the reports (ps), make handoff on the sixth pass
    :header-rows: 1
 
    * - mode
@@ -492,17 +497,17 @@ model, since the block does not read it.
      - worst hold slack
    * - ``func``
      - SS
-     - +1.3 (estimate, into an SRAM)
-     - +10.8
+     - +0.6 (register to register, no SRAM)
+     - +15.6
    * - ``func``
      - FF
-     - +227.2
-     - +1.4
+     - +224.4
+     - +2.0
    * - ``shift``
      - SS
-     - +472.9
-     - +31.2
+     - +476.7
+     - +11.4
    * - ``shift``
      - FF
-     - +666.9
-     - +8.6
+     - +671.8
+     - +2.0

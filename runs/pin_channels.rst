@@ -30,7 +30,7 @@ Each variant was run as
 
 with ``PIN_GROUP_MODE=unit`` in the environment for ``units``, and without
 ``POST_TAPCELL_TCL`` for ``rcfix``, whose checkout held the changed
-``flow/place_repair.tcl``.
+``flow/place_repair.tcl`` below (and ``pinsrc``, which had both).
 
 The measure
 -----------
@@ -81,9 +81,21 @@ flow's detailed placement script sources the platform's ``setRC.tcl`` after
 loading the design, which puts the platform's average signal wire RC back
 over the fitted one (run record "Wire RC calibration"), so the setup repair
 of ``flow/place_repair.tcl`` judged the wires lighter than every later stage.
-A change to ``place_repair.tcl`` after release 1.0 makes it read the fitted
-values again first (variant ``rcfix`` below); the sixth pass and the release
-ran without it.
+The fix reads the fitted values again at the top of ``place_repair.tcl``
+(variant ``rcfix`` below):
+
+.. code-block:: text
+
+   +# The flow's detailed placement script sources the platform's setRC.tcl after loading the design, which puts back the
+   +# platform's average signal wire RC over the fitted one; the fitted values are read again here, or this repair would
+   +# judge the wires lighter than the tree stage and sign-off do (run record "Pin channels")
+   +source $::env(LAYER_PARASITICS_FILE)
+    estimate_parasitics -placement
+    repair_timing_helper -setup
+
+It is not in the flow: the sixth pass and the release candidate ran without
+it, and it changes every stage after placement, so it waits until release
+1.0 is signed off on a clean run.
 
 Attempts
 --------
@@ -197,4 +209,4 @@ thin margin (run record "Sixth pass").
 
 The place-stage wire RC is a flow fault found on the way; its fix (``rcfix``)
 brings the placement from -92.69 to -7.74 ps on the fitted wire RC. It is
-judged at placement only, and was not in the flow of the sixth pass.
+judged at placement only and is held out of the flow until release 1.0.

@@ -236,6 +236,22 @@ Runs
      - 0 edges over
      - not run
      - not reported
+   * - sixth_pass, make signoff from a clean checkout (bb37985, fast-forwarded to 9e6f439: the 20% slew margin routed)
+     - GDS, ECO and the whole sign-off run (SIGNOFF FAIL, 26 checks pass, slack fails on one hold endpoint in mode shift at FF, -0.65 ps)
+     - +0.95 after the global-route stage, -13.76 routed and extracted, +0.59 after 4 threshold swaps, 21 clock swaps and in sign-off
+     - 0 at global route, -0.06 routed, 0 after the ECO
+     - -1.17 at global route, -5.66 routed, -0.65 in sign-off (shift, FF; func +0.25)
+     - none (32.29% used)
+     - 0 after seven rounds (45 min 51 s, twelve threads, peak 47.6 GB); sign-off drc 0
+     - 18,160 (cells), die 58,004
+   * - sixth_pass restart from the ECO's new step (7cedbbb, eco-clock-corners: 2 clock swaps), sign-off again
+     - ECO, final report, GDS and the whole sign-off run (SIGNOFF PASS, 27 checks)
+     - +0.59 in sign-off (func SS), +160.2 TT, +224.4 FF
+     - 0
+     - +2.02 in sign-off (func and shift, FF)
+     - as above
+     - sign-off drc 0, router 0
+     - 18,160 (cells), die 58,004
    * - pin_channels pins: the cells on the SRAM pins bound to the pin channels in global placement (scripts/pin_groups.tcl)
      - detailed placement
      - -167.92 on the fitted wire RC (the place stage's own repair, on the platform's, ended at -3.19)

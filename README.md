@@ -9,29 +9,75 @@ partition, in a 4:1 strip between the L2 slice (north) and the frame-buffer
 partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 1.0625 GHz.
 
-**Status: not signed off.** The fifth pass (`make signoff` from a clean
-checkout, commit 35c1fa2: started on 53ab91c and fast-forwarded before any
-changed file was read; `runs/fifth_pass.rst`) gives SIGNOFF OPEN with 26
-checks passing and one class open: 31 pins miss their slew limit at SS (10 at
-TT, 8 at FF), the worst by 47.8 ps, on clock gates' scan-enable pins and
-node-cache nets inside the block, listed in `signoff/pending`. Setup is met at
-every corner in both modes (+1.33 ps at SS), hold too (+1.36 ps at FF), and the
-port registers lie within their budget (44.3 ps against 47.05). The routed
-design has no DRC, LVS or routing miss, its IR drop is 1.55% and the RTL, gate
-level, coverage and mutant checks pass. The flow since then keeps 20% of each
-slew limit in hand on the final global route (commit f5b1421), which leaves no
-pin above 80% of its limit there; it is judged at global route only and not
-yet routed. Earlier passes: `runs/first_full_pass.rst` (setup -306.2 ps),
-`runs/second_pass.rst`, `runs/third_pass.rst`, `runs/fourth_pass.rst` (setup
-met, hold -5.33 ps, port skew 49.8 ps, 110 slew pins). The RTL is frozen at
-cf75993 with one change since, listed in the specification (section "Outline
-and RTL freeze").
+**Status: SIGNOFF PASS on the sixth pass's restarted run; release 1.0 waits
+for a clean run.** The sixth pass (`runs/sixth_pass.rst`) ran `make signoff`
+from a clean checkout of bb37985: slew, the class that the fifth pass left
+open, passes at every corner, and the run ended SIGNOFF FAIL on one hold
+endpoint, a scan input in mode `shift` at FF (-0.65 ps). The ECO stage was
+changed at its cause (commit 7cedbbb: the clock round again in sessions of one
+corner and one mode, as sign-off times them) and the run restarted from that
+step, on the flow of commit 13f36ba: **SIGNOFF PASS**, 27 checks passing.
+Setup is +0.59 ps at SS, hold +2.0 ps at FF in both modes, the port registers
+lie 40.4 ps from the mean clock arrival against 47.05, and no pin misses its
+slew or capacitance limit. `make signoff` of that flow from an empty folder
+had not finished at this commit, so the design is not released. The RTL
+is frozen at cf75993 with one change since, listed in the specification
+(section "Outline and RTL freeze").
 
-![routed fifth pass](runs/fifth_pass_routed.png)
+![routed sixth pass](runs/sixth_pass_routed.png)
 
-The routed design of the fifth pass after its ECO (OpenROAD's routing view, scaled): the
-node SRAMs at the west end, the staging and MAC-buffer SRAMs at the east end,
-the pins along the north and south edges and the AHB pins on the west edge.
+The routed design of the sixth pass after its ECO (OpenROAD's final view,
+scaled): the node SRAMs at the west end, the staging and MAC-buffer SRAMs at
+the east end, the pins along the north and south edges and the AHB pins on the
+west edge.
+
+## Targets against results
+
+Figures come from the runs named in `runs/`. The sixth pass's come from the
+sign-off run of its restart (flow 13f36ba, RTL c085b5b, one change since the
+freeze; `runs/sixth_pass.rst`; its figures are in `runs/signoff.csv`); the
+earlier passes' from `runs/fifth_pass.rst` (35c1fa2), `runs/fourth_pass.rst`
+(bec1ae5) and `runs/first_full_pass.rst`.
+
+| target | specification | result | run, commit of the flow |
+|---|---|---|---|
+| whole sign-off on the configured files | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, on the restart; the clean run of bb37985 gave SIGNOFF FAIL (one hold endpoint, -0.65 ps); fifth pass SIGNOFF OPEN (slew) | sixth pass restart, 13f36ba |
+| core clock at SS, setup | no negative slack | +0.59 ps at SS (register to register), +160.2 ps at TT, +224.4 ps at FF, both modes met; fifth pass +1.33 ps; first pass -306.2 ps | same |
+| hold, every corner | no negative slack | +2.02 ps at FF in both modes; func +10.7 ps at TT, +15.6 ps at SS; shift +7.4 and +11.4 ps; first pass -93.3 ps | same |
+| port registers near the mean clock arrival | within 5% of the period, 47.05 ps (sign-off `clocks`) | 40.4 ps at FF, 37.5 ps at SS, 0 of 706 over; fifth pass 44.3 ps; first pass 54.1 ps, 64 over | same |
+| clock-pin slew | at most 60 ps at TT | 53.1 ps; first pass 243.4 ps | same |
+| signal slew and capacitance | Liberty limits | 0 pins over at every corner in both modes (worst slew 297.9 ps at SS against 320); fifth pass 31 at SS; first pass 408 | same |
+| RTL against netlist | every register equal | every item passes (98 of 64,739 compare points rest on 20,000 random cycles, as the tool notes); first pass: 2 registers differed | same; `runs/rtl_check.rst` |
+| DRC, LVS, routing, antennas | clean | router 0 after seven rounds; sign-off drc, lvs and routing pass; the kit has no antenna rules at sign-off | same |
+| IR drop | sign-off `ir` (3% each rail) | 1.55% (10.8 mV) on VSS, 1.05% on VDD | same |
+| power, bench workload at TT | reported | 89.81 mW, 62.9 mW of it in the SRAMs (estimates on typical-only SRAM views) | same |
+| utilization of the scan netlist | 46% | 46.5% (within 2 points) | same (`check-utilization`) |
+| outline | 4:1, long edges north and south; die at most 58,004 um2 | die 481.68 x 120.42 um (58,004 um2, goal met), core 479.52 x 118.26 um | same (`goals`) |
+| SLVT share | at most 32% | 1.3% on the final database | same (`check-slvt`) |
+| global-route usage over the MAC multiplier | at most 90% on every layer | 43.2% (M6, the highest), tree database | same (`check-mac-congestion`) |
+| global route | no overflow | none before or after repair (32.29% of the resources used) | sixth pass, bb37985 |
+| cells | ceiling 100,000; the plan's estimate of about 50,000 is corrected to the measured size | 103,773 synthesized (sign-off `size` passes), 118,681 placed | sixth pass restart, 13f36ba |
+| save line | at most 90 cycles at one round unit | 76 cycles, met | same (`goals`) |
+| restore line | at most 90 cycles at one round unit | 90 cycles, met | same |
+| restore data beat | 4 cycles | 2 | same |
+| restore last beat | 24 cycles | 21 | same |
+| bench, gate-level simulation | every run passes | pass, pass | same |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | same |
+| mutants | 85% of 30 and 70% of 20 in control | 93.3% and 95.0%; 3 survivors whose changes the specification leaves free | same |
+| scan chains | 16, core-clock chains within one flop | 2 x 1,397 and 13 x 1,396 on `clk`, 143 on `hclk`; the shift simulation passes on the final database | same (`check-scan-shift`) |
+| clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | same (`clock-report`) |
+| `make signoff` time | about four hours, in memory | 3 h 12 min 13 s from a clean checkout of bb37985 (to its sign-off failure), the restart 1 h 10 min more; detailed routing 45 min 51 s on twelve threads, peak 47.6 GB, the machine's memory | sixth pass |
+| hand-off views | every view read back by its consumer | `make handoff` passes on the restart's database (12 min 37 s), pin tables in `doc/` equal to it | `make handoff` in the clone of 13f36ba |
+| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,083 s, pass | clean clone of 7cedbbb (the later commits change the hand-off targets and docs) |
+
+Synthesis at the planned two round units gave 108,574 cells, so
+`N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`), and the
+save and restore line goals are 90 cycles each at one unit. The plan's estimate
+of about 50,000 placed cells is corrected to the measured size, about 101,000
+synthesized cells at one round unit. The specification (section "Size") gives
+the estimate beside the measured size with its breakdown by unit
+(`make unit-sizes`, `runs/unit_sizes.rst`); the node cache, staging, the MAC
+buffer and save and restore control hold most of the excess.
 
 ## Test command
 
@@ -44,19 +90,20 @@ placement with its checks, and `signoff run --early` on the placed database.
 `make signoff` rebuilds the layout from a clean flow folder to the routed and
 filled database, runs the ECO stage (`make eco`: threshold swaps in rounds
 against fresh extraction, then the clock round of `flow/eco_clock.tcl`, which
-swaps clock cells of late leaves and of hold captures to their SLVT twins; no
-wire changes) in the variant `eco` with its final report and GDS, runs the
-whole sign-off on that variant (the files that `signoff/nilgai_cse.toml`
-names), writing its figures to `runs/signoff.csv` (`--record`), and then the
-project's own scripts: the scan shift simulation, the four-state check, the
-clock report, utilization, SLVT share, floorplan and MAC-region congestion.
-From a clean checkout (the fifth pass, `runs/fifth_pass.rst`) it took:
-synthesis 5 min, floorplan and placement 16 min, clock tree 27 min, global
-route 50 min, detailed route 1 h 12 min on twelve threads (eight elsewhere),
-the ECO stage 42 min, the sign-off run about 59 min and the project's scripts
-10 min, 4 h 42 min in all (`/usr/bin/time`, status 0). Detailed routing
-peaks at 47.6 GB, the machine's whole memory, with 0.2 GB of a swap file
-added for it in use at one reading.
+swaps clock cells of late leaves and of hold captures to their SLVT twins, in
+the flow's two-corner session and then in sessions of one corner and one mode
+as sign-off times them; no wire changes) in the variant `eco` with its final
+report and GDS, runs the whole sign-off on that variant (the files that
+`signoff/nilgai_cse.toml` names), writing its figures to `runs/signoff.csv`
+(`--record`), and then the project's own scripts: the scan shift simulation,
+the four-state check, the clock report, utilization, SLVT share, floorplan and
+MAC-region congestion. From a clean checkout (the sixth pass,
+`runs/sixth_pass.rst`) it took: synthesis 3 min, floorplan and placement 10
+min, clock tree 21 min, global route 37 min, detailed route 46 min on twelve
+threads (eight elsewhere), the ECO stage 30 min before its new step, the
+sign-off run 43 min and the project's scripts 10 min, 3 h 12 min in all
+(`/usr/bin/time`); the new step adds about 12 min. Detailed routing peaks at
+47.6 GB, the machine's whole memory.
 
 Other targets: `make handoff` builds the hand-off views into `build/handoff`
 and reads each back with its consumer (`doc/integration.rst`), `make eco`
@@ -64,58 +111,11 @@ runs the ECO stage on the routed database of `VARIANT`, `make eco-repair` its
 repair round (sizing and hold buffers with the changed nets routed again; it
 does not fit the machine's memory, `runs/third_pass.rst`), `make grt-probe` routes a tree database globally with one set of options and
 reports slack and clock arrivals on its parasitics, `make grt-slew` counts the
-pins near their slew limit on a global route, `make wire-rc` fits
+pins near their slew limit on a global route, `make sram-reach` measures how
+far the logic on each SRAM's pins sits from them, `make wire-rc` fits
 the estimates' wire RC to a routed database, and `make unit-sizes` writes each
 unit's share of the cells. `VARIANT=NAME` picks the flow variant in
 `build/flow`.
-
-## Targets against results
-
-Figures come from the runs named in `runs/`. The fifth pass's come from
-`make signoff` on a clean checkout of commit 35c1fa2 (RTL c085b5b, one change
-since the freeze; `runs/fifth_pass.rst`; its figures are in `runs/signoff.csv`);
-the earlier passes' from `runs/fourth_pass.rst` (bec1ae5),
-`runs/second_pass.rst` and `runs/first_full_pass.rst`. The slew margin of
-commit f5b1421 has only a global-route figure (variant `s20`).
-
-| target | specification | result | run, commit of the flow |
-|---|---|---|---|
-| whole sign-off on the configured files | SIGNOFF PASS | SIGNOFF OPEN on the fifth pass: 26 checks pass, `electrical` open on its pending slew row; fourth pass SIGNOFF FAIL | `make signoff`, 35c1fa2 |
-| core clock at SS, setup | no negative slack | +1.33 ps at SS (an estimate, into a node SRAM), met at every corner in both modes; fourth pass +0.88 ps; first pass -306.2 ps | `make signoff`, 35c1fa2 |
-| hold, every corner | no negative slack | +1.36 ps at FF in both modes, +6.9 ps at TT and +10.8 ps at SS (func); fourth pass -5.33 ps at FF; first pass -93.3 ps | same |
-| port registers near the mean clock arrival | within 5% of the period, 47.05 ps (sign-off `clocks`) | 44.3 ps at SS, 0 of 706 over; fourth pass 49.8 ps, 3 over; first pass 54.1 ps, 64 over | same |
-| clock-pin slew | at most 60 ps at TT | 52.0 ps; first pass 243.4 ps | same |
-| signal slew and capacitance | Liberty limits | **open**: 31 pins over slew at SS (worst 367.8 ps against 320), 10 at TT, 8 at FF, none over capacitance; fourth pass 110 at SS | same |
-| RTL against netlist | every register equal | every item passes (98 of 64,739 compare points rest on 20,000 random cycles, as the tool notes); first pass: 2 registers differed | same; `runs/rtl_check.rst` |
-| DRC, LVS, routing, antennas | clean | router 0 after seven rounds; sign-off drc, lvs and routing pass; the kit has no antenna rules at sign-off | same |
-| IR drop | sign-off `ir` | passes, 1.55% (10.8 mV) on VSS, 1.05% on VDD | same |
-| power, bench workload at TT | reported | 89.81 mW, 62.9 mW of it in the SRAMs (estimates on typical-only SRAM views); first pass 79.4 mW | same |
-| utilization of the scan netlist | 46% | 46.5% (within 2 points) | `make signoff`, 35c1fa2 (`check-utilization`) |
-| outline | 4:1, long edges north and south; die at most 58,004 um2 | die 481.68 x 120.42 um (58,004 um2, goal met), core 479.52 x 118.26 um | `make signoff`, 35c1fa2 (`goals`) |
-| SLVT share | at most 32% | 1.3% on the final database | `make signoff`, 35c1fa2 (`check-slvt`) |
-| global-route usage over the MAC multiplier | at most 90% on every layer | 43.2% (M6, the highest), tree database | `make signoff`, 35c1fa2 (`check-mac-congestion`) |
-| global route | no overflow | none before or after repair (32.31% of the resources used) | `make signoff`, 35c1fa2 |
-| cells | ceiling 100,000; the plan's estimate of about 50,000 is corrected to the measured size | 103,773 synthesized (sign-off `size` passes), 118,568 placed | same |
-| save line | at most 90 cycles at one round unit | 76 cycles, met | same (`goals`) |
-| restore line | at most 90 cycles at one round unit | 90 cycles, met | same |
-| restore data beat | 4 cycles | 2 | same |
-| restore last beat | 24 cycles | 21 | same |
-| bench, gate-level simulation | every run passes | pass, pass | same |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | same |
-| mutants | 85% of 30 and 70% of 20 in control | 93.3% and 95.0%; 3 survivors whose changes the specification leaves free | same |
-| scan chains | 16, core-clock chains within one flop | 2 x 1,397 and 13 x 1,396 on `clk`, 143 on `hclk`; the shift simulation passes on the final database | `make signoff`, 35c1fa2 (`check-scan-shift`) |
-| clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | `make signoff`, 35c1fa2 (`clock-report`) |
-| hand-off views | every view read back by its consumer | `make handoff` passes on the fifth pass's database (16 min 53 s), with the pin tables in `doc/` regenerated from it | `make handoff` in the clone of 35c1fa2 |
-| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,219 s, pass | clean clone of 4dd5a5b (later commits change docs only; 1,377 s on 1b5459c) |
-
-Synthesis at the planned two round units gave 108,574 cells, so
-`N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`), and the
-save and restore line goals are 90 cycles each at one unit. The plan's estimate
-of about 50,000 placed cells is corrected to the measured size, about 101,000
-synthesized cells at one round unit. The specification (section "Size") gives
-the estimate beside the measured size with its breakdown by unit
-(`make unit-sizes`, `runs/unit_sizes.rst`); the node cache, staging, the MAC
-buffer and save and restore control hold most of the excess.
 
 ## Closed
 
@@ -185,43 +185,61 @@ buffer and save and restore control hold most of the excess.
   (+0.88 ps at SS, `make signoff` on bec1ae5), with the RTL, LVS, DRC,
   routing, IR, power, gate-level, coverage and mutant checks passing.
 - Hand-off views with a read-back of each by its consumer, and the chip
-  integration notes with generated pin orders (`doc/integration.rst`), now
-  from the fifth pass's database, which is not signed off (slew).
+  integration notes with generated pin orders (`doc/integration.rst`), from
+  the sixth pass's signed database (restart, 13f36ba); the timing reports in
+  mode `shift` read the sequential Liberty without the clock gates' arc
+  condition, as the ECO's sessions do.
 - The repair round on the final global route (commit 9e743ca), routed on the
   fifth pass: the routed and extracted design read -27.1 ps before the ECO
   (-94.0 ps on the fourth pass) and 31 slew pins (110).
 - Hold at every corner and the port registers' budget, by the ECO stage's
   clock round (`flow/eco_clock.tcl`, fifth pass): hold +1.36 ps at FF (-5.33
   ps before), port registers 44.3 ps from the mean (49.8 ps before).
-- `runs/signoff.csv` holds the fifth pass's sign-off figures (`--record`).
+- Signal slew and capacitance at every corner in both modes: the final
+  global-route repair keeps 20% of each slew limit in hand (commit f5b1421),
+  and the sixth pass routed it with no miss at sign-off (31 pins at SS on the
+  fifth pass, 408 on the first).
+- The ECO's clock round in sessions of one corner and one mode as sign-off
+  times them (`eco-clock-corners`, commit 7cedbbb), which closed the last hold
+  miss (-0.65 ps, mode `shift`, FF): the flow's two-corner session had read
+  the SDC before extraction and so counted the port budgets from another
+  reference register, and the kit's clock-gate arc condition hid the clock
+  from most registers in mode `shift` (`runs/sixth_pass.rst`).
+- SIGNOFF PASS on the sixth pass's restart from that step (27 checks).
+- `runs/signoff.csv` holds that run's sign-off figures (`--record`).
 
 ## Open
 
-- Signal slew: 31 pins over their limit at SS, 10 at TT and 8 at FF on the
-  fifth pass (worst 367.8 ps against 320 ps); 12 of them at SS are clock
-  gates' scan-enable pins on one net of 57 loads and one `BUFx5`, the rest
-  node-cache nets behind weak drivers or long wires. Routing made nets that
-  the global-route stage had left near the limit up to 15% slower. Commit
-  f5b1421 keeps 20% of the limit in hand there (no pin above 80% at global
-  route, setup +0.95 ps, variant `s20`); not yet routed or signed off.
-- Setup and hold margins are thin: +1.33 ps of setup at SS (an estimate on
-  the SRAMs' typical-only view) and +1.36 ps of hold at FF. The worst setup
-  paths run from node-cache registers through large fan-out buffers into a
-  node SRAM; the worst hold path ends on a free-tree leaf 76 ps behind its
-  branch driver at FF. The two delay buffers at the root of the free register
-  tree (`delaybuf_0`, `delaybuf_1`) are the tree builder's latency balancing
-  against the gated branches (CTS-0033: 2 delay buffers), which
-  `-delay_buffer_derate 0` does not turn off.
-- Floorplan: the node SRAM channels are wider and placement spreads to 45%, but
-  the logic of node banks 0 and 1 stays about 50 um from their pins and the
-  staging unit's logic about 200 um from its SRAMs (`runs/second_pass.rst`).
-- Detailed routing memory: the fifth pass's detailed route peaked at 47.6 GB
-  on twelve threads (the machine's whole memory, 0.2 GB of swap in use at one
-  reading), rising from
-  4.0 GB at the start of its first round to 42.6 GB at its end; the fourth
-  pass showed that neither `-output_maze` nor the thread count explains it, and
-  the cause inside the router is not found. `make eco-repair` (hold buffers,
-  sizing, slew) needs such a route and is left out of `make signoff`.
+- Release 1.0: `make signoff` of the released flow from an empty folder. The
+  sixth pass's SIGNOFF PASS comes from a restart at the ECO's new step, not
+  from a clean run; a clean run of 13f36ba had not finished at this commit.
+- Setup and hold margins are thin: +0.59 ps of setup at SS, on a path from a
+  staging register through three fan-out buffers (34, 45 and 42 loads) into
+  the save unit, and +2.0 ps of hold at FF. The two delay buffers at the root
+  of the free register tree (`delaybuf_0`, `delaybuf_1`) are the tree
+  builder's latency balancing against the gated branches (CTS-0033: 2 delay
+  buffers), which `-delay_buffer_derate 0` does not turn off.
+- Floorplan (closure finding 2): the drivers of node bank 0 stand a median
+  55 um from its pins and the staging SRAMs' read-data loads 76 to 91 um away.
+  Three arrangements were judged at placement (`runs/pin_channels.rst`): the
+  16 um channels with placement at 45% (the flow's), the pin cells bound to
+  the channels (-167.9 ps against -92.7 on the fitted wire RC) and the units'
+  registers bound to their zones (-343.1 ps); the last two are not in the
+  flow. The next step, a register stage at the SRAM wrapper, is an RTL and
+  architecture change and was not started.
+- Placement-stage wire RC: the flow's detailed placement script puts the
+  platform's average signal wire RC back over the fitted one, so the
+  placement's setup repair works on lighter wires than every later stage
+  (-1.31 ps in its own view, -92.69 ps on the fitted RC). Reading the fitted
+  values first brings the placement to -7.74 ps (`runs/pin_channels.rst`,
+  variant `rcfix`); the change is held out of the flow until release 1.0 is
+  signed off on a clean run.
+- Detailed routing memory: 47.6 GB at its peak on twelve threads, the
+  machine's whole memory (0 swap in use at the one reading taken on the sixth
+  pass); the fourth pass showed that neither `-output_maze` nor the thread
+  count explains it, and the cause inside the router is not found. `make
+  eco-repair` (hold buffers, sizing, slew) needs such a route and is left out
+  of `make signoff`.
 - The flow's constraints bound `rst_n` and `hresetn` by `set_max_delay` from
   the reference register's clock arrival, which makes the bound tighter than
   941 ps reads; noted in the hand-off notes, not changed.
@@ -231,7 +249,9 @@ buffer and save and restore control hold most of the excess.
   in `doc/design_review.rst`, R22 to R24). The keystream slot mutant is caught
   by the bench run `tamper` (R21).
 - `make check-cases` (each project check fails on its bad input) and
-  `make unit` run outside CI. Release 1.0 waits for SIGNOFF PASS.
+  `make unit` run outside CI.
+
+`signoff/pending` is empty.
 
 ## Layout of the repository
 
