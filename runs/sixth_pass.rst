@@ -1,5 +1,5 @@
 Sixth pass: the slew margin routed, and the ECO's clock round in sign-off's sessions
-===================================================================================
+====================================================================================
 
 ``make signoff`` ran from a clean clone of commit bb37985 into an empty build
 folder, on this machine's 15 cores with the thread counts that the Makefile
