@@ -68,7 +68,7 @@ earlier passes' from `runs/fifth_pass.rst` (35c1fa2), `runs/fourth_pass.rst`
 | clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | same (`clock-report`) |
 | `make signoff` time | about four hours, in memory | 3 h 12 min 13 s from a clean checkout of bb37985 (to its sign-off failure), the restart 1 h 10 min more; detailed routing 45 min 51 s on twelve threads, peak 47.6 GB, the machine's memory | sixth pass |
 | hand-off views | every view read back by its consumer | `make handoff` passes on the restart's database (12 min 37 s), pin tables in `doc/` equal to it | `make handoff` in the clone of 13f36ba |
-| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,083 s, pass | clean clone of 7cedbbb (the later commits change the hand-off targets and docs) |
+| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 899 s, pass | clean clone of 824f652 (the later commits change docs only; 1,083 s on 7cedbbb) |
 
 Synthesis at the planned two round units gave 108,574 cells, so
 `N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`), and the
