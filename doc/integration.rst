@@ -6,14 +6,13 @@ strip between the L2 slice (north) and the frame-buffer partition (south) and
 is delivered as one hardened block with nine SRAM macros. These notes give
 what the chip needs to place, connect, time and test it.
 
-**The block passes sign-off but is not yet released.** The views come from
-the routed database of the sixth pass (run record "Sixth pass": ``make
-signoff`` from a clean checkout of bb37985, then a restart from the ECO
-stage's new step on the flow of commit 13f36ba, RTL c085b5b), which gives
-SIGNOFF PASS: setup and hold are met at every corner in both modes, the port
-registers lie within their budget and no pin misses its slew or capacitance
-limit. Release 1.0 waits for ``make signoff`` of that flow from an empty
-folder. The pin positions, the outline, the power pins and the scan structure
+**Release 1.0, signed off.** The views come from the routed database of the
+sixth pass's restart from the ECO stage's new step (run record "Sixth pass",
+flow 13f36ba, RTL c085b5b), which gives SIGNOFF PASS: setup and hold are met
+at every corner in both modes, the port registers lie within their budget and
+no pin misses its slew or capacitance limit. ``make signoff`` of release 1.0
+from a clean checkout built a final netlist and DEF byte for byte equal to
+that database's and gave the same sign-off figures; ``make handoff`` on that run's own database passed too (15 min 38 s, beside its sign-off run), with timing summaries equal to these. The pin positions, the outline, the power pins and the scan structure
 are fixed and will not change.
 ``make handoff`` takes the database from ``HANDOFF_VARIANT`` (``eco``, the
 signed variant, by default), or from ``HANDOFF_ODB`` and ``HANDOFF_GDS``

@@ -331,11 +331,64 @@ The layout (``runs/sixth_pass_routed.png``, the final report's view scaled to
 
 .. image:: sixth_pass_routed.png
 
+The clean run of the candidate
+------------------------------
+
+``make signoff`` from a clean clone of 13f36ba into an empty build folder,
+fast-forwarded during its global route to 824f652 and 2710b23 (records and
+README only, which no stage reads). Its first hour shared the machine with the
+restart's sign-off run, the hand-off views and CI, so its early stage times
+are longer than the first run's; its detailed route ran alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - figures
+   * - synthesis, floorplan and placement
+     - 3 min 17 s (synthesis), 10 min 47 s (global placement)
+     - the same detailed placement (``3_5_place_dp.odb`` checksum
+       ``621ac6e9f7e91c433356``)
+   * - clock tree
+     - 20 min 1 s
+     - as the first run
+   * - global route
+     - 37 min 39 s
+     - final round +0.95 ps, hold -1.17 ps, no slew or capacitance miss, as
+       the first run
+   * - detailed route
+     - 49 min 23 s (twelve threads)
+     - 32,784, 3,843, 2,244, 61, 6, 6 and 0 violations, as the first run;
+       47.8 GB resident at its highest reading and 1.1 GB of it swapped out
+       from its second round on (``VmSwap`` of the router, read every 30 s)
+   * - ECO
+     - 37 min (threshold rounds 7 min 33 s and 7 min 30 s, clock round 4 min, one-corner sessions 9 min, final report and GDS 7 min)
+     - the same swaps as the restart: 4 threshold, 21 in the clock round, 2 in
+       the one-corner sessions (``_141284_``, ``clkbuf_4_10__f_clk_regs``);
+       the final netlist (``6_final.v``) and DEF are byte for byte those of
+       the restart
+   * - sign-off run
+     - 53 min (its last check, ``rtl``, at 3,179 s; the hand-off views ran beside it)
+     - **SIGNOFF PASS**, 27 checks; setup +0.59 ps at SS, hold +2.02 ps at FF
+       in both modes, port registers 40.4 ps from the mean, slew and
+       capacitance 0 at every corner, IR 1.55% (VSS), 1.05% (VDD), power 89.81 mW
+   * - project scripts
+     - about 10 min
+     - every one passes: scan shift (16 chains), four-state check, clock report at both corners, utilization 46.5%, SLVT 1.3%, floorplan, MAC region 43.2% on M6
+   * - ``make signoff`` in all
+     - 3 h 48 min 51 s (``/usr/bin/time``), status 0
+     - peak resident memory 45.8 GiB (47,999,692 KB), in detailed routing
+
 What is open
 ------------
 
-- ``make signoff`` of the released flow from an empty folder: the restart
-  above is not that run. A clean clone of 13f36ba was started beside the
-  restart and had not finished when this record was written.
+- Margins are thin: +0.59 ps of setup at SS and +2.0 ps of hold at FF.
+- Detailed routing peaks at the machine's memory: 47.8 GB resident and
+  1.1 GB swapped out on the clean run (finding 8's memory part stays open);
+  its time, 45 to 49 min, and the whole ``make signoff``, 3 h 48 min 51 s, are within
+  the four hours asked.
+- The placement stage's repair on the platform's wire RC (run record "Pin
+  channels"), held out of the flow.
 - Margins are thin: +0.6 ps of setup at SS and +2.0 ps of hold at FF.
 - Detailed routing still peaks at 47.6 GB, the machine's memory.

@@ -9,20 +9,18 @@ partition, in a 4:1 strip between the L2 slice (north) and the frame-buffer
 partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 1.0625 GHz.
 
-**Status: SIGNOFF PASS on the sixth pass's restarted run; release 1.0 waits
-for a clean run.** The sixth pass (`runs/sixth_pass.rst`) ran `make signoff`
-from a clean checkout of bb37985: slew, the class that the fifth pass left
-open, passes at every corner, and the run ended SIGNOFF FAIL on one hold
-endpoint, a scan input in mode `shift` at FF (-0.65 ps). The ECO stage was
-changed at its cause (commit 7cedbbb: the clock round again in sessions of one
-corner and one mode, as sign-off times them) and the run restarted from that
-step, on the flow of commit 13f36ba: **SIGNOFF PASS**, 27 checks passing.
-Setup is +0.59 ps at SS, hold +2.0 ps at FF in both modes, the port registers
-lie 40.4 ps from the mean clock arrival against 47.05, and no pin misses its
-slew or capacitance limit. `make signoff` of that flow from an empty folder
-had not finished at this commit, so the design is not released. The RTL
-is frozen at cf75993 with one change since, listed in the specification
-(section "Outline and RTL freeze").
+**Release 1.0: this commit (tag `v1.0`), signed off.** `make signoff` from a
+clean checkout of 2710b23 (the flow of 13f36ba; this commit adds only the run's
+records, this README and the status of the integration notes) gave **SIGNOFF PASS**, 27 checks, in 3 h 48 min 51 s
+(`runs/sixth_pass.rst`, "The clean run of the candidate"). Setup is +0.59 ps
+at SS, hold +2.02 ps at FF in both modes, the port registers lie 40.4 ps
+from the mean clock arrival against 47.05, and no pin misses its slew or
+capacitance limit. `signoff/pending` is empty. The sixth pass's first run,
+from bb37985, had ended SIGNOFF FAIL on one hold endpoint in mode `shift`
+(-0.65 ps); the ECO's clock round in sessions of one corner and one mode
+(commit 7cedbbb) closed it, and a restart from that step gave the same PASS
+before the clean run. The RTL is frozen at cf75993 with one change since,
+listed in the specification (section "Outline and RTL freeze").
 
 ![routed sixth pass](runs/sixth_pass_routed.png)
 
@@ -34,14 +32,15 @@ west edge.
 ## Targets against results
 
 Figures come from the runs named in `runs/`. The sixth pass's come from the
-sign-off run of its restart (flow 13f36ba, RTL c085b5b, one change since the
-freeze; `runs/sixth_pass.rst`; its figures are in `runs/signoff.csv`); the
+clean run of release 1.0 (`make signoff` of 2710b23, flow 13f36ba, RTL
+c085b5b, one change since the freeze; `runs/sixth_pass.rst`), whose sign-off
+figures equal the restart's in `runs/signoff.csv`; the
 earlier passes' from `runs/fifth_pass.rst` (35c1fa2), `runs/fourth_pass.rst`
 (bec1ae5) and `runs/first_full_pass.rst`.
 
 | target | specification | result | run, commit of the flow |
 |---|---|---|---|
-| whole sign-off on the configured files | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, on the restart; the clean run of bb37985 gave SIGNOFF FAIL (one hold endpoint, -0.65 ps); fifth pass SIGNOFF OPEN (slew) | sixth pass restart, 13f36ba |
+| whole sign-off on the configured files | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, `make signoff` from a clean checkout; the restart gave the same; the clean run of bb37985 gave SIGNOFF FAIL (one hold endpoint, -0.65 ps); fifth pass SIGNOFF OPEN (slew) | clean run of 2710b23 (flow 13f36ba) |
 | core clock at SS, setup | no negative slack | +0.59 ps at SS (register to register), +160.2 ps at TT, +224.4 ps at FF, both modes met; fifth pass +1.33 ps; first pass -306.2 ps | same |
 | hold, every corner | no negative slack | +2.02 ps at FF in both modes; func +10.7 ps at TT, +15.6 ps at SS; shift +7.4 and +11.4 ps; first pass -93.3 ps | same |
 | port registers near the mean clock arrival | within 5% of the period, 47.05 ps (sign-off `clocks`) | 40.4 ps at FF, 37.5 ps at SS, 0 of 706 over; fifth pass 44.3 ps; first pass 54.1 ps, 64 over | same |
@@ -66,7 +65,7 @@ earlier passes' from `runs/fifth_pass.rst` (35c1fa2), `runs/fourth_pass.rst`
 | mutants | 85% of 30 and 70% of 20 in control | 93.3% and 95.0%; 3 survivors whose changes the specification leaves free | same |
 | scan chains | 16, core-clock chains within one flop | 2 x 1,397 and 13 x 1,396 on `clk`, 143 on `hclk`; the shift simulation passes on the final database | same (`check-scan-shift`) |
 | clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | same (`clock-report`) |
-| `make signoff` time | about four hours, in memory | 3 h 12 min 13 s from a clean checkout of bb37985 (to its sign-off failure), the restart 1 h 10 min more; detailed routing 45 min 51 s on twelve threads, peak 47.6 GB, the machine's memory | sixth pass |
+| `make signoff` time | about four hours, in memory | 3 h 48 min 51 s from a clean checkout of 2710b23, its first hour beside other runs; detailed routing 49 min 23 s on twelve threads, 47.8 GB resident and 1.1 GB swapped out at its peak: the time is met, the memory is not | clean run of 2710b23 |
 | hand-off views | every view read back by its consumer | `make handoff` passes on the restart's database (12 min 37 s), pin tables in `doc/` equal to it | `make handoff` in the clone of 13f36ba |
 | CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 899 s, pass | clean clone of 824f652 (the later commits change docs only; 1,083 s on 7cedbbb) |
 
@@ -205,14 +204,12 @@ unit's share of the cells. `VARIANT=NAME` picks the flow variant in
   the SDC before extraction and so counted the port budgets from another
   reference register, and the kit's clock-gate arc condition hid the clock
   from most registers in mode `shift` (`runs/sixth_pass.rst`).
-- SIGNOFF PASS on the sixth pass's restart from that step (27 checks).
+- SIGNOFF PASS on the sixth pass's restart from that step and on `make
+  signoff` from a clean checkout of 2710b23, release 1.0 (27 checks).
 - `runs/signoff.csv` holds that run's sign-off figures (`--record`).
 
 ## Open
 
-- Release 1.0: `make signoff` of the released flow from an empty folder. The
-  sixth pass's SIGNOFF PASS comes from a restart at the ECO's new step, not
-  from a clean run; a clean run of 13f36ba had not finished at this commit.
 - Setup and hold margins are thin: +0.59 ps of setup at SS, on a path from a
   staging register through three fan-out buffers (34, 45 and 42 loads) into
   the save unit, and +2.0 ps of hold at FF. The two delay buffers at the root
@@ -234,9 +231,9 @@ unit's share of the cells. `VARIANT=NAME` picks the flow variant in
   values first brings the placement to -7.74 ps (`runs/pin_channels.rst`,
   variant `rcfix`); the change is held out of the flow until release 1.0 is
   signed off on a clean run.
-- Detailed routing memory: 47.6 GB at its peak on twelve threads, the
-  machine's whole memory (0 swap in use at the one reading taken on the sixth
-  pass); the fourth pass showed that neither `-output_maze` nor the thread
+- Detailed routing memory: 47.8 GB resident and 1.1 GB swapped out at its
+  peak on twelve threads on the clean run of release 1.0 (the router's
+  `VmSwap`, read every 30 s), more than the machine's memory; the fourth pass showed that neither `-output_maze` nor the thread
   count explains it, and the cause inside the router is not found. `make
   eco-repair` (hold buffers, sizing, slew) needs such a route and is left out
   of `make signoff`.
