@@ -335,6 +335,11 @@ project-checks:
 	exit $$status
 
 signoff: flow-route
+	$(MAKE) --no-print-directory signoff-routed
+
+# everything after the flow's route, in a make of its own
+.PHONY: signoff-routed
+signoff-routed:
 	$(MAKE) --no-print-directory eco ECO_VARIANT=$(SIGNED_VARIANT)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
