@@ -211,6 +211,99 @@ eco-repair:
 eco-final:
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
+# Release 1.1 sources: a copy of the RTL, bench, cases and model with the patches of eco/ applied, its vectors made
+# by the patched model, and a design description of the copy (eco_design.json) for the ECO's sign-off configuration
+ECO_SOURCE = build/eco/source
+.PHONY: eco-source
+eco-source:
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb tests model design.json $(ECO_SOURCE)/
+	for patch in eco/*.patch; do patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO_SOURCE) && python3 tests/gen_vectors.py > /dev/null
+	python3 eco/design.py $(ECO_SOURCE)
+
+# the patched RTL synthesized by the release's own synthesis step, in a variant of its own; its netlist is the
+# sign-off configuration's files.synth
+RELEASE11_VARIANT = error_count
+RELEASE11_RESULTS = $(FLOW_WORK)/results/asap7/nilgai_cse/$(RELEASE11_VARIANT)
+RELEASE11_RTL = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/eco_design.json"))["files"]))' 2>/dev/null))
+.PHONY: eco-synth
+eco-synth: eco-source
+	$(MAKE) --no-print-directory eco-synth-run
+
+eco-synth-run:
+	test -n "$(RELEASE11_RTL)"
+	$(ORFS) FLOW_VARIANT=$(RELEASE11_VARIANT) VERILOG_FILES='$(RELEASE11_RTL)' clean_synth
+	$(ORFS) FLOW_VARIANT=$(RELEASE11_VARIANT) VERILOG_FILES='$(RELEASE11_RTL)' synth
+
+# Release 1.1 as an ECO on the release 1.0 final database (SIGNED), in the variant of its synthesis. Each step
+# writes a database of its own, and its records (the patch, swept gates, removed fillers, changed nets) go to
+# RELEASE11_RECORDS.
+RELEASE11_RECORDS = $(RELEASE11_RESULTS)/eco_records
+RELEASE11_OPENROAD = env PROJECT_DIR=$(CURDIR) ECO_RECORDS=$(RELEASE11_RECORDS) openroad -no_init -threads 8 -exit
+RELEASE11_FUNCTIONS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_*.lib*) \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_TT_*.lib*)
+RELEASE11_LEFS = $(call HANDOFF_PRINT,TECH_LEF) $(call HANDOFF_PRINT,SC_LEF) $(call HANDOFF_PRINT,ADDITIONAL_LEFS)
+.PHONY: release11 release11-cones release11-patch release11-place release11-scan release11-route release11-fill \
+	release11-final
+release11:
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory release11-cones release11-patch release11-place release11-scan release11-route \
+		release11-fill
+	$(MAKE) --no-print-directory eco-threshold eco-clock-corners ECO_VARIANT=$(RELEASE11_VARIANT)
+	$(MAKE) --no-print-directory release11-final
+
+# the registers whose next state changes, and their cones from the patched netlist (eco/cones.py)
+release11-cones:
+	rm -rf $(RELEASE11_RECORDS) && mkdir -p $(RELEASE11_RECORDS)
+	env LEF_FILES='$(RELEASE11_LEFS)' NETLIST=$(RESULTS)/1_2_yosys.v DUMP_FILE=$(RELEASE11_RECORDS)/release.dump \
+		openroad -no_init -exit eco/netlist_dump.tcl > $(RELEASE11_RECORDS)/dump.log
+	env LEF_FILES='$(RELEASE11_LEFS)' NETLIST=$(RELEASE11_RESULTS)/1_2_yosys.v DUMP_FILE=$(RELEASE11_RECORDS)/patched.dump \
+		openroad -no_init -exit eco/netlist_dump.tcl >> $(RELEASE11_RECORDS)/dump.log
+	env DESIGN_ODB=$(SIGNED)/6_final.odb DUMP_FILE=$(RELEASE11_RECORDS)/database.dump \
+		openroad -no_init -exit eco/netlist_dump.tcl >> $(RELEASE11_RECORDS)/dump.log
+	python3 eco/cones.py --old $(RELEASE11_RECORDS)/release.dump --new $(RELEASE11_RECORDS)/patched.dump \
+		--database $(RELEASE11_RECORDS)/database.dump --liberty $(filter-out %SEQ% %SRAM% %FAKE%,$(RELEASE11_FUNCTIONS)) \
+		--patch $(RELEASE11_RECORDS)/patch.txt | tee $(RELEASE11_RECORDS)/cones.log
+
+release11-patch:
+	env ECO_START_ODB=$(SIGNED)/6_final.odb ECO_PATCH=$(RELEASE11_RECORDS)/patch.txt \
+		ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/eco_1_patch.odb $(RELEASE11_OPENROAD) eco/patch.tcl \
+		> $(RELEASE11_RECORDS)/patch.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/patch.log; exit 1; }
+	grep '^patch:' $(RELEASE11_RECORDS)/patch.log
+
+release11-place:
+	env ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_1_patch.odb ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/eco_2_place.odb \
+		FILL_CELLS='$(call HANDOFF_PRINT,FILL_CELLS)' $(RELEASE11_OPENROAD) eco/place.tcl \
+		> $(RELEASE11_RECORDS)/place.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/place.log; exit 1; }
+	grep '^place:' $(RELEASE11_RECORDS)/place.log | grep -v 'from its target$$'
+
+release11-scan:
+	env ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_2_place.odb ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/eco_3_scan.odb \
+		ECO_SCAN_NETS=$(RELEASE11_RECORDS)/scan_nets.txt $(RELEASE11_OPENROAD) eco/stitch.tcl \
+		> $(RELEASE11_RECORDS)/scan.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/scan.log; exit 1; }
+	grep '^Scan' $(RELEASE11_RECORDS)/scan.log
+
+release11-route:
+	env ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_3_scan.odb ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/eco_4_route.odb \
+		ECO_NET_FILES='$(addprefix $(RELEASE11_RECORDS)/,patch_nets.txt place_nets.txt scan_nets.txt)' \
+		LIB_FILES='$(SLOW_LIBS)' SDC_FILE=$(SIGNED)/6_final.sdc MIN_ROUTING_LAYER=$(call HANDOFF_PRINT,MIN_ROUTING_LAYER) \
+		MAX_ROUTING_LAYER=$(call HANDOFF_PRINT,MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(call HANDOFF_PRINT,MIN_CLK_ROUTING_LAYER) \
+		/usr/bin/time -v $(subst -threads 8,-threads $(ROUTE_THREADS),$(RELEASE11_OPENROAD)) eco/route.tcl \
+		> $(RELEASE11_RECORDS)/route.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/route.log; exit 1; }
+	grep '^route:\|Maximum resident\|Elapsed (wall' $(RELEASE11_RECORDS)/route.log
+
+# the gaps beside the new cells filled, and the files that the flow's final steps and the ECO rounds start from
+release11-fill:
+	env ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_4_route.odb ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/6_1_fill.odb \
+		FILL_CELLS='$(call HANDOFF_PRINT,FILL_CELLS)' $(RELEASE11_OPENROAD) eco/fill.tcl \
+		> $(RELEASE11_RECORDS)/fill.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/fill.log; exit 1; }
+	cp $(RESULTS)/6_1_fill.sdc $(RELEASE11_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_1_fill.sdc $(RELEASE11_RESULTS)/5_route.sdc
+
+release11-final:
+	$(ORFS) FLOW_VARIANT=$(RELEASE11_VARIANT) do-6_final.sdc do-6_report do-gds
+
 # slew headroom on VARIANT's global route (scripts/grt_slew.tcl)
 .PHONY: grt-slew
 grt-slew:
