@@ -390,7 +390,7 @@ clock-report:
 # one before it failed; the target fails if any did.
 SIGNED_VARIANT = eco
 SIGNED = $(FLOW_WORK)/results/asap7/nilgai_cse/$(SIGNED_VARIANT)
-.PHONY: signoff flow-route flow-gds signoff-run project-checks
+.PHONY: signoff flow-route flow-gds signoff-run project-checks signoff-run-eco project-checks-eco
 flow-route:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	$(ORFS) synth
@@ -411,6 +411,31 @@ flow-gds: flow-route
 signoff-run:
 	signoff run signoff/nilgai_cse.toml --out build/signoff/nilgai_cse -j 8 --record
 
+signoff-run-eco:
+	signoff run signoff/nilgai_cse_eco.toml --out build/signoff/nilgai_cse_eco -j 8 --record
+
+# the project's scripts on the release 1.1 database, each in a build folder of its own; utilization is held to that
+# of the release 1.0 final database
+RELEASE11_FINAL = $(RELEASE11_RESULTS)/6_final.odb
+project-checks-eco:
+	status=0; \
+	echo "== check-scan-shift"; env DESIGN_ODB=$(RELEASE11_FINAL) CHECK_BUILD=build/release11/scan_shift \
+		scripts/scan_shift.sh || { echo "FAIL: check-scan-shift"; status=1; }; \
+	echo "== clock-report"; $(MAKE) --no-print-directory clock-report VARIANT=$(RELEASE11_VARIANT) \
+		|| { echo "FAIL: clock-report"; status=1; }; \
+	echo "== check-x"; env CHECK_BUILD=build/release11/xcheck \
+		RTL_OVERRIDE='$(ECO_SOURCE)/rtl/cse_regs.sv $(ECO_SOURCE)/rtl/nilgai_cse.sv' scripts/check_x.sh \
+		|| { echo "FAIL: check-x"; status=1; }; \
+	echo "== check-utilization"; reference=$$(env DESIGN_ODB=$(SIGNED)/6_final.odb $(OPENROAD) \
+		scripts/check_utilization.tcl | sed -n 's/^FIGURE utilization_pct //p'); \
+	env DESIGN_ODB=$(RELEASE11_FINAL) UTILIZATION_REFERENCE_PCT=$$reference $(OPENROAD) scripts/check_utilization.tcl \
+		|| { echo "FAIL: check-utilization"; status=1; }; \
+	for target in check-slvt check-floorplan check-mac-congestion; do \
+		echo "== $$target"; $(MAKE) --no-print-directory $$target PLACED=$(RELEASE11_FINAL) \
+			|| { echo "FAIL: $$target"; status=1; }; \
+	done; \
+	exit $$status
+
 project-checks:
 	status=0; \
 	for target in check-scan-shift clock-report; do \
@@ -430,13 +455,28 @@ project-checks:
 signoff: flow-route
 	$(MAKE) --no-print-directory signoff-routed
 
-# everything after the flow's route, in a make of its own
-.PHONY: signoff-routed
+# everything after the flow's route, in a make of its own: the release 1.0 ECO stage, then its sign-off and project
+# checks while release 1.1 is made from its database and signed beside them (signoff-release11, logged to
+# build/release11.log and printed at the end)
+.PHONY: signoff-routed signoff-releases signoff-release11
 signoff-routed:
 	$(MAKE) --no-print-directory eco ECO_VARIANT=$(SIGNED_VARIANT)
+	$(MAKE) --no-print-directory signoff-releases
+
+signoff-releases:
 	status=0; \
+	$(MAKE) --no-print-directory signoff-release11 > build/release11.log 2>&1 & release11=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
+	wait $$release11 || { echo "FAIL: release 1.1, see build/release11.log"; status=1; }; \
+	cat build/release11.log; \
+	exit $$status
+
+signoff-release11:
+	status=0; \
+	$(MAKE) --no-print-directory release11 || exit 1; \
+	$(MAKE) --no-print-directory signoff-run-eco || status=1; \
+	$(MAKE) --no-print-directory project-checks-eco || status=1; \
 	exit $$status
 
 # Hand-off views of the routed block in build/handoff, from the database of HANDOFF_VARIANT or the files named one by

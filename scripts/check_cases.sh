@@ -48,6 +48,8 @@ if ! grep -q "is routed on M8" $cases/floorplan_bad.log; then
 fi
 run_case slvt_bad check_slvt $results/3_place.odb "FAIL: .* SLVT"
 run_case utilization_bad check_utilization $results/2_floorplan.odb "FAIL: utilization"
+run_case utilization_eco_bad check_utilization $results/2_floorplan.odb "more than half a point above" \
+  UTILIZATION_REFERENCE_PCT=40.5
 run_case mac_congestion_bad check_mac_congestion $results/3_place.odb "layers over 90"
 run_case flow_bad check_flow $results/3_3_place_gp.odb "l2_sw_parity" \
   CHECK_SDC=tests/cases/flow_bad.sdc LIB_FILES="${LIB_FILES:?LIB_FILES names the slow libraries}"

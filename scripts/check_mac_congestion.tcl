@@ -25,6 +25,19 @@ foreach {name value} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MIN_CLK_ROUTING_
 }
 source [file join $::env(PROJECT_DIR) flow fastroute.tcl]
 source [file join $::env(PROJECT_DIR) flow global_route.tcl]
+
+# Global routing skips nets that are routed already, so on a routed database the wires are removed first, in this
+# session only; the global route then covers every net as on the tree database.
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+if {$removed} {
+  puts "wires of $removed routed nets removed before the global route"
+}
 global_route -allow_congestion
 set segments_file [file join [file dirname $design] mac_congestion_segments.txt]
 grt::write_segments $segments_file
@@ -91,6 +104,10 @@ for {set level 2} {$level <= 7} {incr level} {
   }
 }
 puts [format "FIGURE mac_region_route_usage_pct %.1f" $worst]
+if {[dict size $demand] == 0} {
+  puts "FAIL: the global route left no wire in the MAC multiplier region"
+  exit 1
+}
 if {$failed} {
   puts "FAIL: $failed layers over $limit% in the MAC multiplier region"
   exit 1

@@ -29,6 +29,16 @@ if {$cell_area == 0} {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "core %.0f um2, cells %.0f um2, macros %.0f um2" $core_area $cell_area $macro_area]
 puts [format "FIGURE utilization_pct %.1f" $utilization]
+# an ECO's database is held to the database it started from: at most half a point more
+if {[info exists ::env(UTILIZATION_REFERENCE_PCT)]} {
+  set reference $::env(UTILIZATION_REFERENCE_PCT)
+  if {$utilization - $reference > 0.5} {
+    puts [format "FAIL: utilization %.1f%% is more than half a point above the start's %.1f%%" $utilization $reference]
+    exit 1
+  }
+  puts [format "PASS: utilization %.1f%%, the start's %.1f%% and at most half a point more" $utilization $reference]
+  exit 0
+}
 if {abs($utilization - $target) > $tolerance} {
   puts [format "FAIL: utilization %.1f%% is not within %.0f points of %.0f%%" $utilization $tolerance $target]
   exit 1

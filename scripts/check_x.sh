@@ -6,7 +6,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/xcheck
+build=${CHECK_BUILD:-build/xcheck}
 
 for tool in iverilog vvp python3; do
   command -v $tool >/dev/null || { echo "check_x: $tool not found" >&2; exit 1; }

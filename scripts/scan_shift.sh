@@ -9,7 +9,7 @@ cd "$root"
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 design_odb=${DESIGN_ODB:-build/flow/results/asap7/nilgai_cse/eco/6_final.odb}
 netlist=${NETLIST:-}
-build=build/scan_shift
+build=${CHECK_BUILD:-build/scan_shift}
 
 fail() {
   echo "scan_shift: $*" >&2
