@@ -316,3 +316,60 @@ Later findings
        and ``word_next`` (proof found, and a version with the halves swapped
        fails it, ``runs/third_pass.rst``); the bench runs of ``make
        function``
+
+Findings on the release 1.1 ECO
+-------------------------------
+
+The plan for the error counter of release 1.1 (specification, section
+"Release 1.1") was reviewed the same way before the ECO was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 6 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The counter hung on the nearest leaf of the clock tree is likely the
+       gated branch of the ``l2_rr`` return data bank, whose gate opens only
+       when a beat loads. A clear written while no restore returns, or a core
+       reset with ``l2_rr`` idle, then sees no clock edge, and
+       ``ERROR_COUNT`` keeps its old or unknown count. The RTL bench passes,
+       and only netlist runs show it. An ungated leaf instead leaves a 16-bit
+       enabled bank without a gate.
+     - high
+     - The counter has its own clock gate, enabled by a counted transfer, the
+       clear or the core reset, and fed from the nearest leaf of the ungated
+       tree (``eco/place.tcl``). It is the only cell added to the tree.
+     - sign-off ``gatesim`` on the release 1.1 netlist, where ``registers``
+       clears with ``l2_rr`` idle and ``core_reset`` reads the count after a
+       reset; ``[frozen]`` clock tree with the gate and the new registers as
+       its listed exceptions
+   * - E2
+     - The chains are stitched by location and hold L or L+1 flops. Putting
+       the new flops into the chain that passes them makes it 16 longer, and
+       spreading them one per chain needs scan nets from every short chain to
+       run across the AES and MAC rows of a routed database.
+     - high
+     - The new flops go into the chain that passes them, and flops then move
+       between neighbouring chains where their bands meet, each reconnection
+       joining flops that lie side by side, until the core-clock chains are
+       within one flop again (``eco/scan.tcl``).
+     - ``scripts/scan_shift.sh`` on the release 1.1 database (every chain
+       shifted, lengths as stitched); the longest new scan connection in
+       ``runs/eco_error_count.rst``
+   * - E3
+     - The final database is filled, and fillers are start cells, so an ECO
+       that keeps every start cell in place finds no free site for the new
+       cells.
+     - medium
+     - Fillers are taken out around each new cell's target, the new cells
+       are legalized among locked start cells, and every removed filler that
+       they leave clear goes back under its own name; only the fillers under
+       a new cell stay removed, and the gaps are filled again
+       (``eco/place.tcl``, ``eco/fill.tcl``).
+     - ``[frozen]`` placement with the removed fillers as listed exceptions;
+       sign-off ``placement`` and ``drc`` on the release 1.1 database

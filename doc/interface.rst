@@ -47,7 +47,8 @@ other domain (three cycles of the slower clock).
    * - ``rst_n``
      - Clears the key slots, the context table, the roots, every cached node,
        every staging entry, both MAC buffer banks, the restore slots and all
-       status and interrupt state. Every context must be set up again. Restores
+       status and interrupt state, ``ERROR_COUNT`` included (release 1.1).
+       Every context must be set up again. Restores
        outstanding at the reset are never answered. Reads outstanding at the
        frame-buffer partition are recognized on return by the generation bit of
        ``fb_rq_tag`` and dropped. Partial lines on ``l2_sw`` are dropped.
@@ -57,8 +58,8 @@ other domain (three cycles of the slower clock).
      - Clears the AHB slave, its handshake state and the interrupt register on
        ``hclk``. ``ahb_hreadyout`` is high and ``ahb_irq`` low during reset.
      - A register access that has crossed to the core completes there, and its
-       answer is discarded. Key slots, roots, contexts and traffic are not
-       affected.
+       answer is discarded. Key slots, roots, contexts, ``ERROR_COUNT`` and
+       traffic are not affected.
 
 No port accepts a transfer while the logic behind it is in reset: every
 ``*_ready`` output of the core domain is low from the third ``clk`` edge after
@@ -425,7 +426,8 @@ cycles. Reserved bits read as zero and are ignored on write.
    * - 0x010
      - ``COMMAND``
      - WO
-     - bits 2:0 index, bits 6:4 operation: 1 commit key slot, 2 commit context, 3 commit root, 4 flush
+     - bits 2:0 index, bits 6:4 operation: 1 commit key slot, 2 commit context, 3 commit root, 4 flush, 5 clear
+       ``ERROR_COUNT`` (release 1.1)
    * - 0x020 + 4*k
      - ``KEY_SHADOW[k]``
      - WO
@@ -454,6 +456,11 @@ cycles. Reserved bits read as zero and are ignored on write.
      - ``CTX_TABLE[c]``
      - RO
      - the committed entry of context c, in the layout of ``CTX_SHADOW``
+   * - 0x0C0
+     - ``ERROR_COUNT``
+     - RO
+     - bits 15:0, restore lines returned with ``l2_rr_err`` set, saturating at 65,535 (release 1.1; unmapped in
+       release 1.0)
 
 Key slots and context table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,7 +499,13 @@ in one core cycle.
        ``flushed`` of c and ``IRQ_STATUS.flush_done`` are set. A flush of a
        context that is already flushed completes at once.
 
-A refused command ends with ERROR and changes nothing.
+   * - clear error count (release 1.1)
+     - always; the index is ignored
+     - ``ERROR_COUNT`` is cleared. See "Error count" for a line counted in the
+       same cycle.
+
+A refused command ends with ERROR and changes nothing. Operations 0, 6 and 7
+are always refused.
 
 A context is idle when it has no staged line, no outstanding restore and no
 tree operation in progress; ``busy`` is the inverse. ``flushed`` is set at reset,
@@ -506,6 +519,27 @@ committed since the context last had save permission. Software must commit a
 key that was never used before, because the engine cannot tell an old key
 value from a new one. A context loaded with a nonzero root, or after a core
 reset or a failure, can restore but not save: its save lines are dropped.
+
+Error count
+~~~~~~~~~~~
+
+Release 1.1 counts integrity failures in ``ERROR_COUNT``, so that software can
+read them without taking an interrupt for each. The count rises by one in each
+``clk`` cycle in which beat 3 of a restore line is transferred on ``l2_rr``
+(``l2_rr_valid`` and ``l2_rr_ready`` high) with ``l2_rr_err`` set, for any of
+the reasons listed under "Restore", a failed context included. It stays at
+65,535 once there. Bits 31:16 read zero.
+
+A register access is performed in one core cycle. A read of ``ERROR_COUNT``
+returns the count held at the start of that cycle. A clear takes effect in the
+cycle in which its ``COMMAND`` write is performed, which is the cycle in which a
+read reaching the core at the same point would sample the count. A line whose
+beat 3 is transferred in that cycle is counted after the clear, so the register
+then reads 1, and a line transferred in the cycle before is cleared with the
+rest.
+
+A core reset clears the count. A fabric reset leaves it, because the counter is
+in the core domain.
 
 Failed state
 ~~~~~~~~~~~~
@@ -553,5 +587,7 @@ counts as accepted in the cycle of its beat 3.
        ends, and holds back the port meanwhile. Other traffic continues.
    * - commit while a context concerned is busy or not flushed
      - ERROR, nothing changes
+   * - clear of ``ERROR_COUNT`` in the cycle of a counted return (release 1.1)
+     - The return is counted after the clear, and the register reads 1.
    * - two AHB transfers
      - in bus order; each completes before the next starts

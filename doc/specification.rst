@@ -927,3 +927,85 @@ by the arithmetic of the floorplan document (section "Outline"):
 
 ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/config.mk`` hold these values and
 stay fixed with the RTL.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``ERROR_COUNT``, which counts restore lines
+returned with ``l2_rr_err`` set (interface manual, section "Error count"), and
+the ``COMMAND`` operation that clears it. It is made as an ECO on the routed
+and filled database of release 1.0: the release's RTL, constraints and flow
+scripts stay as they are, so ``make`` still rebuilds the release 1.0
+database exactly, and the change is applied to that database by the scripts in
+``eco/``.
+
+Logic
+~~~~~
+
+Sixteen flops and their saturating incrementer sit in the register block, in
+the core domain. The transfer that they count is formed from the north port's
+return registers (``l2_rr_valid``, ``l2_rr_beat``, ``l2_rr_err``) and the
+buffered ``l2_rr_ready``, in the cycle of the transfer, so no port is added and
+no port net gains a load. The counter is one enabled bank, and synthesis gives
+it a clock gate of its own whose enable is the counted transfer, the clear or
+the core reset. The address decoder gains one select flop for 0x0C0, the read
+multiplexer one word, and the command decoder operation 5, which is never
+refused. Reads cross between the clocks by the existing held access.
+
+How the ECO is built
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL, model and bench changes are patches in ``eco/``, which ``make
+eco-source`` applies to a copy of ``rtl/``, ``tb/``, ``tests/`` and
+``model/`` in ``build/eco/source``. The copy's vectors are made by its own
+model, and ``eco/design.py`` writes the design description of the copy for the
+sign-off configuration ``signoff/nilgai_cse_eco.toml``. ``make release11``
+then runs these steps, each on the database of the step before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it does
+   * - ``eco-synth``
+     - synthesizes the patched RTL with the release's own synthesis step and
+       settings, in the variant ``error_count``; this netlist is the sign-off
+       configuration's ``files.synth``
+   * - ``release11-cones``
+     - ``eco/cones.py`` compares the release netlist, the patched netlist and
+       the routed database by their registers. A register whose next state
+       differs over 4,096 random values of every register, port and macro pin
+       is changed. A named net whose function changes with no such net in its
+       fan-in is a rectification point, whose loads in the database move to
+       its new logic. A changed register that the points alone do not mend
+       takes its cone from the patched netlist. Cones stop at registers, ports
+       and macro pins, matched by name, and at nets of the database with the
+       same values that no point drives; equivalence with the patched netlist
+       is proved at sign-off (``equiv``).
+   * - ``release11-patch``
+     - ``eco/patch.tcl`` creates the cones' cells and nets, the new registers
+       as scan flops and the counter's clock gate, moves the points' loads and
+       the changed registers' D pins, and removes the gates that then drive
+       nothing
+   * - ``release11-place``
+     - ``eco/place.tcl`` gives each new cell a target at the mean of the
+       cells on its nets, connects the clock gate to the nearest leaf of the
+       ungated tree and the scan enables to the nearest existing ones, takes
+       fillers out nearest first around each target, legalizes the new cells
+       among locked start cells, and puts back every removed filler that they
+       leave clear
+   * - ``release11-scan``
+     - ``eco/scan.tcl`` stitches the new flops into the chain that passes
+       them and moves flops between neighbouring chains until the core-clock
+       chains are within one flop again
+   * - ``release11-route``
+     - ``eco/route.tcl`` routes the nets whose pins changed, with every other
+       wire held as fixed special wiring, and then puts the held wires back
+   * - ``release11-fill``
+     - ``eco/fill.tcl`` fills the gaps beside the new cells
+   * - ``eco-threshold``, ``eco-clock-corners``
+     - the release's own ECO rounds on the new database: threshold swaps
+       for setup, and swaps of clock cells for hold in sessions of one mode
+       and one corner; neither routes
+   * - ``release11-final``
+     - the flow's final report (extraction) and GDS in the variant

@@ -3,6 +3,7 @@
 # "Release 1.1"). Every other routed net is therefore held while the patch is routed: its wire is detached and its
 # shapes stand in as special wiring, which the routers treat as fixed, and afterwards each wire goes back to its
 # net unchanged. The path iterator gives no patch rectangles, so the few on held nets are not seen by the router.
+# The global route guides that the database keeps from the flow are cleared, since the router reads every net's.
 read_db $::env(ECO_INPUT_ODB)
 set block [ord::get_db_block]
 
@@ -34,6 +35,7 @@ dict for {name net} $patch_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  $net clearGuides
 }
 puts "route: [dict size $patch_nets] nets of the patch"
 
@@ -65,6 +67,7 @@ foreach net [$block getNets] {
   }
   $wire detach
   $net setSpecial
+  $net clearGuides
   lappend held [list $net $swire $wire]
 }
 puts "route: [llength $held] routed nets held"
