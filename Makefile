@@ -19,9 +19,12 @@ all: place checks picture
 # the README's test command
 ci: model-test function ci-flow
 
-# function: lock, design, the bench runs, coverage and the mutants, by the sign-off command
+# function: lock, design, the bench runs, coverage and the mutants, by the sign-off command, for release 1.0 and for
+# the patched copy of release 1.1
 function:
 	signoff run signoff/nilgai_cse.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/nilgai_cse_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_eco -j 8
 
 bench:
 	tests/run_bench.sh
