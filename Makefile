@@ -252,7 +252,7 @@ RELEASE11_LEFS = $(call HANDOFF_PRINT,TECH_LEF) $(call HANDOFF_PRINT,SC_LEF) $(c
 release11:
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory release11-cones release11-patch release11-place release11-scan release11-route \
-		release11-fill
+		release11-fill release11-frozen
 	$(MAKE) --no-print-directory eco-threshold eco-clock-corners ECO_VARIANT=$(RELEASE11_VARIANT)
 	$(MAKE) --no-print-directory release11-final
 
@@ -287,14 +287,34 @@ release11-scan:
 		> $(RELEASE11_RECORDS)/scan.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/scan.log; exit 1; }
 	grep '^Scan' $(RELEASE11_RECORDS)/scan.log
 
+# Up to three rounds, each from the scan database: eco/route_hold.tcl writes a DEF with every other wire held as
+# special wiring, eco/route_scratch.tcl routes it, and held nets found in the router's remaining violations are routed
+# with the patch in the next round (the script exits with 2 while violations remain); eco/route_splice.tcl then
+# copies the new wires into the database.
+RELEASE11_ROUTE_ENV = ECO_RECORDS=$(RELEASE11_RECORDS) PROJECT_DIR=$(CURDIR) \
+	ECO_NET_FILES='$(addprefix $(RELEASE11_RECORDS)/,patch_nets.txt place_nets.txt scan_nets.txt route_release.txt)' \
+	LEF_FILES='$(RELEASE11_LEFS)' LIB_FILES='$(SLOW_LIBS)' SDC_FILE=$(SIGNED)/6_final.sdc \
+	MIN_ROUTING_LAYER=$(call HANDOFF_PRINT,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call HANDOFF_PRINT,MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call HANDOFF_PRINT,MIN_CLK_ROUTING_LAYER)
 release11-route:
-	env ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_3_scan.odb ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/eco_4_route.odb \
-		ECO_NET_FILES='$(addprefix $(RELEASE11_RECORDS)/,patch_nets.txt place_nets.txt scan_nets.txt)' \
-		LIB_FILES='$(SLOW_LIBS)' SDC_FILE=$(SIGNED)/6_final.sdc MIN_ROUTING_LAYER=$(call HANDOFF_PRINT,MIN_ROUTING_LAYER) \
-		MAX_ROUTING_LAYER=$(call HANDOFF_PRINT,MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(call HANDOFF_PRINT,MIN_CLK_ROUTING_LAYER) \
-		/usr/bin/time -v $(subst -threads 8,-threads $(ROUTE_THREADS),$(RELEASE11_OPENROAD)) eco/route.tcl \
-		> $(RELEASE11_RECORDS)/route.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/route.log; exit 1; }
-	grep '^route:\|Maximum resident\|Elapsed (wall' $(RELEASE11_RECORDS)/route.log
+	rm -f $(RELEASE11_RECORDS)/route_release.txt && touch $(RELEASE11_RECORDS)/route_release.txt
+	for round in 1 2 3; do \
+		env $(RELEASE11_ROUTE_ENV) ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_3_scan.odb \
+			openroad -no_init -threads 8 -exit eco/route_hold.tcl > $(RELEASE11_RECORDS)/route_hold_$$round.log 2>&1 \
+			|| { tail -5 $(RELEASE11_RECORDS)/route_hold_$$round.log; exit 1; }; \
+		grep '^route:' $(RELEASE11_RECORDS)/route_hold_$$round.log; \
+		env $(RELEASE11_ROUTE_ENV) ECO_ROUTE_ROUND=$$round /usr/bin/time -v \
+			openroad -no_init -threads $(ROUTE_THREADS) -exit eco/route_scratch.tcl \
+			> $(RELEASE11_RECORDS)/route_$$round.log 2>&1; \
+		status=$$?; \
+		grep '^route:\|Maximum resident\|Elapsed (wall' $(RELEASE11_RECORDS)/route_$$round.log; \
+		if [ $$status -eq 0 ]; then break; fi; \
+		if [ $$status -ne 2 ] || [ $$round -eq 3 ]; then tail -5 $(RELEASE11_RECORDS)/route_$$round.log; exit 1; fi; \
+	done
+	env $(RELEASE11_ROUTE_ENV) ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_3_scan.odb \
+		ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/eco_4_route.odb openroad -no_init -threads 8 -exit eco/route_splice.tcl \
+		> $(RELEASE11_RECORDS)/route_splice.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/route_splice.log; exit 1; }
+	grep '^route:' $(RELEASE11_RECORDS)/route_splice.log
 
 # the gaps beside the new cells filled, and the files that the flow's final steps and the ECO rounds start from
 release11-fill:
@@ -303,6 +323,16 @@ release11-fill:
 		> $(RELEASE11_RECORDS)/fill.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/fill.log; exit 1; }
 	cp $(RESULTS)/6_1_fill.sdc $(RELEASE11_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_1_fill.sdc $(RELEASE11_RESULTS)/5_route.sdc
+
+# the [frozen] table from the records must be the committed one (make release11-frozen-update writes it)
+RELEASE11_FROZEN = python3 eco/frozen.py $(RELEASE11_RECORDS) --start $(patsubst $(CURDIR)/%,%,$(SIGNED))/6_final.odb
+.PHONY: release11-frozen release11-frozen-update
+release11-frozen:
+	$(RELEASE11_FROZEN) --out $(RELEASE11_RECORDS)/frozen.toml
+	diff signoff/nilgai_cse_eco.frozen.toml $(RELEASE11_RECORDS)/frozen.toml
+
+release11-frozen-update:
+	$(RELEASE11_FROZEN) --out signoff/nilgai_cse_eco.frozen.toml
 
 release11-final:
 	$(ORFS) FLOW_VARIANT=$(RELEASE11_VARIANT) do-6_final.sdc do-6_report do-gds

@@ -999,8 +999,11 @@ then runs these steps, each on the database of the step before:
        them and moves flops between neighbouring chains until the core-clock
        chains are within one flop again
    * - ``release11-route``
-     - ``eco/route.tcl`` routes the nets whose pins changed, with every other
-       wire held as fixed special wiring, and then puts the held wires back
+     - ``eco/route.tcl`` routes the nets whose pins changed and the nets with
+       a wire on M1 or M2 over a new cell, with every other wire held as fixed
+       special wiring, and then puts the held wires back. A held net that
+       appears in a violation left by the router is routed with the patch in
+       the next round, from the same start (three rounds at most).
    * - ``release11-fill``
      - ``eco/fill.tcl`` fills the gaps beside the new cells
    * - ``eco-threshold``, ``eco-clock-corners``

@@ -152,7 +152,7 @@ foreach entry $shared_clocks {
 close $out
 
 puts "patch: [llength $new_insts] cells, [dict size $new_nets] nets, [llength $registers] registers,\
-  [llength $gates] clock gates, [llength $reconnected] registers moved to new cones"
+  [llength $gates] clock gates, [expr {[llength $reconnected] - [llength $moves]}] registers moved to new cones"
 
 # every new net has exactly one driver
 dict for {name net} $new_nets {
