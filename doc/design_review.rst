@@ -344,10 +344,10 @@ The plan for the error counter of release 1.1 (specification, section
      - The counter has its own clock gate, enabled by a counted transfer, the
        clear or the core reset, and fed from the nearest leaf of the ungated
        tree (``eco/place.tcl``). It is the only cell added to the tree.
-     - sign-off ``gatesim`` on the release 1.1 netlist, where ``registers``
-       clears with ``l2_rr`` idle and ``core_reset`` reads the count after a
-       reset; ``[frozen]`` clock tree with the gate and the new registers as
-       its listed exceptions
+     - sign-off ``gatesim`` on the release 1.1 netlist from random starts:
+       ``registers`` reads ``ERROR_COUNT`` first after the core reset with
+       ``l2_rr`` idle, and clears it with ``l2_rr`` idle; ``[frozen]`` clock
+       tree with the gate and the new registers as its listed exceptions
    * - E2
      - The chains are stitched by location and hold L or L+1 flops. Putting
        the new flops into the chain that passes them makes it 16 longer, and

@@ -10,14 +10,17 @@ are matched by register name, port or macro pin, never by gate or net name, whic
 """
 import argparse
 import collections
+import os
+import subprocess
 import gzip
 import hashlib
+import random
 import re
 import sys
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
 SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
-PATTERNS = 4096
+PATTERNS = 8192
 MASK = (1 << PATTERNS) - 1
 
 
@@ -239,17 +242,99 @@ class Netlist:
 
 
 def leaf_value(leaf):
+    """a leaf's values: uniform patterns, then blocks in which it is rarely or mostly 1"""
     if leaf[0] == "const":
         return MASK if leaf[1] == "1" else 0
-    seed = "\t".join(leaf).encode()
-    words = []
-    for block in range(PATTERNS // 256):
-        words.append(hashlib.sha256(seed + block.to_bytes(4, "little")).digest())
-    return int.from_bytes(b"".join(words), "little")
+    generator = random.Random(hashlib.sha256("\t".join(leaf).encode()).digest())
+    block = PATTERNS // 8
+    value = generator.getrandbits(2 * block)
+    shift = 2 * block
+    for words in (2, 4, 6):
+        low = generator.getrandbits(block)
+        high = generator.getrandbits(block)
+        for _ in range(words - 1):
+            low &= generator.getrandbits(block)
+            high |= generator.getrandbits(block)
+        value |= (low << shift) | (high << (shift + block))
+        shift += 2 * block
+    return value
 
 
 def register_name(inst):
     return SUFFIX.sub("", inst)
+
+
+def verilog_name(text):
+    return "\\" + text.replace(" ", "_") + " "
+
+
+def cone_verilog(netlist, net, prefix, inputs, lines):
+    """the gates of a net's fan-in as cell instances, leaves as module inputs; returns the net's Verilog name"""
+    gates, leaves = netlist.cone(net)
+    names = {}
+
+    def name(wire):
+        leaf = netlist.leaf(wire)
+        if leaf is not None:
+            if leaf[0] == "const":
+                return "1'b1" if leaf[1] == "1" else "1'b0"
+            key = "leaf_" + re.sub(r"[^A-Za-z0-9]+", "_", "_".join(leaf))
+            inputs.add(key)
+            return key
+        if wire not in names:
+            names[wire] = f"{prefix}_n{len(names)}"
+            lines.append(f"  wire {names[wire]};")
+        return names[wire]
+
+    for number, gate in enumerate(gates):
+        connections = [f".{pin}({name(wire)})" for pin, (direction, wire) in sorted(netlist.pins[gate].items())
+                       if pin not in ("VDD", "VSS")]
+        lines.append(f"  {netlist.master[gate]} {prefix}_g{number} ({', '.join(connections)});")
+    return name(net)
+
+
+def prove(pairs, new, database, liberty, folder):
+    """the pairs (net of the new netlist, net of the database) that a SAT proof finds equal, by yosys"""
+    os.makedirs(folder, exist_ok=True)
+    modules = []
+    for number, (new_net, database_net) in enumerate(pairs):
+        inputs = set()
+        lines = []
+        a = cone_verilog(new, new_net, "a", inputs, lines)
+        b = cone_verilog(database, database_net, "b", inputs, lines)
+        ports = ", ".join(sorted(inputs) + ["equal"])
+        declarations = [f"  input {port};" for port in sorted(inputs)] + ["  output equal;"]
+        modules.append(f"module pair_{number} ({ports});\n" + "\n".join(declarations + lines) +
+                       f"\n  assign equal = {a} == {b};\nendmodule\n")
+    with open(os.path.join(folder, "pairs.v"), "w") as output:
+        output.write("\n".join(modules))
+    libraries = []
+    for path in liberty:
+        target = os.path.join(folder, os.path.basename(path).replace(".gz", ""))
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as source, open(target, "w") as copy:
+            copy.write(source.read())
+        libraries.append(target)
+    script = [f"read_liberty -ignore_miss_func {path}" for path in libraries]
+    script += ["read_verilog pairs.v", "flatten", "opt_clean"]
+    for number in range(len(pairs)):
+        script += [f"log PAIR {number}", f"sat -prove equal 1 pair_{number}"]
+    with open(os.path.join(folder, "prove.ys"), "w") as output:
+        output.write("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-q", "-l", "prove.log", "-s", "prove.ys"], cwd=folder,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"cones: yosys failed on the proofs, see {folder}/prove.log")
+    proved = set()
+    current = None
+    with open(os.path.join(folder, "prove.log")) as log:
+        for line in log:
+            match = re.match(r"^PAIR (\d+)", line)
+            if match:
+                current = int(match.group(1))
+            elif "SUCCESS!" in line and current is not None:
+                proved.add(pairs[current])
+    return proved
 
 
 def main():
@@ -260,6 +345,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with every cell's function")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--proofs", default="build/eco/proofs", help="folder for the SAT proofs of reused nets")
     arguments = parser.parse_args()
 
     old = Netlist(arguments.old)
@@ -369,7 +455,7 @@ def main():
             if net in points and net != stack_root[0]:
                 continue
             value = new.value(net, functions, new_values)
-            if value in reusable:
+            if value in reusable and (net, reusable[value]) not in refuted:
                 cuts[net] = reusable[value]
                 continue
             gate = new.driver[net][1]
@@ -379,13 +465,6 @@ def main():
             gates.append(gate)
             stack.extend(input_net for pin, (direction, input_net) in new.pins[gate].items() if direction != "output")
 
-    stack_root = [None]
-    for net in points:
-        stack_root[0] = net
-        take(net)
-    stack_root[0] = None
-    for name in unmended + added:
-        take(new.net_of(new.by_register[name], "D"))
     # a new register joins a clock gate of the database with the same enable where there is one
     database_gates = collections.defaultdict(list)
     for inst, master in sorted(database.master.items()):
@@ -400,9 +479,45 @@ def main():
         enable = new.value(new.net_of(source[1], "ENA"), functions, new_values)
         if enable in database_gates:
             shared_gates[name] = database_gates[enable]
-        elif source[1] not in clock_gates:
-            clock_gates.append(source[1])
-            take(new.net_of(source[1], "ENA"))
+    for name in list(shared_gates):
+        source = new.driver[new.net_of(new.by_register[name], "CLK")][1]
+        pair = (new.net_of(source, "ENA"), database.net_of(shared_gates[name][0], "ENA"))
+        if not prove([pair], new, database, arguments.liberty, arguments.proofs):
+            del shared_gates[name]
+
+    # Nets of equal values are only candidates: each cut is proved by SAT, and the cones are taken again without
+    # the refuted ones until every cut taken is proved.
+    refuted = set()
+    proved = set()
+    stack_root = [None]
+    for attempt in range(10):
+        gates.clear()
+        gate_set.clear()
+        leaves.clear()
+        cuts.clear()
+        clock_gates.clear()
+        for net in points:
+            stack_root[0] = net
+            take(net)
+        stack_root[0] = None
+        for name in unmended + added:
+            take(new.net_of(new.by_register[name], "D"))
+        for name in added:
+            inst = new.by_register[name]
+            source = new.driver.get(new.net_of(inst, "CLK"))
+            enable = new.value(new.net_of(source[1], "ENA"), functions, new_values)
+            if name not in shared_gates and source[1] not in clock_gates:
+                clock_gates.append(source[1])
+                take(new.net_of(source[1], "ENA"))
+        candidates = [pair for pair in cuts.items() if pair not in proved]
+        if not candidates:
+            break
+        newly = prove(candidates, new, database, arguments.liberty, arguments.proofs)
+        proved |= newly
+        refuted |= set(candidates) - newly
+        print(f"cones: {len(newly)} of {len(candidates)} reused nets proved equal")
+    else:
+        sys.exit("cones: the reused nets did not settle in ten rounds of proofs")
 
     # leaves in the database
     def database_net(leaf):

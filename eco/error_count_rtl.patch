@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
 --- a/rtl/cse_regs.sv	2026-12-28 03:17:07.070272329 +0000
-+++ b/rtl/cse_regs.sv	2026-12-28 03:17:16.866029641 +0000
++++ b/rtl/cse_regs.sv	2026-12-28 06:19:04.232780092 +0000
 @@ -36,6 +36,12 @@
    input  logic flush_ready,
    input  logic flush_done,
@@ -30,7 +30,15 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
    logic [2:0] entry;
    logic aligned;
  
-@@ -89,6 +97,7 @@
+@@ -80,6 +88,7 @@
+   logic [7:0] slot_users;
+   logic slot_ok;
+   logic command_ok;
++  logic base_mapped;
+   logic mapped;
+   logic read_only;
+   logic error;
+@@ -89,6 +98,7 @@
    logic commit_context;
    logic commit_root;
    logic start_flush;
@@ -38,7 +46,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
  
    logic [255:0] key_shadow;
    logic [63:0] hash_shadow;
-@@ -104,6 +113,8 @@
+@@ -104,6 +114,8 @@
    logic [9:0] irq_status;
    logic [9:0] irq_enable;
    logic [9:0] irq_set;
@@ -47,7 +55,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
    logic [55:0] root_word [8];
    logic [12:0] region_word [8];
    logic [55:0] root_selected;
-@@ -142,6 +153,7 @@
+@@ -142,6 +154,7 @@
        select_root <= aligned && access_addr >= 12'h060 && access_addr <= 12'h09C;
        root_high <= access_addr[2];
        select_ctx_table <= aligned && access_addr >= 12'h0A0 && access_addr <= 12'h0BC;
@@ -55,7 +63,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
        entry <= access_addr[7:5] == 3'b101 ? access_addr[4:2] : {!access_addr[5], access_addr[4:3]};
      end
    end
-@@ -159,14 +171,15 @@
+@@ -159,14 +172,20 @@
        OP_COMMIT_CONTEXT: command_ok = ctx_ready[command_index];
        OP_COMMIT_ROOT: command_ok = ctx_ready[command_index];
        OP_FLUSH: command_ok = !flush_running;
@@ -64,16 +72,21 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
      endcase
    end
  
-   assign mapped = select_id || select_ctx_status || select_irq_status || select_irq_enable || select_command
+-  assign mapped = select_id || select_ctx_status || select_irq_status || select_irq_enable || select_command
++  // The selects are one-hot in operation. 0x0C0 takes effect only when no other register is selected, so that
++  // the next state of every other register keeps its function for any value of the select flops and the layout
++  // ECO can leave its logic in place.
++  assign base_mapped = select_id || select_ctx_status || select_irq_status || select_irq_enable || select_command
      || select_key || select_ctx_shadow || select_root_shadow_lo || select_root_shadow_hi || select_root
--    || select_ctx_table;
+     || select_ctx_table;
 -  assign read_only = select_id || select_ctx_status || select_root || select_ctx_table;
-+    || select_ctx_table || select_error_count;
-+  assign read_only = select_id || select_ctx_status || select_root || select_ctx_table || select_error_count;
++  assign mapped = base_mapped || select_error_count;
++  assign read_only = select_id || select_ctx_status || select_root || select_ctx_table
++    || (select_error_count && !base_mapped);
    assign error = !mapped
      || (decoded_write && read_only)
      || (!decoded_write && select_root && !flushed[entry])
-@@ -178,6 +191,7 @@
+@@ -178,6 +197,7 @@
    assign commit_context = write_enable && select_command && command_op == OP_COMMIT_CONTEXT;
    assign commit_root = write_enable && select_command && command_op == OP_COMMIT_ROOT;
    assign start_flush = write_enable && select_command && command_op == OP_FLUSH;
@@ -81,7 +94,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
  
    // shadows
    for (genvar k = 0; k < 8; k++) begin : g_key_word
-@@ -369,6 +383,21 @@
+@@ -369,6 +389,21 @@
      end
    end
  
@@ -103,7 +116,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
    // read data
    for (genvar c = 0; c < 8; c++) begin : g_word
      assign root_word[c] = roots[56 * c +: 56];
-@@ -388,7 +417,8 @@
+@@ -388,7 +423,8 @@
      | ({32{select_root_shadow_hi}} & {8'd0, root_shadow[55:32]})
      | ({32{select_root && !root_high}} & root_selected[31:0])
      | ({32{select_root && root_high}} & {8'd0, root_selected[55:32]})
