@@ -244,8 +244,8 @@ eco-synth-run:
 # RELEASE11_RECORDS.
 RELEASE11_RECORDS = $(RELEASE11_RESULTS)/eco_records
 RELEASE11_OPENROAD = env PROJECT_DIR=$(CURDIR) ECO_RECORDS=$(RELEASE11_RECORDS) openroad -no_init -threads 8 -exit
-RELEASE11_FUNCTIONS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_*.lib*) \
-	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_TT_*.lib*)
+RELEASE11_FUNCTIONS = $(foreach family,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_*.lib*)))
 RELEASE11_LEFS = $(call HANDOFF_PRINT,TECH_LEF) $(call HANDOFF_PRINT,SC_LEF) $(call HANDOFF_PRINT,ADDITIONAL_LEFS)
 .PHONY: release11 release11-cones release11-patch release11-place release11-scan release11-route release11-fill \
 	release11-final
@@ -266,8 +266,10 @@ release11-cones:
 	env DESIGN_ODB=$(SIGNED)/6_final.odb DUMP_FILE=$(RELEASE11_RECORDS)/database.dump \
 		openroad -no_init -exit eco/netlist_dump.tcl >> $(RELEASE11_RECORDS)/dump.log
 	python3 eco/cones.py --old $(RELEASE11_RECORDS)/release.dump --new $(RELEASE11_RECORDS)/patched.dump \
-		--database $(RELEASE11_RECORDS)/database.dump --liberty $(filter-out %SEQ% %SRAM% %FAKE%,$(RELEASE11_FUNCTIONS)) \
-		--patch $(RELEASE11_RECORDS)/patch.txt | tee $(RELEASE11_RECORDS)/cones.log
+		--database $(RELEASE11_RECORDS)/database.dump --liberty $(RELEASE11_FUNCTIONS) \
+		--proofs $(RELEASE11_RECORDS)/proofs --patch $(RELEASE11_RECORDS)/patch.txt > $(RELEASE11_RECORDS)/cones.log \
+		|| { cat $(RELEASE11_RECORDS)/cones.log; exit 1; }
+	cat $(RELEASE11_RECORDS)/cones.log
 
 release11-patch:
 	env ECO_START_ODB=$(SIGNED)/6_final.odb ECO_PATCH=$(RELEASE11_RECORDS)/patch.txt \

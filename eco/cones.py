@@ -310,7 +310,7 @@ def prove(pairs, new, database, liberty, folder):
         output.write("\n".join(modules))
     libraries = []
     for path in liberty:
-        target = os.path.join(folder, os.path.basename(path).replace(".gz", ""))
+        target = os.path.abspath(os.path.join(folder, os.path.basename(path).replace(".gz", "")))
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as source, open(target, "w") as copy:
             copy.write(source.read())
