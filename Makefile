@@ -256,7 +256,9 @@ release11:
 	$(MAKE) --no-print-directory eco-threshold eco-clock-corners ECO_VARIANT=$(RELEASE11_VARIANT)
 	$(MAKE) --no-print-directory release11-final
 
-# the registers whose next state changes, and their cones from the patched netlist (eco/cones.py)
+# the registers whose next state changes, and their cones from the patched netlist (eco/cones.py); the access
+# error keeps its release logic, and the two new terms kept apart in the RTL are taken out of it behind one gate
+RELEASE11_RECTIFY = u_regs.error=u_regs.base_error,u_regs.count_read,u_regs.count_clear
 release11-cones:
 	rm -rf $(RELEASE11_RECORDS) && mkdir -p $(RELEASE11_RECORDS)
 	env LEF_FILES='$(RELEASE11_LEFS)' NETLIST=$(RESULTS)/1_2_yosys.v DUMP_FILE=$(RELEASE11_RECORDS)/release.dump \
@@ -267,7 +269,8 @@ release11-cones:
 		openroad -no_init -exit eco/netlist_dump.tcl >> $(RELEASE11_RECORDS)/dump.log
 	python3 eco/cones.py --old $(RELEASE11_RECORDS)/release.dump --new $(RELEASE11_RECORDS)/patched.dump \
 		--database $(RELEASE11_RECORDS)/database.dump --liberty $(RELEASE11_FUNCTIONS) \
-		--proofs $(RELEASE11_RECORDS)/proofs --patch $(RELEASE11_RECORDS)/patch.txt > $(RELEASE11_RECORDS)/cones.log \
+		--proofs $(RELEASE11_RECORDS)/proofs --rectify $(RELEASE11_RECTIFY) \
+		--patch $(RELEASE11_RECORDS)/patch.txt > $(RELEASE11_RECORDS)/cones.log \
 		|| { cat $(RELEASE11_RECORDS)/cones.log; exit 1; }
 	cat $(RELEASE11_RECORDS)/cones.log
 
@@ -279,7 +282,8 @@ release11-patch:
 
 release11-place:
 	env ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_1_patch.odb ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/eco_2_place.odb \
-		FILL_CELLS='$(call HANDOFF_PRINT,FILL_CELLS)' $(RELEASE11_OPENROAD) eco/place.tcl \
+		FILL_CELLS='$(call HANDOFF_PRINT,FILL_CELLS)' LIB_FILES='$(SLOW_LIBS)' SDC_FILE=$(SIGNED)/6_final.sdc \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO_PREFIX=eco_ $(RELEASE11_OPENROAD) eco/place.tcl \
 		> $(RELEASE11_RECORDS)/place.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/place.log; exit 1; }
 	grep '^place:' $(RELEASE11_RECORDS)/place.log | grep -v 'from its target$$'
 

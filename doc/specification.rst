@@ -952,6 +952,20 @@ the core reset. The address decoder gains one select flop for 0x0C0, the read
 multiplexer one word, and the command decoder operation 5, which is never
 refused. Reads cross between the clocks by the existing held access.
 
+The select flops are one-hot in operation, but the netlist's logic is a
+function of every combination of them. The release's error term is therefore
+kept as a net of its own (``base_error``), and the read of 0x0C0 and the
+clear, each of which needs no other register selected, are kept as two more
+nets and taken out of it behind one gate. Every release 1.0 register then
+keeps its function for any value of the select flops, and the ECO keeps the
+release logic of the error. Decoded as a plain select, 809 registers (the key
+slots, the context table and the flush state among them) took a different
+function in combinations that cannot occur, and the sign-off ``equiv`` check
+failed on them. Taken from the patched netlist as a whole, the error's new
+cone was some ten gates deep between the fabric crossing and the register
+block, and the routed and extracted patch read -201.2 ps of setup at SS on
+the paths through it.
+
 How the ECO is built
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -974,14 +988,19 @@ then runs these steps, each on the database of the step before:
    * - ``release11-cones``
      - ``eco/cones.py`` compares the release netlist, the patched netlist and
        the routed database by their registers. A register whose next state
-       differs over 4,096 random values of every register, port and macro pin
-       is changed. A named net whose function changes with no such net in its
+       differs over 8,192 random values of every register, port and macro pin
+       is changed (the patterns are uniform, and in blocks in which each value
+       is rarely or mostly 1). A named net whose function changes with no such net in its
        fan-in is a rectification point, whose loads in the database move to
        its new logic. A changed register that the points alone do not mend
        takes its cone from the patched netlist. Cones stop at registers, ports
-       and macro pins, matched by name, and at nets of the database with the
-       same values that no point drives; equivalence with the patched netlist
-       is proved at sign-off (``equiv``).
+       and macro pins, matched by name, and at nets of the database that no
+       point drives and that yosys proves equal by SAT (equal values over
+       random patterns make a net a candidate only). A point whose RTL keeps
+       its release term apart (``--rectify``) keeps its release logic: the
+       release net, proved equal to that term, goes through one AND gate with
+       the NOR of the two new terms. Equivalence of the whole netlist with the
+       patched one is the sign-off ``equiv`` check.
    * - ``release11-patch``
      - ``eco/patch.tcl`` creates the cones' cells and nets, the new registers
        as scan flops and the counter's clock gate, moves the points' loads and
@@ -990,7 +1009,11 @@ then runs these steps, each on the database of the step before:
    * - ``release11-place``
      - ``eco/place.tcl`` gives each new cell a target at the mean of the
        cells on its nets, connects the clock gate to the nearest leaf of the
-       ungated tree and the scan enables to the nearest existing ones, takes
+       ungated tree and the scan enables to the nearest existing ones, moves
+       new loads of a register to the nearest buffered copy of its output,
+       puts a new buffer in front of the new loads where several share a
+       release net, sizes the new cells up for setup on estimated wires (start
+       cells keep their size), takes
        fillers out nearest first around each target, legalizes the new cells
        among locked start cells, and puts back every removed filler that they
        leave clear

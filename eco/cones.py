@@ -346,6 +346,9 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--proofs", default="build/eco/proofs", help="folder for the SAT proofs of reused nets")
+    parser.add_argument("--rectify", action="append", default=[], metavar="POINT=BASE,TERM,TERM",
+                        help="a point whose new function is its release net without two terms, all three kept as "
+                             "nets in the RTL: the new logic is BASE's release net AND NOT (TERM or TERM)")
     arguments = parser.parse_args()
 
     old = Netlist(arguments.old)
@@ -400,6 +403,19 @@ def main():
             continue
         points.append(net)
 
+    # A rectified point keeps its release logic: BASE must be the release function of the point's net, which a
+    # SAT proof checks, and only the terms' cones are taken.
+    rectified = {}
+    for entry in arguments.rectify:
+        point, rest = entry.split("=")
+        base, *terms = rest.split(",")
+        if point not in points or len(terms) != 2 or base not in new.driver or any(t not in new.driver for t in terms):
+            sys.exit(f"cones: cannot rectify {entry}: the point or its kept nets are missing")
+        if not prove([(base, point)], new, database, arguments.liberty, arguments.proofs):
+            sys.exit(f"cones: {base} of the patched netlist is not the release function of {point}")
+        rectified[point] = terms
+        print(f"cones: {point} keeps its release logic ({base} proved equal) and loses {' and '.join(terms)}")
+
     # the database with the points' new values, and the registers that these alone do not mend
     overridden = {net: new.value(net, functions, new_values) for net in points}
     mended = []
@@ -419,7 +435,7 @@ def main():
     for name, inst in sorted(database.by_register.items()):
         if not any(name.startswith(unit) for unit in units):
             continue
-        for net in database.cone_nets(database.net_of(inst, "D")):
+        for net in sorted(database.cone_nets(database.net_of(inst, "D"))):
             if database.leaf(net) is not None:
                 continue
             value = database.value(net, functions, database_values)
@@ -428,6 +444,11 @@ def main():
             ones = bin(value).count("1")
             if 16 <= ones <= PATTERNS - 16:
                 reusable.setdefault(value, net)
+
+    # A point's own net in the database keeps its release function, since only its loads move; the new logic can
+    # read it where the patched netlist holds a net of that function (a term kept apart in the RTL).
+    for net in points:
+        reusable.setdefault(database.value(net, functions, database_values), net)
 
     # gates of the patch: the points' cones, the unmended registers' cones, the new registers' cones and their
     # clock gates with their enable cones
@@ -497,8 +518,9 @@ def main():
         cuts.clear()
         clock_gates.clear()
         for net in points:
-            stack_root[0] = net
-            take(net)
+            for root in rectified.get(net, [net]):
+                stack_root[0] = root
+                take(root)
         stack_root[0] = None
         for name in unmended + added:
             take(new.net_of(new.by_register[name], "D"))
@@ -594,6 +616,16 @@ def main():
         lines.append(f"cell\t{cell_name(gate)}\t{new.master[gate]}")
         for pin, (direction, net) in sorted(new.pins[gate].items()):
             lines.append(f"pin\t{cell_name(gate)}\t{pin}\t{net_ref(net)}")
+    for net, terms in rectified.items():
+        either = f"{arguments.prefix}rectify_{len(lines)}"
+        lines.append(f"cell\t{either}_nor\tNOR2x1_ASAP7_75t_L")
+        lines.append(f"pin\t{either}_nor\tA\t{net_ref(terms[0])}")
+        lines.append(f"pin\t{either}_nor\tB\t{net_ref(terms[1])}")
+        lines.append(f"pin\t{either}_nor\tY\tnew {either}_net")
+        lines.append(f"cell\t{either}_and\tAND2x2_ASAP7_75t_L")
+        lines.append(f"pin\t{either}_and\tA\tnet {net}")
+        lines.append(f"pin\t{either}_and\tB\tnew {either}_net")
+        lines.append(f"pin\t{either}_and\tY\t{net_ref(net)}")
     for net in points:
         lines.append(f"move\t{net}\t{net_ref(net)}")
     for name in unmended:

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
 --- a/rtl/cse_regs.sv	2026-12-28 03:17:07.070272329 +0000
-+++ b/rtl/cse_regs.sv	2026-12-28 06:19:04.232780092 +0000
++++ b/rtl/cse_regs.sv	2026-12-28 08:00:18.319142154 +0000
 @@ -36,6 +36,12 @@
    input  logic flush_ready,
    input  logic flush_done,
@@ -30,15 +30,17 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
    logic [2:0] entry;
    logic aligned;
  
-@@ -80,6 +88,7 @@
-   logic [7:0] slot_users;
-   logic slot_ok;
+@@ -82,6 +90,9 @@
    logic command_ok;
-+  logic base_mapped;
    logic mapped;
    logic read_only;
++  (* keep *) logic base_error;
++  (* keep *) logic count_read;
++  (* keep *) logic count_clear;
    logic error;
-@@ -89,6 +98,7 @@
+   logic perform;
+   logic write_enable;
+@@ -89,6 +100,7 @@
    logic commit_context;
    logic commit_root;
    logic start_flush;
@@ -46,7 +48,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
  
    logic [255:0] key_shadow;
    logic [63:0] hash_shadow;
-@@ -104,6 +114,8 @@
+@@ -104,6 +116,8 @@
    logic [9:0] irq_status;
    logic [9:0] irq_enable;
    logic [9:0] irq_set;
@@ -55,7 +57,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
    logic [55:0] root_word [8];
    logic [12:0] region_word [8];
    logic [55:0] root_selected;
-@@ -142,6 +154,7 @@
+@@ -142,6 +156,7 @@
        select_root <= aligned && access_addr >= 12'h060 && access_addr <= 12'h09C;
        root_high <= access_addr[2];
        select_ctx_table <= aligned && access_addr >= 12'h0A0 && access_addr <= 12'h0BC;
@@ -63,30 +65,27 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
        entry <= access_addr[7:5] == 3'b101 ? access_addr[4:2] : {!access_addr[5], access_addr[4:3]};
      end
    end
-@@ -159,14 +172,20 @@
-       OP_COMMIT_CONTEXT: command_ok = ctx_ready[command_index];
-       OP_COMMIT_ROOT: command_ok = ctx_ready[command_index];
-       OP_FLUSH: command_ok = !flush_running;
-+      OP_CLEAR_ERROR_COUNT: command_ok = 1'b1;
-       default: command_ok = 1'b0;
-     endcase
-   end
- 
--  assign mapped = select_id || select_ctx_status || select_irq_status || select_irq_enable || select_command
-+  // The selects are one-hot in operation. 0x0C0 takes effect only when no other register is selected, so that
-+  // the next state of every other register keeps its function for any value of the select flops and the layout
-+  // ECO can leave its logic in place.
-+  assign base_mapped = select_id || select_ctx_status || select_irq_status || select_irq_enable || select_command
+@@ -167,10 +182,18 @@
      || select_key || select_ctx_shadow || select_root_shadow_lo || select_root_shadow_hi || select_root
      || select_ctx_table;
--  assign read_only = select_id || select_ctx_status || select_root || select_ctx_table;
-+  assign mapped = base_mapped || select_error_count;
-+  assign read_only = select_id || select_ctx_status || select_root || select_ctx_table
-+    || (select_error_count && !base_mapped);
-   assign error = !mapped
+   assign read_only = select_id || select_ctx_status || select_root || select_ctx_table;
+-  assign error = !mapped
++
++  // The error term of the earlier registers and the two new terms are kept as nets of their own, so that the
++  // layout ECO keeps the release 1.0 logic of the error and takes the new terms out of it with one gate behind
++  // it. Each new term needs no other register selected (the selects are one-hot in operation), so every other
++  // register's next state keeps its function for any value of the select flops.
++  assign base_error = !mapped
      || (decoded_write && read_only)
      || (!decoded_write && select_root && !flushed[entry])
-@@ -178,6 +197,7 @@
+     || (decoded_write && select_command && !command_ok);
++  assign count_read = select_error_count && !mapped && !decoded_write;
++  assign count_clear = decoded_write && select_command && command_op == OP_CLEAR_ERROR_COUNT && !read_only;
++  assign error = base_error && !count_read && !count_clear;
+   assign perform = decoded && !error;
+   assign write_enable = perform && decoded_write;
+ 
+@@ -178,6 +201,7 @@
    assign commit_context = write_enable && select_command && command_op == OP_COMMIT_CONTEXT;
    assign commit_root = write_enable && select_command && command_op == OP_COMMIT_ROOT;
    assign start_flush = write_enable && select_command && command_op == OP_FLUSH;
@@ -94,7 +93,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
  
    // shadows
    for (genvar k = 0; k < 8; k++) begin : g_key_word
-@@ -369,6 +389,21 @@
+@@ -369,6 +393,21 @@
      end
    end
  
@@ -116,7 +115,7 @@ diff -ruN a/rtl/cse_regs.sv b/rtl/cse_regs.sv
    // read data
    for (genvar c = 0; c < 8; c++) begin : g_word
      assign root_word[c] = roots[56 * c +: 56];
-@@ -388,7 +423,8 @@
+@@ -388,7 +427,8 @@
      | ({32{select_root_shadow_hi}} & {8'd0, root_shadow[55:32]})
      | ({32{select_root && !root_high}} & root_selected[31:0])
      | ({32{select_root && root_high}} & {8'd0, root_selected[55:32]})

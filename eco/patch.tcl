@@ -128,13 +128,13 @@ while {[gets $patch line] >= 0} {
 }
 close $patch
 
-# loads of each rectification point move to its new logic
+# loads of each rectification point move to its new logic; the new cells that read the point's release net stay
 set moved 0
 foreach entry $moves {
   lassign $entry net name
   set target [dict get $new_nets $name]
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getSourceType] ne "DIST"} {
       $iterm disconnect
       $iterm connect $target
       incr moved

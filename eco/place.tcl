@@ -179,6 +179,128 @@ while {[gets $input line] >= 0} {
 }
 close $input
 
+# New loads of a register output take the nearest copy of it: the flow buffered each register's fan-out, and a
+# new cell on the register's own net loaded it past its slew (a select flop's QN at 523 ps on the first cut).
+foreach inst $new_insts {
+  lassign [dict get $target [$inst getName]] x y
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} continue
+    set copies [list [list $net $driver]]
+    for {set i 0} {$i < [llength $copies]} {incr i} {
+      foreach other [[lindex $copies $i 0] getITerms] {
+        set buffer [$other getInst]
+        if {[$other isInputSignal] && [string match BUF* [[$buffer getMaster] getName]] &&
+            ![dict exists $new_set [$buffer getName]]} {
+          lappend copies [list [[$buffer findITerm Y] getNet] $buffer]
+        }
+      }
+    }
+    set best $net
+    set best_distance 1e18
+    foreach copy $copies {
+      lassign $copy copy_net copy_driver
+      lassign [cse_center $copy_driver] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance < $best_distance} {
+        set best $copy_net
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      lappend place_nets [$net getName] [$best getName]
+    }
+  }
+}
+
+# Where several new cells load one net of the release, a new buffer takes them, so that the driver sees one
+# pin: an address flop already near its slew limit failed release 1.0 paths with nine new loads on it.
+set tap 0
+set tapped [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [string match ${::env(ECO_PREFIX)}* [$net getName]]} continue
+    dict lappend tapped [$net getName] $iterm
+  }
+}
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+dict for {name iterms} $tapped {
+  if {[llength $iterms] < 2} continue
+  # a rectification point's release net feeds its gate directly, which sits on the timing path
+  if {[lsearch -glob [lmap iterm $iterms {[$iterm getInst] getName}] ${::env(ECO_PREFIX)}rectify_*] >= 0} continue
+  set net [$block findNet $name]
+  set buffer [odb::dbInst_create $block $buffer_master ${::env(ECO_PREFIX)}tap_$tap]
+  $buffer setSourceType DIST
+  set output [odb::dbNet_create $block ${::env(ECO_PREFIX)}tap_net_$tap]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+    lassign [dict get $target [[$iterm getInst] getName]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  dict set target [$buffer getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  lappend new_insts $buffer
+  dict set new_set [$buffer getName] 1
+  lappend place_nets $name [$output getName]
+  incr tap
+}
+puts "place: $tap buffers take the new loads of nets of the release"
+set out [open $records/new_cells.txt w]
+foreach inst $new_insts {
+  puts $out [join [list [$inst getName] [[$inst getMaster] getName]] "\t"]
+}
+close $out
+
+# new cells sized for setup on the estimated wires at their targets; every start cell keeps its size
+foreach inst $new_insts {
+  lassign [dict get $target [$inst getName]] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+foreach library $::env(LIB_FILES) {
+  read_liberty $library
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PROJECT_DIR)/flow/layer_rc.tcl
+estimate_parasitics -placement
+puts "place: before sizing, worst slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+set_dont_touch [get_cells *]
+foreach inst $new_insts {
+  unset_dont_touch [get_cells [$inst getName]]
+}
+set sizes [dict create]
+foreach inst $new_insts {
+  dict set sizes [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+  -skip_last_gasp -max_passes 20
+unset_dont_touch [get_cells *]
+set resized 0
+foreach inst $new_insts {
+  if {[dict get $sizes [$inst getName]] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "place: $resized new cells sized up, worst slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+
 set out [open $records/place_nets.txt w]
 puts $out [join [lsort -unique $place_nets] "\n"]
 close $out

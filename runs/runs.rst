@@ -284,6 +284,30 @@ Runs
      - not run
      - not run
      - not reported
+   * - seventh run, make signoff from a clean checkout (93b4500, fast-forwarded to the release 1.1 steps): release 1.0
+     - SIGNOFF PASS, 27 checks; release 1.1 part stopped during its route
+     - +0.59
+     - 0
+     - +2.02
+     - none
+     - 0
+     - 55,305 (final report)
+   * - release11 first patch (2a2e4ca): the patched error's whole cone, routed with the others held
+     - routed, extracted (ECO round)
+     - -201.22
+     - -17.08
+     - -45.31
+     - none
+     - 0 (router)
+     - not reported
+   * - release11 last patch (error kept, one gate; new loads on copies and buffers; new cells sized), placement estimate
+     - placed
+     - -31.8
+     - not reported
+     - not run
+     - not run
+     - not run
+     - not reported
 
 CI
 --

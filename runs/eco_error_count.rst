@@ -1,0 +1,174 @@
+Release 1.1: the restore error counter as an ECO on the release 1.0 database
+=============================================================================
+
+Release 1.1 adds ``ERROR_COUNT`` (interface manual, section "Error count")
+without touching the release 1.0 RTL, constraints or flow. The RTL, model and
+bench changes are patches in ``eco/``; ``make release11`` synthesizes the
+patched copy with the release's own synthesis step and applies the difference
+to the routed and filled release 1.0 database (specification, section
+"Release 1.1"). The development runs worked on the release 1.0 database of the
+earlier clean run (2710b23); ``make signoff`` from a clean clone of 93b4500,
+fast-forwarded while it ran, rebuilt release 1.0 and began release 1.1 beside
+its sign-off (section "The make signoff run" below).
+
+Release 1.1 is not signed off. Its patch is functionally complete and proved
+(``equiv`` passes on the placed patch), its nets route within the machine's
+memory, but its setup timing was not closed in this session.
+
+The change found
+----------------
+
+``eco/cones.py`` compares the release netlist, the patched netlist and the
+database by register name over 8,192 random patterns, and proves every net of
+the database that a cone reuses equal by SAT (yosys). On the last RTL patch,
+with the access error rectified behind one gate::
+
+   cones: u_regs.error keeps its release logic (u_regs.base_error proved equal)
+     and loses u_regs.count_read and u_regs.count_clear
+   cones: 54 of 59 reused nets proved equal
+   cones: 17 changed registers (1 mended by 1 points, 16 given new cones),
+     17 new registers, 1 clock gates, 228 gates, 122 leaves and 54 reused nets
+     in the database
+
+The read data bits 15:0 take new cones. The access error and every register
+that a performed write loads change only through the named net
+``u_regs.error`` (operation 5 and address 0x0C0 are no longer refused), so its
+loads move to its new logic. The select flop of 0x0C0 joins an existing clock
+gate whose enable is proved equal (``clock_gate_split_2638``), and the counter
+gets the one new gate.
+
+What failed on the way:
+
+- A comparison by the registers in each cone's support, instead of by
+  function, counted 1,099 changed registers: synthesis of the patched RTL maps
+  some unchanged logic differently (one bit of the MAC mask input is tied low
+  in the release netlist and a register output in the patched one, with the
+  same function in every reachable state).
+- With 0x0C0 decoded as a plain select, ``signoff run --only equiv`` on the
+  placed patch failed on 809 registers (the key slots, hash keys, context
+  table, save permission and flush state): their next state in the release
+  netlist does not pass through ``u_regs.error``, and takes another function
+  when the 0x0C0 select and the command select are both high, which cannot
+  occur. The RTL patch now maps 0x0C0 only when no other register is selected
+  (specification, section "Release 1.1"), and these registers keep their
+  function and their logic.
+- ``equiv`` then failed on ``access_rdata[9:0]``: a reused net matched its new
+  counterpart on 4,096 uniform random patterns and differed in four of 4,096
+  biased ones. Random values now only nominate reused nets, SAT proves them
+  (five of 105 were refuted), and ``equiv`` passes on the placed patch
+  (6 of 6 items).
+
+Placement and scan
+------------------
+
+::
+
+   patch: 244 cells, 244 nets, 17 registers, 1 clock gates, 16 registers moved to new cones
+   patch: 126 gates swept
+   place: clock gate eco_143756 on leaf clock_balance_200_net, 7.2 um from its driver; SE on net29565
+   place: 1271 fillers taken out
+   place: 291 fillers removed under new cells, 980 put back
+   Scan ECO: 258 new scan connections, the longest 6.82 um from
+     u_regs.select_error_count$_DFFE_PP_/QN to u_regs.error_count\[4\]$_SDFFCE_PP0P_/SI
+
+The new flops entered chain 10, and flops then moved across eleven band
+boundaries until the core-clock chains held 4 x 1,398 and 11 x 1,397 flops
+(the hclk chain keeps its 143).
+
+Routing the patch
+-----------------
+
+The nets whose pins changed had to be routed without the rest of the design's
+120,000 routed nets. The attempts, each on the release 1.0 database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - the router on the routed database itself, with 40 nets' wires removed
+       (four threads)
+     - pin access 12 min; 19.2 GB at a tenth of the first round after 3 min
+       15 s and growing: stopped. The router works on every regular net.
+   * - every other net's wire detached and its shapes set as special wiring,
+       in the same session (twelve threads)
+     - 709 nets; 22.4 GB peak; 2,278 violations after the first round, then
+       648, 480, and 52 to 56 from the sixth round on, shorts on M2 where new
+       cells sit under held wires: stopped
+   * - as before, with the 234 held nets that have a wire on M1 or M2 over a
+       new cell routed with the patch
+     - 943 nets; 0 violations after the sixth round, 25.0 GB peak, 19 min
+       56 s; then signal 11 in ``dbITerm::setAccessPoint`` as the router wrote
+       its pin access back into the database read from ``.odb``
+   * - the same holding written to DEF, routed in a session that reads the
+       DEF, and the new wires copied back into the database from the routed
+       DEF (``eco/route_hold.tcl``, ``route_scratch.tcl``,
+       ``route_splice.tcl``)
+     - 918 nets; 2,403 violations after the first round, 286 after the
+       second, 0 after the sixth; 23 min 45 s and 23.5 GB peak (``time -v``)
+       for the routing session; 918 wires copied back. The copy was checked
+       first on 60 nets of the release: written out again, their DEF routing
+       is the release's to the character.
+
+The fourth is the flow's route step. The detailed route of the whole design
+peaks at 46.5 GB (the release 1.0 clean run below), so the patch's route fits
+beside a sign-off run but not beside a full detailed route.
+
+Timing
+------
+
+The routed patch of the first RTL patch, extracted in the release's own ECO
+round (``flow/eco.tcl``, SS)::
+
+   worst slack max -201.22
+   worst slack min -45.31
+   tns max -17077.94
+   184 setup and 15 hold paths with negative slack; 29 slew misses
+
+Every failing path ran through the new logic of the access error, about ten
+gates between the fabric crossing's write data and the register block, which
+feeds the clock gates of the shadow registers. The RTL patch now keeps the
+release's error term as a net (``base_error``) and the two new terms apart, and
+the ECO keeps the release logic of the error behind one AND gate. On the placed
+patch, with wires estimated from placement (SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - worst setup slack
+     - cause of the worst path
+   * - the whole new cone of the error
+     - -546.4 ps
+     - the new error cone, into the counter's clock gate
+   * - release error logic and one gate behind it
+     - -149.9 ps
+     - the 0x0C0 read data; a select flop's own net loaded with 47 pins
+       (slew 523 ps)
+   * - new loads moved to the nearest buffered copy of a register, new cells
+       sized up (8 cells)
+     - -46.8 ps
+     - a release 1.0 commit path through an address flop that now drives nine
+       more pins
+   * - a new buffer in front of the new loads of each shared release net (23)
+     - -41.6 ps
+     - the error behind a new buffer and the AND gate, into the shadow
+       registers' clock gates
+   * - the buffer left out in front of the rectifying gate
+     - run in progress at the end of the session (below)
+     -
+
+Hold on the same estimate: -51.9 ps, not yet looked at.
+
+The make signoff run
+--------------------
+
+``make signoff`` ran from a clean clone of 93b4500 into an empty build folder
+(``/usr/bin/time -v``). The clone was fast-forwarded while it ran to the
+commits that added the release 1.1 steps, each before any file that changed was
+read; the release 1.0 flow files did not change. Release 1.0 went through the
+flow, the ECO stage and its sign-off as before. Its release 1.1 part started
+beside that sign-off from the files of 2a2e4ca; when the development runs
+above showed that patch's setup at -201 ps, the release 1.1 part was stopped
+(during its route) and only the release 1.0 part ran on.
+

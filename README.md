@@ -9,18 +9,25 @@ partition, in a 4:1 strip between the L2 slice (north) and the frame-buffer
 partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 1.0625 GHz.
 
-**Release 1.0: this commit (tag `v1.0`), signed off.** `make signoff` from a
-clean checkout of 2710b23 (the flow of 13f36ba; this commit adds only the run's
-records, this README and the status of the integration notes) gave **SIGNOFF PASS**, 27 checks, in 3 h 48 min 51 s
-(`runs/sixth_pass.rst`, "The clean run of the candidate"). Setup is +0.59 ps
-at SS, hold +2.02 ps at FF in both modes, the port registers lie 40.4 ps
-from the mean clock arrival against 47.05, and no pin misses its slew or
-capacitance limit. `signoff/pending` is empty. The sixth pass's first run,
-from bb37985, had ended SIGNOFF FAIL on one hold endpoint in mode `shift`
-(-0.65 ps); the ECO's clock round in sessions of one corner and one mode
-(commit 7cedbbb) closed it, and a restart from that step gave the same PASS
-before the clean run. The RTL is frozen at cf75993 with one change since,
-listed in the specification (section "Outline and RTL freeze").
+**Release 1.0 (tag `v1.0`), signed off; release 1.1, not signed off.** Release
+1.0 is the design of commit 1d17036. `make signoff` from a clean clone of
+93b4500 (fast-forwarded while it ran to the release 1.1 steps; the release 1.0
+RTL, constraints and flow are the locked files and did not change) rebuilt it
+again and gave **SIGNOFF PASS**, 27 checks, with figures equal to
+`runs/signoff.csv` (setup +0.59 ps at SS, hold +2.02 ps at FF, 89.81 mW;
+`runs/eco_error_count.rst`, "The make signoff run"). Release 1.1 adds the
+restore error counter `ERROR_COUNT` as an ECO on that database
+(`make release11`, `eco/`): its patch is proved equal to the patched RTL
+(sign-off `equiv` on the placed patch) and routes in 23.5 GB, but its setup is
+not closed: -201 ps at SS on the first routed patch, -31.8 ps on wires
+estimated from placement on the last one. Its sign-off run was not made in this
+session, so release 1.1 is not signed off (`signoff/pending`, "Open" below).
+
+`make signoff` needs swap on a machine of this size: the detailed route of the
+whole design peaks at 46.5 to 47.8 GB in the router's own count, against 47 GB
+of memory, and runs have had 0.7 GB (with a 16 GB swap file) and 1.1 GB (with
+24 GB) of swap in use at that peak; without swap the route does not finish. Give the machine at least
+16 GB of swap, and run nothing else beside the detailed route.
 
 ![routed sixth pass](runs/sixth_pass_routed.png)
 
@@ -67,6 +74,11 @@ earlier passes' from `runs/fifth_pass.rst` (35c1fa2), `runs/fourth_pass.rst`
 | clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | same (`clock-report`) |
 | `make signoff` time | about four hours, in memory | 3 h 48 min 51 s from a clean checkout of 2710b23, its first hour beside other runs; detailed routing 49 min 23 s on twelve threads, 47.8 GB resident and 1.1 GB swapped out at its peak: the time is met, the memory is not | clean run of 2710b23 |
 | hand-off views | every view read back by its consumer | `make handoff` passes on the restart's database (12 min 37 s), pin tables in `doc/` equal to it | `make handoff` in the clone of 13f36ba |
+| release 1.1 (ECO): function | the patched RTL | bench 12 runs, coverage and mutants pass on the patched copy (mutants: no survivor in the new logic); `equiv` passes on the placed patch (6 of 6) | `signoff run --only lock,design,bench,coverage,mutants` and `--only equiv`, development runs of 4460333 and later |
+| release 1.1: cells added, moved, nets rerouted | goals in `signoff/nilgai_cse_eco.toml`: moved 0, added and rerouted at most 1,200 | 270 cells (17 registers, 1 clock gate, 230 gates, 22 buffers), 289 fillers removed where they went, 143 gates swept; start cells locked in legalization; the nets routed are counted in the record; not judged by sign-off yet | development run, `runs/eco_error_count.rst` |
+| release 1.1: route memory | within the machine | 23.5 GB peak, 23 min 45 s, 0 violations (the patch's nets with every other wire held) | same |
+| release 1.1: setup at SS | no negative slack | **not met**: -201.2 ps extracted on the first routed patch; -31.8 ps estimated from placement on the last | same |
+| release 1.1: sign-off | SIGNOFF PASS | **not run** | none |
 | CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 899 s, pass | clean clone of 824f652 (the later commits change docs only; 1,083 s on 7cedbbb) |
 
 Synthesis at the planned two round units gave 108,574 cells, so
@@ -83,8 +95,10 @@ buffer and save and restore control hold most of the excess.
     make ci
 
 `.ci/run` calls it on a clean checkout. It runs the reference model's self-test,
-`signoff run --only lock,design,bench,coverage,mutants`, the flow through global
-placement with its checks, and `signoff run --early` on the placed database.
+`signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and
+then for the patched copy of release 1.1 (`make eco-source`), the flow through
+global placement with its checks, and `signoff run --early` on the placed
+database.
 
 `make signoff` rebuilds the layout from a clean flow folder to the routed and
 filled database, runs the ECO stage (`make eco`: threshold swaps in rounds
@@ -96,7 +110,11 @@ report and GDS, runs the whole sign-off on that variant (the files that
 `signoff/nilgai_cse.toml` names), writing its figures to `runs/signoff.csv`
 (`--record`), and then the project's own scripts: the scan shift simulation,
 the four-state check, the clock report, utilization, SLVT share, floorplan and
-MAC-region congestion. From a clean checkout (the sixth pass,
+MAC-region congestion. Beside that sign-off it makes release 1.1 on the
+release 1.0 database (`make release11`, specification section "Release 1.1")
+and signs it with `signoff/nilgai_cse_eco.toml`, followed by the same
+project scripts on its database (`project-checks-eco`); its log is
+`build/release11.log`. From a clean checkout (the sixth pass,
 `runs/sixth_pass.rst`) it took: synthesis 3 min, floorplan and placement 10
 min, clock tree 21 min, global route 37 min, detailed route 46 min on twelve
 threads (eight elsewhere), the ECO stage 30 min before its new step, the
@@ -210,6 +228,21 @@ unit's share of the cells. `VARIANT=NAME` picks the flow variant in
 
 ## Open
 
+- Release 1.1 is not signed off. Its setup timing is not closed: the access
+  error keeps the release's logic and passes one new AND gate, which the
+  register block's clock-gate enables, with little slack in release 1.0,
+  cannot absorb (-31.8 ps estimated from placement on the last patch); the
+  ECO's own threshold and clock rounds on the routed patch, then the whole
+  sign-off run of `signoff/nilgai_cse_eco.toml` and the project's scripts on
+  its database, are the next runs. Hold (-51.9 ps on the same estimate) has
+  not been looked at. `make handoff` on the release 1.1 database was not run.
+- The cone step's choice among equal nets of the database followed Python's
+  set order in the `make signoff` run, which chose the other of two equal nets
+  than a development run, moved one cell and changed the removed fillers. The
+  choice now follows sorted names, and `make release11` stops when the records
+  no longer give the committed `[frozen]` table; a second run of the same
+  commit has not been made to show that it repeats.
+
 - Setup and hold margins are thin: +0.59 ps of setup at SS, on a path from a
   staging register through three fan-out buffers (34, 45 and 42 loads) into
   the save unit, and +2.0 ps of hold at FF. The two delay buffers at the root
@@ -248,7 +281,8 @@ unit's share of the cells. `VARIANT=NAME` picks the flow variant in
 - `make check-cases` (each project check fails on its bad input) and
   `make unit` run outside CI.
 
-`signoff/pending` is empty.
+`signoff/pending` lists release 1.1 as not signed off (a row of the project's
+own, `release11`); nothing of release 1.0 is pending.
 
 ## Layout of the repository
 
