@@ -347,7 +347,10 @@ The plan for the error counter of release 1.1 (specification, section
      - sign-off ``gatesim`` on the release 1.1 netlist from random starts:
        ``registers`` reads ``ERROR_COUNT`` first after the core reset with
        ``l2_rr`` idle, and clears it with ``l2_rr`` idle; ``[frozen]`` clock
-       tree with the gate and the new registers as its listed exceptions
+       tree with the gate and the new registers as its listed exceptions.
+       Not run yet: release 1.1 has had no sign-off run
+       (``runs/eco_error_count.rst``); the RTL bench of the patched copy
+       passes these runs.
    * - E2
      - The chains are stitched by location and hold L or L+1 flops. Putting
        the new flops into the chain that passes them makes it 16 longer, and
@@ -358,8 +361,9 @@ The plan for the error counter of release 1.1 (specification, section
        between neighbouring chains where their bands meet, each reconnection
        joining flops that lie side by side, until the core-clock chains are
        within one flop again (``eco/scan.tcl``).
-     - ``scripts/scan_shift.sh`` on the release 1.1 database (every chain
-       shifted, lengths as stitched); the longest new scan connection in
+     - ``scripts/scan_shift.sh`` on the release 1.1 database: passes on the
+       placed and stitched patch, 4 x 1,398 and 11 x 1,397 core-clock flops
+       and 143 on ``hclk``; the longest new scan connection, 7.45 um, in
        ``runs/eco_error_count.rst``
    * - E3
      - The final database is filled, and fillers are start cells, so an ECO
@@ -372,4 +376,7 @@ The plan for the error counter of release 1.1 (specification, section
        a new cell stay removed, and the gaps are filled again
        (``eco/place.tcl``, ``eco/fill.tcl``).
      - ``[frozen]`` placement with the removed fillers as listed exceptions;
-       sign-off ``placement`` and ``drc`` on the release 1.1 database
+       sign-off ``placement`` and ``drc`` on the release 1.1 database. Not
+       run yet (no sign-off run of release 1.1); the legalizer placed every
+       new cell with the start cells locked, and ``check_placement`` passes
+       after the fill (``eco/fill.tcl``).

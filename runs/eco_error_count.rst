@@ -61,19 +61,32 @@ What failed on the way:
 Placement and scan
 ------------------
 
-::
+The last development run (the commits after 28a7be6)::
 
-   patch: 244 cells, 244 nets, 17 registers, 1 clock gates, 16 registers moved to new cones
-   patch: 126 gates swept
-   place: clock gate eco_143756 on leaf clock_balance_200_net, 7.2 um from its driver; SE on net29565
-   place: 1271 fillers taken out
-   place: 291 fillers removed under new cells, 980 put back
-   Scan ECO: 258 new scan connections, the longest 6.82 um from
-     u_regs.select_error_count$_DFFE_PP_/QN to u_regs.error_count\[4\]$_SDFFCE_PP0P_/SI
+   patch: 248 cells, 248 nets, 17 registers, 1 clock gates, 16 registers moved to new cones
+   patch: 143 gates swept
+   place: clock gate eco_141892 on leaf clock_balance_200_net, 7.4 um from its driver; SE on net29565
+   place: u_regs.select_error_count$_DFFE_PP_ clocked by clock_gate_split_2638, 5.3 um away
+   place: 22 buffers take the new loads of nets of the release
+   place: before sizing, worst slack -118.9 ps
+   place: 4 new cells sized up, worst slack -31.8 ps
+   place: 1383 fillers taken out
+   place: 289 fillers removed under new cells, 1094 put back
+   Scan ECO: 258 new scan connections, the longest 7.45 um from
+     u_regs.select_error_count$_DFFE_PP_/QN to u_regs.error_count\[13\]$_SDFFCE_PP0P_/SI
 
-The new flops entered chain 10, and flops then moved across eleven band
+The new flops entered chain 10, and flops then moved across the band
 boundaries until the core-clock chains held 4 x 1,398 and 11 x 1,397 flops
-(the hclk chain keeps its 143).
+(the hclk chain keeps its 143). ``scripts/scan_shift.sh`` on the stitched
+database passed (``SCAN PASS 16 chains``, 173 s to build), and the four-state
+check passed on the patched RTL (``XCHECK PASS``).
+
+.. image:: eco_error_count_region.png
+
+The west 200 um of the strip on the placed patch (``scripts/layout_picture.py
+--window 0 40 200 120.42 --highlight '^eco_' error_count``): new cells in red, east
+of the node SRAMs beside the register block and the north port's return
+registers, a few near the fabric crossing at the west edge.
 
 Routing the patch
 -----------------
@@ -171,4 +184,26 @@ flow, the ECO stage and its sign-off as before. Its release 1.1 part started
 beside that sign-off from the files of 2a2e4ca; when the development runs
 above showed that patch's setup at -201 ps, the release 1.1 part was stopped
 (during its route) and only the release 1.0 part ran on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - release 1.0 flow to the filled database
+     - as the sixth pass: 32,784 violations after the first detailed-route
+       round and 0 at the end; detailed route 1 h 4 min 54 s (the router's
+       own 55 min 44 s), 46,470 MB peak in the router's count, 47.6 GB
+       resident; swap reached 10 GB while a development route of the patch
+       ran beside it, which was then stopped
+   * - release 1.0 ECO stage and sign-off
+     - **SIGNOFF PASS**, 27 checks; ``runs/signoff.csv`` written again with
+       the same figures (setup +0.594 ps, hold +2.018 ps, 89.81 mW)
+   * - release 1.0 project scripts
+     - scan shift (``SCAN PASS 16 chains``), four-state check, clock report,
+       utilization 46.5%, SLVT 1.3%, floorplan and MAC region all pass
+   * - release 1.1
+     - stopped in its route; ``FAIL: release 1.1``
+   * - the whole run
+     - 5 h 28 min 29 s, exit status 2 (the release 1.1 part)
 

@@ -16,6 +16,7 @@ COLOURS = {
     "multiplier": (220, 90, 40),
     "round": (60, 160, 80),
     "outline": (0, 0, 0),
+    "highlight": (230, 30, 30),
 }
 
 
@@ -91,6 +92,9 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw only this area, in um, without fill and tap cells")
+    parser.add_argument("--highlight", nargs="+", default=[], help="instance name patterns drawn in red")
     args = parser.parse_args()
     for path in [args.def_file] + args.lef:
         if not os.path.isfile(path):
@@ -98,6 +102,10 @@ def main():
 
     sizes = macro_sizes(args.lef)
     units, die, components = read_def(args.def_file)
+    if args.window:
+        die = tuple(int(value * units) for value in args.window)
+        components = [c for c in components if not c[1].startswith(("FILLER", "DECAP", "TAPCELL"))]
+    highlighted = [re.compile(pattern) for pattern in args.highlight]
     scale = args.width / (die[2] - die[0])
     height = max(1, int((die[3] - die[1]) * scale))
     pixels = [[COLOURS["core"]] * args.width for _ in range(height)]
@@ -123,6 +131,10 @@ def main():
                 plot(x, y, x + w * units, y + h * units, COLOURS["sram"])
             else:
                 plot(x, y, x, y, COLOURS[layer])
+    for name, master, x, y in components:
+        if any(pattern.search(name) for pattern in highlighted):
+            size = 2 / scale
+            plot(x, y, x + size, y + size, COLOURS["highlight"])
 
     for column in range(args.width):
         pixels[0][column] = COLOURS["outline"]

@@ -14,8 +14,10 @@ partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 93b4500 (fast-forwarded while it ran to the release 1.1 steps; the release 1.0
 RTL, constraints and flow are the locked files and did not change) rebuilt it
 again and gave **SIGNOFF PASS**, 27 checks, with figures equal to
-`runs/signoff.csv` (setup +0.59 ps at SS, hold +2.02 ps at FF, 89.81 mW;
-`runs/eco_error_count.rst`, "The make signoff run"). Release 1.1 adds the
+`runs/signoff.csv` (setup +0.59 ps at SS, hold +2.02 ps at FF, 89.81 mW), and
+every project script passed; the run took 5 h 28 min 29 s and ended with status
+2 because its release 1.1 part was stopped (`runs/eco_error_count.rst`, "The
+make signoff run"). Release 1.1 adds the
 restore error counter `ERROR_COUNT` as an ECO on that database
 (`make release11`, `eco/`): its patch is proved equal to the patched RTL
 (sign-off `equiv` on the placed patch) and routes in 23.5 GB, but its setup is
