@@ -123,7 +123,9 @@ The nets whose pins changed had to be routed without the rest of the design's
        first on 60 nets of the release: written out again, their DEF routing
        is the release's to the character.
 
-The fourth is the flow's route step. The detailed route of the whole design
+The fourth is the flow's route step. On the last patch it routed 955 nets
+(721 whose pins changed and 234 held nets over new cells) to 0 violations in
+its first round, in 23 min 18 s at 24.3 GB. The detailed route of the whole design
 peaks at 46.5 GB (the release 1.0 clean run below), so the patch's route fits
 beside a sign-off run but not beside a full detailed route.
 

@@ -20,7 +20,7 @@ every project script passed; the run took 5 h 28 min 29 s and ended with status
 make signoff run"). Release 1.1 adds the
 restore error counter `ERROR_COUNT` as an ECO on that database
 (`make release11`, `eco/`): its patch is proved equal to the patched RTL
-(sign-off `equiv` on the placed patch) and routes in 23.5 GB, but its setup is
+(sign-off `equiv` on the placed patch) and routes in 24.3 GB, but its setup is
 not closed: -201 ps at SS on the first routed patch, -31.8 ps on wires
 estimated from placement on the last one. Its sign-off run was not made in this
 session, so release 1.1 is not signed off (`signoff/pending`, "Open" below).
@@ -77,8 +77,8 @@ earlier passes' from `runs/fifth_pass.rst` (35c1fa2), `runs/fourth_pass.rst`
 | `make signoff` time | about four hours, in memory | 3 h 48 min 51 s from a clean checkout of 2710b23, its first hour beside other runs; detailed routing 49 min 23 s on twelve threads, 47.8 GB resident and 1.1 GB swapped out at its peak: the time is met, the memory is not | clean run of 2710b23 |
 | hand-off views | every view read back by its consumer | `make handoff` passes on the restart's database (12 min 37 s), pin tables in `doc/` equal to it | `make handoff` in the clone of 13f36ba |
 | release 1.1 (ECO): function | the patched RTL | bench 12 runs, coverage and mutants pass on the patched copy (mutants: no survivor in the new logic); `equiv` passes on the placed patch (6 of 6) | `signoff run --only lock,design,bench,coverage,mutants` and `--only equiv`, development runs of 4460333 and later |
-| release 1.1: cells added, moved, nets rerouted | goals in `signoff/nilgai_cse_eco.toml`: moved 0, added and rerouted at most 1,200 | 270 cells (17 registers, 1 clock gate, 230 gates, 22 buffers), 289 fillers removed where they went, 143 gates swept; start cells locked in legalization; the nets routed are counted in the record; not judged by sign-off yet | development run, `runs/eco_error_count.rst` |
-| release 1.1: route memory | within the machine | 23.5 GB peak, 23 min 45 s, 0 violations (the patch's nets with every other wire held) | same |
+| release 1.1: cells added, moved, nets rerouted | goals in `signoff/nilgai_cse_eco.toml`: moved 0, added and rerouted at most 1,200 | 270 cells (17 registers, 1 clock gate, 230 gates, 22 buffers), 289 fillers removed where they went, 143 gates swept; start cells locked in legalization; 955 nets routed; not judged by sign-off yet | development run, `runs/eco_error_count.rst` |
+| release 1.1: route memory | within the machine | 24.3 GB peak, 23 min 18 s, 0 violations (955 nets, every other wire held) | same |
 | release 1.1: setup at SS | no negative slack | **not met**: -201.2 ps extracted on the first routed patch; -31.8 ps estimated from placement on the last | same |
 | release 1.1: sign-off | SIGNOFF PASS | **not run** | none |
 | CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 899 s, pass | clean clone of 824f652 (the later commits change docs only; 1,083 s on 7cedbbb) |
