@@ -170,10 +170,24 @@ patch, with wires estimated from placement (SS):
      - the error behind a new buffer and the AND gate, into the shadow
        registers' clock gates
    * - the buffer left out in front of the rectifying gate
-     - run in progress at the end of the session (below)
-     -
+     - -31.8 ps
+     - the same, through the gate alone
 
-Hold on the same estimate: -51.9 ps, not yet looked at.
+That last patch, routed, filled and extracted in the release's first ECO
+threshold round (SS and FF in the flow's session)::
+
+   worst slack max -2.55
+   worst slack min -51.50
+   tns max -4.26
+   5 setup and 8 hold paths with negative slack
+   0 slew and 0 capacitance misses
+   3 threshold swaps written
+
+Setup is within reach of the threshold swaps; hold misses by 51.5 ps on eight
+paths, which were not traced in this session. The ECO's later rounds (threshold
+round 2, the clock rounds in one-corner sessions) and the final report were
+still running when this record was written, and the sign-off run of
+``signoff/nilgai_cse_eco.toml`` was not made.
 
 The make signoff run
 --------------------

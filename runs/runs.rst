@@ -308,6 +308,14 @@ Runs
      - not run
      - not run
      - not reported
+   * - release11 last patch routed (955 nets), filled, extracted (first ECO round)
+     - routed, extracted
+     - -2.55
+     - -0.004
+     - -51.50
+     - none
+     - 0 (router)
+     - not reported
 
 CI
 --
