@@ -183,11 +183,20 @@ threshold round (SS and FF in the flow's session)::
    0 slew and 0 capacitance misses
    3 threshold swaps written
 
-Setup is within reach of the threshold swaps; hold misses by 51.5 ps on eight
-paths, which were not traced in this session. The ECO's later rounds (threshold
-round 2, the clock rounds in one-corner sessions) and the final report were
-still running when this record was written, and the sign-off run of
-``signoff/nilgai_cse_eco.toml`` was not made.
+The release's ECO rounds then ran unchanged on that database. The second
+threshold round read setup +1.19 ps and hold -51.50 ps (0 setup and 8 hold
+paths). The clock rounds in sessions of one mode and one corner kept seven
+clock-cell swaps to SLVT, among them the counter's new gate (``eco_141892``)
+and its leaf buffer (``clock_balance_200``)::
+
+   eco clock: 7 clock swaps written to .../eco_clock_shift_check.txt; setup 673.56 ps, 1 hold endpoints under 1.0 ps
+   func at SS, last swap: setup 1.15 ps, hold shortfall 16.85 -> 11.25 ps, 1 endpoints
+   shift at FF, last swap: setup 673.56 ps, hold shortfall 18.87 -> 17.37 ps, 1 endpoints
+
+So the ECO's own repair leaves one hold endpoint 16.4 ps short at FF in mode
+``shift`` (the shortfall counts a 1 ps margin); it was not traced, and the
+ECO has no hold buffers (only threshold swaps and sizing). The sign-off run of
+``signoff/nilgai_cse_eco.toml`` was not made in this session.
 
 The make signoff run
 --------------------
