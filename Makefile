@@ -252,8 +252,9 @@ RELEASE11_LEFS = $(call HANDOFF_PRINT,TECH_LEF) $(call HANDOFF_PRINT,SC_LEF) $(c
 release11:
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory release11-cones release11-patch release11-place release11-scan release11-route \
-		release11-fill release11-frozen
+		release11-fill
 	$(MAKE) --no-print-directory eco-threshold eco-clock-corners ECO_VARIANT=$(RELEASE11_VARIANT)
+	$(MAKE) --no-print-directory release11-frozen
 	$(MAKE) --no-print-directory release11-final
 
 # the registers whose next state changes, and their cones from the patched netlist (eco/cones.py); the access
@@ -331,7 +332,8 @@ release11-fill:
 	cp $(RESULTS)/6_1_fill.sdc $(RELEASE11_RESULTS)/5_route.sdc
 
 # the [frozen] table from the records must be the committed one (make release11-frozen-update writes it)
-RELEASE11_FROZEN = python3 eco/frozen.py $(RELEASE11_RECORDS) --start $(patsubst $(CURDIR)/%,%,$(SIGNED))/6_final.odb
+RELEASE11_FROZEN = python3 eco/frozen.py $(RELEASE11_RECORDS) --start $(patsubst $(CURDIR)/%,%,$(SIGNED))/6_final.odb \
+	--clock-swaps $(RELEASE11_RESULTS)/eco_clock_shift_check.txt
 .PHONY: release11-frozen release11-frozen-update
 release11-frozen:
 	$(RELEASE11_FROZEN) --out $(RELEASE11_RECORDS)/frozen.toml

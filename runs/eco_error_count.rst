@@ -193,10 +193,28 @@ and its leaf buffer (``clock_balance_200``)::
    func at SS, last swap: setup 1.15 ps, hold shortfall 16.85 -> 11.25 ps, 1 endpoints
    shift at FF, last swap: setup 673.56 ps, hold shortfall 18.87 -> 17.37 ps, 1 endpoints
 
-So the ECO's own repair leaves one hold endpoint 16.4 ps short at FF in mode
-``shift`` (the shortfall counts a 1 ps margin); it was not traced, and the
-ECO has no hold buffers (only threshold swaps and sizing). The sign-off run of
-``signoff/nilgai_cse_eco.toml`` was not made in this session.
+Sign-off's own checks on this database, run one by one (not the whole run):
+
+- ``slack`` (691 s): FAIL, 30 of 36 items. Setup passes at every corner
+  (+1.154 ps at SS). Hold misses on one endpoint at every corner in both
+  modes, -16.4 ps at FF: ``u_regs.select_error_count$_DFFE_PP_/QN`` to
+  ``u_regs.error_count[13]$_SDFFCE_PP0P_/SI``. This is the scan link into the
+  counter's run (finding E2): it launches from a flop behind an existing gate
+  and captures behind the counter's own, later gate. The next step is to
+  enter the run from a flop whose clock arrives as late, or to give that link
+  a hold buffer.
+- ``placement``: PASS, 4 of 4.
+- ``frozen``: FAIL, 5 of 7. The clock round's seven threshold swaps of tree
+  cells (the new gate, ``clock_balance_200`` and five tree buffers above it)
+  were not listed, and the 289 removed fillers were listed but are not
+  changes that the check counts. ``eco/frozen.py`` now lists the clock
+  round's swaps and no fillers, and ``make release11`` writes the table after
+  the ECO rounds; the rerun of ``frozen`` on that table had not ended when
+  this record was written.
+- ``goals``: the ECO's own goals were not judged apart; the run stopped on the
+  locked bench goals, whose figures only the bench gives.
+
+The whole sign-off run of ``signoff/nilgai_cse_eco.toml`` was not made.
 
 The make signoff run
 --------------------

@@ -22,8 +22,9 @@ restore error counter `ERROR_COUNT` as an ECO on that database
 (`make release11`, `eco/`): its patch is proved equal to the patched RTL
 (sign-off `equiv` on the placed patch) and routes in 24.3 GB, but its setup is
 not closed: -201 ps at SS on the first routed patch; on the last one, routed
-and extracted, the ECO's threshold and clock rounds brought setup to +1.15 ps
-at SS and left one hold endpoint 16.4 ps short at FF in mode `shift`. Its sign-off run was not made in this
+and extracted, sign-off's `slack` check passes setup at every corner
+(+1.15 ps at SS) and fails hold on one endpoint, the new scan link into the
+counter, by 16.4 ps at FF. Its sign-off run was not made in this
 session, so release 1.1 is not signed off (`signoff/pending`, "Open" below).
 
 `make signoff` needs swap on a machine of this size: the detailed route of the
@@ -81,7 +82,7 @@ earlier passes' from `runs/fifth_pass.rst` (35c1fa2), `runs/fourth_pass.rst`
 | release 1.1: cells added, moved, nets rerouted | goals in `signoff/nilgai_cse_eco.toml`: moved 0, added and rerouted at most 1,200 | 270 cells (17 registers, 1 clock gate, 230 gates, 22 buffers), 289 fillers removed where they went, 143 gates swept; start cells locked in legalization; 955 nets routed; not judged by sign-off yet | development run, `runs/eco_error_count.rst` |
 | release 1.1: route memory | within the machine | 24.3 GB peak, 23 min 18 s, 0 violations (955 nets, every other wire held) | same |
 | release 1.1: setup at SS | no negative slack | +1.15 ps after the ECO rounds in the flow's sessions (-2.55 ps before, -201.2 ps on the first patch); not judged by sign-off | same |
-| release 1.1: hold | no negative slack | **not met**: one endpoint 16.4 ps short at FF in mode `shift` after the clock rounds (8 paths, -51.5 ps, before) | same |
+| release 1.1: hold | no negative slack | **not met**: sign-off `slack` -16.4 ps at FF, one endpoint (`select_error_count` QN to `error_count[13]` SI, the scan link into the counter's run) | `signoff run --only slack` on the development database |
 | release 1.1: sign-off | SIGNOFF PASS | **not run** | none |
 | CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,978 s, pass (function checks of release 1.0 and of the release 1.1 copy) | clean clone of 28a7be6 (later commits change the ECO's layout steps, records and docs); 899 s on 824f652 before the release 1.1 checks |
 
@@ -235,8 +236,12 @@ unit's share of the cells. `VARIANT=NAME` picks the flow variant in
 - Release 1.1 is not signed off. On the last patch, routed and extracted,
   the ECO's rounds bring setup to +1.15 ps at SS (the access error passes one
   new AND gate behind its release logic, on the register block's clock-gate
-  enables) and leave one hold endpoint 16.4 ps short at FF in mode `shift`,
-  not traced; the ECO has no hold buffers. The whole sign-off run of
+  enables); sign-off's `slack` fails hold by 16.4 ps at FF on the scan link
+  into the counter's run, which launches behind an existing gate and
+  captures behind the counter's later one (finding E2); the ECO has no hold
+  buffers. Sign-off's `frozen` failed on the clock round's unlisted tree
+  swaps and on listed fillers; the table is regenerated without the fillers
+  and with the swaps, not yet rerun to its end. The whole sign-off run of
   `signoff/nilgai_cse_eco.toml`, the project's scripts on its database and
   `make handoff` on it are the next runs; `make signoff` has not yet run the
   release 1.1 part to its end.
