@@ -209,8 +209,7 @@ Sign-off's own checks on this database, run one by one (not the whole run):
   were not listed, and the 289 removed fillers were listed but are not
   changes that the check counts. ``eco/frozen.py`` now lists the clock
   round's swaps and no fillers, and ``make release11`` writes the table after
-  the ECO rounds; the rerun of ``frozen`` on that table had not ended when
-  this record was written.
+  the ECO rounds; on that table ``frozen`` passes, 7 of 7 items (277 s).
 - ``goals``: the ECO's own goals were not judged apart; the run stopped on the
   locked bench goals, whose figures only the bench gives.
 

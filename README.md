@@ -240,8 +240,8 @@ unit's share of the cells. `VARIANT=NAME` picks the flow variant in
   into the counter's run, which launches behind an existing gate and
   captures behind the counter's later one (finding E2); the ECO has no hold
   buffers. Sign-off's `frozen` failed on the clock round's unlisted tree
-  swaps and on listed fillers; the table is regenerated without the fillers
-  and with the swaps, not yet rerun to its end. The whole sign-off run of
+  swaps and on listed fillers; regenerated without the fillers and with the
+  swaps, the table passes `frozen` (7 of 7). The whole sign-off run of
   `signoff/nilgai_cse_eco.toml`, the project's scripts on its database and
   `make handoff` on it are the next runs; `make signoff` has not yet run the
   release 1.1 part to its end.
