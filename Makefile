@@ -288,11 +288,22 @@ release11-place:
 		> $(RELEASE11_RECORDS)/place.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/place.log; exit 1; }
 	grep '^place:' $(RELEASE11_RECORDS)/place.log | grep -v 'from its target$$'
 
+# Hold of the new scan links before routing, on the placement's wire estimate (eco/scan_hold.tcl). The estimate read
+# the link that failed sign-off at -16.4 ps as -31.0 ps, and two links that pass sign-off as -6.1 and -0.2 ps (run
+# record Release 1.1, hold of the scan link), so the screen stops at -10 ps and sign-off judges the rest.
+RELEASE11_SCAN_HOLD_MARGIN = -10
 release11-scan:
 	env ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_2_place.odb ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/eco_3_scan.odb \
 		ECO_SCAN_NETS=$(RELEASE11_RECORDS)/scan_nets.txt $(RELEASE11_OPENROAD) eco/stitch.tcl \
 		> $(RELEASE11_RECORDS)/scan.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/scan.log; exit 1; }
 	grep '^Scan' $(RELEASE11_RECORDS)/scan.log
+	$(MAKE) --no-print-directory ungated-liberty
+	env ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_3_scan.odb ECO_SCAN_NETS=$(RELEASE11_RECORDS)/scan_nets.txt \
+		LIB_FILES='$(call ECO_LIBS,$(FAST_LIBS))' SDC_FILE=$(CURDIR)/flow/constraints/nilgai_cse.sdc \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO_HOLD_MARGIN=$(RELEASE11_SCAN_HOLD_MARGIN) \
+		$(RELEASE11_OPENROAD) eco/scan_hold.tcl > $(RELEASE11_RECORDS)/scan_hold.log 2>&1 \
+		|| { grep '^scan_hold' $(RELEASE11_RECORDS)/scan_hold.log; tail -3 $(RELEASE11_RECORDS)/scan_hold.log; exit 1; }
+	grep '^scan_hold' $(RELEASE11_RECORDS)/scan_hold.log
 
 # Up to three rounds, each from the scan database: eco/route_hold.tcl writes a DEF with every other wire held as
 # special wiring, eco/route_scratch.tcl routes it, and held nets found in the router's remaining violations are routed

@@ -342,8 +342,9 @@ The plan for the error counter of release 1.1 (specification, section
        enabled bank without a gate.
      - high
      - The counter has its own clock gate, enabled by a counted transfer, the
-       clear or the core reset, and fed from the nearest leaf of the ungated
-       tree (``eco/place.tcl``). It is the only cell added to the tree.
+       clear or the core reset, and fed from the ungated tree above the
+       nearest leaf's own buffers (``eco/place.tcl``). It is the only cell
+       added to the tree.
      - sign-off ``gatesim`` on the release 1.1 netlist from random starts:
        ``registers`` reads ``ERROR_COUNT`` first after the core reset with
        ``l2_rr`` idle, and clears it with ``l2_rr`` idle; ``[frozen]`` clock

@@ -1008,8 +1008,10 @@ then runs these steps, each on the database of the step before:
        nothing
    * - ``release11-place``
      - ``eco/place.tcl`` gives each new cell a target at the mean of the
-       cells on its nets, connects the clock gate to the nearest leaf of the
-       ungated tree and the scan enables to the nearest existing ones, moves
+       cells on its nets, connects the clock gate to the ungated tree above
+       the nearest leaf's own buffers, whose delay the gate's stands in for
+       (on the leaf itself the counter was clocked 33 ps late at FF), and the
+       scan enables to the nearest existing ones, moves
        new loads of a register to the nearest buffered copy of its output,
        puts a new buffer in front of the new loads where several share a
        release net, sizes the new cells up for setup on estimated wires (start
@@ -1020,13 +1022,19 @@ then runs these steps, each on the database of the step before:
    * - ``release11-scan``
      - ``eco/scan.tcl`` stitches the new flops into the chain that passes
        them and moves flops between neighbouring chains until the core-clock
-       chains are within one flop again
+       chains are within one flop again; ``eco/scan_hold.tcl`` then times
+       every new scan link for hold in shift mode at FF on the placement's
+       wire estimate, and stops the step below -10 ps (the estimate read the
+       link that missed sign-off by 16.4 ps as -31.0 ps)
    * - ``release11-route``
-     - ``eco/route.tcl`` routes the nets whose pins changed and the nets with
-       a wire on M1 or M2 over a new cell, with every other wire held as fixed
-       special wiring, and then puts the held wires back. A held net that
-       appears in a violation left by the router is routed with the patch in
-       the next round, from the same start (three rounds at most).
+     - ``eco/route_hold.tcl`` writes a DEF in which every wire but those of
+       the nets whose pins changed and of the nets with a wire on M1 or M2
+       over a new cell is held as fixed special wiring;
+       ``eco/route_scratch.tcl`` routes that DEF in a session of its own, and
+       ``eco/route_splice.tcl`` copies the new wires into the database. A
+       held net that appears in a violation left by the router is routed with
+       the patch in the next round, from the same start (three rounds at
+       most).
    * - ``release11-fill``
      - ``eco/fill.tcl`` fills the gaps beside the new cells
    * - ``eco-threshold``, ``eco-clock-corners``

@@ -1,8 +1,8 @@
 # Places the patch's cells in free sites near their fan-in. Fillers are taken out only around each cell's target,
 # every start cell is locked while the new cells are legalized, and each removed filler that the new cells leave
 # clear goes back under its own name, so that only the fillers under a new cell are removed. The counter's clock
-# gate joins the nearest leaf net of the ungated tree, and the scan enable pins join the nearest existing ones.
-# The gaps left beside the new cells are filled after routing (eco/fill.tcl).
+# gate joins the ungated tree above its nearest leaf's buffers, and the scan enable pins join the nearest existing
+# ones. The gaps left beside the new cells are filled after routing (eco/fill.tcl).
 read_db $::env(ECO_INPUT_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -141,12 +141,38 @@ foreach gate $gates {
   if {$leaf eq ""} {
     error "place: no leaf of the ungated tree found"
   }
-  [$gate findITerm CLK] connect $leaf
+  # The gate takes the branching net above the leaf's own buffers, whose delay its own stands in for: hung on the
+  # leaf itself, the counter was clocked 33 ps after the leaf's registers at the fast corner, and the scan link into
+  # it missed hold in shift mode by 16.4 ps (finding E2).
+  set source $leaf
+  set skipped {}
+  while 1 {
+    set driver ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set above [[$driver findITerm A] getNet]
+    set above_driver ""
+    foreach iterm [$above getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set above_driver [$iterm getInst]
+      }
+    }
+    if {$above_driver eq "" || ![string match BUF* [[$above_driver getMaster] getName]]} {
+      error "place: the leaf buffer [$driver getName] is not driven by a tree buffer"
+    }
+    lappend skipped [$driver getName]
+    set source $above
+    if {[llength [$above getITerms]] != 2} break
+  }
+  [$gate findITerm CLK] connect $source
   set enable [cse_nearest_pin_net $x $y ICG* SE]
   [$gate findITerm SE] connect $enable
-  lappend place_nets [$leaf getName] [$enable getName]
-  puts "place: clock gate [$gate getName] on leaf [$leaf getName], [format %.1f [expr {$distance / double($dbu)}]] um\
-    from its driver; SE on [$enable getName]"
+  lappend place_nets [$source getName] [$enable getName]
+  puts "place: clock gate [$gate getName] on net [$source getName] above leaf [$leaf getName] (its buffers\
+    [join $skipped {, }]), leaf driver [format %.1f [expr {$distance / double($dbu)}]] um away; SE on [$enable getName]"
 }
 foreach inst $new_insts {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
