@@ -349,9 +349,9 @@ The plan for the error counter of release 1.1 (specification, section
        ``registers`` reads ``ERROR_COUNT`` first after the core reset with
        ``l2_rr`` idle, and clears it with ``l2_rr`` idle; ``[frozen]`` clock
        tree with the gate and the new registers as its listed exceptions.
-       Not run yet: release 1.1 has had no sign-off run
-       (``runs/eco_error_count.rst``); the RTL bench of the patched copy
-       passes these runs.
+       Both pass in the first whole sign-off run of release 1.1 (gatesim 24
+       of 24, frozen 7 of 7), which failed on other checks
+       (``runs/eco_error_count.rst``).
    * - E2
      - The chains are stitched by location and hold L or L+1 flops. Putting
        the new flops into the chain that passes them makes it 16 longer, and
@@ -364,8 +364,10 @@ The plan for the error counter of release 1.1 (specification, section
        within one flop again (``eco/scan.tcl``).
      - ``scripts/scan_shift.sh`` on the release 1.1 database: passes on the
        placed and stitched patch, 4 x 1,398 and 11 x 1,397 core-clock flops
-       and 143 on ``hclk``; the longest new scan connection, 7.45 um, in
-       ``runs/eco_error_count.rst``
+       and 143 on ``hclk``; the longest new scan connection, 7.45 um.
+       ``eco/scan_hold.tcl`` times the new links for hold before routing,
+       and sign-off ``slack`` passes in shift mode once the counter's gate
+       left its leaf (``runs/eco_error_count.rst``)
    * - E3
      - The final database is filled, and fillers are start cells, so an ECO
        that keeps every start cell in place finds no free site for the new
@@ -377,7 +379,7 @@ The plan for the error counter of release 1.1 (specification, section
        a new cell stay removed, and the gaps are filled again
        (``eco/place.tcl``, ``eco/fill.tcl``).
      - ``[frozen]`` placement with the removed fillers as listed exceptions;
-       sign-off ``placement`` and ``drc`` on the release 1.1 database. Not
-       run yet (no sign-off run of release 1.1); the legalizer placed every
-       new cell with the start cells locked, and ``check_placement`` passes
-       after the fill (``eco/fill.tcl``).
+       sign-off ``placement`` and ``drc`` on the release 1.1 database.
+       ``frozen`` and ``placement`` pass; ``drc`` fails on spacing markers
+       between new and held wires, a fault of the routing step, not of the
+       placement (``runs/eco_error_count.rst``).

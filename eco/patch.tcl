@@ -55,6 +55,7 @@ set reconnected {}
 set registers {}
 set gates {}
 set moves {}
+set loaded_nets {}
 set shared_clocks {}
 set patch [open $::env(ECO_PATCH)]
 while {[gets $patch line] >= 0} {
@@ -91,6 +92,8 @@ while {[gets $patch line] >= 0} {
           if {$net eq "NULL"} {
             error "patch: no net $ref_name"
           }
+          # a release net that gains a pin is routed again: left out, 19 of them stayed open on the new pins
+          lappend loaded_nets $ref_name
         }
         new {
           if {![dict exists $new_nets $ref_name]} {
@@ -210,6 +213,11 @@ close $out
 
 dict for {name net} $new_nets {
   dict set changed_nets $name 1
+}
+foreach name $loaded_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set changed_nets $name 1
+  }
 }
 set out [open $records/patch_nets.txt w]
 puts $out [join [lsort [dict keys $changed_nets]] "\n"]

@@ -168,6 +168,13 @@ foreach gate $gates {
     if {[llength [$above getITerms]] != 2} break
   }
   [$gate findITerm CLK] connect $source
+  # the release's gates are all ICGx2: an ICGx1 on the counter's 16 registers gave them 86.3 ps of clock-pin slew
+  # at TT against the limit of 60
+  set master [$gate getMaster]
+  if {[regsub {^ICGx1_} [$master getName] ICGx2_ stronger]} {
+    $gate swapMaster [$db findMaster $stronger]
+    puts "place: clock gate [$gate getName] takes $stronger"
+  }
   set enable [cse_nearest_pin_net $x $y ICG* SE]
   [$gate findITerm SE] connect $enable
   lappend place_nets [$source getName] [$enable getName]

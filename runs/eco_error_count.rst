@@ -213,7 +213,116 @@ Sign-off's own checks on this database, run one by one (not the whole run):
 - ``goals``: the ECO's own goals were not judged apart; the run stopped on the
   locked bench goals, whose figures only the bench gives.
 
-The whole sign-off run of ``signoff/nilgai_cse_eco.toml`` was not made.
+Hold of the scan link into the counter
+--------------------------------------
+
+The counter's gate sat on the leaf net ``clock_balance_200_net``, so its
+delay came on top of the leaf's: the counter was clocked at 269 ps at FF,
+against 233 ps for the leaf's own registers and 203 ps for
+``select_error_count`` behind an existing gate. ``eco/place.tcl`` now walks up
+from the nearest ungated leaf through its single-fanout buffers
+(``clock_balance_200``, ``clkbuf_leaf_56_clk_regs``) and hangs the gate on the
+branching net above them (``clknet_4_6__leaf_clk_regs``), so the gate's delay
+stands in for theirs. The counter's setup paths had 206 ps to spare at SS, so
+the earlier capture costs nothing there.
+
+``eco/scan_hold.tcl`` now times every new scan link for hold in shift mode at
+FF on the placement's wire estimate, as part of ``release11-scan``. On the
+placement with the gate on the leaf it failed, and with the gate moved it
+passes::
+
+   gate on the leaf:   u_regs.error_count\[13\]$_SDFFCE_PP0P_/SI hold slack -31.0 ps   (FAIL)
+   gate moved:         u_regs.error_count\[13\]$_SDFFCE_PP0P_/SI hold slack 4.6 ps
+                       258 new scan links, worst hold slack -6.1 ps at
+                       u_aes_sched.g_unit\[0\].u_round/window_1\[194\]$_DFFE_PP_/SI
+
+The estimate is pessimistic: sign-off read the first link at -16.4 ps, and
+the two release links at -6.1 and -0.2 ps pass at sign-off, so the step
+stops only below -10 ps. A second run of ``eco/cones.py`` on the same
+netlists wrote the same patch, byte for byte (34 s).
+
+First whole sign-off run of release 1.1
+---------------------------------------
+
+``make signoff-run-eco`` on the routed database with the moved gate (the
+ECO rounds then gave +0.66 ps of setup in the flow's SS session and one clock
+swap, ``clock_gate_split_2785``) took 1 h 9 min 18 s::
+
+   SIGNOFF FAIL nilgai_cse_eco (not signed off): 24 passed; failed: routing, drc, lvs, parasitics, clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``slack``
+     - PASS, 36 of 36: setup +0.665 ps at SS, hold +1.671 ps (the scan link
+       into the counter passes)
+   * - ``frozen``, ``placement``, ``equiv``, ``goals``, ``gatesim``, ``rtl``,
+       ``crossings``, ``mutants``, ``power``, ``ir``
+     - PASS (goals 8 of 8, gatesim 24 of 24, power 89.81 mW)
+   * - ``lvs``, ``parasitics``, ``routing`` (opens)
+     - FAIL: 19 nets open, each a release net with one new load, such as
+       ``_014168_`` (``eco_133515/D`` does not reach ``_077718_/A``)
+   * - ``clocks``
+     - FAIL: clock-pin slew 86.3 ps at TT (limit 60) on the counter's 16
+       registers, behind the new ICGx1
+   * - ``routing`` (rules)
+     - FAIL: 283 markers, 276 of them between a routed net and a held one:
+       corner spacing on M2 and M3 (215), end-of-line keep-out and spacing on
+       M4 and M5 (65), metal spacing (3)
+   * - ``drc``
+     - FAIL: M2.S.6 12, M3.S.6 54, M4.S.2 10, M5.S.2 6 in 128 of 637 windows
+
+The opens came from ``eco/patch.tcl``: a release net that gained a pin was not
+listed for routing unless a tap buffer or a moved load named it.
+``patch.tcl`` now lists every such net (742 nets of the patch routed against
+721, 974 in all against 955). The slew came from the gate's size: every
+gate of the release is an ICGx2 with at most 12 registers, and
+``place.tcl`` now swaps the new gate to ICGx2.
+
+On the database made after both fixes (974 nets routed, 17 min 6 s, 24.4 GB;
+the threshold round took setup from -5.22 to +2.53 ps with four swaps, and the
+clock rounds kept one), ``signoff run --only`` on twelve cores gave::
+
+   PASS  lvs          7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   FAIL  routing      5 of 16 items passed
+   PASS  goals        8 of 8 items passed
+   SIGNOFF FAIL nilgai_cse_eco (not signed off): 11 passed; failed: routing
+
+with lock, design, bench, placement, equiv and frozen passing too. Setup is
++2.53 ps at SS and hold +2.01 ps at FF in both modes. ``routing`` counts 280
+markers, of the same kinds as before (corner spacing 223, end-of-line 55,
+metal spacing 2).
+
+The project's scripts on that database (``make project-checks-eco``) all
+pass: ``SCAN PASS 16 chains``, the clock report at both corners,
+``XCHECK PASS`` on the patched RTL, utilization 50.5% against the start's
+50.5%, SLVT 1.3%, the floorplan and the MAC region's congestion.
+
+The rule markers are the routing method's own fault. The router holds the
+other nets' wires as special wiring, and its checker does not apply corner
+spacing and the LEF58 end-of-line rules between a routed wire and special
+wiring, so it reported 0 violations on a layout that breaks them. This is
+open.
+
+A probe on the flow's gcd example (ASAP7, 441 nets, 43 nets' wires removed,
+four threads) showed the same fault and a way out. With the other nets held
+as special wiring the router and its own checker (``drt::check_drc``) in that
+session reported nothing, and the merged layout, checked as regular wiring,
+had two new corner-spacing markers on M2 between a routed net and a held one.
+With the held nets written as regular nets whose wiring is ``+ FIXED``, and
+route guides for the changed nets only, the router left every held wire as it
+was and the merged layout had no new marker (33.2 s, 986 MB); held nets far
+from the guides can be left out of the DEF with the same result. Routing the
+full database with guides for the changed nets only rerouted 204 held nets,
+and marking held nets ``dont_touch`` changed nothing. The probe could not show
+how the router's memory scales with 120,000 fixed nets, so the next step is
+that holding, written by ``eco/route_hold.tcl`` for the nets near the patch,
+on this design.
 
 The make signoff run
 --------------------

@@ -316,6 +316,22 @@ Runs
      - none
      - 0 (router)
      - not reported
+   * - release11 gate above its leaf (9321e3d), 955 nets routed, ECO rounds, whole sign-off run
+     - SIGNOFF FAIL, 24 checks pass (routing, drc, lvs, parasitics, clocks fail)
+     - +0.67 (sign-off, SS)
+     - 0
+     - +1.67 (sign-off, FF)
+     - none
+     - 283 routing markers, 82 deck markers in 128 windows, 19 open nets
+     - 18,175.8 um2 of cells
+   * - release11 after the fixes (open nets listed, ICGx2 gate), 974 nets routed, ECO rounds, sign-off checks one by one
+     - routed; routing fails, lvs, parasitics, clocks, slack, frozen, goals pass
+     - +2.53 (sign-off, SS)
+     - 0
+     - +2.01 (sign-off, FF)
+     - none
+     - 280 routing markers, 0 open nets
+     - not reported
 
 CI
 --

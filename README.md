@@ -19,13 +19,21 @@ every project script passed; the run took 5 h 28 min 29 s and ended with status
 2 because its release 1.1 part was stopped (`runs/eco_error_count.rst`, "The
 make signoff run"). Release 1.1 adds the
 restore error counter `ERROR_COUNT` as an ECO on that database
-(`make release11`, `eco/`): its patch is proved equal to the patched RTL
-(sign-off `equiv` on the placed patch) and routes in 24.3 GB, but its setup is
-not closed: -201 ps at SS on the first routed patch; on the last one, routed
-and extracted, sign-off's `slack` check passes setup at every corner
-(+1.15 ps at SS) and fails hold on one endpoint, the new scan link into the
-counter, by 16.4 ps at FF. Its sign-off run was not made in this
-session, so release 1.1 is not signed off (`signoff/pending`, "Open" below).
+(`make release11`, `eco/`). It is not signed off. The first whole sign-off run
+of its database (`signoff/nilgai_cse_eco.toml`, commit 9321e3d) gave SIGNOFF
+FAIL with 24 checks passing, among them `slack` (setup +0.67 ps at SS, hold
++1.67 ps at FF), `frozen`, `equiv`, `gatesim` and `goals`. Of its failures,
+19 open nets and the counter's clock-pin slew are fixed: on the database made
+after the fixes, `signoff run --only` passes `lvs`, `parasitics`, `clocks`,
+`slack` (setup +2.53 ps at SS, hold +2.01 ps at FF), `equiv`, `frozen` and
+`goals`, and every project script passes on it (`make project-checks-eco`). The spacing markers between the
+patch's new wires and the held wires of release 1.0 (280 in `routing` after
+the fixes, 82 in `drc` before them) remain: the router holds those wires as special wiring and does not
+check these rules against it (`runs/eco_error_count.rst`, "First whole
+sign-off run of release 1.1"). A `make signoff` of both releases takes about
+7 h 15 min by its parts (3 h to the routed release 1.0, 52 min of its ECO,
+1 h 45 min of release 1.1, 1 h 10 min of its sign-off), which no run has yet
+completed.
 
 `make signoff` needs swap on a machine of this size: the detailed route of the
 whole design peaks at 46.5 to 47.8 GB in the router's own count, against 47 GB
@@ -78,12 +86,12 @@ earlier passes' from `runs/fifth_pass.rst` (35c1fa2), `runs/fourth_pass.rst`
 | clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | same (`clock-report`) |
 | `make signoff` time | about four hours, in memory | 3 h 48 min 51 s from a clean checkout of 2710b23, its first hour beside other runs; detailed routing 49 min 23 s on twelve threads, 47.8 GB resident and 1.1 GB swapped out at its peak: the time is met, the memory is not | clean run of 2710b23 |
 | hand-off views | every view read back by its consumer | `make handoff` passes on the restart's database (12 min 37 s), pin tables in `doc/` equal to it | `make handoff` in the clone of 13f36ba |
-| release 1.1 (ECO): function | the patched RTL | bench 12 runs, coverage and mutants pass on the patched copy (mutants: no survivor in the new logic); `equiv` passes on the placed patch (6 of 6) | `signoff run --only lock,design,bench,coverage,mutants` and `--only equiv`, development runs of 4460333 and later |
-| release 1.1: cells added, moved, nets rerouted | goals in `signoff/nilgai_cse_eco.toml`: moved 0, added and rerouted at most 1,200 | 270 cells (17 registers, 1 clock gate, 230 gates, 22 buffers), 289 fillers removed where they went, 143 gates swept; start cells locked in legalization; 955 nets routed; not judged by sign-off yet | development run, `runs/eco_error_count.rst` |
-| release 1.1: route memory | within the machine | 24.3 GB peak, 23 min 18 s, 0 violations (955 nets, every other wire held) | same |
-| release 1.1: setup at SS | no negative slack | +1.15 ps after the ECO rounds in the flow's sessions (-2.55 ps before, -201.2 ps on the first patch); not judged by sign-off | same |
-| release 1.1: hold | no negative slack | **not met**: sign-off `slack` -16.4 ps at FF, one endpoint (`select_error_count` QN to `error_count[13]` SI, the scan link into the counter's run) | `signoff run --only slack` on the development database |
-| release 1.1: sign-off | SIGNOFF PASS | **not run** | none |
+| release 1.1 (ECO): function | the patched RTL | bench 12 runs, coverage and mutants pass on the patched copy (mutants: no survivor in the new logic); sign-off `equiv` (6 of 6) and `gatesim` (24 of 24) pass on the ECO | first whole sign-off run of release 1.1 (9321e3d); `equiv` again after the fixes |
+| release 1.1: cells added, moved, nets rerouted | goals in `signoff/nilgai_cse_eco.toml`: moved 0, added and rerouted at most 1,200 | sign-off `goals` 8 of 8 and `frozen` 7 of 7 pass: 270 cells (17 registers, 1 clock gate, 230 gates, 22 buffers), 289 fillers removed where they went, 143 gates swept, start cells locked in legalization; 974 nets routed after the fixes | first whole sign-off run; `frozen` after the fixes |
+| release 1.1: route memory | within the machine | 24.4 GB peak, 17 min 6 s, 0 violations in the router's count (974 nets, every other wire held as special wiring) | development run after the fixes |
+| release 1.1: setup at SS | no negative slack | +2.53 ps (sign-off `slack`, 36 of 36) | `signoff run --only` after the fixes |
+| release 1.1: hold | no negative slack | +2.01 ps at FF in both modes; the scan link into the counter, -16.4 ps with the counter's gate on its leaf, passes with the gate above the leaf's buffers | same |
+| release 1.1: sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 24 checks pass; `lvs`, `parasitics` (19 opens) and `clocks` (86.3 ps clock-pin slew at TT) fixed since; `routing` (283 markers) and `drc` (82 markers) open, spacing between new and held wires | first whole sign-off run of release 1.1 (9321e3d) |
 | CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,978 s, pass (function checks of release 1.0 and of the release 1.1 copy) | clean clone of 28a7be6 (later commits change the ECO's layout steps, records and docs); 899 s on 824f652 before the release 1.1 checks |
 
 Synthesis at the planned two round units gave 108,574 cells, so
@@ -233,24 +241,21 @@ unit's share of the cells. `VARIANT=NAME` picks the flow variant in
 
 ## Open
 
-- Release 1.1 is not signed off. On the last patch, routed and extracted,
-  the ECO's rounds bring setup to +1.15 ps at SS (the access error passes one
-  new AND gate behind its release logic, on the register block's clock-gate
-  enables); sign-off's `slack` fails hold by 16.4 ps at FF on the scan link
-  into the counter's run, which launches behind an existing gate and
-  captures behind the counter's later one (finding E2); the ECO has no hold
-  buffers. Sign-off's `frozen` failed on the clock round's unlisted tree
-  swaps and on listed fillers; regenerated without the fillers and with the
-  swaps, the table passes `frozen` (7 of 7). The whole sign-off run of
-  `signoff/nilgai_cse_eco.toml`, the project's scripts on its database and
-  `make handoff` on it are the next runs; `make signoff` has not yet run the
-  release 1.1 part to its end.
-- The cone step's choice among equal nets of the database followed Python's
-  set order in the `make signoff` run, which chose the other of two equal nets
-  than a development run, moved one cell and changed the removed fillers. The
-  choice now follows sorted names, and `make release11` stops when the records
-  no longer give the committed `[frozen]` table; a second run of the same
-  commit has not been made to show that it repeats.
+- Release 1.1 is not signed off. Its routing step holds the wires of release
+  1.0 as special wiring, against which the router checks neither corner
+  spacing nor the LEF58 end-of-line rules, so its 0 violations hide 283
+  markers that sign-off's `routing` finds (82 in `drc`), nearly all between a
+  routed net and a held one. A probe on the flow's gcd example held the
+  other nets as regular wiring marked `+ FIXED`, with route guides for the
+  changed nets only, and the router then kept every held wire and left no new
+  marker; that holding on this design, with its memory, is the next run
+  (`runs/eco_error_count.rst`).
+- `make signoff` has not run release 1.1 to its end. By its parts it takes
+  about 7 h 15 min, of which release 1.1 and its sign-off are about 3 h after
+  release 1.0's ECO.
+- `eco/scan_hold.tcl` screens the new scan links on the placement's wire
+  estimate, which read the failing link 14.6 ps worse than sign-off; it stops
+  only below -10 ps, and sign-off's `slack` is the judge.
 
 - Setup and hold margins are thin: +0.59 ps of setup at SS, on a path from a
   staging register through three fan-out buffers (34, 45 and 42 loads) into
@@ -291,7 +296,8 @@ unit's share of the cells. `VARIANT=NAME` picks the flow variant in
   `make unit` run outside CI.
 
 `signoff/pending` lists release 1.1 as not signed off (a row of the project's
-own, `release11`); nothing of release 1.0 is pending.
+own, `release11`, with the routing and drc markers); nothing of release 1.0 is
+pending.
 
 ## Layout of the repository
 
