@@ -83,10 +83,13 @@ check passed on the patched RTL (``XCHECK PASS``).
 
 .. image:: eco_error_count_region.png
 
-The west 200 um of the strip on the placed patch (``scripts/layout_picture.py
---window 0 40 200 120.42 --highlight '^eco_' error_count``): new cells in red, east
-of the node SRAMs beside the register block and the north port's return
-registers, a few near the fabric crossing at the west edge.
+The west 200 um of the strip on the routed and filled database after the
+fixes of commit 4c5f05c (``scripts/layout_picture.py
+build/flow/results/asap7/nilgai_cse/error_count/6_final.def ... --window 0 40
+200 120.42 --highlight '^eco_'``): new cells in red, east of the node SRAMs
+beside the register block and the north port's return registers, a few near
+the fabric crossing at the west edge. The routing markers lie among them
+(x 130 to 170 um, y 80 to 110 um).
 
 Routing the patch
 -----------------
@@ -281,7 +284,7 @@ listed for routing unless a tap buffer or a moved load named it.
 gate of the release is an ICGx2 with at most 12 registers, and
 ``place.tcl`` now swaps the new gate to ICGx2.
 
-On the database made after both fixes (974 nets routed, 17 min 6 s, 24.4 GB;
+On the database made after both fixes (commit 4c5f05c, 974 nets routed, 17 min 6 s, 24.4 GB;
 the threshold round took setup from -5.22 to +2.53 ps with four swaps, and the
 clock rounds kept one), ``signoff run --only`` on twelve cores gave::
 
@@ -294,7 +297,11 @@ clock rounds kept one), ``signoff run --only`` on twelve cores gave::
    SIGNOFF FAIL nilgai_cse_eco (not signed off): 11 passed; failed: routing
 
 with lock, design, bench, placement, equiv and frozen passing too. Setup is
-+2.53 ps at SS and hold +2.01 ps at FF in both modes. ``routing`` counts 280
++2.53 ps at SS and hold +2.01 ps at FF in both modes. The worst setup paths
+are release paths in the node cache, not the patch's::
+
+   0.002534  u_node_cache.root_bump[55]$_DFFE_PP_/D  from u_node_cache.evict_tag[18]$_DFF_P_/QN
+   0.003122  u_node_cache.rs_ctr_value[55]$_SDFFCE_PN0P_/D  from u_node_cache.word_q[34]$_DFFE_PP_/QN ``routing`` counts 280
 markers, of the same kinds as before (corner spacing 223, end-of-line 55,
 metal spacing 2).
 
@@ -302,6 +309,10 @@ The project's scripts on that database (``make project-checks-eco``) all
 pass: ``SCAN PASS 16 chains``, the clock report at both corners,
 ``XCHECK PASS`` on the patched RTL, utilization 50.5% against the start's
 50.5%, SLVT 1.3%, the floorplan and the MAC region's congestion.
+
+``make handoff HANDOFF_VARIANT=error_count`` on the same database wrote every
+view and read each back (16 min 47 s, 2.3 GB at most, one corner a session),
+and its pin tables equal those of the interface manual.
 
 The rule markers are the routing method's own fault. The router holds the
 other nets' wires as special wiring, and its checker does not apply corner

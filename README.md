@@ -24,9 +24,10 @@ of its database (`signoff/nilgai_cse_eco.toml`, commit 9321e3d) gave SIGNOFF
 FAIL with 24 checks passing, among them `slack` (setup +0.67 ps at SS, hold
 +1.67 ps at FF), `frozen`, `equiv`, `gatesim` and `goals`. Of its failures,
 19 open nets and the counter's clock-pin slew are fixed: on the database made
-after the fixes, `signoff run --only` passes `lvs`, `parasitics`, `clocks`,
+after the fixes (commit 4c5f05c), `signoff run --only` passes `lvs`, `parasitics`, `clocks`,
 `slack` (setup +2.53 ps at SS, hold +2.01 ps at FF), `equiv`, `frozen` and
-`goals`, and every project script passes on it (`make project-checks-eco`). The spacing markers between the
+`goals`, every project script passes on it (`make project-checks-eco`), and
+`make handoff HANDOFF_VARIANT=error_count` writes and reads back its views. The spacing markers between the
 patch's new wires and the held wires of release 1.0 (280 in `routing` after
 the fixes, 82 in `drc` before them) remain: the router holds those wires as special wiring and does not
 check these rules against it (`runs/eco_error_count.rst`, "First whole
