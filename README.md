@@ -17,24 +17,26 @@ again and gave **SIGNOFF PASS**, 27 checks, with figures equal to
 `runs/signoff.csv` (setup +0.59 ps at SS, hold +2.02 ps at FF, 89.81 mW), and
 every project script passed; the run took 5 h 28 min 29 s and ended with status
 2 because its release 1.1 part was stopped (`runs/eco_error_count.rst`, "The
-make signoff run"). Release 1.1 adds the
-restore error counter `ERROR_COUNT` as an ECO on that database
-(`make release11`, `eco/`). It is not signed off. The first whole sign-off run
-of its database (`signoff/nilgai_cse_eco.toml`, commit 9321e3d) gave SIGNOFF
-FAIL with 24 checks passing, among them `slack` (setup +0.67 ps at SS, hold
-+1.67 ps at FF), `frozen`, `equiv`, `gatesim` and `goals`. Of its failures,
-19 open nets and the counter's clock-pin slew are fixed: on the database made
-after the fixes (commit 4c5f05c), `signoff run --only` passes `lvs`, `parasitics`, `clocks`,
-`slack` (setup +2.53 ps at SS, hold +2.01 ps at FF), `equiv`, `frozen` and
-`goals`, every project script passes on it (`make project-checks-eco`), and
-`make handoff HANDOFF_VARIANT=error_count` writes and reads back its views. The spacing markers between the
-patch's new wires and the held wires of release 1.0 (280 in `routing` after
-the fixes, 82 in `drc` before them) remain: the router holds those wires as special wiring and does not
-check these rules against it (`runs/eco_error_count.rst`, "First whole
-sign-off run of release 1.1"). A `make signoff` of both releases takes about
-7 h 15 min by its parts (3 h to the routed release 1.0, 52 min of its ECO,
-1 h 45 min of release 1.1, 1 h 10 min of its sign-off), which no run has yet
-completed.
+make signoff run").
+
+Release 1.1 adds the restore error counter `ERROR_COUNT` as an ECO on that
+database (`make release11`, `eco/`), and is not signed off. Its first whole
+sign-off run (`signoff/nilgai_cse_eco.toml`, commit 9321e3d) gave SIGNOFF FAIL
+with 24 checks passing, `slack`, `frozen`, `equiv`, `gatesim` and `goals`
+among them. Two of its faults are fixed since (19 open nets, and the
+counter's clock-pin slew). On the database of commit 4c5f05c,
+`signoff run --only` passes `lvs`, `parasitics`, `clocks`, `slack` (setup
++2.53 ps at SS, hold +2.01 ps at FF), `equiv`, `frozen` and `goals`, every
+project script passes (`make project-checks-eco`), and `make handoff
+HANDOFF_VARIANT=error_count` writes and reads back its views. The spacing
+markers between the patch's new wires and the held wires of release 1.0
+remain (280 in `routing`, and 82 in `drc` before the fixes), because the
+ECO's router holds those wires as special wiring and checks neither corner
+spacing nor end-of-line rules against it (`runs/eco_error_count.rst`, "First
+whole sign-off run of release 1.1"). A `make signoff` of both releases takes
+about 7 h 15 min by its parts (3 h to the routed release 1.0, 52 min of its
+ECO, 1 h 45 min of release 1.1 and 1 h 10 min of its sign-off), and no run has
+completed it yet.
 
 `make signoff` needs swap on a machine of this size: the detailed route of the
 whole design peaks at 46.5 to 47.8 GB in the router's own count, against 47 GB
@@ -93,7 +95,7 @@ earlier passes' from `runs/fifth_pass.rst` (35c1fa2), `runs/fourth_pass.rst`
 | release 1.1: setup at SS | no negative slack | +2.53 ps (sign-off `slack`, 36 of 36) | `signoff run --only` after the fixes |
 | release 1.1: hold | no negative slack | +2.01 ps at FF in both modes; the scan link into the counter, -16.4 ps with the counter's gate on its leaf, passes with the gate above the leaf's buffers | same |
 | release 1.1: sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 24 checks pass; `lvs`, `parasitics` (19 opens) and `clocks` (86.3 ps clock-pin slew at TT) fixed since; `routing` (283 markers) and `drc` (82 markers) open, spacing between new and held wires | first whole sign-off run of release 1.1 (9321e3d) |
-| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,978 s, pass (function checks of release 1.0 and of the release 1.1 copy) | clean clone of 28a7be6 (later commits change the ECO's layout steps, records and docs); 899 s on 824f652 before the release 1.1 checks |
+| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,469 s, pass (function checks of release 1.0 and of the release 1.1 copy, the flow through global placement, `signoff --early`) | clean clone of 03b95b6 with an empty home folder; 1,978 s on 28a7be6 |
 
 Synthesis at the planned two round units gave 108,574 cells, so
 `N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`), and the
