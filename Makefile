@@ -305,34 +305,17 @@ release11-scan:
 		|| { grep '^scan_hold' $(RELEASE11_RECORDS)/scan_hold.log; tail -3 $(RELEASE11_RECORDS)/scan_hold.log; exit 1; }
 	grep '^scan_hold' $(RELEASE11_RECORDS)/scan_hold.log
 
-# Up to three rounds, each from the scan database: eco/route_hold.tcl writes a DEF with every other wire held as
-# special wiring, eco/route_scratch.tcl routes it, and held nets found in the router's remaining violations are routed
-# with the patch in the next round (the script exits with 2 while violations remain); eco/route_splice.tcl then
-# copies the new wires into the database.
+# eco/route.sh: a first round with every other wire held as special wiring, then repair rounds on the router's rule
+# markers that the release database does not have, among FIXED wires near the nets routed again.
 RELEASE11_ROUTE_ENV = ECO_RECORDS=$(RELEASE11_RECORDS) PROJECT_DIR=$(CURDIR) \
-	ECO_NET_FILES='$(addprefix $(RELEASE11_RECORDS)/,patch_nets.txt place_nets.txt scan_nets.txt route_release.txt)' \
+	ECO_NET_FILES='$(addprefix $(RELEASE11_RECORDS)/,patch_nets.txt place_nets.txt scan_nets.txt)' \
 	LEF_FILES='$(RELEASE11_LEFS)' LIB_FILES='$(SLOW_LIBS)' SDC_FILE=$(SIGNED)/6_final.sdc \
 	MIN_ROUTING_LAYER=$(call HANDOFF_PRINT,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call HANDOFF_PRINT,MAX_ROUTING_LAYER) \
 	MIN_CLK_ROUTING_LAYER=$(call HANDOFF_PRINT,MIN_CLK_ROUTING_LAYER)
 release11-route:
-	rm -f $(RELEASE11_RECORDS)/route_release.txt && touch $(RELEASE11_RECORDS)/route_release.txt
-	for round in 1 2 3; do \
-		env $(RELEASE11_ROUTE_ENV) ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_3_scan.odb \
-			openroad -no_init -threads 8 -exit eco/route_hold.tcl > $(RELEASE11_RECORDS)/route_hold_$$round.log 2>&1 \
-			|| { tail -5 $(RELEASE11_RECORDS)/route_hold_$$round.log; exit 1; }; \
-		grep '^route:' $(RELEASE11_RECORDS)/route_hold_$$round.log; \
-		env $(RELEASE11_ROUTE_ENV) ECO_ROUTE_ROUND=$$round /usr/bin/time -v \
-			openroad -no_init -threads $(ROUTE_THREADS) -exit eco/route_scratch.tcl \
-			> $(RELEASE11_RECORDS)/route_$$round.log 2>&1; \
-		status=$$?; \
-		grep '^route:\|Maximum resident\|Elapsed (wall' $(RELEASE11_RECORDS)/route_$$round.log; \
-		if [ $$status -eq 0 ]; then break; fi; \
-		if [ $$status -ne 2 ] || [ $$round -eq 3 ]; then tail -5 $(RELEASE11_RECORDS)/route_$$round.log; exit 1; fi; \
-	done
 	env $(RELEASE11_ROUTE_ENV) ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_3_scan.odb \
-		ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/eco_4_route.odb openroad -no_init -threads 8 -exit eco/route_splice.tcl \
-		> $(RELEASE11_RECORDS)/route_splice.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/route_splice.log; exit 1; }
-	grep '^route:' $(RELEASE11_RECORDS)/route_splice.log
+		ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/eco_4_route.odb ECO_RELEASE_ODB=$(SIGNED)/6_final.odb \
+		ECO_ROUTE_THREADS=$(ROUTE_THREADS) bash eco/route.sh
 
 # the gaps beside the new cells filled, and the files that the flow's final steps and the ECO rounds start from
 release11-fill:

@@ -1027,14 +1027,23 @@ then runs these steps, each on the database of the step before:
        wire estimate, and stops the step below -10 ps (the estimate read the
        link that missed sign-off by 16.4 ps as -31.0 ps)
    * - ``release11-route``
-     - ``eco/route_hold.tcl`` writes a DEF in which every wire but those of
-       the nets whose pins changed and of the nets with a wire on M1 or M2
-       over a new cell is held as fixed special wiring;
-       ``eco/route_scratch.tcl`` routes that DEF in a session of its own, and
-       ``eco/route_splice.tcl`` copies the new wires into the database. A
-       held net that appears in a violation left by the router is routed with
-       the patch in the next round, from the same start (three rounds at
-       most).
+     - ``eco/route.sh``. First round: ``eco/route_hold.tcl`` takes off
+       the wires of the nets whose pins changed and of the nets with a wire
+       on M1 or M2 over a new cell, ``eco/route_global.tcl`` routes them
+       globally with every other wire as blockage, and
+       ``eco/route_detail.tcl`` routes them in detail with every other wire
+       held as special wiring; a held net in a violation left by the router
+       is routed with the patch in the next try (three at most), and
+       ``eco/route_splice.tcl`` copies the new wires into the database. The
+       router checks neither corner spacing nor the end-of-line rules
+       against special wiring, so repair rounds follow (three at most):
+       ``eco/route_check.tcl`` runs the router's rule check in 20 um tiles
+       over every guide so far, on the ECO database and on the release
+       database; ``eco/route_repair.py`` names the nets in markers that the
+       release does not have; those are routed again among the FIXED
+       regular wires of every net within two global cells of their guides
+       (``eco/route_window.py``), which the router checks with every rule.
+       The step fails if a new marker is left after the third repair.
    * - ``release11-fill``
      - ``eco/fill.tcl`` fills the gaps beside the new cells
    * - ``eco-threshold``, ``eco-clock-corners``
