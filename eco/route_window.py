@@ -3,7 +3,7 @@
 
 Reads route_base.def of eco/route_hold.tcl (the patch database, the patch's nets without wiring, every other net
 with its regular wiring) and the patch's route guides, and writes route_window.def: the patch's nets as they are,
-and every other net with a wire within --halo of a guide on its metal layer or the one above or below, its wiring marked FIXED so that the router keeps it and
+and every other net with a wire within --halo of a guide on any layer, its wiring marked FIXED so that the router keeps it and
 checks the new wires against it. Nets farther away are left out, which keeps the router's memory near that of the
 patch alone; the router does not route outside the guides by more than the halo (the sign-off routing check on the
 whole database is the judge of that).
@@ -23,9 +23,10 @@ def layer_number(name):
 
 
 def read_guides(path, halo):
-    """Per metal layer, the buckets of BUCKET DBU touched by a guide box on it, or on the layer above or below,
-    grown by halo."""
-    buckets = {}
+    """The buckets of BUCKET DBU touched by a guide box grown by halo, on any layer: the router leaves a guide's
+    layer (held nets kept only near guides on their own layer and the next gave shorts on M4 and M5 with nets
+    left out)."""
+    buckets = set()
     boxes = 0
     with open(path) as guides:
         for line in guides:
@@ -33,18 +34,15 @@ def read_guides(path, halo):
             if len(fields) != 5:
                 continue
             x1, y1, x2, y2 = (int(value) for value in fields[:4])
-            layer = buckets.setdefault(layer_number(fields[4]), set())
+            layer_number(fields[4])
+            layer = buckets
             boxes += 1
             for bx in range((x1 - halo) // BUCKET, (x2 + halo) // BUCKET + 1):
                 for by in range((y1 - halo) // BUCKET, (y2 + halo) // BUCKET + 1):
                     layer.add((bx, by))
     if not boxes:
         sys.exit(f"route_window: no guide boxes in {path}")
-    # a path's vias reach the metal layer above or below it
-    top = max(buckets)
-    near = {number: set().union(*(buckets.get(n, set()) for n in (number - 1, number, number + 1)))
-            for number in range(1, top + 2)}
-    return near, boxes
+    return buckets, boxes
 
 
 def touches(x1, y1, x2, y2, buckets):
@@ -60,14 +58,13 @@ RECT = re.compile(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
 
 
 def near(routing, buckets, margin):
-    """Whether any point, segment or patch of a routing statement comes into the buckets near its metal layer."""
+    """Whether any point, segment or patch of a routing statement comes into the buckets."""
     for path in re.split(r"\bNEW\b", routing):
         words = path.split()
         if not words:
             continue
-        near_buckets = buckets.get(layer_number(words[0]))
-        if not near_buckets:
-            continue
+        layer_number(words[0])
+        near_buckets = buckets
         x = y = None
         points = []
         for match in POINT.finditer(path):

@@ -335,6 +335,116 @@ how the router's memory scales with 120,000 fixed nets, so the next step is
 that holding, written by ``eco/route_hold.tcl`` for the nets near the patch,
 on this design.
 
+Repairing the spacing to held wires
+-----------------------------------
+
+Two ways of holding the release's wires as regular wiring were tried on the
+database of 4c5f05c (scan database, 974 nets to route), then a repair after
+the first round was taken into the flow (``eco/route.sh``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - the whole patch routed among the FIXED regular wires of every net
+       within five global cells of its guides (53,006 nets held, 66,401 left
+       out of the DEF), twelve threads
+     - 18.8 GB at a tenth of the first pass, 39.7 GB at a fifth, 45.5 GB at
+       two fifths with the machine's memory full: stopped. The first round
+       with special wiring had been at 8.9 and 12.5 GB at the same points.
+   * - the router's rule check (``drt::check_drc``) on the whole routed
+       database
+     - 48.8 GB after loading, before checking (the database's 1,357,356
+       route guides are read into the router's data): stopped. With the
+       guides taken off, a 6 um box checks in 20 s at 2.6 GB, a quarter of
+       the die in 3 min 46 s at 49.0 GB.
+   * - first round as before (special wiring), then the rule check in tiles
+       over the guides (``eco/route_check.tcl``) on both databases, and the
+       nets of the new markers routed again among the FIXED wires near their
+       guides (``eco/route_window.py``, two global cells)
+     - see below
+
+The check reads the same ground of both databases, so the release's own
+markers under the router's rules (1,200 in the 94 tiles of 20 um over the
+guides) cancel out. On the first round's database (the database of 4c5f05c,
+whose sign-off ``routing`` check found 280 markers) it gave 308 new markers
+in 165 nets: corner spacing 226, end-of-line keep-out 56 and spacing 11,
+metal spacing 4, minimum width 1, and the three end-of-line markers between
+``access_wdata[8]`` and ``clknet_leaf_87_clk``, two release nets whose wires
+did not change (their DEF entries equal the release's) but lost a
+neighbouring wire of the patch. Each check took 15 min 45 s at 9.7 GB with
+four threads, four running side by side.
+
+The repair rounds were run by hand with the flow's scripts, before
+``eco/route.sh`` joined them; the first round took a net list from an
+earlier check in 10 um tiles (161 nets, against the 165 that the 20 um check
+names):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets, held nets
+     - router
+     - new markers after it
+   * - repair 1
+     - 161, 25,263 held (94,957 left out)
+     - 2,283 violations after the first pass, 27, 2, 0 at the end; 25 min
+       14 s, 43.8 GB peak (``time -v``)
+     - 26 in 22 nets
+   * - repair 2
+     - 22, 10,417 held
+     - 339 after the first pass, 0 at the end; 14 min 40 s, 32.1 GB
+     - 15 in 8 nets, 9 of them shorts
+   * - repair 3
+     - 8, 7,873 held (any layer)
+     - 126 after the first pass, 0 at the end; 16 min 10 s, 27.5 GB
+     - 1: corner spacing on M4 at (147.161, 87.768) um between
+       ``eco_net_139`` and ``eco_net_34``, two nets that this round routed
+       together and that its router reported clean
+
+The shorts of repair 2 came from ``eco/route_window.py`` as it then was: it
+held a net only if its wire came near a guide on the same metal layer or the
+next. The router left the guides' layers: ``net27052``, guided on M6 along
+y = 63.3 to 63.8 um, was routed on M4 there across ``net28821``, whose M4
+wire in that band had been left out of the window. The window now holds every
+net near a guide on any layer (11,340 nets instead of 10,417 for the same 22).
+
+The router's memory with fixed regular wiring hardly follows the number of
+held nets (43.8 GB with 25,263, 32.1 GB with 10,417, against 24.4 GB for the
+whole first round with every wire special), so the repair window cannot be
+made cheap by shrinking it, and a repair round must not run beside a sign-off
+run or a full detailed route. ``make release11-route`` as committed runs the
+same scripts in order, three repair rounds at most, and reuses the release's
+markers when the tiles have not changed; it has not yet been run from end to
+end.
+
+After the third repair the database was filled and went through the
+release's ECO rounds as before (``make release11-fill``, ``eco-threshold``,
+``eco-clock-corners ECO_VARIANT=error_count``; the same four threshold swaps
+and the one clock swap, so ``make release11-frozen`` passed against the
+committed table), and ``make release11-final``. ``signoff run --only
+lock,design,placement,routing,drc,lvs,parasitics,slack`` on twelve cores
+(23 min)::
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   SIGNOFF PARTIAL nilgai_cse_eco (not signed off): 8 passed
+
+Setup is +3.26 ps at SS and hold +2.01 ps at FF (functional mode; shift mode
++476.9 ps and +11.6 ps at SS). ``routing`` lists no marker, so the one left
+by the router's own check is not among sign-off's. The other checks, among
+them ``frozen``, ``goals``, ``gatesim``, ``clocks``, ``power`` and ``ir``,
+were not run on this database, and neither was ``make project-checks-eco``
+or the hand-off; the cells did not move, so the region picture above stands.
+
 The make signoff run
 --------------------
 

@@ -332,6 +332,14 @@ Runs
      - none
      - 280 routing markers, 0 open nets
      - not reported
+   * - release11 route repair rounds by hand (eco/route.sh scripts, database of 4c5f05c), three rounds, filled, ECO rounds, sign-off checks one by one
+     - routed; routing (0 markers), drc, lvs, parasitics, slack pass (8 checks run)
+     - +3.26 (sign-off, SS)
+     - 0
+     - +2.01 (sign-off, FF)
+     - none
+     - 0 routing markers; 1 left in the router's own check
+     - not reported
 
 CI
 --

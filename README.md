@@ -29,11 +29,21 @@ counter's clock-pin slew). On the database of commit 4c5f05c,
 +2.53 ps at SS, hold +2.01 ps at FF), `equiv`, `frozen` and `goals`, every
 project script passes (`make project-checks-eco`), and `make handoff
 HANDOFF_VARIANT=error_count` writes and reads back its views. The spacing
-markers between the patch's new wires and the held wires of release 1.0
-remain (280 in `routing`, and 82 in `drc` before the fixes), because the
-ECO's router holds those wires as special wiring and checks neither corner
-spacing nor end-of-line rules against it (`runs/eco_error_count.rst`, "First
-whole sign-off run of release 1.1"). A `make signoff` of both releases takes
+markers between the patch's new wires and the held wires of release 1.0 (280
+in `routing`) came from the ECO's router, which holds those wires as special
+wiring and checks neither corner spacing nor end-of-line rules against it.
+The route step now adds repair rounds (`eco/route.sh`): the router's rule
+check in tiles over the guides, on the ECO and release databases, names the
+nets of new markers, and those are routed again among the FIXED regular wires
+near them. Run by hand with those scripts on the database of 4c5f05c, three
+repair rounds took the new markers from 308 to 26, 15 and 1
+(`runs/eco_error_count.rst`, "Repairing the spacing to held wires");
+on the filled database after the release's ECO rounds (the same four
+threshold swaps and one clock swap, `frozen` table unchanged), `signoff run
+--only lock,design,placement,routing,drc,lvs,parasitics,slack` passed all
+eight: `routing` 0 markers, `drc` passes in its 128 windows, setup +3.26 ps
+at SS, hold +2.01 ps at FF (SIGNOFF PARTIAL, the other checks not run).
+A `make signoff` of both releases takes
 about 7 h 15 min by its parts (3 h to the routed release 1.0, 52 min of its
 ECO, 1 h 45 min of release 1.1 and 1 h 10 min of its sign-off), and no run has
 completed it yet.
@@ -91,10 +101,10 @@ earlier passes' from `runs/fifth_pass.rst` (35c1fa2), `runs/fourth_pass.rst`
 | hand-off views | every view read back by its consumer | `make handoff` passes on the restart's database (12 min 37 s), pin tables in `doc/` equal to it | `make handoff` in the clone of 13f36ba |
 | release 1.1 (ECO): function | the patched RTL | bench 12 runs, coverage and mutants pass on the patched copy (mutants: no survivor in the new logic); sign-off `equiv` (6 of 6) and `gatesim` (24 of 24) pass on the ECO | first whole sign-off run of release 1.1 (9321e3d); `equiv` again after the fixes |
 | release 1.1: cells added, moved, nets rerouted | goals in `signoff/nilgai_cse_eco.toml`: moved 0, added and rerouted at most 1,200 | sign-off `goals` 8 of 8 and `frozen` 7 of 7 pass: 270 cells (17 registers, 1 clock gate, 230 gates, 22 buffers), 289 fillers removed where they went, 143 gates swept, start cells locked in legalization; 974 nets routed after the fixes | first whole sign-off run; `frozen` after the fixes |
-| release 1.1: route memory | within the machine | 24.4 GB peak, 17 min 6 s, 0 violations in the router's count (974 nets, every other wire held as special wiring) | development run after the fixes |
-| release 1.1: setup at SS | no negative slack | +2.53 ps (sign-off `slack`, 36 of 36) | `signoff run --only` after the fixes |
+| release 1.1: route memory | within the machine | first round 24.4 GB peak, 17 min 6 s (974 nets, every other wire held as special wiring); repair rounds 43.8, 32.1 and 27.5 GB (161, 22 and 8 nets among FIXED wires) | development runs after the fixes; repair rounds run by hand |
+| release 1.1: setup at SS | no negative slack | +3.26 ps (sign-off `slack`, 36 of 36) | `signoff run --only` after the repair rounds |
 | release 1.1: hold | no negative slack | +2.01 ps at FF in both modes; the scan link into the counter, -16.4 ps with the counter's gate on its leaf, passes with the gate above the leaf's buffers | same |
-| release 1.1: sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 24 checks pass; `lvs`, `parasitics` (19 opens) and `clocks` (86.3 ps clock-pin slew at TT) fixed since; `routing` (283 markers) and `drc` (82 markers) open, spacing between new and held wires | first whole sign-off run of release 1.1 (9321e3d) |
+| release 1.1: sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 24 checks pass; `lvs`, `parasitics` (19 opens) and `clocks` (86.3 ps clock-pin slew at TT) fixed since; after the route's repair rounds, `routing` (0 markers), `drc`, `lvs`, `parasitics` and `slack` pass (SIGNOFF PARTIAL, 8 checks run); no whole run yet | first whole sign-off run of release 1.1 (9321e3d); `signoff run --only` after the repair rounds (database of the hand-run rounds, scripts of 50f270a) |
 | CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,469 s, pass (function checks of release 1.0 and of the release 1.1 copy, the flow through global placement, `signoff --early`) | clean clone of 03b95b6 with an empty home folder; 1,978 s on 28a7be6 |
 
 Synthesis at the planned two round units gave 108,574 cells, so
@@ -244,15 +254,17 @@ unit's share of the cells. `VARIANT=NAME` picks the flow variant in
 
 ## Open
 
-- Release 1.1 is not signed off. Its routing step holds the wires of release
-  1.0 as special wiring, against which the router checks neither corner
-  spacing nor the LEF58 end-of-line rules, so its 0 violations hide 283
-  markers that sign-off's `routing` finds (82 in `drc`), nearly all between a
-  routed net and a held one. A probe on the flow's gcd example held the
-  other nets as regular wiring marked `+ FIXED`, with route guides for the
-  changed nets only, and the router then kept every held wire and left no new
-  marker; that holding on this design, with its memory, is the next run
-  (`runs/eco_error_count.rst`).
+- Release 1.1 is not signed off. The route step's repair rounds
+  (`eco/route.sh`) have been run by hand, script by script, on the database
+  of 4c5f05c, but `make release11-route` has not run from end to end. After
+  three repair rounds one marker of the router's check is left (corner
+  spacing on M4 between `eco_net_139` and `eco_net_34`, which the last
+  round's router reported clean); the flow's step would fail on it.
+  A repair round routes a few nets among FIXED wires at 27 to 44 GB (the
+  router's memory hardly follows the number of held nets), and the rule check
+  takes 8 to 16 min a database. Sign-off's `routing` does not
+  flag that marker. The whole sign-off run of release 1.1 on this database
+  has not been made.
 - `make signoff` has not run release 1.1 to its end. By its parts it takes
   about 7 h 15 min, of which release 1.1 and its sign-off are about 3 h after
   release 1.0's ECO.
