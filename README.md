@@ -105,7 +105,7 @@ earlier passes' from `runs/fifth_pass.rst` (35c1fa2), `runs/fourth_pass.rst`
 | release 1.1: setup at SS | no negative slack | +3.26 ps (sign-off `slack`, 36 of 36) | `signoff run --only` after the repair rounds |
 | release 1.1: hold | no negative slack | +2.01 ps at FF in both modes; the scan link into the counter, -16.4 ps with the counter's gate on its leaf, passes with the gate above the leaf's buffers | same |
 | release 1.1: sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 24 checks pass; `lvs`, `parasitics` (19 opens) and `clocks` (86.3 ps clock-pin slew at TT) fixed since; after the route's repair rounds, `routing` (0 markers), `drc`, `lvs`, `parasitics` and `slack` pass (SIGNOFF PARTIAL, 8 checks run); no whole run yet | first whole sign-off run of release 1.1 (9321e3d); `signoff run --only` after the repair rounds (database of the hand-run rounds: repairs 1 and 2 with the scripts of 50f270a, repair 3 with the any-layer window of 6e0a547) |
-| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,469 s, pass (function checks of release 1.0 and of the release 1.1 copy, the flow through global placement, `signoff --early`) | clean clone of 03b95b6 with an empty home folder; 1,978 s on 28a7be6 |
+| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,363 s, pass (function checks of release 1.0 and of the release 1.1 copy, the flow through global placement, `signoff --early`) | clean clone of 8553105 with an empty home folder; 1,469 s on 03b95b6 |
 
 Synthesis at the planned two round units gave 108,574 cells, so
 `N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`), and the
