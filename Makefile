@@ -10,14 +10,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
 OPENROAD = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -threads 8 -exit
 
-.PHONY: all ci function bench unit model model-test picture
+.PHONY: all ci function bench unit model model-test route-repair-test picture
 .PHONY: synth floorplan place cts route detailed-route finish gds flow-clean
 
 # everything up to the placed database and its checks
 all: place checks picture
 
 # the README's test command
-ci: model-test function ci-flow
+ci: model-test route-repair-test function ci-flow
 
 # function: lock, design, the bench runs, coverage and the mutants, by the sign-off command, for release 1.0 and for
 # the patched copy of release 1.1
@@ -36,6 +36,10 @@ unit:
 
 model-test:
 	python3 model/test_model.py --fixture tests/fixtures/fips197_aes256.txt
+
+# the route step's choice of nets to route again, on its cases and its two refused inputs
+route-repair-test:
+	tests/route_repair_test.sh
 
 # the Rumur models of the ordering protocol, outside CI
 model:

@@ -1036,14 +1036,22 @@ then runs these steps, each on the database of the step before:
        is routed with the patch in the next try (three at most), and
        ``eco/route_splice.tcl`` copies the new wires into the database. The
        router checks neither corner spacing nor the end-of-line rules
-       against special wiring, so repair rounds follow (three at most):
+       against special wiring, so repair rounds follow (four at most):
        ``eco/route_check.tcl`` runs the router's rule check in 20 um tiles
        over every guide so far, on the ECO database and on the release
        database; ``eco/route_repair.py`` names the nets in markers that the
        release does not have; those are routed again among the FIXED
        regular wires of every net within two global cells of their guides
        (``eco/route_window.py``), which the router checks with every rule.
-       The step fails if a new marker is left after the third repair.
+       A marker found again at the same place after a repair that routed
+       all of its nets together has only the first of them by name routed
+       in the next round, the others held as FIXED wiring; one found again
+       after a repair whose router ended clean and which routed one of its
+       nets among the others held is judged legal by the router, and is
+       listed in ``route_accepted.txt`` for sign-off's routing check (the
+       one seen so far: M4 corners exactly 0.040 um apart, the rule's
+       spacing). The step fails if another new marker is left after the
+       fourth repair.
    * - ``release11-fill``
      - ``eco/fill.tcl`` fills the gaps beside the new cells
    * - ``eco-threshold``, ``eco-clock-corners``

@@ -8,11 +8,14 @@
 # eco/route_splice.tcl copies the new wires into the database.
 #
 # The router does not check corner spacing or the end-of-line rules against special wiring, so repair rounds
-# follow (three at most): eco/route_check.tcl runs the router's rule check in tiles over every guide so far, on the
+# follow (four at most): eco/route_check.tcl runs the router's rule check in tiles over every guide so far, on the
 # ECO database and on the release database (ECO_RELEASE_ODB); eco/route_repair.py takes the markers that the
 # release does not have and names the nets to route again; those are routed among the FIXED wires of every net
-# near their guides (eco/route_window.py), and copied into the database. The step ends when no new marker is left,
-# and fails if one is left after the third repair.
+# near their guides (eco/route_window.py), and copied into the database. A marker found again at the same place
+# after a repair that routed all its nets together has one of them routed in the next round, the others held; one
+# found again after a clean repair that routed one of its nets among the others held is judged legal by the router,
+# and is listed in route_accepted.txt for sign-off's routing check. The step ends when no other new marker is left,
+# and fails if one is left after the fourth repair.
 #
 # Other inputs: ECO_ROUTE_THREADS, and LEF_FILES, LIB_FILES, SDC_FILE and the routing layers for the Tcl scripts.
 set -u
@@ -27,7 +30,7 @@ run() { # log, script: an OpenROAD session whose log is kept, with its tail show
 }
 
 # first round
-rm -f "$records/route_release.txt" && touch "$records/route_release.txt"
+rm -f "$records/route_release.txt" "$records/route_accepted.txt" && touch "$records/route_release.txt"
 export ECO_NET_FILES="$ECO_NET_FILES $records/route_release.txt"
 export ECO_NEW_CELLS=$records/new_cells.txt ECO_INPUT_ODB=$start
 for try in 1 2 3; do
@@ -49,7 +52,7 @@ cp "$records/route_nets.txt" "$records/route_routed_nets.txt"
 cp "$records/route.guide" "$records/route_all.guide"
 
 # repair rounds
-for round in 1 2 3 4; do
+for round in 1 2 3 4 5; do
   # the release's markers are checked again only when the tiles have changed since the last round
   release=$records/route_check_$round.release
   ECO_CHECK_ODB=$output ECO_GUIDES=$records/route_all.guide ECO_CHECK_OUT=$release ECO_CHECK_TILES_ONLY=1 \
@@ -67,15 +70,25 @@ for round in 1 2 3 4; do
     run "$records/route_check_${round}_eco.log" eco/route_check.tcl || exit 1
   if [ -n "$release_check" ]; then wait $release_check || exit 1; fi
   grep -h '^route_check' "$records/route_check_${round}_eco.log"
+  last=(--accepted "$records/route_accepted.txt")
+  if [ $round -gt 1 ]; then
+    cp "$records/route_accepted.txt" "$records/route_accepted_before.txt"
+    last+=(--accepted-before "$records/route_accepted_before.txt")
+    last+=(--last-markers "$records/route_check_$((round - 1)).eco")
+    last+=(--last-again "$records/route_again_$((round - 1)).txt")
+    if [ $status -eq 0 ]; then last+=(--last-clean); fi
+  fi
   python3 eco/route_repair.py "$records/route_check_$round.eco" "$records/route_check_$round.release" \
-    "$records/route_routed_nets.txt" "$records/route_again_$round.txt" > "$records/route_repair_$round.log" \
+    "$records/route_routed_nets.txt" "$records/route_again_$round.txt" "${last[@]}" \
+    > "$records/route_repair_$round.log" \
     || { tail -3 "$records/route_repair_$round.log"; exit 1; }
+  grep 'left to sign-off' "$records/route_repair_$round.log"
   tail -1 "$records/route_repair_$round.log"
   if [ ! -s "$records/route_again_$round.txt" ]; then
     exit 0
   fi
-  if [ $round -eq 4 ]; then
-    echo "route: new markers are left after three repair rounds"
+  if [ $round -eq 5 ]; then
+    echo "route: new markers are left after four repair rounds"
     exit 1
   fi
   work=$records/route_repair_$round

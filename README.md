@@ -121,7 +121,8 @@ buffer and save and restore control hold most of the excess.
     make ci
 
 `.ci/run` calls it on a clean checkout. It runs the reference model's self-test,
-`signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and
+the release 1.1 route step's choice of nets to route again on its cases
+(`tests/route_repair_test.sh`, `tests/cases/route_repair`), `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and
 then for the patched copy of release 1.1 (`make eco-source`), the flow through
 global placement with its checks, and `signoff run --early` on the placed
 database.
