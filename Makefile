@@ -251,12 +251,20 @@ RELEASE11_OPENROAD = env PROJECT_DIR=$(CURDIR) ECO_RECORDS=$(RELEASE11_RECORDS) 
 RELEASE11_FUNCTIONS = $(foreach family,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_*.lib*)))
 RELEASE11_LEFS = $(call HANDOFF_PRINT,TECH_LEF) $(call HANDOFF_PRINT,SC_LEF) $(call HANDOFF_PRINT,ADDITIONAL_LEFS)
-.PHONY: release11 release11-cones release11-patch release11-place release11-scan release11-route release11-fill \
-	release11-final
+.PHONY: release11 release11-prep release11-rest release11-cones release11-patch release11-place release11-scan \
+	release11-route release11-fill release11-final
 release11:
+	$(MAKE) --no-print-directory release11-prep
+	$(MAKE) --no-print-directory release11-rest
+
+# the steps before the route, light enough to run beside a sign-off run
+release11-prep:
 	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory release11-cones release11-patch release11-place release11-scan release11-route \
-		release11-fill
+	$(MAKE) --no-print-directory release11-cones release11-patch release11-place release11-scan
+
+# the route (its repair rounds peak at 44 GB, so it runs alone) and the steps after it
+release11-rest:
+	$(MAKE) --no-print-directory release11-route release11-fill
 	$(MAKE) --no-print-directory eco-threshold eco-clock-corners ECO_VARIANT=$(RELEASE11_VARIANT)
 	$(MAKE) --no-print-directory release11-frozen
 	$(MAKE) --no-print-directory release11-final
@@ -495,8 +503,9 @@ signoff: flow-route
 	$(MAKE) --no-print-directory signoff-routed
 
 # everything after the flow's route, in a make of its own: the release 1.0 ECO stage, then its sign-off and project
-# checks while release 1.1 is made from its database and signed beside them (signoff-release11, logged to
-# build/release11.log and printed at the end)
+# checks while the release 1.1 steps before the route run beside them (logged to build/release11.log), then the
+# release 1.1 route alone, since its repair rounds peak at 44 GB and a sign-off run takes about 20 GB, and release
+# 1.1's sign-off and project checks (signoff-release11 makes all of release 1.1 and signs it)
 .PHONY: signoff-routed signoff-releases signoff-release11
 signoff-routed:
 	$(MAKE) --no-print-directory eco ECO_VARIANT=$(SIGNED_VARIANT)
@@ -504,11 +513,14 @@ signoff-routed:
 
 signoff-releases:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-release11 > build/release11.log 2>&1 & release11=$$!; \
+	$(MAKE) --no-print-directory release11-prep > build/release11.log 2>&1 & prep=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
-	wait $$release11 || { echo "FAIL: release 1.1, see build/release11.log"; status=1; }; \
+	wait $$prep || { cat build/release11.log; echo "FAIL: release 1.1 before its route"; exit 1; }; \
 	cat build/release11.log; \
+	$(MAKE) --no-print-directory release11-rest || { echo "FAIL: release 1.1"; exit 1; }; \
+	$(MAKE) --no-print-directory signoff-run-eco || status=1; \
+	$(MAKE) --no-print-directory project-checks-eco || status=1; \
 	exit $$status
 
 signoff-release11:

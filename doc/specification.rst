@@ -974,7 +974,11 @@ eco-source`` applies to a copy of ``rtl/``, ``tb/``, ``tests/`` and
 ``model/`` in ``build/eco/source``. The copy's vectors are made by its own
 model, and ``eco/design.py`` writes the design description of the copy for the
 sign-off configuration ``signoff/nilgai_cse_eco.toml``. ``make release11``
-then runs these steps, each on the database of the step before:
+then runs these steps, each on the database of the step before; ``make
+release11-prep`` runs those before ``release11-route``, which are light enough
+to run beside a sign-off run, and ``make release11-rest`` the route and the
+steps after it, which run alone because the route's repair rounds peak at
+44.2 GB:
 
 .. list-table::
    :header-rows: 1

@@ -82,7 +82,7 @@ for round in 1 2 3 4 5; do
     "$records/route_routed_nets.txt" "$records/route_again_$round.txt" "${last[@]}" \
     > "$records/route_repair_$round.log" \
     || { tail -3 "$records/route_repair_$round.log"; exit 1; }
-  grep 'left to sign-off' "$records/route_repair_$round.log"
+  grep "left to sign-off's" "$records/route_repair_$round.log"
   tail -1 "$records/route_repair_$round.log"
   if [ ! -s "$records/route_again_$round.txt" ]; then
     exit 0

@@ -74,8 +74,8 @@ def main():
             continue
         if found_again and args.last_clean and len(routed_last) == 1:
             accepted.append(marker)
-            print(f"route_repair: new {place} (found again after the last repair routed {routed_last[0]} among "
-                  "its other nets held as FIXED wiring, and ended clean: left to sign-off's routing check)")
+            print(f"route_repair: new {place} (found again after the last repair routed {routed_last[0]} again "
+                  "with the wires near it held as FIXED wiring, and ended clean: left to sign-off's routing check)")
             continue
         note = ""
         if found_again and len(ours) > 1 and routed_last == ours:

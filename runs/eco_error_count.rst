@@ -11,9 +11,13 @@ earlier clean run (2710b23); ``make signoff`` from a clean clone of 93b4500,
 fast-forwarded while it ran, rebuilt release 1.0 and began release 1.1 beside
 its sign-off (section "The make signoff run" below).
 
-Release 1.1 is not signed off. Its patch is functionally complete and proved
-(``equiv`` passes on the placed patch), its nets route within the machine's
-memory, but its setup timing was not closed in this session.
+Release 1.1 was first not signed off: its patch was functionally complete and
+proved (``equiv`` passed on the placed patch) and its nets routed within the
+machine's memory, but its setup timing was not closed. The sections below
+follow it to its whole sign-off run on the database of ``make
+release11-route`` (SIGNOFF PASS, 29 checks, section "The last marker, and the
+route step from end to end"); a clean ``make signoff`` of both releases has
+not been run.
 
 The change found
 ----------------
@@ -444,6 +448,138 @@ by the router's own check is not among sign-off's. The other checks, among
 them ``frozen``, ``goals``, ``gatesim``, ``clocks``, ``power`` and ``ir``,
 were not run on this database, and neither was ``make project-checks-eco``
 or the hand-off; the cells did not move, so the region picture above stands.
+
+The last marker, and the route step from end to end
+---------------------------------------------------
+
+The marker left after the third hand-run repair (corner spacing on M4 between
+``eco_net_139`` and ``eco_net_34``) came back unchanged in a fourth repair run
+by hand that routed ``eco_net_139`` alone among the FIXED wires of the 756
+nets near its guides (``eco_net_34`` among them): the router ended with no
+violation (5 min 40 s, 13.6 GB), and its check over the 20 tiles of the last
+two repairs' guides found the same 261 markers as on the database before. The
+two corners are 32 by 24 DBU apart, 0.040 um, which is the rule's spacing
+(``LEF58_CORNERSPACING ... SPACING 0.04`` on M4); the release database has six
+markers of that shape on M4 in the same tiles, and sign-off's ``routing``
+passes both databases.
+
+``eco/route_repair.py`` now takes the last round into account:
+
+* a new marker found again at the same place after a repair that routed all
+  of its nets together has only the first of them by name routed in the next
+  round, the others held as FIXED wiring;
+* a new marker found again at the same place after a repair whose router
+  ended clean, and which routed one of its nets with every other wire near it
+  held as FIXED wiring, is judged legal by the router: it is not routed again,
+  and is listed in ``route_accepted.txt`` for sign-off's ``routing`` check
+  (and kept there in the rounds after);
+* four repair rounds at most.
+
+``tests/route_repair_test.sh`` (in CI) runs these rules on the cases in
+``tests/cases/route_repair``; removing any of six parts of them makes it fail.
+
+``make release11-route`` then ran from end to end on the scanned database
+(``eco_3_scan.odb``, the same as the hand-run chain's), with nothing else
+heavy beside it, in 1 h 17 min 51 s at 44.2 GB peak (``time -v``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets, held nets
+     - router
+     - markers after it (the router's check in the 94 tiles; the release has
+       1,200 there)
+   * - first round
+     - 974 (742 of the patch, 232 over new cells), every other wire special
+     - 2,513 after the first pass, 0 at the end; 13 min 50 s, 24.2 GB
+     - 1,482, 300 of them new
+   * - repair 1
+     - 163, 26,459 held
+     - 2,149 after the first pass, 0 at the end; 20 min 27 s, 44.2 GB
+     - 1,189, 18 new
+   * - repair 2
+     - 13, 7,728 held
+     - 395 after the first pass, 0 at the end; 13 min 15 s, 24.3 GB
+     - 1,179, 8 new, each found again after repair 2 had routed one of its
+       nets: left to sign-off (below)
+
+Each check round took 8 to 9 min (the release's markers were checked once,
+beside the first ECO check; the tiles did not change after that). The eight
+markers left to sign-off's ``routing`` check (``route_accepted.txt``) all
+appeared after repair 1, on nets that it routed, and came back at the same
+place after repair 2 routed those nets again among FIXED wires:
+
+* corner spacing on M4 at (140.617, 87.768) um between
+  ``clock_gate_split_1724_gclk`` and ``net23267`` (a net of the first
+  round), a 24 by 24 DBU box; the release has seven M4 corner-spacing
+  markers closer than 0.040 um in these tiles, and six of exactly 0.040 um;
+* end-of-line keep-out on M4 at (139.241, 87.792) um on ``_072823_`` (a net
+  of the first round; three markers at the net's own line end);
+* metal spacing and three end-of-line keep-out markers on M3 at
+  (151.632, 80.285) um on ``net29565``, a release net that repair 1 routed
+  for corner-spacing markers elsewhere on it; the release has markers of the
+  same shape at the same x (151.632 to 151.650 um) on ``_012235_`` and
+  ``_013465_``.
+
+After it, ``make release11-fill``, the release's ECO rounds
+(``eco-threshold eco-clock-corners ECO_VARIANT=error_count``: the same four
+threshold swaps and one clock swap, so ``make release11-frozen`` matched the
+committed table) and ``make release11-final`` took 37 min. ``make
+signoff-run-eco`` (eight jobs, 1 h 4 min, ``--record`` wrote the release 1.1
+rows of ``runs/signoff.csv``)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 40 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 76 s
+   PASS  structure    7 of 7 items passed, 90 s
+   PASS  placement    4 of 4 items passed, 104 s
+   PASS  grid         7 of 7 items passed, 156 s
+   PASS  crossings    7 of 7 items passed, 231 s
+   PASS  equiv        6 of 6 items passed, 237 s
+   PASS  coverage     3 of 3 items passed, 332 s
+   PASS  frozen       7 of 7 items passed, 461 s
+   PASS  mutants      2 of 2 items passed, 536 s
+   PASS  macros       19 of 19 items passed, 594 s
+   PASS  parasitics   3 of 3 items passed, 644 s
+   PASS  electrical   13 of 13 items passed, 644 s
+   PASS  slack        36 of 36 items passed, 652 s
+   PASS  corners      11 of 11 items passed, 652 s
+   PASS  lvs          7 of 7 items passed, 695 s
+   PASS  exceptions   3 of 3 items passed, 1685 s
+   PASS  clocks       16 of 16 items passed, 1686 s
+   PASS  sdc          23 of 23 items passed, 1687 s
+   PASS  constrained  19 of 19 items passed, 1688 s
+   PASS  power        4 of 4 items passed, 2271 s
+   PASS  ir           2 of 2 items passed, 2998 s
+   PASS  routing      6 of 6 items passed, 3235 s
+   PASS  drc          3 of 3 items passed, 3531 s
+   PASS  gatesim      24 of 24 items passed, 3672 s
+   PASS  rtl          7 of 7 items passed, 3817 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS nilgai_cse_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Worst paths (sign-off ``slack``): setup +3.26 ps at SS from
+``u_node_cache.word_q[34]`` into the write data of node bank 0's SRAM; hold
++1.80 ps at FF in shift mode from ``scan_in[0]`` into
+``u_node_cache.wb_words[1][49]``, and +2.01 ps at FF in functional mode from
+``u_regs.key_shadow[244]`` to ``u_regs.key0[244]``. ``routing``: 0 of
+120,381 signal nets open, 0 rule violations, 0 shorts; ``drc``: 258 rules
+run, no marker; ``ir``: 1.55% (10.8 mV) on VSS, 1.05% on VDD; ``power``:
+89.81 mW on the workload at TT; ``goals``: 270 cells added, 0 moved, 1,110
+nets rerouted (at most 1,200). ``make project-checks-eco`` then passed every
+script (``SCAN PASS 16 chains``, ``XCHECK PASS``, clock report at both
+corners, utilization 50.5% against the start's 50.5%, SLVT 1.3%, floorplan,
+MAC region), and ``make handoff HANDOFF_VARIANT=error_count
+HANDOFF=build/handoff_release11`` wrote every view and read each back with
+its consumer (16 min). The cells did not move, so the region picture above
+stands.
 
 The make signoff run
 --------------------

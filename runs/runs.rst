@@ -340,6 +340,14 @@ Runs
      - none
      - 0 routing markers; 1 left in the router's own check
      - not reported
+   * - release11 make release11-route from end to end (b547fbc), two repairs, 8 markers left to sign-off; filled, ECO rounds, final; make signoff-run-eco
+     - SIGNOFF PASS nilgai_cse_eco, 29 checks
+     - +3.26 (sign-off, SS)
+     - 0
+     - +1.80 (sign-off, FF, shift mode)
+     - none
+     - 0 routing markers, drc clean; 8 in the router's own check left to sign-off
+     - 18,175.9 cell area (sign-off record)
 
 CI
 --

@@ -9,44 +9,44 @@ partition, in a 4:1 strip between the L2 slice (north) and the frame-buffer
 partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 1.0625 GHz.
 
-**Release 1.0 (tag `v1.0`), signed off; release 1.1, not signed off.** Release
-1.0 is the design of commit 1d17036. `make signoff` from a clean clone of
-93b4500 (fast-forwarded while it ran to the release 1.1 steps; the release 1.0
-RTL, constraints and flow are the locked files and did not change) rebuilt it
-again and gave **SIGNOFF PASS**, 27 checks, with figures equal to
+**Release 1.0 (tag `v1.0`), signed off. Release 1.1: its database gives
+SIGNOFF PASS, but not yet from a clean `make signoff`, and it is not tagged.**
+Release 1.0 is the design of commit 1d17036. `make signoff` from a clean clone
+of 93b4500 (fast-forwarded while it ran to the release 1.1 steps; the release
+1.0 RTL, constraints and flow are the locked files and did not change) rebuilt
+it again and gave **SIGNOFF PASS**, 27 checks, with figures equal to
 `runs/signoff.csv` (setup +0.59 ps at SS, hold +2.02 ps at FF, 89.81 mW), and
 every project script passed; the run took 5 h 28 min 29 s and ended with status
 2 because its release 1.1 part was stopped (`runs/eco_error_count.rst`, "The
 make signoff run").
 
 Release 1.1 adds the restore error counter `ERROR_COUNT` as an ECO on that
-database (`make release11`, `eco/`), and is not signed off. Its first whole
-sign-off run (`signoff/nilgai_cse_eco.toml`, commit 9321e3d) gave SIGNOFF FAIL
-with 24 checks passing, `slack`, `frozen`, `equiv`, `gatesim` and `goals`
-among them. Two of its faults are fixed since (19 open nets, and the
-counter's clock-pin slew). On the database of commit 4c5f05c,
-`signoff run --only` passes `lvs`, `parasitics`, `clocks`, `slack` (setup
-+2.53 ps at SS, hold +2.01 ps at FF), `equiv`, `frozen` and `goals`, every
-project script passes (`make project-checks-eco`), and `make handoff
-HANDOFF_VARIANT=error_count` writes and reads back its views. The spacing
-markers between the patch's new wires and the held wires of release 1.0 (280
-in `routing`) came from the ECO's router, which holds those wires as special
-wiring and checks neither corner spacing nor end-of-line rules against it.
-The route step now adds repair rounds (`eco/route.sh`): the router's rule
-check in tiles over the guides, on the ECO and release databases, names the
-nets of new markers, and those are routed again among the FIXED regular wires
-near them. Run by hand with those scripts on the database of 4c5f05c, three
-repair rounds took the new markers from 308 to 26, 15 and 1
-(`runs/eco_error_count.rst`, "Repairing the spacing to held wires");
-on the filled database after the release's ECO rounds (the same four
-threshold swaps and one clock swap, `frozen` table unchanged), `signoff run
---only lock,design,placement,routing,drc,lvs,parasitics,slack` passed all
-eight: `routing` 0 markers, `drc` passes in its 128 windows, setup +3.26 ps
-at SS, hold +2.01 ps at FF (SIGNOFF PARTIAL, the other checks not run).
-A `make signoff` of both releases takes
-about 7 h 15 min by its parts (3 h to the routed release 1.0, 52 min of its
-ECO, 1 h 45 min of release 1.1 and 1 h 10 min of its sign-off), and no run has
-completed it yet.
+database (`make release11`, `eco/`). Its route step (`eco/route.sh`) routes
+the patch's nets with every other wire held, then runs repair rounds: the
+router's rule check in tiles over the guides, on the ECO and release
+databases, names the nets of markers that the release does not have, and
+those are routed again among the FIXED regular wires near them. `make
+release11-route` of commit b547fbc ran from end to end on the scanned
+database (1 h 17 min 51 s, 44.2 GB peak): 300 new markers after the first
+round, 18 after repair 1, and 8 after repair 2, each found again at the same
+place after repair 2 routed its net among FIXED wires with a clean router;
+those 8 are listed for sign-off's `routing` check (`route_accepted.txt`).
+Then `make release11-fill`, the release's ECO rounds (the same four threshold
+swaps and one clock swap, `make release11-frozen` equal to the committed
+table) and `make release11-final`, and `make signoff-run-eco` on that
+database gave **SIGNOFF PASS nilgai_cse_eco, 29 checks** (`routing` 0
+markers, `drc` clean, setup +3.26 ps at SS, hold +1.80 ps at FF in shift mode
+and +2.01 ps in functional mode, 89.81 mW, IR drop 1.55% on VSS; 1 h 4 min);
+`make project-checks-eco` passed every script on it, and `make handoff
+HANDOFF_VARIANT=error_count` wrote and read back every view
+(`runs/eco_error_count.rst`, "The last marker, and the route step from end
+to end").
+
+Open for release 1.1: one clean `make signoff` of both releases. By its
+parts it takes about 8 h 30 min once the release 1.1 route runs alone (3 h to
+the routed release 1.0, 52 min of its ECO, 1 h 20 min of its sign-off and
+scripts, 2 h of release 1.1 and 1 h 10 min of its sign-off); it has not been
+run yet, and the tag `v1.1` waits for it.
 
 `make signoff` needs swap on a machine of this size: the detailed route of the
 whole design peaks at 46.5 to 47.8 GB in the router's own count, against 47 GB
@@ -99,13 +99,13 @@ earlier passes' from `runs/fifth_pass.rst` (35c1fa2), `runs/fourth_pass.rst`
 | clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | same (`clock-report`) |
 | `make signoff` time | about four hours, in memory | 3 h 48 min 51 s from a clean checkout of 2710b23, its first hour beside other runs; detailed routing 49 min 23 s on twelve threads, 47.8 GB resident and 1.1 GB swapped out at its peak: the time is met, the memory is not | clean run of 2710b23 |
 | hand-off views | every view read back by its consumer | `make handoff` passes on the restart's database (12 min 37 s), pin tables in `doc/` equal to it | `make handoff` in the clone of 13f36ba |
-| release 1.1 (ECO): function | the patched RTL | bench 12 runs, coverage and mutants pass on the patched copy (mutants: no survivor in the new logic); sign-off `equiv` (6 of 6) and `gatesim` (24 of 24) pass on the ECO | first whole sign-off run of release 1.1 (9321e3d); `equiv` again after the fixes |
-| release 1.1: cells added, moved, nets rerouted | goals in `signoff/nilgai_cse_eco.toml`: moved 0, added and rerouted at most 1,200 | sign-off `goals` 8 of 8 and `frozen` 7 of 7 pass: 270 cells (17 registers, 1 clock gate, 230 gates, 22 buffers), 289 fillers removed where they went, 143 gates swept, start cells locked in legalization; 974 nets routed after the fixes | first whole sign-off run; `frozen` after the fixes |
-| release 1.1: route memory | within the machine | first round 24.4 GB peak, 17 min 6 s (974 nets, every other wire held as special wiring); repair rounds 43.8, 32.1 and 27.5 GB (161, 22 and 8 nets among FIXED wires) | development runs after the fixes; repair rounds run by hand |
-| release 1.1: setup at SS | no negative slack | +3.26 ps (sign-off `slack`, 36 of 36) | `signoff run --only` after the repair rounds |
-| release 1.1: hold | no negative slack | +2.01 ps at FF in both modes; the scan link into the counter, -16.4 ps with the counter's gate on its leaf, passes with the gate above the leaf's buffers | same |
-| release 1.1: sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 24 checks pass; `lvs`, `parasitics` (19 opens) and `clocks` (86.3 ps clock-pin slew at TT) fixed since; after the route's repair rounds, `routing` (0 markers), `drc`, `lvs`, `parasitics` and `slack` pass (SIGNOFF PARTIAL, 8 checks run); no whole run yet | first whole sign-off run of release 1.1 (9321e3d); `signoff run --only` after the repair rounds (database of the hand-run rounds: repairs 1 and 2 with the scripts of 50f270a, repair 3 with the any-layer window of 6e0a547) |
-| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,363 s, pass (function checks of release 1.0 and of the release 1.1 copy, the flow through global placement, `signoff --early`) | clean clone of 8553105 with an empty home folder; 1,469 s on 03b95b6 |
+| release 1.1 (ECO): function | the patched RTL | bench 12 runs, coverage and mutants pass on the patched copy (mutants: no survivor in the new logic); sign-off `equiv` (6 of 6) and `gatesim` (24 of 24) pass on the ECO | `make signoff-run-eco` on the database of `make release11-route` of b547fbc |
+| release 1.1: cells added, moved, nets rerouted | goals in `signoff/nilgai_cse_eco.toml`: moved 0, added and rerouted at most 1,200 | sign-off `goals` 8 of 8 and `frozen` 7 of 7 pass: 270 cells (17 registers, 1 clock gate, 230 gates, 22 buffers), 0 moved, 1,110 nets rerouted (974 in the first round, the rest in the repair rounds); 289 fillers removed where they went, 143 gates swept | same |
+| release 1.1: route memory | within the machine | `make release11-route` 1 h 17 min 51 s, 44.2 GB peak: first round 24.2 GB, 13 min 50 s (974 nets, every other wire held as special wiring); repair rounds 44.2 and 24.3 GB (163 and 13 nets among FIXED wires); must run alone | `make release11-route` of b547fbc |
+| release 1.1: setup at SS | no negative slack | +3.26 ps (sign-off `slack`, 36 of 36) | `make signoff-run-eco`, database of `make release11-route` of b547fbc |
+| release 1.1: hold | no negative slack | +1.80 ps at FF in shift mode, +2.01 ps in functional mode; the scan link into the counter, -16.4 ps with the counter's gate on its leaf, passes with the gate above the leaf's buffers | same |
+| release 1.1: sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (`routing` 0 markers, `drc` clean, IR 1.55% on VSS, 89.81 mW); not yet from a clean `make signoff` of both releases; the first whole run (9321e3d) gave SIGNOFF FAIL | `make signoff-run-eco` (1 h 4 min), database of `make release11-route` of b547fbc |
+| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,251 s, pass (function checks of release 1.0 and of the release 1.1 copy, the route step's net choice on its cases, the flow through global placement, `signoff --early`) | clean clone of b547fbc with an empty home folder; 1,363 s on 8553105 |
 
 Synthesis at the planned two round units gave 108,574 cells, so
 `N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`), and the
@@ -137,11 +137,14 @@ report and GDS, runs the whole sign-off on that variant (the files that
 `signoff/nilgai_cse.toml` names), writing its figures to `runs/signoff.csv`
 (`--record`), and then the project's own scripts: the scan shift simulation,
 the four-state check, the clock report, utilization, SLVT share, floorplan and
-MAC-region congestion. Beside that sign-off it makes release 1.1 on the
-release 1.0 database (`make release11`, specification section "Release 1.1")
-and signs it with `signoff/nilgai_cse_eco.toml`, followed by the same
-project scripts on its database (`project-checks-eco`); its log is
-`build/release11.log`. From a clean checkout (the sixth pass,
+MAC-region congestion. Beside that sign-off it runs the release 1.1 steps
+before the route on the release 1.0 database (`make release11-prep`,
+specification section "Release 1.1"; log `build/release11.log`); after it,
+the release 1.1 route and the steps after it alone (`make release11-rest`:
+the route's repair rounds peak at 44.2 GB, a sign-off run at about 20 GB),
+then the sign-off of release 1.1 with `signoff/nilgai_cse_eco.toml` and the
+same project scripts on its database (`project-checks-eco`). This order has
+not yet been run as a whole. From a clean checkout (the sixth pass,
 `runs/sixth_pass.rst`) it took: synthesis 3 min, floorplan and placement 10
 min, clock tree 21 min, global route 37 min, detailed route 46 min on twelve
 threads (eight elsewhere), the ECO stage 30 min before its new step, the
@@ -255,20 +258,19 @@ unit's share of the cells. `VARIANT=NAME` picks the flow variant in
 
 ## Open
 
-- Release 1.1 is not signed off. The route step's repair rounds
-  (`eco/route.sh`) have been run by hand, script by script, on the database
-  of 4c5f05c, but `make release11-route` has not run from end to end. After
-  three repair rounds one marker of the router's check is left (corner
-  spacing on M4 between `eco_net_139` and `eco_net_34`, which the last
-  round's router reported clean); the flow's step would fail on it.
-  A repair round routes a few nets among FIXED wires at 27 to 44 GB (the
-  router's memory hardly follows the number of held nets), and the rule check
-  takes 8 to 16 min a database. Sign-off's `routing` does not
-  flag that marker. The whole sign-off run of release 1.1 on this database
-  has not been made.
-- `make signoff` has not run release 1.1 to its end. By its parts it takes
-  about 7 h 15 min, of which release 1.1 and its sign-off are about 3 h after
-  release 1.0's ECO.
+- Release 1.1 has not been signed off from a clean `make signoff` of both
+  releases (its database gives SIGNOFF PASS in `make signoff-run-eco`), and
+  `v1.1` is not tagged. By its parts that run takes about 8 h 30 min with
+  the release 1.1 route alone, and has not been run.
+- Eight markers of the router's own rule check on the release 1.1 database
+  are left to sign-off's `routing` check, which passes
+  (`route_accepted.txt`, listed in `runs/eco_error_count.rst`): each came
+  back at the same place after its net was routed again among FIXED wires
+  with a clean router, and the release has markers of the same shapes.
+- A release 1.1 repair round peaks at 44.2 GB whatever the number of held
+  nets, so it must not run beside a sign-off run; `make signoff` now makes
+  the release 1.1 route only after release 1.0's sign-off and scripts, which
+  lengthens it.
 - `eco/scan_hold.tcl` screens the new scan links on the placement's wire
   estimate, which read the failing link 14.6 ps worse than sign-off; it stops
   only below -10 ps, and sign-off's `slack` is the judge.
@@ -311,8 +313,8 @@ unit's share of the cells. `VARIANT=NAME` picks the flow variant in
 - `make check-cases` (each project check fails on its bad input) and
   `make unit` run outside CI.
 
-`signoff/pending` lists release 1.1 as not signed off (a row of the project's
-own, `release11`, with the routing and drc markers); nothing of release 1.0 is
+`signoff/pending` lists release 1.1 (a row of the project's own, `release11`)
+until a clean `make signoff` signs both releases; nothing of release 1.0 is
 pending.
 
 ## Layout of the repository
