@@ -350,8 +350,9 @@ The plan for the error counter of release 1.1 (specification, section
        ``l2_rr`` idle, and clears it with ``l2_rr`` idle; ``[frozen]`` clock
        tree with the gate and the new registers as its listed exceptions.
        Both pass in the first whole sign-off run of release 1.1 (gatesim 24
-       of 24, frozen 7 of 7), which failed on other checks
-       (``runs/eco_error_count.rst``).
+       of 24, frozen 7 of 7), which failed on other checks, and again in the
+       whole run on the database of ``make release11-route``, which gave
+       SIGNOFF PASS (``runs/eco_error_count.rst``).
    * - E2
      - The chains are stitched by location and hold L or L+1 flops. Putting
        the new flops into the chain that passes them makes it 16 longer, and
@@ -367,7 +368,9 @@ The plan for the error counter of release 1.1 (specification, section
        and 143 on ``hclk``; the longest new scan connection, 7.45 um.
        ``eco/scan_hold.tcl`` times the new links for hold before routing,
        and sign-off ``slack`` passes in shift mode once the counter's gate
-       left its leaf (``runs/eco_error_count.rst``)
+       left its leaf; on the signed database the shift simulation passes
+       through all 16 chains and shift-mode hold is +1.80 ps at FF
+       (``runs/eco_error_count.rst``)
    * - E3
      - The final database is filled, and fillers are start cells, so an ECO
        that keeps every start cell in place finds no free site for the new
@@ -380,6 +383,8 @@ The plan for the error counter of release 1.1 (specification, section
        (``eco/place.tcl``, ``eco/fill.tcl``).
      - ``[frozen]`` placement with the removed fillers as listed exceptions;
        sign-off ``placement`` and ``drc`` on the release 1.1 database.
-       ``frozen`` and ``placement`` pass; ``drc`` fails on spacing markers
+       ``frozen`` and ``placement`` pass; ``drc`` failed on spacing markers
        between new and held wires, a fault of the routing step, not of the
-       placement (``runs/eco_error_count.rst``).
+       placement, and passes on the database of ``make release11-route``
+       with its repair rounds, as do ``frozen`` and ``placement``
+       (``runs/eco_error_count.rst``).

@@ -45,8 +45,12 @@ to end").
 Open for release 1.1: one clean `make signoff` of both releases. By its
 parts it takes about 8 h 30 min once the release 1.1 route runs alone (3 h to
 the routed release 1.0, 52 min of its ECO, 1 h 20 min of its sign-off and
-scripts, 2 h of release 1.1 and 1 h 10 min of its sign-off); it has not been
-run yet, and the tag `v1.1` waits for it.
+scripts, 2 h of release 1.1 and 1 h 10 min of its sign-off), longer than the
+six hours that the goal for one `make signoff` of both releases allows; it has
+not been run yet, and the tag `v1.1` waits for it. Running the two sign-off
+runs side by side after release 1.1 is built (about 40 GB together) would
+save about 45 min; it is not done because both runs write `runs/signoff.csv`
+at their ends.
 
 `make signoff` needs swap on a machine of this size: the detailed route of the
 whole design peaks at 46.5 to 47.8 GB in the router's own count, against 47 GB
@@ -105,7 +109,7 @@ earlier passes' from `runs/fifth_pass.rst` (35c1fa2), `runs/fourth_pass.rst`
 | release 1.1: setup at SS | no negative slack | +3.26 ps (sign-off `slack`, 36 of 36) | `make signoff-run-eco`, database of `make release11-route` of b547fbc |
 | release 1.1: hold | no negative slack | +1.80 ps at FF in shift mode, +2.01 ps in functional mode; the scan link into the counter, -16.4 ps with the counter's gate on its leaf, passes with the gate above the leaf's buffers | same |
 | release 1.1: sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (`routing` 0 markers, `drc` clean, IR 1.55% on VSS, 89.81 mW); not yet from a clean `make signoff` of both releases; the first whole run (9321e3d) gave SIGNOFF FAIL | `make signoff-run-eco` (1 h 4 min), database of `make release11-route` of b547fbc |
-| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,251 s, pass (function checks of release 1.0 and of the release 1.1 copy, the route step's net choice on its cases, the flow through global placement, `signoff --early`) | clean clone of b547fbc with an empty home folder; 1,363 s on 8553105 |
+| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,595 s, pass (function checks of release 1.0 and of the release 1.1 copy, the route step's net choice on its cases, the flow through global placement, `signoff --early`) | clean clone of 5384813 with an empty home folder; 1,251 s on b547fbc |
 
 Synthesis at the planned two round units gave 108,574 cells, so
 `N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`), and the
