@@ -55,6 +55,8 @@ DROPPED = "dropped"
 IRQ_FLUSH_DONE = 1 << 8
 IRQ_DROP = 1 << 9
 
+ERROR_COUNT_MAX = 0xFFFF
+
 
 # aes-256 (fips-197)
 
@@ -498,6 +500,7 @@ class Engine:
         self.pending_tags = {}
         self.load = [0] * 64
         self.peak_set_load = 0
+        self.error_count = 0
 
     # commands
 
@@ -552,6 +555,16 @@ class Engine:
         self.irq_status |= IRQ_FLUSH_DONE
         return OKAY
 
+    def clear_error_count(self):
+        """COMMAND operation 5: always accepted, the index is ignored."""
+        self.error_count = 0
+        return OKAY
+
+    def count_returns(self, err, times=1):
+        """ERROR_COUNT after times returns with this beat 3 error, saturating."""
+        if err:
+            self.error_count = min(self.error_count + times, ERROR_COUNT_MAX)
+
     def root_read(self, ctx):
         """ROOT_LO/HI read: the root, or ERROR unless the context is flushed."""
         if not self.flushed[ctx]:
@@ -596,7 +609,12 @@ class Engine:
         return SaveResult(ct_beats, tag, counter)
 
     def restore(self, ctx, line_addr):
-        """Restore a line: (four plaintext beats, beat 3 error)."""
+        """Restore a line: (four plaintext beats, beat 3 error), counted in ERROR_COUNT when the error is set."""
+        beats, err = self._restore(ctx, line_addr)
+        self.count_returns(err)
+        return beats, err
+
+    def _restore(self, ctx, line_addr):
         line_addr &= ADDRESS_MASK
         zeros = [0, 0, 0, 0]
         if not self._admitted(ctx, line_addr):

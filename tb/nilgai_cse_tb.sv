@@ -6,6 +6,7 @@ module nilgai_cse_tb;
   localparam int READ_SLOTS = 128;
   localparam int SYNC_LIMIT = 400000;
   localparam int AHB_LIMIT = 4000;
+  localparam int COUNT_MAX = 65535;
 
   // vector operations, as written by tests/gen_vectors.py
   localparam logic [7:0] OP_END = 8'h00;
@@ -32,6 +33,8 @@ module nilgai_cse_tb;
   localparam logic [7:0] OP_NOTE = 8'h15;
   localparam logic [7:0] OP_RACE = 8'h16;
   localparam logic [7:0] OP_AWAIT_HOLD = 8'h17;
+  localparam logic [7:0] OP_RESTORE_REPEAT = 8'h18;
+  localparam logic [7:0] OP_COUNT_RACE = 8'h19;
 
   // knobs of OP_SET
   localparam int KNOB_LATENCY = 1;
@@ -226,6 +229,16 @@ module nilgai_cse_tb;
   bit rr_open;
   int rr_id_open;
   int rr_next_beat;
+  bit rr_hold_last;
+  longint rr_release_cycle;
+
+  // error count bounds and count races
+  int count_low;
+  int count_high;
+  longint count_events;
+  realtime clk_rise_ns;
+  realtime count_phase_ns;
+  int count_edge;
 
   // frame-buffer partition: memory, expectations, write receiver
   logic [127:0] fb_mem [logic [37:0]];
@@ -366,6 +379,7 @@ module nilgai_cse_tb;
     bit found;
 
     cycle = cycle + 1;
+    clk_rise_ns = $realtime;
 
     // reset windows
     if (!rst_n) begin
@@ -406,6 +420,8 @@ module nilgai_cse_tb;
         exp_data_pending[c] = 0;
       tag_ok.delete();
       rd_beat_cycle.delete();
+      count_low = 0;
+      count_high = 0;
     end
     in_window = reset_seen && ((!rst_n && low_edges >= 6) || (rst_n && high_edges <= 2));
     sw_take = judge && l2_sw_valid && l2_sw_ready;
@@ -589,6 +605,13 @@ module nilgai_cse_tb;
         rq_active[id] = 1'b0;
         rq_pending[op_ctx(op)] = rq_pending[op_ctx(op)] - 1;
         rr_open = 1'b0;
+        if (l2_rr_err) begin
+          count_events = count_events + 1;
+          if (count_low < COUNT_MAX)
+            count_low = count_low + 1;
+          if (count_high < COUNT_MAX)
+            count_high = count_high + 1;
+        end
         if (phase_code != 0) begin
           phase_restores = phase_restores + 1;
           phase_last_return = cycle;
@@ -599,7 +622,10 @@ module nilgai_cse_tb;
       if (l2_rr_beat == 2'd3)
         rr_next_beat = 0;
     end
-    l2_rr_ready <= chance(rr_ready_pct);
+    if (rr_hold_last && rr_open && rr_next_beat == 3)
+      l2_rr_ready <= cycle >= rr_release_cycle;
+    else
+      l2_rr_ready <= chance(rr_ready_pct);
 
     // frame-buffer writes
     if (wr_take) begin
@@ -899,7 +925,7 @@ module nilgai_cse_tb;
     logic [31:0] rdata;
     bit err;
     bit aborted;
-    ahb_xfer(write, addr, size, data, rdata, err, aborted);
+    ahb_counted(write, addr, size, data, rdata, err, aborted);
     if (aborted)
       fail($sformatf("AHB transfer at %h aborted by a fabric reset", addr));
     if (resp != 2 && err != resp[0])
@@ -942,6 +968,102 @@ module nilgai_cse_tb;
       if (err || rdata != (k == 0 ? data1 : data2))
         fail($sformatf("AHB pipelined read at %h: %h resp %0d, expected %h", k == 0 ? addr1 : addr2, rdata, err,
                        k == 0 ? data1 : data2));
+    end
+  endtask
+
+  // a clear lands in an unknown cycle of its transfer, so after it only the returns during the transfer bound the
+  // count
+  task automatic ahb_counted(input bit write, input logic [11:0] addr, input logic [2:0] size,
+                             input logic [31:0] wdata, output logic [31:0] rdata, output bit err, output bit aborted);
+    int low;
+    longint events;
+    low = count_low;
+    events = count_events;
+    ahb_xfer(write, addr, size, wdata, rdata, err, aborted);
+    if (aborted || err)
+      return;
+    if (write && addr == 12'h010 && wdata[6:4] == 3'd5) begin
+      count_low = 0;
+      count_high = count_events - events > COUNT_MAX ? COUNT_MAX : int'(count_events - events);
+    end
+    if (!write && addr == 12'h0C0 && (rdata[31:16] != 0 || int'(rdata) < low || int'(rdata) > count_high))
+      fail($sformatf("ERROR_COUNT reads %h, while l2_rr gave it %0d to %0d since the last core reset or clear",
+                     rdata, low, count_high));
+  endtask
+
+  // every access of a count race starts at one phase of hclk to clk, taken once and away from the clk edges, so that
+  // it reaches the core the same number of clk cycles after its start
+  task automatic count_align();
+    realtime phase;
+    longint start;
+    start = cycle;
+    forever begin
+      @(negedge hclk);
+      phase = $realtime - clk_rise_ns;
+      if (count_phase_ns < 0.0 && phase > 0.3 * clk_period_ns && phase < 0.7 * clk_period_ns)
+        count_phase_ns = phase;
+      if (hresetn && h_high_edges >= 3 && count_phase_ns >= 0.0 && phase > count_phase_ns - 0.0005 &&
+          phase < count_phase_ns + 0.0005)
+        break;
+      if (cycle - start > 20000)
+        fail($sformatf("no hclk edge at %.4f ns after a clk edge within 20000 cycles", count_phase_ns));
+    end
+  endtask
+
+  // an errored beat 3 held on l2_rr and let go offset cycles after the aligned edge, with a read of ERROR_COUNT or
+  // a clear started at the next hclk edge
+  task automatic count_race(input bit clear, input bit first, input int offset, input int count);
+    logic [31:0] rdata;
+    bit err;
+    bit aborted;
+    longint start;
+
+    rr_hold_last = 1'b1;
+    rr_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - start > 4000)
+        fail("no restore return reached beat 3 to be held");
+    end while (!(rr_open && rr_next_beat == 3 && l2_rr_valid));
+    if (l2_rr_beat != 2'd3 || !l2_rr_err)
+      fail($sformatf("the held restore return shows beat %0d with err %0d", l2_rr_beat, l2_rr_err));
+
+    count_align();
+    rr_release_cycle = longint'(cycle) + 1 + offset;
+    ahb_counted(clear, clear ? 12'h010 : 12'h0C0, 3'd2, 32'h50, rdata, err, aborted);
+    if (err || aborted)
+      fail($sformatf("%s at offset %0d ended with ERROR", clear ? "clear" : "ERROR_COUNT read", offset));
+    start = cycle;
+    while (rr_open) begin
+      @(posedge clk);
+      if (cycle - start > 4000)
+        fail("the held beat 3 was never transferred");
+    end
+    rr_hold_last = 1'b0;
+
+    if (!clear) begin
+      if (first)
+        count_edge = -1;
+      if (int'(rdata) != count && int'(rdata) != count + 1)
+        fail($sformatf("ERROR_COUNT read at offset %0d gives %0d, expected %0d or %0d", offset, rdata, count,
+                       count + 1));
+      if (int'(rdata) == count + 1 && count_edge >= 0)
+        fail($sformatf("ERROR_COUNT read at offset %0d includes the return, which the read at offset %0d missed",
+                       offset, count_edge));
+      if (int'(rdata) == count && first)
+        fail($sformatf("ERROR_COUNT read at offset %0d, the first of its sweep, already misses the return", offset));
+      if (int'(rdata) == count && count_edge < 0) begin
+        count_edge = offset;
+        $display("ERROR_COUNT read misses a return let go at offset %0d or later", offset);
+      end
+    end else begin
+      if (count_edge < 0)
+        fail("no ERROR_COUNT read sweep found the offset of the clear's own cycle");
+      ahb_counted(1'b0, 12'h0C0, 3'd2, '0, rdata, err, aborted);
+      if (err || aborted || rdata != (offset >= count_edge ? 1 : 0))
+        fail($sformatf("ERROR_COUNT reads %0d after a clear at offset %0d, expected %0d (the read misses from %0d)",
+                       rdata, offset, offset >= count_edge ? 1 : 0, count_edge));
     end
   endtask
 
@@ -1132,6 +1254,14 @@ module nilgai_cse_tb;
     rr_open = 1'b0;
     rr_id_open = 0;
     rr_next_beat = 0;
+    rr_hold_last = 1'b0;
+    rr_release_cycle = 0;
+    count_low = 0;
+    count_high = 0;
+    count_events = 0;
+    clk_rise_ns = 0.0;
+    count_phase_ns = -1.0;
+    count_edge = -1;
     wr_open = 1'b0;
     wr_next_beat = 0;
     wr_space = '0;
@@ -1218,6 +1348,16 @@ module nilgai_cse_tb;
           rq_q.push_back(pc);
           rq_pending[h[114:112]] = rq_pending[h[114:112]] + 1;
           pc = pc + 5;
+        end
+        OP_RESTORE_REPEAT: begin
+          repeat (int'(h[63:40]))
+            rq_q.push_back(pc);
+          rq_pending[h[114:112]] = rq_pending[h[114:112]] + int'(h[63:40]);
+          pc = pc + 5;
+        end
+        OP_COUNT_RACE: begin
+          count_race(h[112], h[113], int'(h[111:96]), int'(h[95:64]));
+          pc = pc + 1;
         end
         OP_RACE: begin
           rq_q.push_back(pc);

@@ -24,7 +24,7 @@ OP = {
     "SYNC": 0x06, "WAIT": 0x07, "SET": 0x08, "TAMPER": 0x09, "RESET": 0x0A, "RESET_AHB": 0x0B,
     "MEMCHECK": 0x0C, "EXPECT_NODE": 0x0D, "ALLOW_NODE": 0x0E, "PHASE": 0x0F, "IRQ_WAIT": 0x10,
     "AWAIT_WRITE": 0x11, "CHECK_NODES": 0x12, "AHB_PAIR": 0x13, "AHB_IDLE": 0x14, "NOTE": 0x15,
-    "RACE": 0x16, "AWAIT_HOLD": 0x17,
+    "RACE": 0x16, "AWAIT_HOLD": 0x17, "RESTORE_REPEAT": 0x18, "COUNT_RACE": 0x19,
 }
 
 KNOB = {"latency": 1, "order": 2, "rr_ready": 3, "wr_ready": 4, "rq_ready": 5, "rd_gap": 6, "sw_gap": 7,
@@ -32,7 +32,7 @@ KNOB = {"latency": 1, "order": 2, "rr_ready": 3, "wr_ready": 4, "rq_ready": 5, "
 
 REG = {
     "ID": 0x000, "CTX_STATUS": 0x004, "IRQ_STATUS": 0x008, "IRQ_ENABLE": 0x00C, "COMMAND": 0x010,
-    "CTX_SHADOW": 0x048, "ROOT_SHADOW_LO": 0x050, "ROOT_SHADOW_HI": 0x054,
+    "CTX_SHADOW": 0x048, "ROOT_SHADOW_LO": 0x050, "ROOT_SHADOW_HI": 0x054, "ERROR_COUNT": 0x0C0,
 }
 ID_VALUE = 0x43534501
 RESP = {"okay": 0, "error": 1, "any": 2}
@@ -40,6 +40,7 @@ RESETS = {"core": 1, "fabric": 2, "both": 3}
 TRIGGERS = {"now": 0, "wr2": 1, "sw2": 2, "reads": 3}
 PHASES = {"save": 1, "restore": 2, "concurrent": 3, "end": 4, "report": 5}
 SPACES = {"data": 0, "mac": 1, "node": 2}
+COUNT_ACCESSES = {"read": 0, "clear": 1}
 MASK32 = 0xFFFFFFFF
 
 
@@ -70,6 +71,8 @@ class Run:
         self.shadow = {}
         self.save_number = 0
         self.rng = random.Random(f"{name}-data")
+        self.count_known = True
+        self.restores_since_sync = 0
 
     # vector words
 
@@ -94,9 +97,17 @@ class Run:
             region = self.engine.region[ctx]
         return m.line_address(region, index)
 
-    def reg_value(self, offset):
+    def reg_value(self, offset, exact=True):
         """Expected read data and response of a register, from the model state."""
         engine = self.engine
+        if offset == REG["ERROR_COUNT"]:
+            if exact and self.restores_since_sync:
+                raise CaseError("restores may still be returning; sync before reading ERROR_COUNT, or read it "
+                                "with mask=0")
+            if exact and not self.count_known:
+                raise CaseError("ERROR_COUNT depends on the timing of an earlier race, reset or clear; clear it "
+                                "after a sync, or read it with mask=0")
+            return engine.error_count, 0
         if offset == REG["ID"]:
             return ID_VALUE, 0
         if offset == REG["CTX_STATUS"]:
@@ -131,10 +142,13 @@ class Run:
                 self.shadow[offset] = value & MASK32
             elif offset == REG["ROOT_SHADOW_HI"]:
                 self.shadow[offset] = value & 0xFFFFFF
+            elif offset == REG["COMMAND"] and (value >> 4) & 7 == 5:
+                self.engine.clear_error_count()
+                self.count_known = self.restores_since_sync == 0
 
     def read(self, offset, mask=MASK32, resp=None, size=2, value=None):
         if value is None:
-            value, model_resp = self.reg_value(offset)
+            value, model_resp = self.reg_value(offset, exact=mask != 0)
         else:
             model_resp = 0
         if resp is None:
@@ -149,6 +163,8 @@ class Run:
 
     def sync(self, mask=0xFF):
         self.header("SYNC", a=mask)
+        if mask == 0xFF:
+            self.restores_since_sync = 0
 
     def checked(self, result, expect, what):
         if expect is not None and result != RESP[expect]:
@@ -239,16 +255,22 @@ class Run:
                     self.header("ALLOW_NODE", d=name)
         return position
 
-    def one_restore(self, ctx, index, delay=0, region=None, after=False):
+    def one_restore(self, ctx, index, delay=0, region=None, after=False, repeat=1):
         addr = self.address(ctx, index, region)
         wait = self.last_save.get(addr, -1) + 1
         if after:
             wait = max(wait, self.saves)
         beats, err = self.engine.restore(ctx, addr)
-        self.last_restore[addr] = self.restores
-        self.restores += 1
-        self.header("RESTORE", a=ctx, b=(err << 15) | (delay & 0x7FFF), c=wait, d=addr)
+        self.last_restore[addr] = self.restores + repeat - 1
+        self.restores += repeat
+        self.restores_since_sync += repeat
+        if repeat == 1:
+            self.header("RESTORE", a=ctx, b=(err << 15) | (delay & 0x7FFF), c=wait, d=addr)
+        else:
+            self.engine.count_returns(err, repeat - 1)
+            self.header("RESTORE_REPEAT", a=ctx, b=(err << 15) | (delay & 0x7FFF), c=wait, d=(repeat << 40) | addr)
         self.payload(beats)
+        return err
 
     def lines(self, first, count, step):
         return [number(first) + i * number(step) for i in range(number(count))]
@@ -261,10 +283,14 @@ class Run:
         return [lambda i=i: self.one_save(ctx, i, region, after == "1", optional == "1")
                 for i in self.lines(index, count, step)]
 
-    def ops_restore(self, ctx, index, count="1", step="1", delay="0", region=None, after="0"):
+    def ops_restore(self, ctx, index, count="1", step="1", delay="0", region=None, after="0", repeat="1"):
+        """Restores of consecutive lines; repeat=N restores each line N times in a row in one vector operation,
+        which suits lines whose outcome no restore changes."""
         ctx = number(ctx)
         region = None if region is None else number(region)
-        return [lambda i=i: self.one_restore(ctx, i, number(delay), region, after == "1")
+        if number(repeat) not in range(1, 1 << 24):
+            raise CaseError("repeat must be 1 to 2^24-1")
+        return [lambda i=i: self.one_restore(ctx, i, number(delay), region, after == "1", number(repeat))
                 for i in self.lines(index, count, step)]
 
     def ops_mix(self, seed, count, contexts, lines, saves="50", base="0"):
@@ -331,14 +357,20 @@ class Run:
         if offset not in range(-3, 2):
             raise CaseError("race offset must be -3 to 1")
         addr = self.address(ctx, index)
+        count = self.engine.error_count
         old_beats, old_err = self.engine.restore(ctx, addr)
         number_of_save = self.saves
         position = self.one_save(ctx, index, after=after == "1")
         if position is None:
             raise CaseError("the save of a race must not be dropped")
         new_beats, new_err = self.engine.restore(ctx, addr)
+        self.engine.error_count = count
+        self.engine.count_returns(old_err)
+        if old_err != new_err:
+            self.count_known = False
         self.last_restore[addr] = self.restores
         self.restores += 1
+        self.restores_since_sync += 1
         self.header("RACE", a=ctx, b=(old_err << 15) | (new_err << 14) | (offset + 3), c=number_of_save,
                     d=(position << 40) | addr)
         self.payload(old_beats)
@@ -388,8 +420,34 @@ class Run:
             self.memchecks(ctx, strict=True)
 
     def cmd_command(self, operation, index, expect):
-        self.header("AHB_WRITE", a=RESP[expect], b=2, c=(number(operation) << 4) | number(index),
-                    d=REG["COMMAND"])
+        operation = number(operation)
+        if operation == 5:
+            self.checked(m.OKAY, expect, "clear ERROR_COUNT")
+        elif operation in (0, 6, 7):
+            self.checked(m.ERROR, expect, f"operation {operation}")
+        self.write(REG["COMMAND"], (operation << 4) | number(index), resp=expect)
+
+    def cmd_countsweep(self, access, ctx, index, first="0", last="24", step="1"):
+        """An errored restore's beat 3 held on l2_rr and let go at each cycle offset from a fixed point, at which an
+        ERROR_COUNT read or a clear starts. The bench finds the first offset at which the read misses the return and
+        expects the clear to keep the return from that offset on."""
+        ctx = number(ctx)
+        index = number(index)
+        for offset in range(number(first), number(last) + 1, number(step)):
+            self.sync()
+            if access == "read":
+                count, _ = self.reg_value(REG["ERROR_COUNT"])
+                if count >= m.ERROR_COUNT_MAX:
+                    raise CaseError("a read sweep needs ERROR_COUNT below its maximum")
+            else:
+                count = 0
+            if not self.one_restore(ctx, index):
+                raise CaseError("the restore of a count sweep must return with the error set")
+            self.header("COUNT_RACE", a=COUNT_ACCESSES[access] | (int(offset == number(first)) << 1), b=offset,
+                        c=count)
+            if access == "clear":
+                self.engine.clear_error_count()
+                self.count_known = False
 
     def cmd_rootread(self, ctx, value="check"):
         ctx = number(ctx)
@@ -464,6 +522,7 @@ class Run:
         self.header("RESET", a=RESETS[which], b=TRIGGERS[when], c=number(count))
         if which in ("core", "both"):
             self.engine.core_reset()
+            self.count_known = self.restores_since_sync == 0
             self.fresh_writes = set()
             self.allowed_nodes = set()
             self.shadow = {}
@@ -477,6 +536,7 @@ class Run:
         self.header("RESET_AHB", a=RESETS[which], b=(int(write) << 15) | number(offset), c=data, d=reg)
         if which in ("core", "both"):
             self.engine.core_reset()
+            self.count_known = self.restores_since_sync == 0
             self.fresh_writes = set()
             self.allowed_nodes = set()
             self.shadow = {}
