@@ -10,21 +10,18 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
 OPENROAD = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -threads 8 -exit
 
-.PHONY: all ci function bench unit model model-test route-repair-test picture
+.PHONY: all ci function bench unit model model-test picture
 .PHONY: synth floorplan place cts route detailed-route finish gds flow-clean
 
 # everything up to the placed database and its checks
 all: place checks picture
 
 # the README's test command
-ci: model-test route-repair-test function ci-flow
+ci: model-test function ci-flow
 
-# function: lock, design, the bench runs, coverage and the mutants, by the sign-off command, for release 1.0 and for
-# the patched copy of release 1.1
+# function: lock, design, the bench runs, coverage and the mutants, by the sign-off command
 function:
 	signoff run signoff/nilgai_cse.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/nilgai_cse_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_eco -j 8
 
 bench:
 	tests/run_bench.sh
@@ -36,10 +33,6 @@ unit:
 
 model-test:
 	python3 model/test_model.py --fixture tests/fixtures/fips197_aes256.txt
-
-# the route step's choice of nets to route again, on its cases and its two refused inputs
-route-repair-test:
-	tests/route_repair_test.sh
 
 # the Rumur models of the ordering protocol, outside CI
 model:
@@ -218,139 +211,6 @@ eco-repair:
 eco-final:
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
-# Release 1.1 sources: a copy of the RTL, bench, cases and model with the patches of eco/ applied, its vectors made
-# by the patched model, and a design description of the copy (eco_design.json) for the ECO's sign-off configuration
-ECO_SOURCE = build/eco/source
-.PHONY: eco-source
-eco-source:
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb tests model design.json $(ECO_SOURCE)/
-	for patch in eco/*.patch; do patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	cd $(ECO_SOURCE) && python3 tests/gen_vectors.py > /dev/null
-	python3 eco/design.py $(ECO_SOURCE)
-
-# the patched RTL synthesized by the release's own synthesis step, in a variant of its own; its netlist is the
-# sign-off configuration's files.synth
-RELEASE11_VARIANT = error_count
-RELEASE11_RESULTS = $(FLOW_WORK)/results/asap7/nilgai_cse/$(RELEASE11_VARIANT)
-RELEASE11_RTL = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/eco_design.json"))["files"]))' 2>/dev/null))
-.PHONY: eco-synth
-eco-synth: eco-source
-	$(MAKE) --no-print-directory eco-synth-run
-
-eco-synth-run:
-	test -n "$(RELEASE11_RTL)"
-	$(ORFS) FLOW_VARIANT=$(RELEASE11_VARIANT) VERILOG_FILES='$(RELEASE11_RTL)' clean_synth
-	$(ORFS) FLOW_VARIANT=$(RELEASE11_VARIANT) VERILOG_FILES='$(RELEASE11_RTL)' synth
-
-# Release 1.1 as an ECO on the release 1.0 final database (SIGNED), in the variant of its synthesis. Each step
-# writes a database of its own, and its records (the patch, swept gates, removed fillers, changed nets) go to
-# RELEASE11_RECORDS.
-RELEASE11_RECORDS = $(RELEASE11_RESULTS)/eco_records
-RELEASE11_OPENROAD = env PROJECT_DIR=$(CURDIR) ECO_RECORDS=$(RELEASE11_RECORDS) openroad -no_init -threads 8 -exit
-RELEASE11_FUNCTIONS = $(foreach family,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,\
-	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_*.lib*)))
-RELEASE11_LEFS = $(call HANDOFF_PRINT,TECH_LEF) $(call HANDOFF_PRINT,SC_LEF) $(call HANDOFF_PRINT,ADDITIONAL_LEFS)
-.PHONY: release11 release11-prep release11-rest release11-cones release11-patch release11-place release11-scan \
-	release11-route release11-fill release11-final
-release11:
-	$(MAKE) --no-print-directory release11-prep
-	$(MAKE) --no-print-directory release11-rest
-
-# the steps before the route, light enough to run beside a sign-off run
-release11-prep:
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory release11-cones release11-patch release11-place release11-scan
-
-# the route (its repair rounds peak at 44 GB, so it runs alone) and the steps after it
-release11-rest:
-	$(MAKE) --no-print-directory release11-route release11-fill
-	$(MAKE) --no-print-directory eco-threshold eco-clock-corners ECO_VARIANT=$(RELEASE11_VARIANT)
-	$(MAKE) --no-print-directory release11-frozen
-	$(MAKE) --no-print-directory release11-final
-
-# the registers whose next state changes, and their cones from the patched netlist (eco/cones.py); the access
-# error keeps its release logic, and the two new terms kept apart in the RTL are taken out of it behind one gate
-RELEASE11_RECTIFY = u_regs.error=u_regs.base_error,u_regs.count_read,u_regs.count_clear
-release11-cones:
-	rm -rf $(RELEASE11_RECORDS) && mkdir -p $(RELEASE11_RECORDS)
-	env LEF_FILES='$(RELEASE11_LEFS)' NETLIST=$(RESULTS)/1_2_yosys.v DUMP_FILE=$(RELEASE11_RECORDS)/release.dump \
-		openroad -no_init -exit eco/netlist_dump.tcl > $(RELEASE11_RECORDS)/dump.log
-	env LEF_FILES='$(RELEASE11_LEFS)' NETLIST=$(RELEASE11_RESULTS)/1_2_yosys.v DUMP_FILE=$(RELEASE11_RECORDS)/patched.dump \
-		openroad -no_init -exit eco/netlist_dump.tcl >> $(RELEASE11_RECORDS)/dump.log
-	env DESIGN_ODB=$(SIGNED)/6_final.odb DUMP_FILE=$(RELEASE11_RECORDS)/database.dump \
-		openroad -no_init -exit eco/netlist_dump.tcl >> $(RELEASE11_RECORDS)/dump.log
-	python3 eco/cones.py --old $(RELEASE11_RECORDS)/release.dump --new $(RELEASE11_RECORDS)/patched.dump \
-		--database $(RELEASE11_RECORDS)/database.dump --liberty $(RELEASE11_FUNCTIONS) \
-		--proofs $(RELEASE11_RECORDS)/proofs --rectify $(RELEASE11_RECTIFY) \
-		--patch $(RELEASE11_RECORDS)/patch.txt > $(RELEASE11_RECORDS)/cones.log \
-		|| { cat $(RELEASE11_RECORDS)/cones.log; exit 1; }
-	cat $(RELEASE11_RECORDS)/cones.log
-
-release11-patch:
-	env ECO_START_ODB=$(SIGNED)/6_final.odb ECO_PATCH=$(RELEASE11_RECORDS)/patch.txt \
-		ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/eco_1_patch.odb $(RELEASE11_OPENROAD) eco/patch.tcl \
-		> $(RELEASE11_RECORDS)/patch.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/patch.log; exit 1; }
-	grep '^patch:' $(RELEASE11_RECORDS)/patch.log
-
-release11-place:
-	env ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_1_patch.odb ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/eco_2_place.odb \
-		FILL_CELLS='$(call HANDOFF_PRINT,FILL_CELLS)' LIB_FILES='$(SLOW_LIBS)' SDC_FILE=$(SIGNED)/6_final.sdc \
-		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO_PREFIX=eco_ $(RELEASE11_OPENROAD) eco/place.tcl \
-		> $(RELEASE11_RECORDS)/place.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/place.log; exit 1; }
-	grep '^place:' $(RELEASE11_RECORDS)/place.log | grep -v 'from its target$$'
-
-# Hold of the new scan links before routing, on the placement's wire estimate (eco/scan_hold.tcl). The estimate read
-# the link that failed sign-off at -16.4 ps as -31.0 ps, and two links that pass sign-off as -6.1 and -0.2 ps (run
-# record Release 1.1, hold of the scan link), so the screen stops at -10 ps and sign-off judges the rest.
-RELEASE11_SCAN_HOLD_MARGIN = -10
-release11-scan:
-	env ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_2_place.odb ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/eco_3_scan.odb \
-		ECO_SCAN_NETS=$(RELEASE11_RECORDS)/scan_nets.txt $(RELEASE11_OPENROAD) eco/stitch.tcl \
-		> $(RELEASE11_RECORDS)/scan.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/scan.log; exit 1; }
-	grep '^Scan' $(RELEASE11_RECORDS)/scan.log
-	$(MAKE) --no-print-directory ungated-liberty
-	env ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_3_scan.odb ECO_SCAN_NETS=$(RELEASE11_RECORDS)/scan_nets.txt \
-		LIB_FILES='$(call ECO_LIBS,$(FAST_LIBS))' SDC_FILE=$(CURDIR)/flow/constraints/nilgai_cse.sdc \
-		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ECO_HOLD_MARGIN=$(RELEASE11_SCAN_HOLD_MARGIN) \
-		$(RELEASE11_OPENROAD) eco/scan_hold.tcl > $(RELEASE11_RECORDS)/scan_hold.log 2>&1 \
-		|| { grep '^scan_hold' $(RELEASE11_RECORDS)/scan_hold.log; tail -3 $(RELEASE11_RECORDS)/scan_hold.log; exit 1; }
-	grep '^scan_hold' $(RELEASE11_RECORDS)/scan_hold.log
-
-# eco/route.sh: a first round with every other wire held as special wiring, then repair rounds on the router's rule
-# markers that the release database does not have, among FIXED wires near the nets routed again.
-RELEASE11_ROUTE_ENV = ECO_RECORDS=$(RELEASE11_RECORDS) PROJECT_DIR=$(CURDIR) \
-	ECO_NET_FILES='$(addprefix $(RELEASE11_RECORDS)/,patch_nets.txt place_nets.txt scan_nets.txt)' \
-	LEF_FILES='$(RELEASE11_LEFS)' LIB_FILES='$(SLOW_LIBS)' SDC_FILE=$(SIGNED)/6_final.sdc \
-	MIN_ROUTING_LAYER=$(call HANDOFF_PRINT,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call HANDOFF_PRINT,MAX_ROUTING_LAYER) \
-	MIN_CLK_ROUTING_LAYER=$(call HANDOFF_PRINT,MIN_CLK_ROUTING_LAYER)
-release11-route:
-	env $(RELEASE11_ROUTE_ENV) ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_3_scan.odb \
-		ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/eco_4_route.odb ECO_RELEASE_ODB=$(SIGNED)/6_final.odb \
-		ECO_ROUTE_THREADS=$(ROUTE_THREADS) bash eco/route.sh
-
-# the gaps beside the new cells filled, and the files that the flow's final steps and the ECO rounds start from
-release11-fill:
-	env ECO_INPUT_ODB=$(RELEASE11_RESULTS)/eco_4_route.odb ECO_OUTPUT_ODB=$(RELEASE11_RESULTS)/6_1_fill.odb \
-		FILL_CELLS='$(call HANDOFF_PRINT,FILL_CELLS)' $(RELEASE11_OPENROAD) eco/fill.tcl \
-		> $(RELEASE11_RECORDS)/fill.log 2>&1 || { tail -5 $(RELEASE11_RECORDS)/fill.log; exit 1; }
-	cp $(RESULTS)/6_1_fill.sdc $(RELEASE11_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_1_fill.sdc $(RELEASE11_RESULTS)/5_route.sdc
-
-# the [frozen] table from the records must be the committed one (make release11-frozen-update writes it)
-RELEASE11_FROZEN = python3 eco/frozen.py $(RELEASE11_RECORDS) --start $(patsubst $(CURDIR)/%,%,$(SIGNED))/6_final.odb \
-	--clock-swaps $(RELEASE11_RESULTS)/eco_clock_shift_check.txt
-.PHONY: release11-frozen release11-frozen-update
-release11-frozen:
-	$(RELEASE11_FROZEN) --out $(RELEASE11_RECORDS)/frozen.toml
-	diff signoff/nilgai_cse_eco.frozen.toml $(RELEASE11_RECORDS)/frozen.toml
-
-release11-frozen-update:
-	$(RELEASE11_FROZEN) --out signoff/nilgai_cse_eco.frozen.toml
-
-release11-final:
-	$(ORFS) FLOW_VARIANT=$(RELEASE11_VARIANT) do-6_final.sdc do-6_report do-gds
-
 # slew headroom on VARIANT's global route (scripts/grt_slew.tcl)
 .PHONY: grt-slew
 grt-slew:
@@ -433,11 +293,11 @@ clock-report:
 
 # The release run: the flow from a clean folder to the routed and filled database, the ECO stage in its own variant
 # (SIGNED_VARIANT), its final report and GDS, the whole sign-off run on them (signoff/nilgai_cse.toml names that
-# variant's files), then the project's own scripts on the final database. Every step after the flow runs even when
-# one before it failed; the target fails if any did.
+# variant's files), then the project's own scripts on the final database. The sign-off run and the scripts run even
+# when one of them failed; the target fails if any did.
 SIGNED_VARIANT = eco
 SIGNED = $(FLOW_WORK)/results/asap7/nilgai_cse/$(SIGNED_VARIANT)
-.PHONY: signoff flow-route flow-gds signoff-run project-checks signoff-run-eco project-checks-eco
+.PHONY: signoff flow-route flow-gds signoff-run project-checks
 flow-route:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	$(ORFS) synth
@@ -458,31 +318,6 @@ flow-gds: flow-route
 signoff-run:
 	signoff run signoff/nilgai_cse.toml --out build/signoff/nilgai_cse -j 8 --record
 
-signoff-run-eco:
-	signoff run signoff/nilgai_cse_eco.toml --out build/signoff/nilgai_cse_eco -j 8 --record
-
-# the project's scripts on the release 1.1 database, each in a build folder of its own; utilization is held to that
-# of the release 1.0 final database
-RELEASE11_FINAL = $(RELEASE11_RESULTS)/6_final.odb
-project-checks-eco:
-	status=0; \
-	echo "== check-scan-shift"; env DESIGN_ODB=$(RELEASE11_FINAL) CHECK_BUILD=build/release11/scan_shift \
-		scripts/scan_shift.sh || { echo "FAIL: check-scan-shift"; status=1; }; \
-	echo "== clock-report"; $(MAKE) --no-print-directory clock-report VARIANT=$(RELEASE11_VARIANT) \
-		|| { echo "FAIL: clock-report"; status=1; }; \
-	echo "== check-x"; env CHECK_BUILD=build/release11/xcheck \
-		RTL_OVERRIDE='$(ECO_SOURCE)/rtl/cse_regs.sv $(ECO_SOURCE)/rtl/nilgai_cse.sv' scripts/check_x.sh \
-		|| { echo "FAIL: check-x"; status=1; }; \
-	echo "== check-utilization"; reference=$$(env DESIGN_ODB=$(SIGNED)/6_final.odb $(OPENROAD) \
-		scripts/check_utilization.tcl | sed -n 's/^FIGURE utilization_pct //p'); \
-	env DESIGN_ODB=$(RELEASE11_FINAL) UTILIZATION_REFERENCE_PCT=$$reference $(OPENROAD) scripts/check_utilization.tcl \
-		|| { echo "FAIL: check-utilization"; status=1; }; \
-	for target in check-slvt check-floorplan check-mac-congestion; do \
-		echo "== $$target"; $(MAKE) --no-print-directory $$target PLACED=$(RELEASE11_FINAL) \
-			|| { echo "FAIL: $$target"; status=1; }; \
-	done; \
-	exit $$status
-
 project-checks:
 	status=0; \
 	for target in check-scan-shift clock-report; do \
@@ -502,32 +337,13 @@ project-checks:
 signoff: flow-route
 	$(MAKE) --no-print-directory signoff-routed
 
-# everything after the flow's route, in a make of its own: the release 1.0 ECO stage, then its sign-off and project
-# checks while the release 1.1 steps before the route run beside them (logged to build/release11.log), then the
-# release 1.1 route alone, since its repair rounds peak at 44 GB and a sign-off run takes about 20 GB, and release
-# 1.1's sign-off and project checks (signoff-release11 makes all of release 1.1 and signs it)
-.PHONY: signoff-routed signoff-releases signoff-release11
+# everything after the flow's route: the ECO stage, the whole sign-off run and the project's scripts
+.PHONY: signoff-routed
 signoff-routed:
 	$(MAKE) --no-print-directory eco ECO_VARIANT=$(SIGNED_VARIANT)
-	$(MAKE) --no-print-directory signoff-releases
-
-signoff-releases:
 	status=0; \
-	$(MAKE) --no-print-directory release11-prep > build/release11.log 2>&1 & prep=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
-	wait $$prep || { cat build/release11.log; echo "FAIL: release 1.1 before its route"; exit 1; }; \
-	cat build/release11.log; \
-	$(MAKE) --no-print-directory release11-rest || { echo "FAIL: release 1.1"; exit 1; }; \
-	$(MAKE) --no-print-directory signoff-run-eco || status=1; \
-	$(MAKE) --no-print-directory project-checks-eco || status=1; \
-	exit $$status
-
-signoff-release11:
-	status=0; \
-	$(MAKE) --no-print-directory release11 || exit 1; \
-	$(MAKE) --no-print-directory signoff-run-eco || status=1; \
-	$(MAKE) --no-print-directory project-checks-eco || status=1; \
 	exit $$status
 
 # Hand-off views of the routed block in build/handoff, from the database of HANDOFF_VARIANT or the files named one by
