@@ -46,9 +46,10 @@ other domain (three cycles of the slower clock).
      - seen from the other domain
    * - ``rst_n``
      - Clears the key slots, the context table, the roots, every cached node,
-       every staging entry, both MAC buffer banks, the restore slots and all
-       status and interrupt state, ``ERROR_COUNT`` included (release 1.1).
-       Every context must be set up again. Restores
+       every staging entry, both MAC buffer banks, the restore slots,
+       ``CTX_SHADOW``, ``ROOT_SHADOW_LO`` and ``ROOT_SHADOW_HI``, and all
+       status and interrupt state, ``ERROR_COUNT`` included. ``KEY_SHADOW``
+       is not reset. Every context must be set up again. Restores
        outstanding at the reset are never answered. Reads outstanding at the
        frame-buffer partition are recognized on return by the generation bit of
        ``fb_rq_tag`` and dropped. Partial lines on ``l2_sw`` are dropped.
@@ -396,9 +397,10 @@ Registers
 
 The register block is an AHB-Lite slave on ``hclk``. Only 32-bit transfers are
 accepted, and any other size, an unmapped address, a write to a read-only
-register or a refused command ends with an ERROR response. Every transfer takes
-wait states while it crosses to the core clock and back, about 8 ``hclk``
-cycles. Reserved bits read as zero and are ignored on write.
+register or a refused command ends with an ERROR response. A read of a
+write-only register (``KEY_SHADOW``, ``COMMAND``) returns zero with OKAY. Every
+transfer takes wait states while it crosses to the core clock and back, about
+8 ``hclk`` cycles. Reserved bits read as zero and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +429,7 @@ cycles. Reserved bits read as zero and are ignored on write.
      - ``COMMAND``
      - WO
      - bits 2:0 index, bits 6:4 operation: 1 commit key slot, 2 commit context, 3 commit root, 4 flush, 5 clear
-       ``ERROR_COUNT`` (release 1.1)
+       ``ERROR_COUNT``
    * - 0x020 + 4*k
      - ``KEY_SHADOW[k]``
      - WO
@@ -459,8 +461,7 @@ cycles. Reserved bits read as zero and are ignored on write.
    * - 0x0C0
      - ``ERROR_COUNT``
      - RO
-     - bits 15:0, restore lines returned with ``l2_rr_err`` set, saturating at 65,535 (release 1.1; unmapped in
-       release 1.0)
+     - bits 15:0, restore lines returned with ``l2_rr_err`` set, saturating at 65,535
 
 Key slots and context table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -497,9 +498,10 @@ in one core cycle.
        written back from the leaves to the root, the save MAC lines of c are
        written, and nodes and restore MAC lines of c are invalidated. Then
        ``flushed`` of c and ``IRQ_STATUS.flush_done`` are set. A flush of a
-       context that is already flushed completes at once.
-
-   * - clear error count (release 1.1)
+       context that is already flushed completes at once and sets
+       ``flush_done``. A flush during which its context fails still ends with
+       ``flushed`` and ``flush_done`` set.
+   * - clear error count
      - always; the index is ignored
      - ``ERROR_COUNT`` is cleared. See "Error count" for a line counted in the
        same cycle.
@@ -583,11 +585,12 @@ counts as accepted in the cycle of its beat 3.
        ciphertext of a line is written before any writeback of a node whose
        counter covers it.
    * - flush of context c during traffic
-     - A save or restore of c at the head of its port waits until the flush
-       ends, and holds back the port meanwhile. Other traffic continues.
+     - The port may accept a restore request of c, or beats of a save of c,
+       and holds them until the flush ends. A save or restore of c at the head
+       of its port holds back the port meanwhile. Other traffic continues.
    * - commit while a context concerned is busy or not flushed
      - ERROR, nothing changes
-   * - clear of ``ERROR_COUNT`` in the cycle of a counted return (release 1.1)
+   * - clear of ``ERROR_COUNT`` in the cycle of a counted return
      - The return is counted after the clear, and the register reads 1.
    * - two AHB transfers
      - in bus order; each completes before the next starts
