@@ -131,7 +131,8 @@ North edge, L2 slice
    * - ``l2_rq_id``
      - 6
      - in
-     - request ID, returned on ``l2_rr_id``
+     - request ID, returned unchanged on ``l2_rr_id`` and never compared, so
+       the IDs of outstanding restores need not differ
    * - ``l2_rr_valid``
      - 1
      - out
@@ -315,8 +316,9 @@ A receiver of ``l2_sw`` and ``fb_wr`` (and the engine on ``fb_rd``) treats a bea
 0 as the start of a line. If beat 0 arrives while a line is incomplete, the
 incomplete line is dropped. A beat other than the next expected one, or a beat
 1, 2 or 3 with no line open, is accepted and dropped together with any
-incomplete line. This recovers the beat alignment after a reset of one side. A
-dropped save line sets ``IRQ_STATUS.drop``.
+incomplete line. This recovers the beat alignment after a reset of one side.
+Every line or beat that the engine drops on ``l2_sw`` by this rule sets
+``IRQ_STATUS.drop``, a stray beat with no line open included.
 
 Save
 ----
@@ -324,8 +326,9 @@ Save
 A save line is accepted beat by beat on ``l2_sw``. There is no response. The
 engine writes the ciphertext to ``fb_wr`` in space 0 at the same line address,
 all four beats with ``fb_wr_mask`` = 3, and later writes the line's tag within
-its MAC line in space 1. ``l2_sw_ready`` falls when staging is full (64 lines),
-when the head beat is for a context under flush, and during reset.
+its MAC line in space 1. ``l2_sw_ready`` falls during reset, and when the
+port's queue of beats fills because staging is full (64 lines) or because the
+head beat is for a context under flush.
 
 A complete save line is dropped without a write, and ``IRQ_STATUS.drop`` is set,
 when its context is not enabled, its address is outside the context's region,
@@ -352,11 +355,12 @@ request order. ``l2_rr_err`` is 0 on beats 0 to 2. On beat 3 it is 1 when:
 A restore of a line that is staged for a save returns the staged plaintext with
 ``l2_rr_err`` = 0 and makes no memory read.
 
-A restore from memory issues its data read only once its stored tag is held in
-the engine. With ``l2_rr_ready`` high and the line's keystream ready, each data
-beat leaves on ``l2_rr`` at most 4 cycles after it was accepted on ``fb_rd``, and
-beat 3 with its verify result at most 24 cycles after it was accepted.
-``fb_rd_ready`` is low while the engine cannot meet these bounds for a new line.
+A restore from memory issues its data read only once it holds its counter,
+its stored tag and its keystream, so the keystream is ready for every line
+that ``fb_rd_ready`` admits. With ``l2_rr_ready`` high, each data beat leaves on
+``l2_rr`` at most 4 cycles after it was accepted on ``fb_rd``, and beat 3 with
+its verify result at most 24 cycles after it was accepted. ``fb_rd_ready`` is
+low while the engine cannot meet these bounds for a new line.
 
 Frame-buffer partition
 ----------------------
@@ -480,7 +484,8 @@ in one core cycle.
      - accepted when
      - effect
    * - commit key slot s
-     - every enabled context whose entry names slot s is idle and flushed
+     - s is 0 or 1, and every enabled context whose entry names slot s is idle
+       and flushed
      - The slot takes the shadow key and H. The slot becomes fresh for every
        context.
    * - commit context c
@@ -510,9 +515,13 @@ A refused command ends with ERROR and changes nothing. Operations 0, 6 and 7
 are always refused.
 
 A context is idle when it has no staged line, no outstanding restore and no
-tree operation in progress; ``busy`` is the inverse. ``flushed`` is set at reset,
-at the end of a flush and when a failed context has been cleaned up, and is
-cleared when a node of the context is installed in the node cache.
+tree operation in progress, and ``busy`` is the inverse. A restore is
+outstanding from its acceptance on ``l2_rq`` until its beat 3 is returned,
+including while it waits in the north port. ``flushed`` is set at reset, at the
+end of a flush and when a failed context has been cleaned up. It is cleared
+when a node of the context is installed in the node cache, an all-zero node
+taken without a read included, so a restore of a line that was never saved,
+which reads a zero counter, clears it too.
 
 ``save_ok`` enforces that a save never reuses a counter under one key. Counters
 restart from a zero root, and a nonzero root can be older than the memory image
@@ -520,13 +529,15 @@ it is loaded with, so saves are allowed only from a zero root under a key slot
 committed since the context last had save permission. Software must commit a
 key that was never used before, because the engine cannot tell an old key
 value from a new one. A context loaded with a nonzero root, or after a core
-reset or a failure, can restore but not save: its save lines are dropped.
+reset, can restore but not save, and its save lines are dropped. A failure
+leaves ``save_ok`` as it is, and saves of the context are dropped while it is
+failed.
 
 Error count
 ~~~~~~~~~~~
 
-Release 1.1 counts integrity failures in ``ERROR_COUNT``, so that software can
-read them without taking an interrupt for each. The count rises by one in each
+``ERROR_COUNT`` counts integrity failures, so that software can read them
+without taking an interrupt for each. The count rises by one in each
 ``clk`` cycle in which beat 3 of a restore line is transferred on ``l2_rr``
 (``l2_rr_valid`` and ``l2_rr_ready`` high) with ``l2_rr_err`` set, for any of
 the reasons listed under "Restore", a failed context included. It stays at
@@ -551,8 +562,9 @@ fails verification on a fill. The node is not installed. The engine invalidates
 every cached node of the context without writing it back, drops its save and
 restore MAC lines and its staged save lines, and then sets ``flushed``. While
 failed, its save lines are dropped and its restores return with the error set.
-``IRQ_STATUS.fail`` for the context is set on entry. A root commit ends the
-failed state. Other contexts keep running.
+A restore of the context that is in flight when it fails returns either its
+line with ``l2_rr_err`` = 0 or the error. ``IRQ_STATUS.fail`` for the context is
+set on entry. A root commit ends the failed state. Other contexts keep running.
 
 Ordering between requests
 -------------------------
