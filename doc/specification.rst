@@ -191,8 +191,9 @@ the rule that the placed count lies nearest 50,000 cells (``runs/``). A round
 unit splits each AES-256 round into an S-box stage and a mix-columns and
 key-expansion stage that work on two blocks in turn, so a round starts every
 cycle and a block takes 29 cycles. A save line needs five blocks, so one unit
-bounds a save line at about 75 cycles. The save and restore line goals are 90
-cycles each at one unit.
+bounds a save line at about 75 cycles. On the workload with 100 cycles of
+read latency, the save and restore line goals are 90 cycles at one round unit,
+48 at two and 32 at three.
 
 Size
 ----
