@@ -902,6 +902,15 @@ Changes since the freeze:
      - the second pass's sign-off timing after its ECO: 129 of 300 failing
        endpoints ran from ``word_high`` through the increment (design review
        R26, ``runs/third_pass.rst``)
+   * - 5b9f856
+     - register block: ``ERROR_COUNT`` at 0x0C0 and ``COMMAND`` operation 5,
+       which clears it
+     - the restore error count of the interface manual (section "Error
+       count")
+
+``ERROR_COUNT`` was first delivered as an ECO on the release 1.0 database, and
+the scripts of that ECO are kept in ``eco/`` (the README names the commit at
+which they run).
 
 The outline follows from 46% starting utilization of the first scan netlist,
 by the arithmetic of the floorplan document (section "Outline"):
@@ -928,140 +937,3 @@ by the arithmetic of the floorplan document (section "Outline"):
 
 ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/config.mk`` hold these values and
 stay fixed with the RTL.
-
-Release 1.1
------------
-
-Release 1.1 adds the register ``ERROR_COUNT``, which counts restore lines
-returned with ``l2_rr_err`` set (interface manual, section "Error count"), and
-the ``COMMAND`` operation that clears it. It is made as an ECO on the routed
-and filled database of release 1.0: the release's RTL, constraints and flow
-scripts stay as they are, so ``make`` still rebuilds the release 1.0
-database exactly, and the change is applied to that database by the scripts in
-``eco/``.
-
-Logic
-~~~~~
-
-Sixteen flops and their saturating incrementer sit in the register block, in
-the core domain. The transfer that they count is formed from the north port's
-return registers (``l2_rr_valid``, ``l2_rr_beat``, ``l2_rr_err``) and the
-buffered ``l2_rr_ready``, in the cycle of the transfer, so no port is added and
-no port net gains a load. The counter is one enabled bank, and synthesis gives
-it a clock gate of its own whose enable is the counted transfer, the clear or
-the core reset. The address decoder gains one select flop for 0x0C0, the read
-multiplexer one word, and the command decoder operation 5, which is never
-refused. Reads cross between the clocks by the existing held access.
-
-The select flops are one-hot in operation, but the netlist's logic is a
-function of every combination of them. The release's error term is therefore
-kept as a net of its own (``base_error``), and the read of 0x0C0 and the
-clear, each of which needs no other register selected, are kept as two more
-nets and taken out of it behind one gate. Every release 1.0 register then
-keeps its function for any value of the select flops, and the ECO keeps the
-release logic of the error. Decoded as a plain select, 809 registers (the key
-slots, the context table and the flush state among them) took a different
-function in combinations that cannot occur, and the sign-off ``equiv`` check
-failed on them. Taken from the patched netlist as a whole, the error's new
-cone was some ten gates deep between the fabric crossing and the register
-block, and the routed and extracted patch read -201.2 ps of setup at SS on
-the paths through it.
-
-How the ECO is built
-~~~~~~~~~~~~~~~~~~~~
-
-The RTL, model and bench changes are patches in ``eco/``, which ``make
-eco-source`` applies to a copy of ``rtl/``, ``tb/``, ``tests/`` and
-``model/`` in ``build/eco/source``. The copy's vectors are made by its own
-model, and ``eco/design.py`` writes the design description of the copy for the
-sign-off configuration ``signoff/nilgai_cse_eco.toml``. ``make release11``
-then runs these steps, each on the database of the step before; ``make
-release11-prep`` runs those before ``release11-route``, which are light enough
-to run beside a sign-off run, and ``make release11-rest`` the route and the
-steps after it, which run alone because the route's repair rounds peak at
-44.2 GB:
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - what it does
-   * - ``eco-synth``
-     - synthesizes the patched RTL with the release's own synthesis step and
-       settings, in the variant ``error_count``; this netlist is the sign-off
-       configuration's ``files.synth``
-   * - ``release11-cones``
-     - ``eco/cones.py`` compares the release netlist, the patched netlist and
-       the routed database by their registers. A register whose next state
-       differs over 8,192 random values of every register, port and macro pin
-       is changed (the patterns are uniform, and in blocks in which each value
-       is rarely or mostly 1). A named net whose function changes with no such net in its
-       fan-in is a rectification point, whose loads in the database move to
-       its new logic. A changed register that the points alone do not mend
-       takes its cone from the patched netlist. Cones stop at registers, ports
-       and macro pins, matched by name, and at nets of the database that no
-       point drives and that yosys proves equal by SAT (equal values over
-       random patterns make a net a candidate only). A point whose RTL keeps
-       its release term apart (``--rectify``) keeps its release logic: the
-       release net, proved equal to that term, goes through one AND gate with
-       the NOR of the two new terms. Equivalence of the whole netlist with the
-       patched one is the sign-off ``equiv`` check.
-   * - ``release11-patch``
-     - ``eco/patch.tcl`` creates the cones' cells and nets, the new registers
-       as scan flops and the counter's clock gate, moves the points' loads and
-       the changed registers' D pins, and removes the gates that then drive
-       nothing
-   * - ``release11-place``
-     - ``eco/place.tcl`` gives each new cell a target at the mean of the
-       cells on its nets, connects the clock gate to the ungated tree above
-       the nearest leaf's own buffers, whose delay the gate's stands in for
-       (on the leaf itself the counter was clocked 33 ps late at FF), and the
-       scan enables to the nearest existing ones, moves
-       new loads of a register to the nearest buffered copy of its output,
-       puts a new buffer in front of the new loads where several share a
-       release net, sizes the new cells up for setup on estimated wires (start
-       cells keep their size), takes
-       fillers out nearest first around each target, legalizes the new cells
-       among locked start cells, and puts back every removed filler that they
-       leave clear
-   * - ``release11-scan``
-     - ``eco/scan.tcl`` stitches the new flops into the chain that passes
-       them and moves flops between neighbouring chains until the core-clock
-       chains are within one flop again; ``eco/scan_hold.tcl`` then times
-       every new scan link for hold in shift mode at FF on the placement's
-       wire estimate, and stops the step below -10 ps (the estimate read the
-       link that missed sign-off by 16.4 ps as -31.0 ps)
-   * - ``release11-route``
-     - ``eco/route.sh``. First round: ``eco/route_hold.tcl`` takes off
-       the wires of the nets whose pins changed and of the nets with a wire
-       on M1 or M2 over a new cell, ``eco/route_global.tcl`` routes them
-       globally with every other wire as blockage, and
-       ``eco/route_detail.tcl`` routes them in detail with every other wire
-       held as special wiring; a held net in a violation left by the router
-       is routed with the patch in the next try (three at most), and
-       ``eco/route_splice.tcl`` copies the new wires into the database. The
-       router checks neither corner spacing nor the end-of-line rules
-       against special wiring, so repair rounds follow (four at most):
-       ``eco/route_check.tcl`` runs the router's rule check in 20 um tiles
-       over every guide so far, on the ECO database and on the release
-       database; ``eco/route_repair.py`` names the nets in markers that the
-       release does not have; those are routed again among the FIXED
-       regular wires of every net within two global cells of their guides
-       (``eco/route_window.py``), which the router checks with every rule.
-       A marker found again at the same place after a repair that routed
-       all of its nets together has only the first of them by name routed
-       in the next round, the others held as FIXED wiring; one found again
-       after a repair whose router ended clean and which routed one of its
-       nets among the others held is judged legal by the router, and is
-       listed in ``route_accepted.txt`` for sign-off's routing check (the
-       one seen so far: M4 corners exactly 0.040 um apart, the rule's
-       spacing). The step fails if another new marker is left after the
-       fourth repair.
-   * - ``release11-fill``
-     - ``eco/fill.tcl`` fills the gaps beside the new cells
-   * - ``eco-threshold``, ``eco-clock-corners``
-     - the release's own ECO rounds on the new database: threshold swaps
-       for setup, and swaps of clock cells for hold in sessions of one mode
-       and one corner; neither routes
-   * - ``release11-final``
-     - the flow's final report (extraction) and GDS in the variant
