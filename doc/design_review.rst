@@ -320,8 +320,8 @@ Later findings
 Findings on the release 1.1 ECO
 -------------------------------
 
-The plan for the error counter of release 1.1 (specification, section
-"Release 1.1") was reviewed the same way before the ECO was written.
+The plan for the error counter of release 1.1 was reviewed the same way
+before the ECO was written.
 
 .. list-table::
    :header-rows: 1
