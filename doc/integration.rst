@@ -93,6 +93,10 @@ toggle handshake with two-flop synchronizers and data held stable, and the
 block's constraints bound each crossing path to 941 ps with no hold relation.
 Scan shift runs both clocks at 10 ns (100 MHz) with ``scan_en`` held at 1.
 
+Either clock may be stopped while the ports of its own domain are idle. A
+register access then waits until both clocks run, because it crosses to the
+core clock and back.
+
 Both clock trees are built inside the block from its clock ports. The
 insertion delay from the port to the register clock pins, taken midway
 between early and late arrival, is:
