@@ -242,20 +242,35 @@ capacitance (``flow/layer_rc.tcl``), and global routing puts clock nets on M4
 to M7. The platform's average of 51 ohm per mm would overstate them by more
 than two and a half times.
 
-The tree builder would put the nine SRAMs on a tree of their own that is not
-balanced with the registers. ``flow/pre_cts.tcl`` therefore takes their clock
-pins off ``clk`` before the tree is built, and ``flow/post_cts.tcl`` gives each
-SRAM a ``BUFx12`` of its own beside its clock pin, fed from the net two levels
-above the nearest leaf buffer. The SRAM then sees its clock about one buffer
-earlier than the registers around it. That is hold margin at its inputs, whose
-hold time is 50 ps in the macro's view, and setup margin on its outputs, which
-carry the longest paths of the node cache.
+Synthesis gives one clock gate to each enable, so a gate can clock registers
+over the whole strip. Before the tree, ``flow/pre_cts.tcl`` splits each gate
+into one ``ICGx2`` for every group of at most 12 of its registers within 20 um
+(half perimeter), placed at the group's centre (``CLOCK_GATE_MAX_SINKS``,
+``CLOCK_GATE_MAX_DIAMETER``). The gates are then leaves of one tree and drive
+their registers with no buffer below them. The builder adds no delay buffers
+(``-delay_buffer_derate 0``).
 
-The builder balances the 371 clock-gate branches against the free register
-tree only coarsely, with branch means between 340 and 540 ps at the slow
-corner. After the tree, ``post_cts.tcl`` measures each branch's mean register
-arrival and puts buffers in series at the root of every branch that arrives
-more than 20 ps early against the mean of all registers, one for each 28 ps.
+The tree builder would put the nine SRAMs on a tree of their own that is not
+balanced with the registers. ``pre_cts.tcl`` therefore takes their clock pins
+off ``clk`` before the tree is built. After the tree, ``flow/post_cts.tcl``
+gives each SRAM a ``BUFx12`` of its own, placed 1.5 um from the SRAM on the
+side of its clock pin. The buffer hangs on the nearest net, below no clock
+gate, from which the clock pin arrives at or before the mean register arrival
+less 20 ps (``SRAM_CLOCK_MARGIN``). The arrival is predicted at the slow corner
+from the output arrival of the net's driver, 30 ps for the buffer and 0.1 ps
+for each um of wire. Leaf balancing then pads the SRAM to the mean.
+
+Leaf balancing measures, at the slow corner, the mean arrival of every leaf
+net of ``clk``, which is a net that clocks registers or an SRAM directly,
+against the mean of all registers of ``clk``. A leaf net whose mean arrival
+is at least 14 ps early (``CLOCK_BALANCE_THRESHOLD``) gets ``BUFx12`` buffers
+in series between its driver and its registers or SRAM, one for each 28 ps
+(``CLOCK_BALANCE_STEP``), rounded to the nearest count. Tree buffers that the
+net also drives are not delayed. When a clock gate drives the leaf net, the
+buffers go ahead of the gate's clock pin instead, so that the delay is added
+to its enable paths rather than taken from them. A late leaf net is left as
+it is.
+
 The SDC is then read again with propagated clocks, so that the port budgets
 count from the built tree's mean arrival, and setup and hold are repaired at
 the slow and fast corners together. ``make clock-report`` gives insertion delay
