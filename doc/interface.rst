@@ -46,9 +46,10 @@ other domain (three cycles of the slower clock).
      - seen from the other domain
    * - ``rst_n``
      - Clears the key slots, the context table, the roots, every cached node,
-       every staging entry, both MAC buffer banks, the restore slots and all
-       status and interrupt state, ``ERROR_COUNT`` included (release 1.1).
-       Every context must be set up again. Restores
+       every staging entry, both MAC buffer banks, the restore slots,
+       ``CTX_SHADOW``, ``ROOT_SHADOW_LO`` and ``ROOT_SHADOW_HI``, and all
+       status and interrupt state, ``ERROR_COUNT`` included. ``KEY_SHADOW``
+       is not reset. Every context must be set up again. Restores
        outstanding at the reset are never answered. Reads outstanding at the
        frame-buffer partition are recognized on return by the generation bit of
        ``fb_rq_tag`` and dropped. Partial lines on ``l2_sw`` are dropped.
@@ -130,7 +131,8 @@ North edge, L2 slice
    * - ``l2_rq_id``
      - 6
      - in
-     - request ID, returned on ``l2_rr_id``
+     - request ID, returned unchanged on ``l2_rr_id`` and never compared, so
+       the IDs of outstanding restores need not differ
    * - ``l2_rr_valid``
      - 1
      - out
@@ -314,8 +316,9 @@ A receiver of ``l2_sw`` and ``fb_wr`` (and the engine on ``fb_rd``) treats a bea
 0 as the start of a line. If beat 0 arrives while a line is incomplete, the
 incomplete line is dropped. A beat other than the next expected one, or a beat
 1, 2 or 3 with no line open, is accepted and dropped together with any
-incomplete line. This recovers the beat alignment after a reset of one side. A
-dropped save line sets ``IRQ_STATUS.drop``.
+incomplete line. This recovers the beat alignment after a reset of one side.
+Every line or beat that the engine drops on ``l2_sw`` by this rule sets
+``IRQ_STATUS.drop``, a stray beat with no line open included.
 
 Save
 ----
@@ -323,8 +326,9 @@ Save
 A save line is accepted beat by beat on ``l2_sw``. There is no response. The
 engine writes the ciphertext to ``fb_wr`` in space 0 at the same line address,
 all four beats with ``fb_wr_mask`` = 3, and later writes the line's tag within
-its MAC line in space 1. ``l2_sw_ready`` falls when staging is full (64 lines),
-when the head beat is for a context under flush, and during reset.
+its MAC line in space 1. ``l2_sw_ready`` falls during reset, and when the
+port's queue of beats fills because staging is full (64 lines) or because the
+head beat is for a context under flush.
 
 A complete save line is dropped without a write, and ``IRQ_STATUS.drop`` is set,
 when its context is not enabled, its address is outside the context's region,
@@ -351,11 +355,12 @@ request order. ``l2_rr_err`` is 0 on beats 0 to 2. On beat 3 it is 1 when:
 A restore of a line that is staged for a save returns the staged plaintext with
 ``l2_rr_err`` = 0 and makes no memory read.
 
-A restore from memory issues its data read only once its stored tag is held in
-the engine. With ``l2_rr_ready`` high and the line's keystream ready, each data
-beat leaves on ``l2_rr`` at most 4 cycles after it was accepted on ``fb_rd``, and
-beat 3 with its verify result at most 24 cycles after it was accepted.
-``fb_rd_ready`` is low while the engine cannot meet these bounds for a new line.
+A restore from memory issues its data read only once it holds its counter,
+its stored tag and its keystream, so the keystream is ready for every line
+that ``fb_rd_ready`` admits. With ``l2_rr_ready`` high, each data beat leaves on
+``l2_rr`` at most 4 cycles after it was accepted on ``fb_rd``, and beat 3 with
+its verify result at most 24 cycles after it was accepted. ``fb_rd_ready`` is
+low while the engine cannot meet these bounds for a new line.
 
 Frame-buffer partition
 ----------------------
@@ -396,9 +401,10 @@ Registers
 
 The register block is an AHB-Lite slave on ``hclk``. Only 32-bit transfers are
 accepted, and any other size, an unmapped address, a write to a read-only
-register or a refused command ends with an ERROR response. Every transfer takes
-wait states while it crosses to the core clock and back, about 8 ``hclk``
-cycles. Reserved bits read as zero and are ignored on write.
+register or a refused command ends with an ERROR response. A read of a
+write-only register (``KEY_SHADOW``, ``COMMAND``) returns zero with OKAY. Every
+transfer takes wait states while it crosses to the core clock and back, about
+8 ``hclk`` cycles. Reserved bits read as zero and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +433,7 @@ cycles. Reserved bits read as zero and are ignored on write.
      - ``COMMAND``
      - WO
      - bits 2:0 index, bits 6:4 operation: 1 commit key slot, 2 commit context, 3 commit root, 4 flush, 5 clear
-       ``ERROR_COUNT`` (release 1.1)
+       ``ERROR_COUNT``
    * - 0x020 + 4*k
      - ``KEY_SHADOW[k]``
      - WO
@@ -459,8 +465,7 @@ cycles. Reserved bits read as zero and are ignored on write.
    * - 0x0C0
      - ``ERROR_COUNT``
      - RO
-     - bits 15:0, restore lines returned with ``l2_rr_err`` set, saturating at 65,535 (release 1.1; unmapped in
-       release 1.0)
+     - bits 15:0, restore lines returned with ``l2_rr_err`` set, saturating at 65,535
 
 Key slots and context table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,7 +484,8 @@ in one core cycle.
      - accepted when
      - effect
    * - commit key slot s
-     - every enabled context whose entry names slot s is idle and flushed
+     - s is 0 or 1, and every enabled context whose entry names slot s is idle
+       and flushed
      - The slot takes the shadow key and H. The slot becomes fresh for every
        context.
    * - commit context c
@@ -497,9 +503,10 @@ in one core cycle.
        written back from the leaves to the root, the save MAC lines of c are
        written, and nodes and restore MAC lines of c are invalidated. Then
        ``flushed`` of c and ``IRQ_STATUS.flush_done`` are set. A flush of a
-       context that is already flushed completes at once.
-
-   * - clear error count (release 1.1)
+       context that is already flushed completes at once and sets
+       ``flush_done``. A flush during which its context fails still ends with
+       ``flushed`` and ``flush_done`` set.
+   * - clear error count
      - always; the index is ignored
      - ``ERROR_COUNT`` is cleared. See "Error count" for a line counted in the
        same cycle.
@@ -508,9 +515,13 @@ A refused command ends with ERROR and changes nothing. Operations 0, 6 and 7
 are always refused.
 
 A context is idle when it has no staged line, no outstanding restore and no
-tree operation in progress; ``busy`` is the inverse. ``flushed`` is set at reset,
-at the end of a flush and when a failed context has been cleaned up, and is
-cleared when a node of the context is installed in the node cache.
+tree operation in progress, and ``busy`` is the inverse. A restore is
+outstanding from its acceptance on ``l2_rq`` until its beat 3 is returned,
+including while it waits in the north port. ``flushed`` is set at reset, at the
+end of a flush and when a failed context has been cleaned up. It is cleared
+when a node of the context is installed in the node cache, an all-zero node
+taken without a read included, so a restore of a line that was never saved,
+which reads a zero counter, clears it too.
 
 ``save_ok`` enforces that a save never reuses a counter under one key. Counters
 restart from a zero root, and a nonzero root can be older than the memory image
@@ -518,13 +529,15 @@ it is loaded with, so saves are allowed only from a zero root under a key slot
 committed since the context last had save permission. Software must commit a
 key that was never used before, because the engine cannot tell an old key
 value from a new one. A context loaded with a nonzero root, or after a core
-reset or a failure, can restore but not save: its save lines are dropped.
+reset, can restore but not save, and its save lines are dropped. A failure
+leaves ``save_ok`` as it is, and saves of the context are dropped while it is
+failed.
 
 Error count
 ~~~~~~~~~~~
 
-Release 1.1 counts integrity failures in ``ERROR_COUNT``, so that software can
-read them without taking an interrupt for each. The count rises by one in each
+``ERROR_COUNT`` counts integrity failures, so that software can read them
+without taking an interrupt for each. The count rises by one in each
 ``clk`` cycle in which beat 3 of a restore line is transferred on ``l2_rr``
 (``l2_rr_valid`` and ``l2_rr_ready`` high) with ``l2_rr_err`` set, for any of
 the reasons listed under "Restore", a failed context included. It stays at
@@ -549,8 +562,9 @@ fails verification on a fill. The node is not installed. The engine invalidates
 every cached node of the context without writing it back, drops its save and
 restore MAC lines and its staged save lines, and then sets ``flushed``. While
 failed, its save lines are dropped and its restores return with the error set.
-``IRQ_STATUS.fail`` for the context is set on entry. A root commit ends the
-failed state. Other contexts keep running.
+A restore of the context that is in flight when it fails returns either its
+line with ``l2_rr_err`` = 0 or the error. ``IRQ_STATUS.fail`` for the context is
+set on entry. A root commit ends the failed state. Other contexts keep running.
 
 Ordering between requests
 -------------------------
@@ -583,11 +597,12 @@ counts as accepted in the cycle of its beat 3.
        ciphertext of a line is written before any writeback of a node whose
        counter covers it.
    * - flush of context c during traffic
-     - A save or restore of c at the head of its port waits until the flush
-       ends, and holds back the port meanwhile. Other traffic continues.
+     - The port may accept a restore request of c, or beats of a save of c,
+       and holds them until the flush ends. A save or restore of c at the head
+       of its port holds back the port meanwhile. Other traffic continues.
    * - commit while a context concerned is busy or not flushed
      - ERROR, nothing changes
-   * - clear of ``ERROR_COUNT`` in the cycle of a counted return (release 1.1)
+   * - clear of ``ERROR_COUNT`` in the cycle of a counted return
      - The return is counted after the clear, and the register reads 1.
    * - two AHB transfers
      - in bus order; each completes before the next starts
