@@ -90,9 +90,9 @@ module cse_regs (
   logic command_ok;
   logic mapped;
   logic read_only;
-  (* keep *) logic base_error;
-  (* keep *) logic count_read;
-  (* keep *) logic count_clear;
+  logic base_error;
+  logic count_read;
+  logic count_clear;
   logic error;
   logic perform;
   logic write_enable;
@@ -183,10 +183,6 @@ module cse_regs (
     || select_ctx_table;
   assign read_only = select_id || select_ctx_status || select_root || select_ctx_table;
 
-  // The error term of the earlier registers and the two new terms are kept as nets of their own, so that the
-  // layout ECO keeps the release 1.0 logic of the error and takes the new terms out of it with one gate behind
-  // it. Each new term needs no other register selected (the selects are one-hot in operation), so every other
-  // register's next state keeps its function for any value of the select flops.
   assign base_error = !mapped
     || (decoded_write && read_only)
     || (!decoded_write && select_root && !flushed[entry])
