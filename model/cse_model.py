@@ -17,8 +17,11 @@ it simplifies three things:
   node images equal the model's only while no set needs more than four ways
   (Engine.peak_set_load). Without tampering, restore results do not depend
   on evictions.
-* Every operation completes before the next one starts, so a context is
-  always idle at a commit and a save is never found in staging.
+* Every operation completes before the next one starts, and a save is never
+  found in staging. A context counts as busy from a restore, or a save that
+  is not dropped, until the caller settles it (Engine.settle), which the
+  testbench does once the traffic of the context has completed. A commit
+  while a context concerned is busy is refused.
 * Save tags are held until a flush drains them. The hardware may write a
   complete MAC line earlier. MAC lines read by restores are not cached, so a
   change to memory is seen by the next access that reads it.
@@ -470,8 +473,9 @@ class Engine:
     """Functional model of one engine with its memory.
 
     The node cache is unlimited (no capacity evictions), and dirty nodes are
-    written back only by flush, leaves first. Operations are atomic, so every
-    context is idle when a command arrives. Save tags reach memory at flush.
+    written back only by flush, leaves first. Operations are atomic, but a
+    context stays busy for commits from its traffic until it is settled. Save
+    tags reach memory at flush.
 
     load[set] counts the cached nodes of each set, and peak_set_load keeps
     the largest count since reset. While it stays at 4 or below, the four
@@ -494,6 +498,7 @@ class Engine:
         self.save_ok = [False] * CONTEXTS
         self.failed = [False] * CONTEXTS
         self.flushed = [True] * CONTEXTS
+        self.busy = [False] * CONTEXTS
         self.fresh = [[False] * CONTEXTS for _ in range(KEY_SLOTS)]
         self.irq_status = 0
         self.cache = {}
@@ -505,19 +510,19 @@ class Engine:
     # commands
 
     def commit_key(self, slot, key, h):
-        """Commit key slot; ERROR unless every enabled user of it is flushed."""
+        """Commit key slot; ERROR unless every enabled user of it is idle and flushed."""
         if slot not in range(KEY_SLOTS):
             return ERROR
         for ctx in range(CONTEXTS):
-            if self.enable[ctx] and self.key_slot[ctx] == slot and not self.flushed[ctx]:
+            if self.enable[ctx] and self.key_slot[ctx] == slot and (self.busy[ctx] or not self.flushed[ctx]):
                 return ERROR
         self.keys[slot] = (key_int(key), h & MASK64)
         self.fresh[slot] = [True] * CONTEXTS
         return OKAY
 
     def commit_context(self, ctx, enable, slot, region):
-        """Commit a context entry; ERROR unless the context is flushed."""
-        if not self.flushed[ctx]:
+        """Commit a context entry; ERROR unless the context is idle and flushed."""
+        if self.busy[ctx] or not self.flushed[ctx]:
             return ERROR
         self.enable[ctx] = bool(enable)
         self.key_slot[ctx] = slot & 1
@@ -526,8 +531,8 @@ class Engine:
         return OKAY
 
     def commit_root(self, ctx, value):
-        """Commit a root; ERROR unless the context is flushed."""
-        if not self.flushed[ctx]:
+        """Commit a root; ERROR unless the context is idle and flushed."""
+        if self.busy[ctx] or not self.flushed[ctx]:
             return ERROR
         value &= COUNTER_MASK
         slot = self.key_slot[ctx]
@@ -555,6 +560,10 @@ class Engine:
         self.irq_status |= IRQ_FLUSH_DONE
         return OKAY
 
+    def settle(self, ctx):
+        """The traffic of a context has completed, so it is idle."""
+        self.busy[ctx] = False
+
     def clear_error_count(self):
         """COMMAND operation 5: always accepted, the index is ignored."""
         self.error_count = 0
@@ -572,9 +581,10 @@ class Engine:
         return self.roots[ctx], OKAY
 
     def ctx_status(self):
-        """CTX_STATUS word; busy is always zero in the model."""
+        """CTX_STATUS word."""
         word = 0
         for ctx in range(CONTEXTS):
+            word |= int(self.busy[ctx]) << ctx
             word |= int(self.flushed[ctx]) << (8 + ctx)
             word |= int(self.failed[ctx]) << (16 + ctx)
             word |= int(self.save_ok[ctx]) << (24 + ctx)
@@ -588,6 +598,7 @@ class Engine:
         if not self._admitted(ctx, line_addr) or not self.save_ok[ctx]:
             self.irq_status |= IRQ_DROP
             return DROPPED
+        self.busy[ctx] = True
         index = line_index(line_addr)
         try:
             leaf = self._fill_path(ctx, index)
@@ -611,6 +622,7 @@ class Engine:
     def restore(self, ctx, line_addr):
         """Restore a line: (four plaintext beats, beat 3 error), counted in ERROR_COUNT when the error is set."""
         beats, err = self._restore(ctx, line_addr)
+        self.busy[ctx] = True
         self.count_returns(err)
         return beats, err
 

@@ -490,10 +490,33 @@ def commits_refused_while_not_flushed():
     assert engine.commit_key(1, KEY_B, H_B) == m.OKAY
     assert engine.commit_root(1, 0) == m.OKAY
     assert engine.save_ok[0] and not engine.save_ok[1]
-    assert engine.ctx_status() == ((1 << 24) | (0b1111_1110 << 8))
+    assert engine.ctx_status() == ((1 << 24) | (0b1111_1110 << 8) | 1)
     engine.flush(0)
+    assert engine.commit_key(0, KEY_B, H_B) == m.ERROR
+    engine.settle(0)
     assert engine.commit_key(0, KEY_B, H_B) == m.OKAY
     assert engine.commit_key(2, KEY_B, H_B) == m.ERROR
+
+
+@test
+def commits_refused_while_busy():
+    generator = random.Random(17)
+    engine = setup_engine(contexts=(0, 1))
+    address = m.line_address(REGION, 5)
+    engine.save(0, address, random_beats(generator))
+    engine.flush(0)
+    engine.settle(0)
+    root = engine.roots[0]
+    assert engine.commit_root(0, 0) == m.OKAY
+    engine.restore(0, address)
+    engine.flush(0)
+    assert engine.flushed[0] and engine.ctx_status() & 1
+    assert engine.commit_root(0, root) == m.ERROR
+    assert engine.commit_context(0, 1, 0, REGION) == m.ERROR
+    assert engine.commit_key(0, KEY_B, H_B) == m.ERROR
+    assert engine.commit_key(1, KEY_B, H_B) == m.OKAY
+    engine.settle(0)
+    assert engine.commit_root(0, root) == m.OKAY
 
 
 @test
@@ -624,6 +647,7 @@ def tampered_node_fails_context():
     assert engine.ctx_status() & (1 << 16)
 
     engine.memory[(m.SPACE_NODE, leaf)][1] ^= 1 << 60
+    engine.settle(0)
     assert engine.commit_root(0, engine.roots[0]) == m.OKAY
     assert not engine.failed[0] and not engine.save_ok[0]
     assert engine.restore(0, address) == (contents[address], 0)
