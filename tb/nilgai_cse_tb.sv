@@ -35,6 +35,8 @@ module nilgai_cse_tb;
   localparam logic [7:0] OP_AWAIT_HOLD = 8'h17;
   localparam logic [7:0] OP_RESTORE_REPEAT = 8'h18;
   localparam logic [7:0] OP_COUNT_RACE = 8'h19;
+  localparam logic [7:0] OP_AWAIT_ACCEPT = 8'h1A;
+  localparam logic [7:0] OP_FIRST_ACCESS = 8'h1B;
 
   // knobs of OP_SET
   localparam int KNOB_LATENCY = 1;
@@ -186,6 +188,7 @@ module nilgai_cse_tb;
   int h_low_edges;
   int h_high_edges;
   int h_last_low;
+  bit first_access_open;
 
   // knobs
   int lat_min [3];
@@ -225,6 +228,7 @@ module nilgai_cse_tb;
   bit rq_zero [64];
   longint rq_accept_cycle [64];
   bit rq_race_new [64];
+  bit rq_staged [64];
   int races [3];
   bit rr_open;
   int rr_id_open;
@@ -490,6 +494,7 @@ module nilgai_cse_tb;
       rq_zero[rq_cur_id] = rq_cur_zero;
       rq_accept_cycle[rq_cur_id] = cycle;
       rq_race_new[rq_cur_id] = 1'b0;
+      rq_staged[rq_cur_id] = vec[rq_cur][127:120] == OP_RESTORE && vec[rq_cur][110];
       if (is_race(rq_cur)) begin
         $display("race at addr %h: restore accepted at cycle %0d, save beat 3 at %0d", op_addr(rq_cur), cycle,
                  sw_done_at.exists(int'(vec[rq_cur][56:40])) ? sw_done_at[int'(vec[rq_cur][56:40])] : -1);
@@ -512,7 +517,7 @@ module nilgai_cse_tb;
         if (saves_accepted >= longint'(vec[op][95:64]) && (!is_race(op) || race_go(op))) begin
           if (!rq_cur_waiting) begin
             rq_cur_waiting = 1'b1;
-            rq_delay = is_race(op) ? 0 : int'(vec[op][110:96]);
+            rq_delay = is_race(op) ? 0 : int'(vec[op][109:96]);
             if (rq_delay == 0 && rq_gap_pct > 0 && !is_race(op) && chance(rq_gap_pct))
               rq_delay = 1 + $urandom % 6;
           end
@@ -762,6 +767,14 @@ module nilgai_cse_tb;
         fail($sformatf("fb_rq to space 3, addr %h", fb_rq_addr));
       if (rd_count[fb_rq_tag[5]] >= 32)
         fail("more than 32 reads outstanding");
+
+      // a restore accepted while its line was staged is served from staging
+      if (fb_rq_space == 2'd0) begin
+        for (int i = 0; i < 64; i++)
+          if (rq_active[i] && rq_staged[i] && op_addr(rq_op[i]) == fb_rq_addr)
+            fail($sformatf("data read of addr %h for restore ID %0d, accepted at cycle %0d while the line was staged",
+                           fb_rq_addr, i, rq_accept_cycle[i]));
+      end
       slot = -1;
       for (int i = 0; i < READ_SLOTS; i++) begin
         if (rd_used[i] && rd_tag[i] == fb_rq_tag)
@@ -850,7 +863,7 @@ module nilgai_cse_tb;
         h_high_edges = h_high_edges + 1;
       h_low_edges = 0;
     end
-    if (hresetn && h_last_low >= 4 && h_high_edges <= 2) begin
+    if (hresetn && h_last_low >= 4 && h_high_edges <= 2 && !first_access_open) begin
       if (!ahb_hreadyout)
         fail("ahb_hreadyout is low during the fabric reset");
       if (ahb_irq)
@@ -868,13 +881,19 @@ module nilgai_cse_tb;
 
   task automatic ahb_xfer(input bit write, input logic [11:0] addr, input logic [2:0] size, input logic [31:0] wdata,
                           output logic [31:0] rdata, output bit err, output bit aborted);
+    ahb_wait_ready_to_start();
+    ahb_xfer_now(write, addr, size, wdata, rdata, err, aborted);
+  endtask
+
+  // a transfer whose address phase is driven at once, at a falling edge of hclk
+  task automatic ahb_xfer_now(input bit write, input logic [11:0] addr, input logic [2:0] size,
+                              input logic [31:0] wdata, output logic [31:0] rdata, output bit err, output bit aborted);
     int waits;
     bit first_error;
     bit ready;
     aborted = 1'b0;
     err = 1'b0;
     rdata = '0;
-    ahb_wait_ready_to_start();
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = addr;
@@ -1079,6 +1098,46 @@ module nilgai_cse_tb;
     hresetn = 1'b1;
   endtask
 
+  // a fabric reset of the minimum length released 50 to 250 ps after a rising edge of hclk, and a transfer whose
+  // address phase is at the given rising edge after the release; it must be carried out or end with ERROR
+  task automatic first_access(input int edge_number, input bit write, input logic [11:0] addr, input logic [31:0] data,
+                              input logic [31:0] mask, input logic [31:0] unchanged);
+    logic [31:0] rdata;
+    logic [31:0] check;
+    logic [31:0] expected;
+    bit err;
+    bit aborted;
+    int periods;
+
+    ahb_wait_ready_to_start();
+    periods = int'($ceil(reset_ns / hclk_period_ns - 0.001));
+    @(posedge hclk);
+    #(0.05 + ($urandom % 201) * 0.001);
+    hresetn = 1'b0;
+    #(periods * hclk_period_ns);
+    hresetn = 1'b1;
+    first_access_open = 1'b1;
+    repeat (edge_number) @(negedge hclk);
+    ahb_xfer_now(write, addr, 3'd2, data, rdata, err, aborted);
+    first_access_open = 1'b0;
+    if (aborted)
+      fail($sformatf("transfer at edge %0d after the fabric reset aborted", edge_number));
+    $display("transfer at edge %0d after the fabric reset: %s %h, %s", edge_number, string'(write ? "write" : "read"),
+             addr, string'(err ? "ERROR" : "OKAY"));
+    if (!write && !err && ((rdata ^ data) & mask) != 0)
+      fail($sformatf("read of %h at edge %0d after the fabric reset ended OKAY with %h, expected %h or ERROR", addr,
+                     edge_number, rdata, data));
+    if (write) begin
+      expected = err ? unchanged : data;
+      ahb_xfer(1'b0, addr, 3'd2, '0, check, err, aborted);
+      if (err || aborted)
+        fail($sformatf("read of %h after the first transfer ended with ERROR", addr));
+      if (((check ^ expected) & mask) != 0)
+        fail($sformatf("write of %h to %h at edge %0d after the fabric reset: the register then reads %h, expected %h",
+                       data, addr, edge_number, check, expected));
+    end
+  endtask
+
   task automatic wait_quiet(input logic [7:0] mask);
     longint start;
     bit busy;
@@ -1210,6 +1269,7 @@ module nilgai_cse_tb;
     h_low_edges = 0;
     h_high_edges = 0;
     h_last_low = 0;
+    first_access_open = 1'b0;
     for (int s = 0; s < 3; s++) begin
       lat_min[s] = 100;
       lat_max[s] = 100;
@@ -1250,6 +1310,7 @@ module nilgai_cse_tb;
       rq_zero[i] = 1'b0;
       rq_accept_cycle[i] = 0;
       rq_race_new[i] = 1'b0;
+      rq_staged[i] = 1'b0;
     end
     rr_open = 1'b0;
     rr_id_open = 0;
@@ -1300,11 +1361,12 @@ module nilgai_cse_tb;
       clk_period_ns = 0.941;
     if (!$value$plusargs("hclk_ns=%f", hclk_period_ns))
       hclk_period_ns = 2.5;
+    // the minimum length holds as many cycles of each clock at other periods as at the nominal ones
     reset_ns = 10.0;
-    if (reset_ns < 11.0 * clk_period_ns)
-      reset_ns = 11.0 * clk_period_ns;
-    if (reset_ns < 4.0 * hclk_period_ns)
-      reset_ns = 4.0 * hclk_period_ns;
+    if (reset_ns < 10.0 * clk_period_ns / 0.941)
+      reset_ns = 10.0 * clk_period_ns / 0.941;
+    if (reset_ns < 10.0 * hclk_period_ns / 2.5)
+      reset_ns = 10.0 * hclk_period_ns / 2.5;
     void'($urandom(seed));
     for (int i = 0; i < VEC_WORDS; i++)
       vec[i] = '0;
@@ -1553,6 +1615,20 @@ module nilgai_cse_tb;
           ahb_htrans = 2'b00;
           @(negedge hclk);
           pc = pc + 1;
+        end
+        OP_AWAIT_ACCEPT: begin
+          start = cycle;
+          while (restores_accepted < longint'(h[95:64])) begin
+            @(posedge clk);
+            if (cycle - start > 100000)
+              fail($sformatf("only %0d of %0d restores accepted", restores_accepted, h[95:64]));
+          end
+          repeat (int'(h[111:96])) @(posedge clk);
+          pc = pc + 1;
+        end
+        OP_FIRST_ACCESS: begin
+          first_access(int'(h[113:112]), h[114], h[11:0], h[95:64], vec[pc + 1][63:32], vec[pc + 1][31:0]);
+          pc = pc + 2;
         end
         OP_NOTE: begin
           $display("step %0d at cycle %0d", h[95:64], cycle);

@@ -24,7 +24,8 @@ OP = {
     "SYNC": 0x06, "WAIT": 0x07, "SET": 0x08, "TAMPER": 0x09, "RESET": 0x0A, "RESET_AHB": 0x0B,
     "MEMCHECK": 0x0C, "EXPECT_NODE": 0x0D, "ALLOW_NODE": 0x0E, "PHASE": 0x0F, "IRQ_WAIT": 0x10,
     "AWAIT_WRITE": 0x11, "CHECK_NODES": 0x12, "AHB_PAIR": 0x13, "AHB_IDLE": 0x14, "NOTE": 0x15,
-    "RACE": 0x16, "AWAIT_HOLD": 0x17, "RESTORE_REPEAT": 0x18, "COUNT_RACE": 0x19,
+    "RACE": 0x16, "AWAIT_HOLD": 0x17, "RESTORE_REPEAT": 0x18, "COUNT_RACE": 0x19, "AWAIT_ACCEPT": 0x1A,
+    "FIRST_ACCESS": 0x1B,
 }
 
 KNOB = {"latency": 1, "order": 2, "rr_ready": 3, "wr_ready": 4, "rq_ready": 5, "rd_gap": 6, "sw_gap": 7,
@@ -115,6 +116,8 @@ class Run:
         if offset == REG["IRQ_STATUS"]:
             return engine.irq_status, 0
         if offset == REG["IRQ_ENABLE"]:
+            if self.irq_enable is None:
+                raise CaseError("IRQ_ENABLE depends on the outcome of a first transfer after a fabric reset; write it first")
             return self.irq_enable, 0
         if offset in (REG["CTX_SHADOW"], REG["ROOT_SHADOW_LO"], REG["ROOT_SHADOW_HI"]):
             return self.shadow.get(offset, 0), 0
@@ -163,6 +166,9 @@ class Run:
 
     def sync(self, mask=0xFF):
         self.header("SYNC", a=mask)
+        for ctx in range(m.CONTEXTS):
+            if mask >> ctx & 1:
+                self.engine.settle(ctx)
         if mask == 0xFF:
             self.restores_since_sync = 0
 
@@ -255,7 +261,7 @@ class Run:
                     self.header("ALLOW_NODE", d=name)
         return position
 
-    def one_restore(self, ctx, index, delay=0, region=None, after=False, repeat=1):
+    def one_restore(self, ctx, index, delay=0, region=None, after=False, repeat=1, staged=False):
         addr = self.address(ctx, index, region)
         wait = self.last_save.get(addr, -1) + 1
         if after:
@@ -264,8 +270,12 @@ class Run:
         self.last_restore[addr] = self.restores + repeat - 1
         self.restores += repeat
         self.restores_since_sync += repeat
+        if delay not in range(1 << 14):
+            raise CaseError("delay must be 0 to 16383")
+        if staged and (repeat != 1 or err):
+            raise CaseError("a restore served from staging is a single restore of a saved line")
         if repeat == 1:
-            self.header("RESTORE", a=ctx, b=(err << 15) | (delay & 0x7FFF), c=wait, d=addr)
+            self.header("RESTORE", a=ctx, b=(err << 15) | (int(staged) << 14) | delay, c=wait, d=addr)
         else:
             self.engine.count_returns(err, repeat - 1)
             self.header("RESTORE_REPEAT", a=ctx, b=(err << 15) | (delay & 0x7FFF), c=wait, d=(repeat << 40) | addr)
@@ -283,14 +293,17 @@ class Run:
         return [lambda i=i: self.one_save(ctx, i, region, after == "1", optional == "1")
                 for i in self.lines(index, count, step)]
 
-    def ops_restore(self, ctx, index, count="1", step="1", delay="0", region=None, after="0", repeat="1"):
+    def ops_restore(self, ctx, index, count="1", step="1", delay="0", region=None, after="0", repeat="1",
+                    staged="0"):
         """Restores of consecutive lines; repeat=N restores each line N times in a row in one vector operation,
-        which suits lines whose outcome no restore changes."""
+        which suits lines whose outcome no restore changes. staged=1 marks restores accepted while their line is
+        staged, for which the bench allows no data read of the line."""
         ctx = number(ctx)
         region = None if region is None else number(region)
         if number(repeat) not in range(1, 1 << 24):
             raise CaseError("repeat must be 1 to 2^24-1")
-        return [lambda i=i: self.one_restore(ctx, i, number(delay), region, after == "1", number(repeat))
+        return [lambda i=i: self.one_restore(ctx, i, number(delay), region, after == "1", number(repeat),
+                                             staged == "1")
                 for i in self.lines(index, count, step)]
 
     def ops_mix(self, seed, count, contexts, lines, saves="50", base="0"):
@@ -395,9 +408,11 @@ class Run:
             self.header("MEMCHECK", a=space, b=int(strict), d=addr)
             self.payload(m.memory_read(self.engine.memory, space, addr))
 
-    def cmd_flush(self, ctx, wait="1", expect=None, concurrent="0", check="1"):
+    def cmd_flush(self, ctx, wait="1", expect=None, concurrent="0", check="1", quiet="0", tries="400"):
+        """quiet=1 issues the flush at once, with traffic of the context still open."""
         ctx = number(ctx)
-        self.sync(1 << ctx if concurrent == "1" else 0xFF)
+        if quiet == "0":
+            self.sync(1 << ctx if concurrent == "1" else 0xFF)
         result, writes = self.model_writes(self.engine.flush, ctx)
         self.checked(result, expect, f"flush {ctx}")
         if not self.free_nodes:
@@ -410,11 +425,11 @@ class Run:
                 self.payload(beats)
         self.command(4, ctx, result)
         if wait == "1":
-            self.cmd_flushwait(ctx, check)
+            self.cmd_flushwait(ctx, check, tries)
 
-    def cmd_flushwait(self, ctx, check="1"):
+    def cmd_flushwait(self, ctx, check="1", tries="400"):
         ctx = number(ctx) if isinstance(ctx, str) else ctx
-        self.poll(REG["CTX_STATUS"], (1 << (8 + ctx)) | (1 << ctx), 1 << (8 + ctx))
+        self.poll(REG["CTX_STATUS"], (1 << (8 + ctx)) | (1 << ctx), 1 << (8 + ctx), number(tries))
         if check == "1":
             self.header("CHECK_NODES")
             self.memchecks(ctx, strict=True)
@@ -567,6 +582,59 @@ class Run:
 
     def cmd_note(self, value):
         self.header("NOTE", c=number(value))
+
+    def cmd_accepted(self, wait="0"):
+        """Waits until every restore so far is accepted on l2_rq, and then the given cycles."""
+        self.header("AWAIT_ACCEPT", b=number(wait), c=self.restores)
+
+    def cmd_busy(self, ctx):
+        """Reads busy of one context in CTX_STATUS, while its traffic may still be open."""
+        ctx = number(ctx)
+        self.read(REG["CTX_STATUS"], mask=1 << ctx)
+
+    def cmd_poll(self, offset, mask, value, tries="400"):
+        self.poll(number(offset), number(mask), number(value), number(tries))
+
+    def cmd_firstaccess(self, kind, offset, value=None, edge="1"):
+        """A fabric reset of the minimum length, then a transfer with its address phase at rising edge 1, 2 or 3 of
+        hclk after the release. The bench takes an ERROR response, or a transfer that is carried out."""
+        reg = number(offset)
+        edge = number(edge)
+        if edge not in (1, 2, 3):
+            raise CaseError("edge must be 1, 2 or 3")
+        if kind == "write" and reg != REG["IRQ_ENABLE"]:
+            raise CaseError("a first write is checked on IRQ_ENABLE")
+        if kind == "write":
+            data, mask = number(value), 0x3FF
+            unchanged = self.reg_value(reg)[0]
+        else:
+            (data, _), mask = self.reg_value(reg), MASK32
+            unchanged = 0
+        self.header("FIRST_ACCESS", a=edge | (int(kind == "write") << 2), c=data, d=reg)
+        self.payload([(mask << 32) | unchanged])
+        if kind == "write":
+            self.irq_enable = None
+
+    def cmd_stagedsweep(self, ctx, index, restores="2-4", spacing="1-10", release="0-3"):
+        """A save of a line held at fb_wr, restores of the line at each spacing while it is staged, and fb_wr_ready
+        released the given cycles after the last restore was accepted, each line once."""
+        def span(text):
+            low, _, high = text.partition("-")
+            return range(number(low), number(high or low) + 1)
+        ctx = number(ctx)
+        line = number(index)
+        for count in span(restores):
+            for gap in span(spacing):
+                for late in span(release):
+                    self.cmd_set("wr_ready", "0")
+                    self.one_save(ctx, line)
+                    self.one_restore(ctx, line, 20, staged=True)
+                    for _ in range(count - 1):
+                        self.one_restore(ctx, line, gap - 1, staged=True)
+                    self.cmd_accepted(str(late))
+                    self.cmd_set("wr_ready", "100")
+                    self.sync()
+                    line += 1
 
     def cmd_waitfail(self, ctx):
         ctx = number(ctx)
