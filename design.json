@@ -76,7 +76,11 @@
       "+test=fabric_reset",
       "+test=reset_sweep",
       "+test=latency",
-      "+test=random"
+      "+test=random",
+      "+test=port_root",
+      "+test=port_key",
+      "+test=port_flush",
+      "+test=port_flush_late"
     ],
     "timescale": "1ns/1ps"
   },
