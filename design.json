@@ -80,7 +80,8 @@
       "+test=port_root",
       "+test=port_key",
       "+test=port_flush",
-      "+test=port_flush_late"
+      "+test=port_flush_late",
+      "+test=staged_restore"
     ],
     "timescale": "1ns/1ps"
   },
