@@ -188,6 +188,10 @@ module cse_regs_path_tb;
     .flush_ctx(flush_ctx),
     .flush_ready(flush_ready),
     .flush_done(flush_done),
+    .l2_rr_valid(1'b0),
+    .l2_rr_ready(1'b0),
+    .l2_rr_beat(2'd0),
+    .l2_rr_err(1'b0),
     .busy(busy),
     .flushed(flushed),
     .failed(failed),
@@ -227,7 +231,7 @@ module cse_regs_path_tb;
   end
 
   always @(negedge hclk) begin
-    if (fabric_rst_qq && fabric_rst && (!hreadyout || ahb_irq)) begin
+    if (!hresetn && fabric_rst_qq && fabric_rst && (!hreadyout || ahb_irq)) begin
       $display("FAIL: hreadyout low or irq high during fabric reset");
       errors++;
     end
@@ -395,6 +399,44 @@ module cse_regs_path_tb;
     setup_after_reset();
   endtask
 
+  // a fabric reset released 50 to 250 ps after a rising edge of hclk, and a transfer with its address phase at the
+  // given edge after the release, which must be carried out once or end with ERROR and not reach the core
+  task automatic first_transfer(input int edge_number, input logic write);
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    int start_count;
+    logic [31:0] value;
+    value = write ? 32'h0000_0040 + 32'(edge_number) : 32'h4353_4501;
+    write_register(IRQ_ENABLE, 32'd0, 1'b0);
+    @(posedge hclk);
+    #(0.05 + ($urandom % 201) * 0.001);
+    hresetn = 1'b0;
+    #10.0;
+    hresetn = 1'b1;
+    repeat (edge_number - 1) @(negedge hclk);
+    start_count = accesses;
+    transfer(write, write ? IRQ_ENABLE : ID, value, 3'd2, rdata, error, waits);
+    bus_idle();
+    $display("first transfer at edge %0d after the fabric reset: %s, %s after %0d wait states", edge_number,
+             string'(write ? "write" : "read"), string'(error ? "ERROR" : "OKAY"), waits);
+    wait (!fabric_rst);
+    repeat (20) @(posedge hclk);
+    if (error && accesses != start_count) begin
+      fail($sformatf("the transfer at edge %0d after the fabric reset ended with ERROR but reached the core", edge_number));
+    end
+    if (!error && accesses - start_count != 1) begin
+      fail($sformatf("the transfer at edge %0d after the fabric reset ended OKAY after %0d core accesses", edge_number,
+                     accesses - start_count));
+    end
+    if (!write && !error && rdata != value) begin
+      fail($sformatf("the read at edge %0d after the fabric reset ended OKAY with %08h", edge_number, rdata));
+    end
+    if (write) begin
+      read_register(IRQ_ENABLE, error ? 32'd0 : value, 1'b0);
+    end
+  endtask
+
   logic [31:0] rdata;
   logic error;
   int waits;
@@ -404,8 +446,8 @@ module cse_regs_path_tb;
   initial begin
     $display("cse_regs_path_tb: start");
 
-    // both resets at power-up
-    #20.0;
+    // both resets at power-up, for the minimum length
+    #10.0;
     if (hreadyout !== 1'b1 || ahb_irq !== 1'b0) begin
       fail("hreadyout or irq wrong during reset");
     end
@@ -444,13 +486,13 @@ module cse_regs_path_tb;
     end
     read_register(IRQ_ENABLE, 32'd0, 1'b0);
     read_register(12'h014, 32'd0, 1'b1);
-    read_register(12'h0C0, 32'd0, 1'b1);
+    read_register(12'h0C0, 32'd0, 1'b0);
     read_register(12'h022, 32'd0, 1'b1);
     write_register(ID, 32'd0, 1'b1);
     write_register(CTX_STATUS, 32'd0, 1'b1);
     write_register(CTX_TABLE + 12'd4, 32'd0, 1'b1);
     command(3'd0, 3'd0, 1'b1);
-    command(3'd5, 3'd0, 1'b1);
+    command(3'd5, 3'd0, 1'b0);
     command(3'd1, 3'd2, 1'b1);
 
     // roots are readable only while flushed
@@ -577,6 +619,12 @@ module cse_regs_path_tb;
     end
     read_register(IRQ_ENABLE, 32'd0, 1'b0);
     read_register(CTX_STATUS, 32'h0000_FF00, 1'b0);
+
+    // a transfer at each of the first three hclk edges after a fabric reset
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      first_transfer(edge_number, 1'b1);
+      first_transfer(edge_number, 1'b0);
+    end
 
     // both resets together
     fork
