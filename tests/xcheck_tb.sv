@@ -4,17 +4,22 @@ module xcheck_tb;
 
   import cse_pkg::*;
 
-  localparam int CHECK_CYCLES = 200;
+  localparam int SETTLE_CYCLES = 1600;
   localparam int AHB_LIMIT = 100;
   localparam logic [31:0] ID_VALUE = 32'h43534501;
+  localparam int CONTROLS = 9;
 
-  // clocks and resets
+  // clocks at their nominal periods with an unrelated phase; the resets are unknown until they are asserted
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n;
+  logic hresetn;
 
-  always #0.4705 clk = ~clk;
+  initial begin
+    #0.2173;
+    forever #0.4705 clk = ~clk;
+  end
+
   always #1.25 hclk = ~hclk;
 
   // inputs, held at known values
@@ -126,34 +131,36 @@ module xcheck_tb;
     .ahb_irq(ahb_irq)
   );
 
-  task automatic fail(input string signal);
-    $display("XCHECK FAIL %s %0.3f", signal, $realtime);
-    $fatal(1, "control output %s is not 0 or 1", signal);
+  // the first time each control output is unknown after the first release
+  string names [CONTROLS] = '{"l2_sw_ready", "l2_rq_ready", "l2_rr_valid", "fb_wr_valid", "fb_rq_valid", "fb_rd_ready",
+                              "ahb_hreadyout", "ahb_hresp", "ahb_irq"};
+  realtime first_unknown [CONTROLS];
+  bit checking = 1'b0;
+  int errors = 0;
+
+  function automatic logic [CONTROLS-1:0] controls();
+    return {ahb_irq, ahb_hresp, ahb_hreadyout, fb_rd_ready, fb_rq_valid, fb_wr_valid, l2_rr_valid, l2_rq_ready,
+            l2_sw_ready};
+  endfunction
+
+  task automatic sample();
+    logic [CONTROLS-1:0] value;
+    value = controls();
+    for (int i = 0; i < CONTROLS; i++)
+      if ((value[i] === 1'bx || value[i] === 1'bz) && first_unknown[i] < 0.0)
+        first_unknown[i] = $realtime;
   endtask
 
-  task automatic check_controls();
-    if ($isunknown(l2_sw_ready))
-      fail("l2_sw_ready");
-    if ($isunknown(l2_rq_ready))
-      fail("l2_rq_ready");
-    if ($isunknown(l2_rr_valid))
-      fail("l2_rr_valid");
-    if ($isunknown(fb_wr_valid))
-      fail("fb_wr_valid");
-    if ($isunknown(fb_rq_valid))
-      fail("fb_rq_valid");
-    if ($isunknown(fb_rd_ready))
-      fail("fb_rd_ready");
-    if ($isunknown(ahb_hreadyout))
-      fail("ahb_hreadyout");
-    if ($isunknown(ahb_hresp))
-      fail("ahb_hresp");
-    if ($isunknown(ahb_irq))
-      fail("ahb_irq");
-  endtask
+  always @(negedge clk)
+    if (checking)
+      sample();
 
-  // ID read, driven and sampled at the falling edge of hclk
-  task automatic read_id();
+  always @(negedge hclk)
+    if (checking)
+      sample();
+
+  // ID read, driven and sampled at the falling edge of hclk; a read that a fabric reset cuts is not judged
+  task automatic read_id(input bit judge);
     int waits;
     @(negedge hclk);
     ahb_hsel = 1'b1;
@@ -165,38 +172,91 @@ module xcheck_tb;
     do begin
       @(negedge hclk);
       waits++;
-      if (waits > AHB_LIMIT)
-        fail("ahb_hreadyout");
-    end while (ahb_hready !== 1'b1);
+    end while (ahb_hready !== 1'b1 && waits < AHB_LIMIT);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     waits = 0;
     do begin
       @(negedge hclk);
       waits++;
-      if (waits > AHB_LIMIT)
-        fail("ahb_hreadyout");
-    end while (ahb_hreadyout !== 1'b1);
-    if ($isunknown(ahb_hrdata) || ahb_hresp !== 1'b0 || ahb_hrdata !== ID_VALUE)
-      fail("ahb_hrdata");
+    end while (ahb_hreadyout !== 1'b1 && waits < AHB_LIMIT);
+    if (judge && (waits >= AHB_LIMIT || $isunknown(ahb_hrdata) || ahb_hresp !== 1'b0 || ahb_hrdata !== ID_VALUE)) begin
+      $display("XCHECK FAIL ID read at %0.3f ns: hreadyout %b hresp %b hrdata %h", $realtime, ahb_hreadyout, ahb_hresp,
+               ahb_hrdata);
+      errors++;
+    end
+  endtask
+
+  // restores of a context that is not enabled, each answered with the error
+  task automatic restores(input int count);
+    l2_rq_ctx = 3'd5;
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk);
+      l2_rq_valid = 1'b1;
+      l2_rq_addr = ADDR_W'(i);
+      l2_rq_id = ID_W'(i);
+    end
+    @(negedge clk);
+    l2_rq_valid = 1'b0;
   endtask
 
   initial begin
-    #20;
+    for (int i = 0; i < CONTROLS; i++)
+      first_unknown[i] = -1.0;
+
+    // both resets together for the minimum length, from the unknown state
+    #7.31;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #10.0;
     rst_n = 1'b1;
     hresetn = 1'b1;
+    checking = 1'b1;
+    repeat (4) @(posedge hclk);
+    read_id(1'b1);
+    repeat (SETTLE_CYCLES) @(posedge clk);
 
+    // the core reset alone for the minimum length, with restores and a register read under way
+    $display("core reset alone from %0.3f ns", $realtime);
     fork
-      repeat (CHECK_CYCLES) begin
-        @(negedge clk);
-        check_controls();
-      end
+      restores(40);
+      read_id(1'b0);
       begin
-        repeat (4) @(posedge hclk);
-        read_id();
+        repeat (17) @(posedge clk);
+        #0.31;
+        rst_n = 1'b0;
+        #10.0;
+        rst_n = 1'b1;
       end
     join
+    repeat (400) @(posedge clk);
+    read_id(1'b1);
 
+    // the fabric reset alone for the minimum length, with restores and a register read under way
+    $display("fabric reset alone from %0.3f ns", $realtime);
+    fork
+      restores(40);
+      read_id(1'b0);
+      begin
+        repeat (5) @(posedge hclk);
+        #0.77;
+        hresetn = 1'b0;
+        #10.0;
+        hresetn = 1'b1;
+      end
+    join
+    repeat (400) @(posedge clk);
+    read_id(1'b1);
+    repeat (100) @(posedge clk);
+
+    for (int i = 0; i < CONTROLS; i++) begin
+      if (first_unknown[i] >= 0.0) begin
+        $display("XCHECK FAIL %s unknown from %0.3f ns", names[i], first_unknown[i]);
+        errors++;
+      end
+    end
+    if (errors > 0)
+      $fatal(1, "%0d control outputs or reads unknown or wrong after reset", errors);
     $display("XCHECK PASS");
     $finish;
   end
