@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# usage: tests/run_bench.sh [run ...]; RTL="files" replaces the design files of design.json
+# usage: tests/run_bench.sh [run ...]; RTL="files" replaces the design files of design.json, BUILD=dir the build folder
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/tb
+build=${BUILD:-build/tb}
 seed=${SEED:-1}
 
 command -v verilator >/dev/null || { echo "run_bench: verilator not found" >&2; exit 1; }
