@@ -37,6 +37,7 @@ module nilgai_cse_tb;
   localparam logic [7:0] OP_COUNT_RACE = 8'h19;
   localparam logic [7:0] OP_AWAIT_ACCEPT = 8'h1A;
   localparam logic [7:0] OP_FIRST_ACCESS = 8'h1B;
+  localparam logic [7:0] OP_AWAIT_HELD = 8'h1C;
 
   // knobs of OP_SET
   localparam int KNOB_LATENCY = 1;
@@ -494,7 +495,9 @@ module nilgai_cse_tb;
       rq_zero[rq_cur_id] = rq_cur_zero;
       rq_accept_cycle[rq_cur_id] = cycle;
       rq_race_new[rq_cur_id] = 1'b0;
-      rq_staged[rq_cur_id] = vec[rq_cur][127:120] == OP_RESTORE && vec[rq_cur][110];
+      // a marked restore counts as staged when the line's ciphertext has not yet been written
+      rq_staged[rq_cur_id] = vec[rq_cur][127:120] == OP_RESTORE && vec[rq_cur][110] &&
+                             !wr_done_cycle.exists({2'b0, op_addr(rq_cur)});
       if (is_race(rq_cur)) begin
         $display("race at addr %h: restore accepted at cycle %0d, save beat 3 at %0d", op_addr(rq_cur), cycle,
                  sw_done_at.exists(int'(vec[rq_cur][56:40])) ? sw_done_at[int'(vec[rq_cur][56:40])] : -1);
@@ -1624,6 +1627,15 @@ module nilgai_cse_tb;
               fail($sformatf("only %0d of %0d restores accepted", restores_accepted, h[95:64]));
           end
           repeat (int'(h[111:96])) @(posedge clk);
+          pc = pc + 1;
+        end
+        OP_AWAIT_HELD: begin
+          start = cycle;
+          while (!(fb_wr_valid && !fb_wr_ready && fb_wr_space == h[113:112] && fb_wr_addr == h[33:0])) begin
+            @(posedge clk);
+            if (cycle - start > longint'(h[95:64]))
+              fail($sformatf("no write to space %0d addr %h waited at fb_wr", h[113:112], h[33:0]));
+          end
           pc = pc + 1;
         end
         OP_FIRST_ACCESS: begin

@@ -25,7 +25,7 @@ OP = {
     "MEMCHECK": 0x0C, "EXPECT_NODE": 0x0D, "ALLOW_NODE": 0x0E, "PHASE": 0x0F, "IRQ_WAIT": 0x10,
     "AWAIT_WRITE": 0x11, "CHECK_NODES": 0x12, "AHB_PAIR": 0x13, "AHB_IDLE": 0x14, "NOTE": 0x15,
     "RACE": 0x16, "AWAIT_HOLD": 0x17, "RESTORE_REPEAT": 0x18, "COUNT_RACE": 0x19, "AWAIT_ACCEPT": 0x1A,
-    "FIRST_ACCESS": 0x1B,
+    "FIRST_ACCESS": 0x1B, "AWAIT_HELD": 0x1C,
 }
 
 KNOB = {"latency": 1, "order": 2, "rr_ready": 3, "wr_ready": 4, "rq_ready": 5, "rd_gap": 6, "sw_gap": 7,
@@ -296,8 +296,8 @@ class Run:
     def ops_restore(self, ctx, index, count="1", step="1", delay="0", region=None, after="0", repeat="1",
                     staged="0"):
         """Restores of consecutive lines; repeat=N restores each line N times in a row in one vector operation,
-        which suits lines whose outcome no restore changes. staged=1 marks restores accepted while their line is
-        staged, for which the bench allows no data read of the line."""
+        which suits lines whose outcome no restore changes. staged=1 marks restores of a line saved once and held
+        at fb_wr; the bench allows no data read of the line for those accepted before its ciphertext is written."""
         ctx = number(ctx)
         region = None if region is None else number(region)
         if number(repeat) not in range(1, 1 << 24):
@@ -615,9 +615,10 @@ class Run:
         if kind == "write":
             self.irq_enable = None
 
-    def cmd_stagedsweep(self, ctx, index, restores="2-4", spacing="1-10", release="0-3"):
-        """A save of a line held at fb_wr, restores of the line at each spacing while it is staged, and fb_wr_ready
-        released the given cycles after the last restore was accepted, each line once."""
+    def cmd_stagedsweep(self, ctx, index, restores="2-4", spacing="1-10", late="2"):
+        """A save of a line whose ciphertext waits at fb_wr with fb_wr_ready low, restores of the line at each
+        spacing, and fb_wr_ready raised 0 to spacing+late cycles after the last restore but one was accepted, each
+        line once."""
         def span(text):
             low, _, high = text.partition("-")
             return range(number(low), number(high or low) + 1)
@@ -625,13 +626,17 @@ class Run:
         line = number(index)
         for count in span(restores):
             for gap in span(spacing):
-                for late in span(release):
+                for release in range(gap + number(late) + 1):
+                    # a MAC line write still on its way would stand at fb_wr ahead of the line
+                    self.cmd_wait("100")
                     self.cmd_set("wr_ready", "0")
-                    self.one_save(ctx, line)
-                    self.one_restore(ctx, line, 20, staged=True)
+                    if self.one_save(ctx, line) is None:
+                        raise CaseError("the save of a staged-restore sweep must not be dropped")
+                    self.header("AWAIT_HELD", a=m.SPACE_DATA, c=4000, d=self.address(ctx, line))
+                    self.one_restore(ctx, line, 0, staged=True)
                     for _ in range(count - 1):
                         self.one_restore(ctx, line, gap - 1, staged=True)
-                    self.cmd_accepted(str(late))
+                    self.header("AWAIT_ACCEPT", b=release, c=self.restores - 1)
                     self.cmd_set("wr_ready", "100")
                     self.sync()
                     line += 1
