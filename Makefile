@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
 OPENROAD = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -threads 8 -exit
 
-.PHONY: all ci function bench unit model model-test route-repair-test picture
+.PHONY: all ci function bench rate unit model model-test route-repair-test picture
 .PHONY: synth floorplan place cts route detailed-route finish gds flow-clean
 
 # everything up to the placed database and its checks
@@ -28,6 +28,10 @@ function:
 
 bench:
 	tests/run_bench.sh
+
+# sustained save and restore rate at one, two and three round units
+rate:
+	tests/run_rate.sh
 
 unit:
 	tests/unit/run_crypto.sh

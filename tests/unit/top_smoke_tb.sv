@@ -389,7 +389,7 @@ module top_smoke_tb;
       end
     end
 
-    repeat (20) @(negedge hclk);
+    #10.0;
     rst_n = 1'b1;
     hresetn = 1'b1;
     repeat (40) @(negedge clk);
@@ -577,7 +577,7 @@ module top_smoke_tb;
       repeat (60) @(negedge clk);
       answered = got_lines;
       rst_n = 1'b0;
-      repeat (12) @(negedge clk);
+      #10.0;
       rst_n = 1'b1;
       repeat (20) @(negedge clk);
       for (int l = 0; l < 3; l++) begin
