@@ -10,14 +10,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
 OPENROAD = env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -threads 8 -exit
 
-.PHONY: all ci function bench unit model model-test picture
+.PHONY: all ci function bench rate unit model model-test picture
 .PHONY: synth floorplan place cts route detailed-route finish gds flow-clean
 
 # everything up to the placed database and its checks
 all: place checks picture
 
 # the README's test command
-ci: model-test function ci-flow
+ci: model-test unit rate function ci-flow
 
 # function: lock, design, the bench runs, coverage and the mutants, by the sign-off command
 function:
@@ -25,6 +25,10 @@ function:
 
 bench:
 	tests/run_bench.sh
+
+# sustained save and restore rate at one, two and three round units
+rate:
+	tests/run_rate.sh
 
 unit:
 	tests/unit/run_crypto.sh
