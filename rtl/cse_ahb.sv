@@ -27,8 +27,9 @@ module cse_ahb (
   input  logic irq_level
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    HOLD,
     ISSUE,
     WAIT,
     ERROR
@@ -38,6 +39,7 @@ module cse_ahb (
   logic rst_q;
   logic accept;
   logic size_ok;
+  logic keep;
 
   always_ff @(posedge hclk) begin
     rst_q <= rst;
@@ -58,8 +60,12 @@ module cse_ahb (
   assign request_valid = state == ISSUE;
   assign request_wdata = ahb_hwdata;
 
+  // an address phase is taken while the reset still passes the synchronizer, because a
+  // master may start a transfer at the first edge after hresetn rises; it waits in HOLD
+  assign keep = state == HOLD || state == ERROR || (state == IDLE && accept);
+
   always_ff @(posedge hclk) begin
-    if (rst_q) begin
+    if (rst_q && !keep) begin
       state <= IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
@@ -71,9 +77,17 @@ module cse_ahb (
             state <= ERROR;
             ahb_hreadyout <= 1'b0;
             ahb_hresp <= 1'b1;
+          end else if (accept && rst_q) begin
+            state <= HOLD;
+            ahb_hreadyout <= 1'b0;
           end else if (accept) begin
             state <= ISSUE;
             ahb_hreadyout <= 1'b0;
+          end
+        end
+        HOLD: begin
+          if (!rst_q) begin
+            state <= ISSUE;
           end
         end
         ISSUE: begin
@@ -93,6 +107,11 @@ module cse_ahb (
         ERROR: begin
           state <= IDLE;
           ahb_hreadyout <= 1'b1;
+        end
+        default: begin
+          state <= IDLE;
+          ahb_hreadyout <= 1'b1;
+          ahb_hresp <= 1'b0;
         end
       endcase
     end
