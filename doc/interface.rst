@@ -61,12 +61,18 @@ other domain (three cycles of the slower clock).
        answer is discarded. Key slots, roots, contexts, ``ERROR_COUNT`` and
        traffic are not affected.
 
-No port accepts a transfer while the logic behind it is in reset: every
+No port accepts a transfer while the logic behind it is in reset. Every
 ``*_ready`` output of the core domain is low from the third ``clk`` edge after
-``rst_n`` falls until the third edge after it rises, and ``ahb_hreadyout`` keeps
-the AHB bus in a wait state for a transfer that reaches the core while the core
-is in reset. A transfer can be accepted in the first cycle in which the ready
-output is high after reset.
+``rst_n`` falls until the third edge after it rises, and ``l2_rr_valid`` is low
+from the fourth ``clk`` edge after ``rst_n`` falls. A restore whose beat 3 has
+not been transferred by then is never answered. ``ahb_hreadyout`` is high and
+``ahb_irq`` low from the fourth ``hclk`` edge after ``hresetn`` falls until it
+rises, provided that the master drives ``ahb_htrans`` IDLE while ``hresetn`` is
+low, as AHB-Lite requires. A transfer that reaches the core while the core is
+in reset is kept in wait states and ends with ERROR. A core-domain transfer can
+be accepted in the first cycle in which the ready output is high after reset,
+and an AHB transfer can start at the first ``hclk`` edge after ``hresetn`` rises.
+It is then kept in wait states until the register link is up and carried out.
 
 Port list
 ---------
