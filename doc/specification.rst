@@ -540,8 +540,10 @@ An access passes these steps:
 
 The held registers change only when ``request`` toggles, and the answer
 registers only when the core answers a new request, so neither bus moves while
-the far side may sample it. At nominal periods a read takes 7 wait states, and
-8 when a synchronizer resolves one cycle late. The paths from the held and
+the far side may sample it. At nominal periods a read or a write takes 7 or 8
+wait states, depending on the phase of the clocks, and up to one more for each
+synchronizer of ``request`` and ``ack`` that resolves a cycle late. The unit
+testbench measures 7 for both, and 8 with late synchronizers. The paths from the held and
 answer registers to their capture registers are bounded by the crossing delay
 limit of the constraints.
 
@@ -564,6 +566,17 @@ ERROR, one that reaches it after the reset is carried out, and neither is lost
 or carried out twice. No flop of the handshake returns to a constant at a core
 reset, so the fabric domain does not need to see that reset.
 
+The AHB slave leaves reset three ``hclk`` edges after ``hresetn`` rises, but a
+master may start a transfer at the first edge. While the registered reset is
+high, the slave therefore still takes an address phase. It drives
+``ahb_hreadyout`` low and holds the transfer in the state ``HOLD`` until it has
+left reset, and the transfer then waits for the link like any other. A master
+drives ``ahb_htrans`` IDLE while ``hresetn`` is low (AMBA AHB-Lite
+specification, section "Reset"), so no address phase is taken during the reset
+itself. A reset that arrives while a transfer is in its data phase returns the
+slave to ``IDLE`` with ``ahb_hreadyout`` high, unless the transfer is held in
+``HOLD`` or ends its ERROR response.
+
 A fabric reset clears ``request``, which the core would take as a new access.
 In the first cycle of the fabric reset ``hold`` is set, and ``request`` clears
 one cycle later. Because ``hold`` passes two flops and ``request`` three, the
@@ -575,9 +588,13 @@ an answer. Once it is idle with ``ack`` equal to ``request`` it raises
 ``echo``. The fabric keeps ``hold`` until it has left reset and sees ``echo``,
 then clears it. The core then drops ``echo``, and the fabric issues a request
 only after it sees ``echo`` low. Each step waits for the previous one to be
-observed on the far side, so every ``ack`` change of an old access has arrived
-before the link is up, whatever the synchronizer latencies and the length of
-the reset.
+observed on the far side. From a known state, every ``ack`` change of an old
+access has therefore arrived before the link is up, whatever the synchronizer
+latencies and the length of the reset.
+
+In the table below the reset arrives when the fabric logic enters reset, at
+the third ``hclk`` edge after ``hresetn`` falls. ``hold`` rises one edge later
+and ``request`` clears one edge after that.
 
 .. list-table:: A fabric reset during an access
    :header-rows: 1
@@ -586,9 +603,13 @@ the reset.
      - outcome
    * - before the address phase is taken, or before ``request`` toggles
      - Nothing crosses. The held registers keep the last access.
-   * - after ``request`` toggled and before the core sees it
+   * - at the edge at which ``request`` toggles
      - The core sees either the toggle first and carries out the access, or
        ``hold`` first and never carries it out. The access is done at most once.
+   * - after ``request`` toggled and before the core sees it
+     - The toggle leads ``hold`` by at least two ``hclk`` cycles, so the core
+       carries out the access with the write data that the bus held in its data
+       phase.
    * - while the core carries out the access
      - The access completes in ``cse_regs`` and its answer is discarded.
    * - after ``ack`` toggled
@@ -614,13 +635,30 @@ the reset.
      - Each waits for the core and ends with ERROR.
 
 When both resets overlap, ``hold`` takes priority on the core side, and the
-link comes up as after a fabric reset alone. The handshake needs no more than
-one cycle of reset at the unit register of each domain, so the minimum reset
-length of the interface manual is set by the other units. The first transfer
-after a fabric reset waits for the link to come up, which takes up to 10 wait
-states (14 with late synchronizers) when the address phase is given in the
-first cycle after a 10 ns fabric reset. After a core reset no link handshake
-is needed.
+link comes up as after a fabric reset alone. After a core reset no link
+handshake is needed.
+
+The minimum reset length of 10 ns must also cover the round trip of the link.
+No flop of the handshake returns to a constant at a core reset, and at a fabric
+reset only ``hold``, ``request``, ``waiting`` and ``fabric_done`` do. At
+power-up ``request``, ``ack``, ``echo`` and their synchronizers start unknown,
+and ``request`` becomes known when it clears at the fifth ``hclk`` edge after
+``hresetn`` falls. For a reset of exactly 10 ns that is the first edge after the release.
+The cleared value reaches ``request_q`` after three ``clk`` edges (four with a
+late synchronizer), and ``ack`` follows it at the next edge, so both are known
+and equal within five ``clk`` cycles (4.7 ns) of that edge. The fabric logic
+leaves reset after the third edge after the release and can clear ``hold`` at
+the fourth, 7.5 ns after the edge at which ``request`` cleared, even on an
+``echo_seen`` that still holds its power-up value. The core sees ``hold`` fall
+two ``clk`` edges later at the earliest, so ``request_q`` and ``ack`` have been
+settled for at least 3.7 ns before the core may start an access. The same
+count applies to a fabric reset alone, whose ``echo`` is known and low. A
+longer reset only adds margin.
+
+The first transfer after a 10 ns fabric reset, with its address phase at the
+first ``hclk`` edge after ``hresetn`` rises, takes up to 13 wait states in all,
+and up to 16 with late synchronizers in the unit testbench. The transfer is
+held for the three edges of the reset release and then for the link.
 
 The unit testbench ``tests/unit/cse_regs_path_tb.sv`` runs both clocks at
 their nominal periods with an unrelated phase and cuts a register write with
