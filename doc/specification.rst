@@ -664,7 +664,10 @@ held for the three edges of the reset release and then for the link.
 The unit testbench ``tests/unit/cse_regs_path_tb.sv`` runs both clocks at
 their nominal periods with an unrelated phase and cuts a register write with
 each reset at offsets over the whole transfer, followed by an access in the
-first cycle after the reset. It checks that no access reaches ``cse_regs``
+first cycle after the slave leaves reset. After a 10 ns fabric reset released
+50 to 250 ps after a rising ``hclk`` edge, it also gives a write and a read
+with the address phase at the first, second and third ``hclk`` edge after
+``hresetn`` rises. It checks that no access reaches ``cse_regs``
 twice or without a transfer, that every later transfer is carried out once, and
 the register functions above. ``tests/unit/run_regs.sh`` runs it with the
 synchronizers of the RTL and with a stand-in whose first stage resolves one
