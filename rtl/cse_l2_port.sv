@@ -33,6 +33,10 @@ module cse_l2_port
   input  logic [CTX_W-1:0] flush_ctx,
   input  logic flush_done,
 
+  // restores held in the port
+  output logic [7:0] ctx_waiting,
+  output logic [7:0] ctx_waiting_ahead,
+
   // save beats to staging
   output logic sw_valid,
   input  logic sw_ready,
@@ -72,19 +76,22 @@ module cse_l2_port
   logic flushing_q;
   logic [CTX_W-1:0] flushing_ctx_q;
   logic [7:0] ctx_flushing;
+  logic flush_take;
+
+  assign flush_take = flush_valid & flush_ready;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       flushing_q <= 1'b0;
     end else if (flush_done) begin
       flushing_q <= 1'b0;
-    end else if (flush_valid & flush_ready) begin
+    end else if (flush_take) begin
       flushing_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (flush_valid & flush_ready) begin
+    if (flush_take) begin
       flushing_ctx_q <= flush_ctx;
     end
   end
@@ -258,6 +265,7 @@ module cse_l2_port
 
   // restore request holding register, bypassed while empty
   logic rq_hold_valid_q;
+  logic rq_hold_ahead_q;
   logic [RQ_W-1:0] rq_hold_q;
   logic rq_push;
   logic rq_pop;
@@ -280,6 +288,15 @@ module cse_l2_port
     end
   end
 
+  // a restore in the port when a flush command is taken is ordered before that flush
+  always_ff @(posedge clk) begin
+    if (rq_push) begin
+      rq_hold_ahead_q <= flush_take;
+    end else if (flush_take) begin
+      rq_hold_ahead_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       l2_rq_ready <= 1'b0;
@@ -288,10 +305,36 @@ module cse_l2_port
     end
   end
 
+  logic rq_ahead;
+  logic rq_flush_held;
+  logic rq_ticket_due;
+  logic rq_stalled;
+  logic sw_flush_held;
+
   assign rq_head_valid = (rq_hold_valid_q | rq_in_valid) & ~rst_q;
   assign {rq_head_ticket, rq_ctx, rq_addr, rq_id} = rq_hold_valid_q ? rq_hold_q : {b3_accepted_q, rq_pin_q};
-  assign rq_valid = rq_head_valid & ~ctx_flushing[rq_ctx] & (rq_head_ticket == b3_processed_q);
+  assign rq_ahead = rq_hold_valid_q & rq_hold_ahead_q;
+  assign rq_flush_held = ctx_flushing[rq_ctx] & ~rq_ahead;
+  assign rq_ticket_due = rq_head_ticket == b3_processed_q;
+  assign rq_valid = rq_head_valid & ~rq_flush_held & rq_ticket_due;
   assign rq_pop = rq_valid & rq_ready;
+
+  // A restore that waits for a save beat 3 held by the flush cannot move before the flush ends, so the flush
+  // does not wait for it.
+  assign sw_flush_held = sw_head_valid & ctx_flushing[head_ctx];
+  assign rq_stalled = rq_flush_held | (~rq_ticket_due & sw_flush_held);
+
+  // restores in the port, outstanding until the cycle after the restore unit has taken them, and those that
+  // a flush must wait for
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      ctx_waiting <= '0;
+      ctx_waiting_ahead <= '0;
+    end else begin
+      ctx_waiting <= {7'd0, rq_head_valid} << rq_ctx;
+      ctx_waiting_ahead <= {7'd0, rq_head_valid & (flush_take | rq_ahead) & ~rq_stalled} << rq_ctx;
+    end
+  end
 
   // restore return output and skid registers
   // l2_rr_ready drives the load enable of the output register directly, because a sender that learns of a

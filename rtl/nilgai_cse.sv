@@ -188,9 +188,11 @@ module nilgai_cse
   logic [7:0] ctx_staged;
   logic [7:0] ctx_open;
   logic [7:0] ctx_restoring;
+  logic [7:0] ctx_waiting;
+  logic [7:0] ctx_waiting_ahead;
   logic [7:0] tree_busy;
 
-  assign ctx_busy = ctx_staged | ctx_open | ctx_restoring | tree_busy;
+  assign ctx_busy = ctx_staged | ctx_open | ctx_restoring | ctx_waiting | tree_busy;
 
   cse_regs u_regs (
     .clk(clk),
@@ -278,6 +280,8 @@ module nilgai_cse
     .flush_ready(flush_ready),
     .flush_ctx(flush_ctx),
     .flush_done(flush_done),
+    .ctx_waiting(ctx_waiting),
+    .ctx_waiting_ahead(ctx_waiting_ahead),
     .sw_valid(sw_valid),
     .sw_ready(sw_ready),
     .sw_abort(sw_abort),
@@ -835,7 +839,7 @@ module nilgai_cse
     .flush_ready(flush_ready),
     .flush_done(flush_done),
     .ctx_staged(ctx_staged),
-    .ctx_restoring(ctx_restoring),
+    .ctx_restoring(ctx_restoring | ctx_waiting_ahead),
     .macbuf_drain_valid(drain_valid),
     .macbuf_drain_ctx(drain_ctx),
     .macbuf_drain_done(drain_done),
