@@ -36,6 +36,8 @@ module cse_l2_port
   // restores held in the port
   output logic [7:0] ctx_waiting,
   output logic [7:0] ctx_waiting_ahead,
+  output logic rq_unsearched,
+  input  logic rel_waiting,
 
   // save beats to staging
   output logic sw_valid,
@@ -297,11 +299,14 @@ module cse_l2_port
     end
   end
 
+  // The port holds at most one restore, because the ready output stays low while the holding register is
+  // taken. A release of staging that waits for a restore search also keeps it low, so that sustained restores
+  // cannot hold a release back for longer than the restore already taken.
   always_ff @(posedge clk) begin
     if (rst) begin
       l2_rq_ready <= 1'b0;
     end else begin
-      l2_rq_ready <= ~rq_hold_next & ~l2_rq_ready;
+      l2_rq_ready <= ~rq_hold_next & ~l2_rq_ready & ~rel_waiting;
     end
   end
 
@@ -319,8 +324,8 @@ module cse_l2_port
   assign rq_valid = rq_head_valid & ~rq_flush_held & rq_ticket_due;
   assign rq_pop = rq_valid & rq_ready;
 
-  // A restore that waits for a save beat 3 held by the flush cannot move before the flush ends, so the flush
-  // does not wait for it.
+  // A restore that waits for a save beat 3 held by the flush cannot move before the flush ends, so neither
+  // the flush nor a staging release waits for it.
   assign sw_flush_held = sw_head_valid & ctx_flushing[head_ctx];
   assign rq_stalled = rq_flush_held | (~rq_ticket_due & sw_flush_held);
 
@@ -335,6 +340,17 @@ module cse_l2_port
       ctx_waiting_ahead <= {7'd0, rq_head_valid & (flush_take | rq_ahead) & ~rq_stalled} << rq_ctx;
     end
   end
+
+  // A restore that may still search staging, including one that can be accepted in this cycle. A restore in
+  // the holding register that a flush stalls is left out for one cycle after its stall ends, which is safe
+  // because releases pass it throughout the flush anyway.
+  logic rq_stalled_q;
+
+  always_ff @(posedge clk) begin
+    rq_stalled_q <= rq_stalled;
+  end
+
+  assign rq_unsearched = rq_in_valid | (rq_hold_valid_q & ~rq_stalled_q) | l2_rq_ready;
 
   // restore return output and skid registers
   // l2_rr_ready drives the load enable of the output register directly, because a sender that learns of a

@@ -33,6 +33,7 @@ module cse_staging
   output logic [511:0] st_rd_data,
   input  logic rel_valid,
   output logic rel_grant,
+  output logic rel_waiting,
 
   // restore search and hit reads
   input  logic sr_valid,
@@ -45,6 +46,7 @@ module cse_staging
   output logic hr_rd_grant,
   output logic [127:0] hr_rd_data,
   input  logic hit_done,
+  input  logic rq_unsearched,
 
   output logic [7:0] ctx_staged,
   output logic [7:0] ctx_open
@@ -276,9 +278,18 @@ module cse_staging
     end
   end
 
-  // release in ring order; never while a search may still pick the entry or a hit reads it
-  assign rel_grant = rel_valid & ~search_req_q & ~search_q & ~(pin_q & (pin_entry_q == head_q[5:0])) & ~rst_q;
+  // release in ring order; never while a restore accepted earlier may still search, or a hit reads the entry
+  assign rel_grant = rel_valid & ~rq_unsearched & ~search_req_q & ~search_q & ~(pin_q & (pin_entry_q == head_q[5:0]))
+                   & ~rst_q;
   assign release_line = rel_grant;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      rel_waiting <= 1'b0;
+    end else begin
+      rel_waiting <= rel_valid & ~rel_grant;
+    end
+  end
 
   // plaintext banks: beats 0 and 1 in the low bank, 2 and 3 in the high bank
   logic save_read;

@@ -246,6 +246,8 @@ module nilgai_cse
   logic port_drop;
   logic rq_valid;
   logic rq_ready;
+  logic rq_unsearched;
+  logic rel_waiting;
   logic [CTX_W-1:0] rq_ctx;
   logic [ADDR_W-1:0] rq_addr;
   logic [ID_W-1:0] rq_id;
@@ -282,6 +284,8 @@ module nilgai_cse
     .flush_done(flush_done),
     .ctx_waiting(ctx_waiting),
     .ctx_waiting_ahead(ctx_waiting_ahead),
+    .rq_unsearched(rq_unsearched),
+    .rel_waiting(rel_waiting),
     .sw_valid(sw_valid),
     .sw_ready(sw_ready),
     .sw_abort(sw_abort),
@@ -354,6 +358,7 @@ module nilgai_cse
     .st_rd_data(st_rd_data),
     .rel_valid(rel_valid),
     .rel_grant(rel_grant),
+    .rel_waiting(rel_waiting),
     .sr_valid(sr_valid),
     .sr_ctx(sr_ctx),
     .sr_index(sr_index),
@@ -364,6 +369,7 @@ module nilgai_cse
     .hr_rd_grant(hr_rd_grant),
     .hr_rd_data(hr_rd_data),
     .hit_done(hit_done),
+    .rq_unsearched(rq_unsearched),
     .ctx_staged(ctx_staged),
     .ctx_open(ctx_open)
   );
