@@ -1,7 +1,9 @@
 module cse_aes_sched
   import cse_pkg::N_ROUND_UNITS;
+  import cse_pkg::KS_W;
 #(
-  parameter int N_UNITS = N_ROUND_UNITS
+  parameter int N_UNITS = N_ROUND_UNITS,
+  parameter int KS_TAG_W = KS_W + 3
 ) (
   input  logic clk,
   input  logic rst,
@@ -14,9 +16,9 @@ module cse_aes_sched
   input  logic ks_req_restore,
   input  logic ks_req_key_slot,
   input  logic [127:0] ks_req_block,
-  input  logic [4:0] ks_req_tag,
+  input  logic [KS_TAG_W-1:0] ks_req_tag,
   output logic ks_res_valid,
-  output logic [4:0] ks_res_tag,
+  output logic [KS_TAG_W-1:0] ks_res_tag,
   output logic [127:0] ks_res_data,
 
   // node mask port
@@ -38,13 +40,13 @@ module cse_aes_sched
   logic [N_UNITS-1:0] unit_start;
   logic [N_UNITS-1:0] unit_done;
   logic [127:0] unit_result [N_UNITS];
-  logic [5:0] unit_result_tag [N_UNITS];
+  logic [KS_TAG_W:0] unit_result_tag [N_UNITS];
 
   // request register, so that choosing a request and loading a round unit take separate cycles
   logic pending_valid;
   logic pending_slot;
   logic [127:0] pending_block;
-  logic [5:0] pending_tag;
+  logic [KS_TAG_W:0] pending_tag;
 
   logic any_free;
   logic [N_UNITS-1:0] first_free;
@@ -97,7 +99,7 @@ module cse_aes_sched
     if (take_nd) begin
       pending_slot <= nd_req_key_slot;
       pending_block <= nd_req_block;
-      pending_tag <= 6'b100000;
+      pending_tag <= {1'b1, KS_TAG_W'(0)};
     end else if (take_ks) begin
       pending_slot <= ks_req_key_slot;
       pending_block <= ks_req_block;
@@ -107,7 +109,7 @@ module cse_aes_sched
 
   for (genvar u = 0; u < N_UNITS; u++) begin : g_unit
     cse_aes_round #(
-      .TAG_W(6)
+      .TAG_W(KS_TAG_W + 1)
     ) u_round (
       .clk(clk),
       .rst(rst),
@@ -129,10 +131,10 @@ module cse_aes_sched
     ks_res_tag = '0;
     ks_res_data = '0;
     for (int u = 0; u < N_UNITS; u++) begin
-      ks_res_valid = ks_res_valid | (unit_done[u] && !unit_result_tag[u][5]);
-      nd_res_valid = nd_res_valid | (unit_done[u] && unit_result_tag[u][5]);
+      ks_res_valid = ks_res_valid | (unit_done[u] && !unit_result_tag[u][KS_TAG_W]);
+      nd_res_valid = nd_res_valid | (unit_done[u] && unit_result_tag[u][KS_TAG_W]);
       if (unit_done[u]) begin
-        ks_res_tag = ks_res_tag | unit_result_tag[u][4:0];
+        ks_res_tag = ks_res_tag | unit_result_tag[u][KS_TAG_W-1:0];
         ks_res_data = ks_res_data | unit_result[u];
       end
     end

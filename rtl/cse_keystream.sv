@@ -1,4 +1,9 @@
-module cse_keystream (
+module cse_keystream
+  import cse_pkg::*;
+#(
+  parameter int SLOTS = KS_SLOTS,
+  parameter int SW = $clog2(SLOTS)
+) (
   input  logic clk,
   input  logic rst,
 
@@ -9,7 +14,7 @@ module cse_keystream (
   input  logic sv_alloc_key_slot,
   input  logic [33:0] sv_alloc_addr,
   input  logic [55:0] sv_alloc_ctr,
-  output logic [1:0] sv_alloc_slot,
+  output logic [SW-1:0] sv_alloc_slot,
 
   // restore allocation
   input  logic rs_alloc_valid,
@@ -18,7 +23,7 @@ module cse_keystream (
   input  logic rs_alloc_key_slot,
   input  logic [33:0] rs_alloc_addr,
   input  logic [55:0] rs_alloc_ctr,
-  output logic [1:0] rs_alloc_slot,
+  output logic [SW-1:0] rs_alloc_slot,
 
   // scheduler
   output logic ks_req_valid,
@@ -26,27 +31,27 @@ module cse_keystream (
   output logic ks_req_restore,
   output logic ks_req_key_slot,
   output logic [127:0] ks_req_block,
-  output logic [4:0] ks_req_tag,
+  output logic [SW+2:0] ks_req_tag,
   input  logic ks_res_valid,
-  input  logic [4:0] ks_res_tag,
+  input  logic [SW+2:0] ks_res_tag,
   input  logic [127:0] ks_res_data,
 
-  output logic [3:0] slot_ready,
+  output logic [SLOTS-1:0] slot_ready,
 
   // reads
-  input  logic [1:0] sv_rd_slot,
+  input  logic [SW-1:0] sv_rd_slot,
   output logic [511:0] sv_rd_ks,
   output logic [63:0] sv_rd_mask,
-  input  logic [1:0] rs_rd_slot,
+  input  logic [SW-1:0] rs_rd_slot,
   input  logic [1:0] rs_rd_beat,
   output logic [127:0] rs_rd_ks,
   output logic [63:0] rs_rd_mask,
 
   // release
   input  logic sv_free_valid,
-  input  logic [1:0] sv_free_slot,
+  input  logic [SW-1:0] sv_free_slot,
   input  logic rs_free_valid,
-  input  logic [1:0] rs_free_slot
+  input  logic [SW-1:0] rs_free_slot
 );
 
   // a released slot is allocated again only once every block that it requested has
@@ -54,90 +59,92 @@ module cse_keystream (
 
   logic rst_q;
 
-  logic [3:0] allocated;
-  logic [3:0] restore;
-  logic [4:0] requested [4];
-  logic [4:0] present [4];
-  logic [3:0] older [4];
+  localparam int CW = $clog2(SLOTS + 1);
 
-  logic [2:0] ctx [4];
-  logic key_slot [4];
-  logic [33:0] addr [4];
-  logic [55:0] ctr [4];
-  logic [127:0] stream [4][4];
-  logic [63:0] mask [4];
+  logic [SLOTS-1:0] allocated;
+  logic [SLOTS-1:0] restore;
+  logic [4:0] requested [SLOTS];
+  logic [4:0] present [SLOTS];
+  logic [SLOTS-1:0] older [SLOTS];
 
-  logic [3:0] available;
-  logic [1:0] low_free;
-  logic [1:0] high_free;
-  logic [2:0] restore_count;
-  logic [2:0] save_count;
+  logic [2:0] ctx [SLOTS];
+  logic key_slot [SLOTS];
+  logic [33:0] addr [SLOTS];
+  logic [55:0] ctr [SLOTS];
+  logic [127:0] stream [SLOTS][4];
+  logic [63:0] mask [SLOTS];
+
+  logic [SLOTS-1:0] available;
+  logic [SW-1:0] low_free;
+  logic [SW-1:0] high_free;
+  logic [CW-1:0] restore_count;
+  logic [CW-1:0] save_count;
   logic rs_take;
   logic sv_take;
-  logic [3:0] rs_new;
-  logic [3:0] sv_new;
-  logic [3:0] new_slot;
+  logic [SLOTS-1:0] rs_new;
+  logic [SLOTS-1:0] sv_new;
+  logic [SLOTS-1:0] new_slot;
 
-  logic [3:0] pending;
-  logic [3:0] candidate;
-  logic [3:0] pick;
-  logic [1:0] pick_slot;
+  logic [SLOTS-1:0] pending;
+  logic [SLOTS-1:0] candidate;
+  logic [SLOTS-1:0] pick;
+  logic [SW-1:0] pick_slot;
   logic [2:0] pick_block;
   logic issue;
 
-  logic [1:0] res_slot;
+  logic [SW-1:0] res_slot;
   logic [2:0] res_block;
 
   always_ff @(posedge clk) begin
     rst_q <= rst;
   end
 
-  // free slots, restores take the lowest and saves the highest
+  // free slots, restores take the lowest and saves the highest; restores leave at least one to saves
   always_comb begin
-    low_free = 2'd0;
-    high_free = 2'd0;
-    restore_count = 3'd0;
-    save_count = 3'd0;
-    for (int s = 0; s < 4; s++) begin
+    low_free = '0;
+    high_free = '0;
+    restore_count = '0;
+    save_count = '0;
+    for (int s = 0; s < SLOTS; s++) begin
       available[s] = !allocated[s] && requested[s] == present[s];
-      restore_count = restore_count + {2'b0, allocated[s] && restore[s]};
-      save_count = save_count + {2'b0, allocated[s] && !restore[s]};
+      restore_count = restore_count + CW'(allocated[s] && restore[s]);
+      save_count = save_count + CW'(allocated[s] && !restore[s]);
     end
-    for (int s = 3; s >= 0; s--) begin
+    for (int s = SLOTS - 1; s >= 0; s--) begin
       if (available[s]) begin
-        low_free = s[1:0];
+        low_free = SW'(s);
       end
     end
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       if (available[s]) begin
-        high_free = s[1:0];
+        high_free = SW'(s);
       end
     end
   end
 
-  assign rs_alloc_ready = !rst_q && |available && restore_count < 3'd3;
-  assign sv_alloc_ready = !rst_q && |available && save_count < 3'd3 && !(rs_alloc_valid && rs_alloc_ready && low_free == high_free);
+  assign rs_alloc_ready = !rst_q && |available && restore_count < CW'(SLOTS - 1);
+  assign sv_alloc_ready = !rst_q && |available && save_count < CW'(3) && !(rs_alloc_valid && rs_alloc_ready && low_free == high_free);
   assign rs_alloc_slot = low_free;
   assign sv_alloc_slot = high_free;
   assign rs_take = rs_alloc_valid && rs_alloc_ready;
   assign sv_take = sv_alloc_valid && sv_alloc_ready;
-  assign rs_new = rs_take ? 4'b0001 << low_free : 4'b0000;
-  assign sv_new = sv_take ? 4'b0001 << high_free : 4'b0000;
+  assign rs_new = rs_take ? SLOTS'(1) << low_free : '0;
+  assign sv_new = sv_take ? SLOTS'(1) << high_free : '0;
   assign new_slot = rs_new | sv_new;
 
   // next block, restore slots first, then the oldest slot, then the lowest block
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       pending[s] = allocated[s] && requested[s] != 5'b11111;
     end
     candidate = |(pending & restore) ? pending & restore : pending & ~restore;
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       pick[s] = candidate[s] && !(|(candidate & older[s]));
     end
-    pick_slot = 2'd0;
-    for (int s = 0; s < 4; s++) begin
+    pick_slot = '0;
+    for (int s = 0; s < SLOTS; s++) begin
       if (pick[s]) begin
-        pick_slot = s[1:0];
+        pick_slot = SW'(s);
       end
     end
     pick_block = 3'd4;
@@ -155,42 +162,42 @@ module cse_keystream (
   assign ks_req_tag = {pick_slot, pick_block};
   assign issue = ks_req_valid && ks_req_ready;
 
-  assign res_slot = ks_res_tag[4:3];
+  assign res_slot = ks_res_tag[SW+2:3];
   assign res_block = ks_res_tag[2:0];
 
   // slot state
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      allocated <= 4'b0000;
-      restore <= 4'b0000;
-      for (int s = 0; s < 4; s++) begin
+      allocated <= '0;
+      restore <= '0;
+      for (int s = 0; s < SLOTS; s++) begin
         requested[s] <= 5'b0;
         present[s] <= 5'b0;
-        older[s] <= 4'b0000;
+        older[s] <= '0;
       end
     end else begin
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < SLOTS; s++) begin
         if (new_slot[s]) begin
           allocated[s] <= 1'b1;
           restore[s] <= rs_new[s];
           requested[s] <= 5'b0;
           present[s] <= 5'b0;
         end else begin
-          if ((sv_free_valid && sv_free_slot == s[1:0]) || (rs_free_valid && rs_free_slot == s[1:0])) begin
+          if ((sv_free_valid && sv_free_slot == SW'(s)) || (rs_free_valid && rs_free_slot == SW'(s))) begin
             allocated[s] <= 1'b0;
           end
-          if (issue && pick_slot == s[1:0]) begin
+          if (issue && pick_slot == SW'(s)) begin
             requested[s][pick_block] <= 1'b1;
           end
-          if (ks_res_valid && res_slot == s[1:0]) begin
+          if (ks_res_valid && res_slot == SW'(s)) begin
             present[s][res_block] <= 1'b1;
           end
         end
       end
 
       // older[i][j]: slot j was allocated before slot i
-      for (int i = 0; i < 4; i++) begin
-        for (int j = 0; j < 4; j++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        for (int j = 0; j < SLOTS; j++) begin
           if (i == j) begin
             older[i][j] <= 1'b0;
           end else if (new_slot[i] && new_slot[j]) begin
@@ -207,7 +214,7 @@ module cse_keystream (
 
   // slot fields
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       if (rs_new[s]) begin
         ctx[s] <= rs_alloc_ctx;
         key_slot[s] <= rs_alloc_key_slot;
@@ -224,20 +231,20 @@ module cse_keystream (
 
   // results
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       for (int b = 0; b < 4; b++) begin
-        if (ks_res_valid && res_slot == s[1:0] && res_block == b[2:0]) begin
+        if (ks_res_valid && res_slot == SW'(s) && res_block == b[2:0]) begin
           stream[s][b] <= ks_res_data;
         end
       end
-      if (ks_res_valid && res_slot == s[1:0] && res_block == 3'd4) begin
+      if (ks_res_valid && res_slot == SW'(s) && res_block == 3'd4) begin
         mask[s] <= ks_res_data[127:64];
       end
     end
   end
 
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       slot_ready[s] = allocated[s] && present[s] == 5'b11111;
     end
   end

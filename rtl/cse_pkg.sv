@@ -3,6 +3,13 @@ package cse_pkg;
   // sizing
   parameter int N_ROUND_UNITS = 1;
 
+  // Keystream line slots and restore slots. With more round units a restore line waits mostly for its data
+  // read and stored tag, so more lines are kept in flight to cover the read latency. A restore slot is named
+  // by three bits of fb_rq_tag, so there are at most eight.
+  parameter int KS_SLOTS = (N_ROUND_UNITS == 1) ? 4 : 6;
+  parameter int KS_W = $clog2(KS_SLOTS);
+  parameter int RESTORE_SLOTS = (N_ROUND_UNITS == 3) ? 8 : 6;
+
   // field widths
   parameter int CTX_W = 3;
   parameter int ADDR_W = 34;

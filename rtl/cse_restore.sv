@@ -56,14 +56,14 @@ module cse_restore
   output logic ks_alloc_key_slot,
   output logic [ADDR_W-1:0] ks_alloc_addr,
   output logic [CTR_W-1:0] ks_alloc_ctr,
-  input  logic [1:0] ks_alloc_slot,
-  input  logic [3:0] ks_slot_ready,
-  output logic [1:0] ks_rd_slot,
+  input  logic [KS_W-1:0] ks_alloc_slot,
+  input  logic [KS_SLOTS-1:0] ks_slot_ready,
+  output logic [KS_W-1:0] ks_rd_slot,
   output logic [1:0] ks_rd_beat,
   input  logic [127:0] ks_rd_ks,
   input  logic [63:0] ks_rd_mask,
   output logic ks_free_valid,
-  output logic [1:0] ks_free_slot,
+  output logic [KS_W-1:0] ks_free_slot,
 
   // hash lane R
   input  logic r_can_start,
@@ -131,7 +131,7 @@ module cse_restore
   logic [SLOTS-1:0][ID_W-1:0] slot_id_q;
   logic [SLOTS-1:0][CTR_W-1:0] slot_ctr_q;
   logic [SLOTS-1:0][63:0] slot_tag_q;
-  logic [SLOTS-1:0][1:0] slot_ks_q;
+  logic [SLOTS-1:0][KS_W-1:0] slot_ks_q;
 
   // slot age, so that every step serves the oldest slot that waits for it
   logic [SLOTS*SLOTS-1:0] older_q;

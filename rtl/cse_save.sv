@@ -39,13 +39,13 @@ module cse_save
   output logic ks_alloc_key_slot,
   output logic [ADDR_W-1:0] ks_alloc_addr,
   output logic [CTR_W-1:0] ks_alloc_ctr,
-  input  logic [1:0] ks_alloc_slot,
-  input  logic [3:0] ks_slot_ready,
-  output logic [1:0] ks_rd_slot,
+  input  logic [KS_W-1:0] ks_alloc_slot,
+  input  logic [KS_SLOTS-1:0] ks_slot_ready,
+  output logic [KS_W-1:0] ks_rd_slot,
   input  logic [511:0] ks_rd_ks,
   input  logic [63:0] ks_rd_mask,
   output logic ks_free_valid,
-  output logic [1:0] ks_free_slot,
+  output logic [KS_W-1:0] ks_free_slot,
 
   // staged plaintext
   output logic st_rd_valid,
@@ -98,7 +98,7 @@ module cse_save
   logic [CTX_W-1:0] q_ctx_q [QD];
   logic [ADDR_W-1:0] q_addr_q [QD];
   logic [CTR_W-1:0] q_ctr_q [QD];
-  logic [1:0] q_ks_q [QD];
+  logic [KS_W-1:0] q_ks_q [QD];
   logic [63:0] q_tag_q [QD];
   logic [QD-1:0] q_drop_q;
   logic [QD-1:0] q_issued_q;
@@ -231,7 +231,7 @@ module cse_save
   logic e_skip;
   logic e_last_beat;
   logic e_finish;
-  logic [1:0] enc_slot;
+  logic [KS_W-1:0] enc_slot;
 
   assign enc_slot = q_ks_q[enc_q];
   assign e_line = (enc_q != tail_q) | q_full;

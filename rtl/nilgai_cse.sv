@@ -380,36 +380,36 @@ module nilgai_cse
   logic ks_req_restore;
   logic ks_req_key_slot;
   logic [127:0] ks_req_block;
-  logic [4:0] ks_req_tag;
+  logic [KS_W+2:0] ks_req_tag;
   logic ks_res_valid;
-  logic [4:0] ks_res_tag;
+  logic [KS_W+2:0] ks_res_tag;
   logic [127:0] ks_res_data;
-  logic [3:0] ks_slot_ready;
+  logic [KS_SLOTS-1:0] ks_slot_ready;
   logic sv_alloc_valid;
   logic sv_alloc_ready;
   logic [CTX_W-1:0] sv_alloc_ctx;
   logic sv_alloc_key_slot;
   logic [ADDR_W-1:0] sv_alloc_addr;
   logic [CTR_W-1:0] sv_alloc_ctr;
-  logic [1:0] sv_alloc_slot;
+  logic [KS_W-1:0] sv_alloc_slot;
   logic rs_alloc_valid;
   logic rs_alloc_ready;
   logic [CTX_W-1:0] rs_alloc_ctx;
   logic rs_alloc_key_slot;
   logic [ADDR_W-1:0] rs_alloc_addr;
   logic [CTR_W-1:0] rs_alloc_ctr;
-  logic [1:0] rs_alloc_slot;
-  logic [1:0] sv_ks_slot;
+  logic [KS_W-1:0] rs_alloc_slot;
+  logic [KS_W-1:0] sv_ks_slot;
   logic [511:0] sv_ks;
   logic [63:0] sv_mask;
-  logic [1:0] rs_ks_slot;
+  logic [KS_W-1:0] rs_ks_slot;
   logic [1:0] rs_ks_beat;
   logic [127:0] rs_ks;
   logic [63:0] rs_mask;
   logic sv_free_valid;
-  logic [1:0] sv_free_slot;
+  logic [KS_W-1:0] sv_free_slot;
   logic rs_free_valid;
-  logic [1:0] rs_free_slot;
+  logic [KS_W-1:0] rs_free_slot;
   logic nd_aes_valid;
   logic nd_aes_ready;
   logic nd_aes_key_slot;
@@ -541,8 +541,6 @@ module nilgai_cse
   );
 
   // save and restore
-  localparam int RESTORE_SLOTS = 6;
-
   logic sv_ctr_valid;
   logic sv_ctr_ready;
   logic [CTX_W-1:0] sv_ctr_ctx;
