@@ -188,9 +188,11 @@ module nilgai_cse
   logic [7:0] ctx_staged;
   logic [7:0] ctx_open;
   logic [7:0] ctx_restoring;
+  logic [7:0] ctx_waiting;
+  logic [7:0] ctx_waiting_ahead;
   logic [7:0] tree_busy;
 
-  assign ctx_busy = ctx_staged | ctx_open | ctx_restoring | tree_busy;
+  assign ctx_busy = ctx_staged | ctx_open | ctx_restoring | ctx_waiting | tree_busy;
 
   cse_regs u_regs (
     .clk(clk),
@@ -244,6 +246,8 @@ module nilgai_cse
   logic port_drop;
   logic rq_valid;
   logic rq_ready;
+  logic rq_unsearched;
+  logic rel_waiting;
   logic [CTX_W-1:0] rq_ctx;
   logic [ADDR_W-1:0] rq_addr;
   logic [ID_W-1:0] rq_id;
@@ -278,6 +282,10 @@ module nilgai_cse
     .flush_ready(flush_ready),
     .flush_ctx(flush_ctx),
     .flush_done(flush_done),
+    .ctx_waiting(ctx_waiting),
+    .ctx_waiting_ahead(ctx_waiting_ahead),
+    .rq_unsearched(rq_unsearched),
+    .rel_waiting(rel_waiting),
     .sw_valid(sw_valid),
     .sw_ready(sw_ready),
     .sw_abort(sw_abort),
@@ -350,6 +358,7 @@ module nilgai_cse
     .st_rd_data(st_rd_data),
     .rel_valid(rel_valid),
     .rel_grant(rel_grant),
+    .rel_waiting(rel_waiting),
     .sr_valid(sr_valid),
     .sr_ctx(sr_ctx),
     .sr_index(sr_index),
@@ -360,6 +369,7 @@ module nilgai_cse
     .hr_rd_grant(hr_rd_grant),
     .hr_rd_data(hr_rd_data),
     .hit_done(hit_done),
+    .rq_unsearched(rq_unsearched),
     .ctx_staged(ctx_staged),
     .ctx_open(ctx_open)
   );
@@ -370,36 +380,36 @@ module nilgai_cse
   logic ks_req_restore;
   logic ks_req_key_slot;
   logic [127:0] ks_req_block;
-  logic [4:0] ks_req_tag;
+  logic [KS_W+2:0] ks_req_tag;
   logic ks_res_valid;
-  logic [4:0] ks_res_tag;
+  logic [KS_W+2:0] ks_res_tag;
   logic [127:0] ks_res_data;
-  logic [3:0] ks_slot_ready;
+  logic [KS_SLOTS-1:0] ks_slot_ready;
   logic sv_alloc_valid;
   logic sv_alloc_ready;
   logic [CTX_W-1:0] sv_alloc_ctx;
   logic sv_alloc_key_slot;
   logic [ADDR_W-1:0] sv_alloc_addr;
   logic [CTR_W-1:0] sv_alloc_ctr;
-  logic [1:0] sv_alloc_slot;
+  logic [KS_W-1:0] sv_alloc_slot;
   logic rs_alloc_valid;
   logic rs_alloc_ready;
   logic [CTX_W-1:0] rs_alloc_ctx;
   logic rs_alloc_key_slot;
   logic [ADDR_W-1:0] rs_alloc_addr;
   logic [CTR_W-1:0] rs_alloc_ctr;
-  logic [1:0] rs_alloc_slot;
-  logic [1:0] sv_ks_slot;
+  logic [KS_W-1:0] rs_alloc_slot;
+  logic [KS_W-1:0] sv_ks_slot;
   logic [511:0] sv_ks;
   logic [63:0] sv_mask;
-  logic [1:0] rs_ks_slot;
+  logic [KS_W-1:0] rs_ks_slot;
   logic [1:0] rs_ks_beat;
   logic [127:0] rs_ks;
   logic [63:0] rs_mask;
   logic sv_free_valid;
-  logic [1:0] sv_free_slot;
+  logic [KS_W-1:0] sv_free_slot;
   logic rs_free_valid;
-  logic [1:0] rs_free_slot;
+  logic [KS_W-1:0] rs_free_slot;
   logic nd_aes_valid;
   logic nd_aes_ready;
   logic nd_aes_key_slot;
@@ -531,8 +541,6 @@ module nilgai_cse
   );
 
   // save and restore
-  localparam int RESTORE_SLOTS = 6;
-
   logic sv_ctr_valid;
   logic sv_ctr_ready;
   logic [CTX_W-1:0] sv_ctr_ctx;
@@ -835,7 +843,7 @@ module nilgai_cse
     .flush_ready(flush_ready),
     .flush_done(flush_done),
     .ctx_staged(ctx_staged),
-    .ctx_restoring(ctx_restoring),
+    .ctx_restoring(ctx_restoring | ctx_waiting_ahead),
     .macbuf_drain_valid(drain_valid),
     .macbuf_drain_ctx(drain_ctx),
     .macbuf_drain_done(drain_done),
