@@ -98,7 +98,8 @@ module cse_l2_port
     end
   end
 
-  assign ctx_flushing = {7'd0, flushing_q} << flushing_ctx_q;
+  // the index has no reset, so the idle case is selected rather than shifted to stay known in simulation
+  assign ctx_flushing = flushing_q ? 8'd1 << flushing_ctx_q : 8'd0;
 
   // save write pin registers
   logic sw_pin_valid_q;
