@@ -604,8 +604,10 @@ counts as accepted in the cycle of its beat 3.
        counter covers it.
    * - flush of context c during traffic
      - The port may accept a restore request of c, or beats of a save of c,
-       and holds them until the flush ends. A save or restore of c at the head
-       of its port holds back the port meanwhile. Other traffic continues.
+       and holds them until the flush ends. A restore of c accepted before
+       the flush command is served first, and the flush waits for it. A save
+       or restore of c held at the head of its port holds back the port
+       meanwhile. Other traffic continues.
    * - commit while a context concerned is busy or not flushed
      - ERROR, nothing changes
    * - clear of ``ERROR_COUNT`` in the cycle of a counted return

@@ -25,8 +25,10 @@ Rules
    * - rule
      - held by
    * - A line stays in staging until ``fb_wr`` has accepted its last
-       ciphertext beat, its tag is in the save bank and no staging hit reads
-       it. A restore searches staging before anything else.
+       ciphertext beat, its tag is in the save bank, no staging hit reads it
+       and no restore accepted before then is still to search. A restore
+       searches staging before anything else. While a release waits for such
+       a restore, ``l2_rq_ready`` is low.
      - ``cse_staging``
    * - The staging search of a restore accepted in cycle t sees exactly the
        lines whose beat 3 was accepted before cycle t. ``l2_rq_ready`` is high

@@ -163,7 +163,7 @@ Units
      - counter, keystream, ciphertext, tag and release of each staged line in order
    * - restore control
      - ``cse_restore``
-     - six restore slots, staging search, counter, stored tag, data read, forwarding
+     - six restore slots (eight at three round units), staging search, counter, stored tag, data read, forwarding
    * - node cache
      - ``cse_node_cache``
      - the tree engine, 256 nodes in four ways, roots, writeback buffer, flush, failed state
@@ -175,7 +175,7 @@ Units
      - ``N_ROUND_UNITS`` round units and their scheduler (restore first, then node masks, then saves)
    * - keystream buffer
      - ``cse_keystream``
-     - four line slots of four keystream blocks and a line mask
+     - four line slots of four keystream blocks (six at two or three round units) and a line mask
    * - MAC engine
      - ``cse_mac``, ``cse_gf64_mul``
      - two Horner lanes on one two-stage GF(2^64) multiplier
