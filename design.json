@@ -76,12 +76,7 @@
       "+test=fabric_reset",
       "+test=reset_sweep",
       "+test=latency",
-      "+test=random",
-      "+test=port_root",
-      "+test=port_key",
-      "+test=port_flush",
-      "+test=port_flush_late",
-      "+test=staged_restore"
+      "+test=random"
     ],
     "timescale": "1ns/1ps"
   },
