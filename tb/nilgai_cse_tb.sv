@@ -38,6 +38,8 @@ module nilgai_cse_tb;
   localparam logic [7:0] OP_AWAIT_ACCEPT = 8'h1A;
   localparam logic [7:0] OP_FIRST_ACCESS = 8'h1B;
   localparam logic [7:0] OP_AWAIT_HELD = 8'h1C;
+  localparam logic [7:0] OP_PAUSE_SAVE = 8'h1D;
+  localparam logic [7:0] OP_RESET_HOLD = 8'h1E;
 
   // knobs of OP_SET
   localparam int KNOB_LATENCY = 1;
@@ -1141,6 +1143,38 @@ module nilgai_cse_tb;
     end
   endtask
 
+  // a core reset held for hold_ns, with a register access started start_ns after it falls; the access must end
+  // with ERROR before the release
+  task automatic held_reset_access(input int start_ns, input int hold_ns, input bit write, input logic [11:0] addr,
+                                   input logic [31:0] data);
+    logic [31:0] rdata;
+    bit err;
+    bit aborted;
+    bit released;
+    #(($urandom % 1000) * 0.001);
+    rst_n = 1'b0;
+    released = 1'b0;
+    fork
+      begin
+        #(hold_ns * 1.0);
+        rst_n = 1'b1;
+        released = 1'b1;
+      end
+      begin
+        #(start_ns * 1.0);
+        ahb_xfer(write, addr, 3'd2, data, rdata, err, aborted);
+        if (aborted)
+          fail($sformatf("AHB transfer at %h during a core reset aborted", addr));
+        if (!err)
+          fail($sformatf("AHB %s at %h during a core reset held for %0d ns ended OKAY, expected ERROR",
+                         write ? "write" : "read", addr, hold_ns));
+        if (released)
+          fail($sformatf("AHB %s at %h during a core reset ended only after the release", write ? "write" : "read",
+                         addr));
+      end
+    join
+  endtask
+
   task automatic wait_quiet(input logic [7:0] mask);
     longint start;
     bit busy;
@@ -1636,6 +1670,25 @@ module nilgai_cse_tb;
             if (cycle - start > longint'(h[95:64]))
               fail($sformatf("no write to space %0d addr %h waited at fb_wr", h[113:112], h[33:0]));
           end
+          pc = pc + 1;
+        end
+        OP_PAUSE_SAVE: begin
+          if (h[112]) begin
+            sw_pause_req = 1'b1;
+            start = cycle;
+            while (!sw_paused) begin
+              @(posedge clk);
+              if (cycle - start > longint'(h[95:64]))
+                fail("no save line reached beat 2 to be paused");
+            end
+          end else begin
+            sw_pause_req = 1'b0;
+            sw_paused = 1'b0;
+          end
+          pc = pc + 1;
+        end
+        OP_RESET_HOLD: begin
+          held_reset_access(int'(h[110:96]), int'(h[63:32]), h[111], h[11:0], h[95:64]);
           pc = pc + 1;
         end
         OP_FIRST_ACCESS: begin

@@ -25,7 +25,7 @@ OP = {
     "MEMCHECK": 0x0C, "EXPECT_NODE": 0x0D, "ALLOW_NODE": 0x0E, "PHASE": 0x0F, "IRQ_WAIT": 0x10,
     "AWAIT_WRITE": 0x11, "CHECK_NODES": 0x12, "AHB_PAIR": 0x13, "AHB_IDLE": 0x14, "NOTE": 0x15,
     "RACE": 0x16, "AWAIT_HOLD": 0x17, "RESTORE_REPEAT": 0x18, "COUNT_RACE": 0x19, "AWAIT_ACCEPT": 0x1A,
-    "FIRST_ACCESS": 0x1B, "AWAIT_HELD": 0x1C,
+    "FIRST_ACCESS": 0x1B, "AWAIT_HELD": 0x1C, "PAUSE_SAVE": 0x1D, "RESET_HOLD": 0x1E,
 }
 
 KNOB = {"latency": 1, "order": 2, "rr_ready": 3, "wr_ready": 4, "rq_ready": 5, "rd_gap": 6, "sw_gap": 7,
@@ -408,6 +408,17 @@ class Run:
             self.header("MEMCHECK", a=space, b=int(strict), d=addr)
             self.payload(m.memory_read(self.engine.memory, space, addr))
 
+    def expect_nodes(self, writes):
+        if self.free_nodes:
+            return
+        nodes = {}
+        for write in writes:
+            if write.space == m.SPACE_NODE:
+                nodes.setdefault(write.address, [0, 0, 0, 0])[write.beat] = write.data
+        for addr, beats in nodes.items():
+            self.header("EXPECT_NODE", d=addr)
+            self.payload(beats)
+
     def cmd_flush(self, ctx, wait="1", expect=None, concurrent="0", check="1", quiet="0", tries="400"):
         """quiet=1 issues the flush at once, with traffic of the context still open."""
         ctx = number(ctx)
@@ -415,14 +426,7 @@ class Run:
             self.sync(1 << ctx if concurrent == "1" else 0xFF)
         result, writes = self.model_writes(self.engine.flush, ctx)
         self.checked(result, expect, f"flush {ctx}")
-        if not self.free_nodes:
-            nodes = {}
-            for write in writes:
-                if write.space == m.SPACE_NODE:
-                    nodes.setdefault(write.address, [0, 0, 0, 0])[write.beat] = write.data
-            for addr, beats in nodes.items():
-                self.header("EXPECT_NODE", d=addr)
-                self.payload(beats)
+        self.expect_nodes(writes)
         self.command(4, ctx, result)
         if wait == "1":
             self.cmd_flushwait(ctx, check, tries)
@@ -533,30 +537,36 @@ class Run:
         self.engine.memory[(space_number, addr)] = beats
         self.header("TAMPER", a=space_number, b=beat, c=bit, d=addr)
 
-    def cmd_reset(self, which, when="now", count="0"):
-        self.header("RESET", a=RESETS[which], b=TRIGGERS[when], c=number(count))
+    def model_reset(self, which):
+        """IRQ_ENABLE is a core register, so a fabric reset leaves it."""
         if which in ("core", "both"):
             self.engine.core_reset()
             self.count_known = self.restores_since_sync == 0
             self.fresh_writes = set()
             self.allowed_nodes = set()
             self.shadow = {}
-        if which in ("fabric", "both"):
             self.irq_enable = 0
+
+    def cmd_reset(self, which, when="now", count="0"):
+        self.header("RESET", a=RESETS[which], b=TRIGGERS[when], c=number(count))
+        self.model_reset(which)
+
+    def cmd_resethold(self, kind, offset_reg, value="0", start="40", hold="200"):
+        """A core reset held for hold ns, longer than the minimum, with a register access started start ns after it
+        falls. The access reaches the core during the reset and must end with ERROR."""
+        if number(start) + 60 > number(hold):
+            raise CaseError("the access needs about 60 ns to be answered before the release")
+        write = kind == "write"
+        self.header("RESET_HOLD", b=(int(write) << 15) | number(start), c=number(value) if write else 0,
+                    d=(number(hold) << 32) | number(offset_reg))
+        self.model_reset("core")
 
     def cmd_resetahb(self, which, offset, kind, offset_reg, value=None):
         reg = number(offset_reg)
         write = kind == "write"
         data = number(value) if write else self.reg_value(reg)[0]
         self.header("RESET_AHB", a=RESETS[which], b=(int(write) << 15) | number(offset), c=data, d=reg)
-        if which in ("core", "both"):
-            self.engine.core_reset()
-            self.count_known = self.restores_since_sync == 0
-            self.fresh_writes = set()
-            self.allowed_nodes = set()
-            self.shadow = {}
-        if which in ("fabric", "both"):
-            self.irq_enable = 0
+        self.model_reset(which)
 
     def cmd_wait(self, cycles):
         self.header("WAIT", c=number(cycles))
@@ -640,6 +650,38 @@ class Run:
                     self.cmd_set("wr_ready", "100")
                     self.sync()
                     line += 1
+
+    def cmd_flushsplit(self, ctx, index, count="1"):
+        """Pairs of lines: the first saved and held at fb_wr with fb_wr_ready low, the second sent up to beat 1, a
+        flush of the context, then beats 2 and 3 of the second line and a restore of it. The staged first line keeps
+        the flush waiting, so the north port holds the beats and the restore until the flush ends, and the restore
+        must find the second line in staging."""
+        ctx = number(ctx)
+        for pair in range(number(count)):
+            staged = number(index) + 2 * pair
+            line = staged + 1
+            self.sync()
+            self.cmd_wait("100")
+            self.cmd_set("wr_ready", "0")
+            if self.one_save(ctx, staged) is None:
+                raise CaseError("the staged line of a split flush must not be dropped")
+            self.header("AWAIT_HELD", a=m.SPACE_DATA, c=4000, d=self.address(ctx, staged))
+
+            # the save of the second line is accepted at its beat 3, after the flush
+            result, writes = self.model_writes(self.engine.flush, ctx)
+            if result != m.OKAY:
+                raise CaseError("the flush of a split flush must be accepted")
+            if self.one_save(ctx, line) is None:
+                raise CaseError("the second line of a split flush must not be dropped")
+            self.header("PAUSE_SAVE", a=1, c=4000)
+            self.expect_nodes(writes)
+            self.command(4, ctx, result)
+            self.cmd_wait("20")
+            self.header("PAUSE_SAVE", a=0)
+            self.one_restore(ctx, line, staged=True)
+            self.cmd_accepted("50")
+            self.cmd_set("wr_ready", "100")
+            self.sync()
 
     def cmd_waitfail(self, ctx):
         ctx = number(ctx)
