@@ -348,6 +348,22 @@ Runs
      - none
      - 0 routing markers, drc clean; 8 in the router's own check left to sign-off
      - 18,175.9 cell area (sign-off record)
+   * - errcount probe (5b9f856: ERROR_COUNT taken into the RTL), the flow from a clean folder to global route, eight threads
+     - global route after the final repair round
+     - -74.70 after the tree, -85.39 on the full route after repair, -7.74 after the final round
+     - -36.72 after the tree, -0.014 after the final round
+     - +9.87 after the tree, -12.69 after the final round
+     - 0 edges over
+     - not run
+     - not reported (104,036 synthesized cells)
+   * - mended probe (fb1c629: ERROR_COUNT and the mends of four defects), the same stages
+     - global route after the final repair round
+     - -44.66 after the tree, -82.45 on the full route after repair, +0.20 after the final round
+     - -24.31 after the tree, 0 after the final round
+     - +3.03 after the tree, -2.51 after repair, -12.58 after the final round
+     - 0 edges over
+     - not run
+     - not reported (103,972 synthesized cells)
 
 CI
 --

@@ -1,0 +1,202 @@
+Four RTL defects and the 10 ns reset
+====================================
+
+The RTL with ``ERROR_COUNT`` taken in (5b9f856, the release 1.1 patches applied
+to the tree) had four defects that break rules of the interface manual or the
+requirements with legal input, and its four-state check held the resets for
+twice the specification's minimum. Each mend below came with a bench run that
+failed on 5b9f856 and passes on the mended RTL (fb1c629 and later). None of it
+has been laid out beyond global route.
+
+Defects, causes and mends
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - cause
+     - mend
+   * - a restore waiting in the north port for a restore slot left its
+       context idle, so a root or key commit was accepted and the flush did
+       not wait for it
+     - ``ctx_busy`` took restores from the restore slots only; a request in
+       the port's pin or holding register counted for no context
+     - the port reports the context of the restore it holds (registered, 17
+       flops); it joins ``busy``, the commit checks and the flush's wait. A
+       restore already in the port when a flush command is taken is ordered
+       before the flush and let through; one accepted after it is held and
+       the flush does not wait for it, so the two never wait for each other
+   * - an AHB transfer in the first three ``hclk`` edges after ``hresetn``
+       rises ended OKAY and was never carried out
+     - the slave leaves reset three edges after the pin, and while ``rst_q``
+       was high its state machine stayed in ``IDLE`` with ``ahb_hreadyout``
+       high
+     - the address phase is taken while ``rst_q`` is high and waits in a new
+       state ``HOLD`` with ``ahb_hreadyout`` low until the slave leaves reset,
+       then goes out like any other (state register 2 to 3 bits)
+   * - a restore accepted while its line was staged could miss staging and
+       read memory
+     - the release grant waited only for a search in its compare or result
+       cycle; a restore still in the port or on its way was not seen
+     - a release waits while a restore in the port has not searched, and
+       holds ``l2_rq_ready`` low meanwhile so that restores cannot starve it
+       (2 flops)
+   * - restore at three round units took 48.4 cycles a line against 32, and
+       at two units 57.1 against 48
+     - restores could hold three of the four keystream line slots, and a
+       restore holds its slot until its data is forwarded, so the rate was
+       bound by read latency
+     - ``cse_pkg`` sizes keystream slots (4, 6, 6) and restore slots (6, 6, 8)
+       from ``N_ROUND_UNITS``, and restores may hold all keystream slots but
+       one; the one-unit hardware is unchanged
+   * - the four-state check at 10 ns found ``l2_rq_ready`` unknown from the
+       first restore request
+     - the flushing context's one-hot was a shift by an index register with
+       no reset
+     - the one-hot is selected by ``flushing_q`` (no flop added)
+
+Tests before and after
+----------------------
+
+Bench runs by ``tests/run_bench.sh``, on the RTL of 5b9f856 (``RTL=`` to a copy)
+and on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run or script
+     - on 5b9f856
+     - mended
+   * - ``rekey`` (the four north-port sections after the earlier cases)
+     - ``BENCH FAIL AHB read at 004: 0100ff01, expected 0100fa05 under mask
+       00000004`` (``busy`` of the waiting restore reads 0)
+     - pass
+   * - ``hits`` (staged-restore sweep after the earlier cases)
+     - ``BENCH FAIL data read of addr 1a80000b8 for restore ID 12, accepted
+       at cycle 226385 while the line was staged``
+     - pass
+   * - ``fabric_reset`` (transfers at the first three edges)
+     - ``BENCH FAIL write of 00000043 to 00c at edge 1 after the fabric
+       reset: the register then reads 00000000, expected 00000043``
+     - pass
+   * - ``tests/unit/run_regs.sh`` (11 seeds)
+     - every seed: ``the transfer at edge 1 after the fabric reset ended OKAY
+       after 0 core accesses``
+     - pass
+   * - ``tests/run_rate.sh`` (``make rate``)
+     - 1 unit 75.7 and 75.6, 2 units 38.2 and 57.1 (fail), 3 units 25.9 and
+       48.4 (fail), save and restore cycles a line
+     - 75.7 and 75.6, 38.2 and 38.4, 25.9 and 31.0; pass
+   * - ``scripts/check_x.sh`` (both resets 10 ns, then each alone)
+     - ``XCHECK FAIL l2_rq_ready unknown from 1563.218 ns``
+     - ``XCHECK PASS``
+
+The four north-port sections were first separate runs (``port_root``,
+``port_key``, ``port_flush``, ``port_flush_late``), and each failed on 5b9f856
+at its ``busy`` read or its flush check. They and the staged-restore sweep were
+then appended to ``rekey`` and ``hits``, because the sign-off bench takes
+twelve runs at most, and ``rekey`` now stops at the first of them on 5b9f856.
+At one round unit every figure of the twelve bench runs is unchanged (save 76,
+restore 90 cycles a line, data beat 2, last beat 21).
+
+``signoff run --only lock,design,bench,coverage,mutants`` on the mended RTL
+(``make function``): lock, design, 12 bench runs,
+coverage (99.35% of lines, 99.26% of branches) and mutants pass. The first draw
+on the mended RTL (fb1c629 with the cases merged) left five survivors, 90% of
+30 and 90% of 20 in control: the three of earlier draws and two new ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - check added
+     - on a copy of the RTL with the mutant
+   * - ``rq_ticket_due`` stuck at 1 (a restore leaves the north port before
+       the save beat 3 accepted ahead of it is staged)
+     - run ``hits``: a save's beats 2 and 3 and a restore of its line held
+       together by a flush, and released together when it ends
+     - ``BENCH FAIL restore ctx 2 addr 1aa000065 beat 0: data 0000..., expected
+       cf0f0b24eb2076bfb5d1b900132377da``
+   * - ``hold_seen || rst_q`` stuck at 0 as the condition of ``ack <=
+       request_q`` (the core does not follow the request toggle while the
+       link is held or the core is in reset)
+     - run ``core_reset``: register accesses while ``rst_n`` is held low for
+       200 to 400 ns end ERROR during the reset and leave the registers at
+       their reset values; run ``fabric_reset``: a fabric reset after a clear
+       of ``ERROR_COUNT`` must not repeat it
+     - ``BENCH FAIL AHB write at 048 during a core reset ended only after the
+       release`` and ``BENCH FAIL AHB read at 0c0: 00000000, expected
+       00000005`` (bench seed 3; with seeds 1 and 2 the mutant hangs at its
+       first transfer, since ``ack`` keeps its power-up value)
+
+The draw after these checks (be34d7e) gives 93.3% of 30 and 95.0% of 20 in
+control, with only the three survivors of earlier draws. The same change put
+the generator's ``IRQ_ENABLE`` at reset right: it is kept over a fabric reset
+and cleared at a core reset, as the interface manual's reset table gives.
+
+What is not closed
+------------------
+
+* The four-state check reported no unknown in the link handshake of
+  ``cse_sync`` at 10 ns, at 49 phase pairs of the two clocks on a copy of the check. Icarus takes the
+  ``else`` branch of an ``if`` whose condition is unknown, so ``hold``, which
+  is cleared by ``echo_seen`` from a synchronizer without reset, stays known
+  there. The specification (section "Resets") derives that 10 ns covers the
+  round trip even when ``hold`` is cleared on a power-up value of
+  ``echo_seen``; that derivation has not been simulated with pessimistic
+  unknowns.
+* A restore accepted after a save beat 3 that a flush then holds in the port
+  is held past the flush, and the flush does not wait for it, so its staged
+  line can be released during the flush and the restore then reads memory.
+  This needs the beat 3 within a few cycles before the flush command; no
+  bench run covers it.
+* The rows of the specification's table of a fabric reset during an access
+  were worked out from the RTL, not simulated one by one.
+* Restore at three round units is 31.0 cycles a line against 32. Eight
+  keystream slots gave 35.3, so more slots do not help; restores then wait for
+  MAC-line fills, with one stored-tag lookup outstanding.
+
+Flow to global route
+--------------------
+
+The committed flow ran from clean build folders to global route, on eight
+threads, on the RTL with only ``ERROR_COUNT`` taken in (5b9f856) and on the
+mended RTL (fb1c629). Figures are the flow's own reports at the slow corner
+(setup) and the fast corner (hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - 5b9f856
+     - fb1c629
+   * - synthesis
+     - 104,036 cells, 277 s
+     - 103,972 cells, 238 s
+   * - placement
+     - setup -2.10 ps, 683 s
+     - setup +16.50 ps, 573 s
+   * - tree stage
+     - setup -74.70 ps (TNS -36.7 ns), hold +9.87 ps, 6,998 hold buffers,
+       1,551 s
+     - setup -44.66 ps (TNS -24.3 ns), hold +3.03 ps, 4,674 hold buffers,
+       1,461 s
+   * - global route before repair
+     - -18.81 ps, hold -12.18 ps
+     - -7.13 ps, hold -5.27 ps
+   * - full route after repair
+     - -85.39 ps (TNS -12.05 ns), hold -3.78 ps
+     - -82.45 ps (TNS -3.75 ns), hold -2.51 ps
+   * - after the final repair round
+     - -7.74 ps (TNS -0.014 ns), hold -12.69 ps, no overflow, 2,651 s
+     - +0.20 ps (TNS 0), hold -12.58 ps, no overflow, 2,609 s
+
+Release 1.0 reached -8.36 ps at the tree stage and +0.95 ps with hold -1.17 ps
+after the final round (``runs/sixth_pass.rst``). On 5b9f856 the tree stage's
+setup repair began from -334 ps at clock-gate enables
+(``clock_gate_split_*/ENA``) and ended at ``u_node_cache.set_state``
+registers; on the mended RTL the global route's repair met setup. In both runs the final repair round (``repair_design
+-slew_margin 20``, 114 buffers, and a setup pass of 18 resized cells) took hold
+from about -2.5 ps to -12.6 ps, since that round has no hold pass. This is the
+first thing to read on the routed layout.

@@ -9,54 +9,86 @@ partition, in a 4:1 strip between the L2 slice (north) and the frame-buffer
 partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 1.0625 GHz.
 
-**Release 1.0 (tag `v1.0`), signed off. Release 1.1: its database gives
-SIGNOFF PASS, but not yet from a clean `make signoff`, and it is not tagged.**
-Release 1.0 is the design of commit 1d17036. `make signoff` from a clean clone
-of 93b4500 (fast-forwarded while it ran to the release 1.1 steps; the release
-1.0 RTL, constraints and flow are the locked files and did not change) rebuilt
-it again and gave **SIGNOFF PASS**, 27 checks, with figures equal to
-`runs/signoff.csv` (setup +0.59 ps at SS, hold +2.02 ps at FF, 89.81 mW), and
-every project script passed; the run took 5 h 28 min 29 s and ended with status
-2 because its release 1.1 part was stopped (`runs/eco_error_count.rst`, "The
-make signoff run").
+**Not signed off at this commit.** The RTL now holds the restore error
+counter (`ERROR_COUNT` and `COMMAND` operation 5), which was first delivered
+as release 1.1, an ECO on the release 1.0 database, and the mends of four
+defects found in it: a restore waiting in the north port now counts as
+outstanding for `busy`, the commit checks and the flush; an AHB transfer in
+the three `hclk` edges after `hresetn` rises is held and carried out; a
+staging entry is not released while a restore accepted before then still has
+to search; and keystream and restore slots are sized from `N_ROUND_UNITS`, so
+that two and three round units reach their line goals. The four-state check
+now holds both resets for the specification's minimum of 10 ns and passes.
+Each mend has a bench run that failed before it (`runs/rtl_mends.rst`). This
+RTL has not been laid out to GDS, and `make signoff` has not been run on it;
+the flow was run to global route only (table below).
 
-Release 1.1 adds the restore error counter `ERROR_COUNT` as an ECO on that
-database (`make release11`, `eco/`). Its route step (`eco/route.sh`) routes
-the patch's nets with every other wire held, then runs repair rounds: the
-router's rule check in tiles over the guides, on the ECO and release
-databases, names the nets of markers that the release does not have, and
-those are routed again among the FIXED regular wires near them. `make
-release11-route` of commit b547fbc ran from end to end on the scanned
-database (1 h 17 min 51 s, 44.2 GB peak): 300 new markers after the first
-round, 18 after repair 1, and 8 after repair 2, each found again at the same
-place after repair 2 routed its net among FIXED wires with a clean router;
-those 8 are listed for sign-off's `routing` check (`route_accepted.txt`).
-Then `make release11-fill`, the release's ECO rounds (the same four threshold
-swaps and one clock swap, `make release11-frozen` equal to the committed
-table) and `make release11-final`, and `make signoff-run-eco` on that
-database gave **SIGNOFF PASS nilgai_cse_eco, 29 checks** (`routing` 0
-markers, `drc` clean, setup +3.26 ps at SS, hold +1.80 ps at FF in shift mode
-and +2.01 ps in functional mode, 89.81 mW, IR drop 1.55% on VSS; 1 h 4 min);
-`make project-checks-eco` passed every script on it, and `make handoff
-HANDOFF_VARIANT=error_count` wrote and read back every view
-(`runs/eco_error_count.rst`, "The last marker, and the route step from end
-to end").
+The last signed layouts are of earlier RTL, and neither has the mends:
 
-Open for release 1.1: one clean `make signoff` of both releases. By its
-parts it takes about 8 h 30 min once the release 1.1 route runs alone (3 h to
-the routed release 1.0, 52 min of its ECO, 1 h 20 min of its sign-off and
-scripts, 2 h of release 1.1 and 1 h 10 min of its sign-off), longer than the
-six hours that the goal for one `make signoff` of both releases allows; it has
-not been run yet, and the tag `v1.1` waits for it. Running the two sign-off
-runs side by side after release 1.1 is built (about 40 GB together) would
-save about 45 min; it is not done because both runs write `runs/signoff.csv`
-at their ends.
+- Release 1.0 (tag `v1.0`, commit 1d17036): **SIGNOFF PASS**, 27 checks, from
+  `make signoff` on clean checkouts of 2710b23 and of 93b4500; its figures
+  are the targets table below and `runs/signoff.csv`.
+- Release 1.1 (release 1.0 with `ERROR_COUNT`, made as an ECO on its
+  database): `make signoff-run-eco` at commit 3db1b32 gave **SIGNOFF PASS
+  nilgai_cse_eco**, 29 checks (setup +3.26 ps at SS, hold +1.80 ps at FF),
+  but not from one clean `make signoff` of both releases, and it was not
+  tagged (`runs/eco_error_count.rst`).
+
+The ECO's scripts and patches (`eco/`, `tests/route_repair_test.sh`,
+`signoff/nilgai_cse_eco.toml` and its frozen table) stay in the tree as the
+record of release 1.1, outside the build and CI. They run at commit 3db1b32
+(`make release11`, `make signoff-run-eco`); the patches no longer apply to the
+RTL, which holds the register.
 
 `make signoff` needs swap on a machine of this size: the detailed route of the
 whole design peaks at 46.5 to 47.8 GB in the router's own count, against 47 GB
 of memory, and runs have had 0.7 GB (with a 16 GB swap file) and 1.1 GB (with
-24 GB) of swap in use at that peak; without swap the route does not finish. Give the machine at least
-16 GB of swap, and run nothing else beside the detailed route.
+24 GB) of swap in use at that peak; without swap the route does not finish.
+Give the machine at least 16 GB of swap, and run nothing else beside the
+detailed route.
+
+### The current RTL to global route
+
+Two runs of the flow (synthesis to global route, eight threads) from clean
+build folders, with the committed flow: one on the RTL with only `ERROR_COUNT`
+taken in (5b9f856), one on the mended RTL (fb1c629). The release 1.0 clean
+run is given for comparison (`runs/sixth_pass.rst`).
+
+| stage | release 1.0 (sixth pass) | `ERROR_COUNT` taken in (5b9f856) | mended (fb1c629) |
+|---|---|---|---|
+| synthesized cells | 103,773 | 104,036 | 103,972 |
+| placement, setup | not recorded | -2.10 ps | +16.50 ps |
+| tree stage, setup (TNS) | -8.36 ps | -74.70 ps (-36.7 ns) | -44.66 ps (-24.3 ns) |
+| tree stage, hold; hold buffers | +9.56 ps; 6,846 | +9.87 ps; 6,998 | +3.03 ps; 4,674 |
+| global route before repair, setup and hold | -13.10 and -36.67 ps | -18.81 and -12.18 ps | -7.13 and -5.27 ps |
+| full route after repair, setup (TNS) and hold | -82.50 ps (-2.60 ns), not recorded | -85.39 ps (-12.05 ns), -3.78 ps | -82.45 ps (-3.75 ns), -2.51 ps |
+| after the final repair round, setup (TNS) and hold | +0.95 ps (0), -1.17 ps | -7.74 ps (-0.014 ns), -12.69 ps | +0.20 ps (0), -12.58 ps |
+| overflow | none | none | none |
+| time (synthesis to global route) | 1 h 11 min | 1 h 27 min | 1 h 22 min |
+
+The mended RTL reaches global route with setup met and hold at -12.58 ps,
+against -1.17 ps on release 1.0: the final repair round repairs slew and setup
+but not hold, and its buffers and resized cells took hold from -2.51 ps to
+-12.58 ps. The ECO stage's clock round closed -5.66 ps of routed hold on release
+1.0; whether it closes this gap is not known until the layout is routed.
+
+
+## Function of the current RTL
+
+Figures of `make function` (`signoff run --only
+lock,design,bench,coverage,mutants`), `make rate`, `make unit` and `make
+check-x` on the RTL of this commit; each passes. The figures are of commit be34d7e.
+
+| target | specification | result |
+|---|---|---|
+| bench | every run passes, twelve runs at most | 12 of 12 runs pass, with the new checks of the north port, staging, the first transfers after a fabric reset and `ERROR_COUNT` |
+| coverage | 90% of lines and branches | 99.35% of lines, 99.26% of branches |
+| mutants | 85% of 30 and 70% of 20 in control | 93.3% and 95.0%; 3 survivors whose changes the specification leaves free (below) |
+| save and restore line, one round unit | at most 90 cycles | 76 and 90 (bench `workload`); 75.7 and 75.6 on 256 lines at 100 cycles of read latency (`make rate`) |
+| the same at two and three round units | at most 48 and 32 | 38.2 and 38.4 at two units, 25.9 and 31.0 at three (`make rate`) |
+| restore data beat, last beat | 4 and 24 cycles | 2 and 21 |
+| four-state check | no control output unknown after resets of the specification's 10 ns | `XCHECK PASS` (both resets from the unknown state, then each alone in mid-traffic) |
+| CI (`.ci/run` on a clean clone, empty home folder) | 180 minutes at most, aim at 20 | 1,408 s, pass, on be34d7e |
 
 ![routed sixth pass](runs/sixth_pass_routed.png)
 
@@ -65,9 +97,10 @@ scaled): the node SRAMs at the west end, the staging and MAC-buffer SRAMs at
 the east end, the pins along the north and south edges and the AHB pins on the
 west edge.
 
-## Targets against results
+## Targets against results of release 1.0
 
-Figures come from the runs named in `runs/`. The sixth pass's come from the
+These are the figures of the release 1.0 layout, which does not have
+`ERROR_COUNT` or the mends. Figures come from the runs named in `runs/`. The sixth pass's come from the
 clean run of release 1.0 (`make signoff` of 2710b23, flow 13f36ba, RTL
 c085b5b, one change since the freeze; `runs/sixth_pass.rst`), whose sign-off
 figures equal the restart's in `runs/signoff.csv`; the
@@ -103,13 +136,6 @@ earlier passes' from `runs/fifth_pass.rst` (35c1fa2), `runs/fourth_pass.rst`
 | clock-gated flops | reported | 88.3% of the `clk` flops, 63.6% of the `hclk` flops | same (`clock-report`) |
 | `make signoff` time | about four hours, in memory | 3 h 48 min 51 s from a clean checkout of 2710b23, its first hour beside other runs; detailed routing 49 min 23 s on twelve threads, 47.8 GB resident and 1.1 GB swapped out at its peak: the time is met, the memory is not | clean run of 2710b23 |
 | hand-off views | every view read back by its consumer | `make handoff` passes on the restart's database (12 min 37 s), pin tables in `doc/` equal to it | `make handoff` in the clone of 13f36ba |
-| release 1.1 (ECO): function | the patched RTL | bench 12 runs, coverage and mutants pass on the patched copy (mutants: no survivor in the new logic); sign-off `equiv` (6 of 6) and `gatesim` (24 of 24) pass on the ECO | `make signoff-run-eco` on the database of `make release11-route` of b547fbc |
-| release 1.1: cells added, moved, nets rerouted | goals in `signoff/nilgai_cse_eco.toml`: moved 0, added and rerouted at most 1,200 | sign-off `goals` 8 of 8 and `frozen` 7 of 7 pass: 270 cells (17 registers, 1 clock gate, 230 gates, 22 buffers), 0 moved, 1,110 nets rerouted (974 in the first round, the rest in the repair rounds); 289 fillers removed where they went, 143 gates swept | same |
-| release 1.1: route memory | within the machine | `make release11-route` 1 h 17 min 51 s, 44.2 GB peak: first round 24.2 GB, 13 min 50 s (974 nets, every other wire held as special wiring); repair rounds 44.2 and 24.3 GB (163 and 13 nets among FIXED wires); must run alone | `make release11-route` of b547fbc |
-| release 1.1: setup at SS | no negative slack | +3.26 ps (sign-off `slack`, 36 of 36) | `make signoff-run-eco`, database of `make release11-route` of b547fbc |
-| release 1.1: hold | no negative slack | +1.80 ps at FF in shift mode, +2.01 ps in functional mode; the scan link into the counter, -16.4 ps with the counter's gate on its leaf, passes with the gate above the leaf's buffers | same |
-| release 1.1: sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks (`routing` 0 markers, `drc` clean, IR 1.55% on VSS, 89.81 mW); not yet from a clean `make signoff` of both releases; the first whole run (9321e3d) gave SIGNOFF FAIL | `make signoff-run-eco` (1 h 4 min), database of `make release11-route` of b547fbc |
-| CI (`.ci/run` on a clean clone) | 180 minutes at most, aim at 20 | 1,595 s, pass (function checks of release 1.0 and of the release 1.1 copy, the route step's net choice on its cases, the flow through global placement, `signoff --early`) | clean clone of 5384813 with an empty home folder; 1,251 s on b547fbc |
 
 Synthesis at the planned two round units gave 108,574 cells, so
 `N_ROUND_UNITS` is 1 by the sizing rule (`runs/2026-12-25-sizing.rst`), and the
@@ -124,12 +150,11 @@ buffer and save and restore control hold most of the excess.
 
     make ci
 
-`.ci/run` calls it on a clean checkout. It runs the reference model's self-test,
-the release 1.1 route step's choice of nets to route again on its cases
-(`tests/route_repair_test.sh`, `tests/cases/route_repair`), `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and
-then for the patched copy of release 1.1 (`make eco-source`), the flow through
-global placement with its checks, and `signoff run --early` on the placed
-database.
+`.ci/run` calls it on a clean checkout. It runs the reference model's
+self-test, the unit testbenches (`make unit`), the save and restore rate at
+one, two and three round units (`make rate`), `signoff run --only
+lock,design,bench,coverage,mutants` (`make function`), the flow through global
+placement with its checks, and `signoff run --early` on the placed database.
 
 `make signoff` rebuilds the layout from a clean flow folder to the routed and
 filled database, runs the ECO stage (`make eco`: threshold swaps in rounds
@@ -141,19 +166,13 @@ report and GDS, runs the whole sign-off on that variant (the files that
 `signoff/nilgai_cse.toml` names), writing its figures to `runs/signoff.csv`
 (`--record`), and then the project's own scripts: the scan shift simulation,
 the four-state check, the clock report, utilization, SLVT share, floorplan and
-MAC-region congestion. Beside that sign-off it runs the release 1.1 steps
-before the route on the release 1.0 database (`make release11-prep`,
-specification section "Release 1.1"; log `build/release11.log`); after it,
-the release 1.1 route and the steps after it alone (`make release11-rest`:
-the route's repair rounds peak at 44.2 GB, a sign-off run at about 20 GB),
-then the sign-off of release 1.1 with `signoff/nilgai_cse_eco.toml` and the
-same project scripts on its database (`project-checks-eco`). This order has
-not yet been run as a whole. From a clean checkout (the sixth pass,
-`runs/sixth_pass.rst`) it took: synthesis 3 min, floorplan and placement 10
-min, clock tree 21 min, global route 37 min, detailed route 46 min on twelve
-threads (eight elsewhere), the ECO stage 30 min before its new step, the
-sign-off run 43 min and the project's scripts 10 min, 3 h 12 min in all
-(`/usr/bin/time`); the new step adds about 12 min. Detailed routing peaks at
+MAC-region congestion. It has not been run on the current RTL. On release 1.0
+from a clean checkout (the sixth pass, `runs/sixth_pass.rst`) it took:
+synthesis 3 min, floorplan and placement 10 min, clock tree 21 min, global
+route 37 min, detailed route 46 min on twelve threads (eight elsewhere), the
+ECO stage 30 min before its clock step in single-corner sessions, the sign-off
+run 43 min and the project's scripts 10 min, 3 h 12 min in all
+(`/usr/bin/time`); that step adds about 12 min. Detailed routing peaks at
 47.6 GB, the machine's whole memory.
 
 Other targets: `make handoff` builds the hand-off views into `build/handoff`
@@ -259,27 +278,37 @@ unit's share of the cells. `VARIANT=NAME` picks the flow variant in
 - SIGNOFF PASS on the sixth pass's restart from that step and on `make
   signoff` from a clean checkout of 2710b23, release 1.0 (27 checks).
 - `runs/signoff.csv` holds that run's sign-off figures (`--record`).
+- `ERROR_COUNT` in the RTL, model, bench and cases; `make signoff` and CI
+  build one design again.
+- Four defects of the RTL with `ERROR_COUNT` mended, each with a bench check
+  that failed before the mend (`runs/rtl_mends.rst`); the save and restore
+  rate at one, two and three round units in CI (`make rate`); the four-state
+  check at the specification's 10 ns reset.
+- Two mutants that survived the draw on the mended RTL killed by new checks in
+  runs `hits`, `core_reset` and `fabric_reset`.
 
 ## Open
 
-- Release 1.1 has not been signed off from a clean `make signoff` of both
-  releases (its database gives SIGNOFF PASS in `make signoff-run-eco`), and
-  `v1.1` is not tagged. By its parts that run takes about 8 h 30 min with
-  the release 1.1 route alone, and has not been run.
-- Eight markers of the router's own rule check on the release 1.1 database
-  are left to sign-off's `routing` check, which passes
-  (`route_accepted.txt`, listed in `runs/eco_error_count.rst`): each came
-  back at the same place after its net was routed again among FIXED wires
-  with a clean router, and the release has markers of the same shapes.
-- A release 1.1 repair round peaks at 44.2 GB whatever the number of held
-  nets, so it must not run beside a sign-off run; `make signoff` now makes
-  the release 1.1 route only after release 1.0's sign-off and scripts, which
-  lengthens it.
-- `eco/scan_hold.tcl` screens the new scan links on the placement's wire
-  estimate, which read the failing link 14.6 ps worse than sign-off; it stops
-  only below -10 ps, and sign-off's `slack` is the judge.
-
-- Setup and hold margins are thin: +0.59 ps of setup at SS, on a path from a
+- The current RTL (`ERROR_COUNT` and the mends) has not been laid out to GDS
+  or signed off; `make signoff` has not been run on it (`signoff/pending`, row
+  `layout`). The flow to global route gave setup +0.20 ps and hold -12.58 ps after
+  its final repair round, against +0.95 ps and -1.17 ps on release 1.0; the ECO stage's threshold and clock rounds
+  closed such gaps on release 1.0, but that is not shown for this RTL.
+- The four-state check (Icarus) takes the `else` branch of an `if` whose
+  condition is unknown, so it cannot show `hold` of the link handshake going
+  unknown when it is cleared on a power-up value of `echo_seen`; the
+  specification (section "Resets") derives that 10 ns covers that case, and
+  the derivation has not been simulated with pessimistic unknowns.
+- A restore accepted after a save beat 3 that a flush then holds in the port
+  is held past the flush without the flush waiting for it, so its staged line
+  can be released during the flush and the restore then reads memory. It
+  needs the beat 3 within a few cycles before the flush command; no bench run
+  covers it.
+- The rows of the specification's table of a fabric reset during an access
+  were worked out from the RTL, not each simulated.
+- Restore at three round units takes 31.0 cycles a line against the goal of
+  32, with little margin; two and three units are not laid out.
+- Release 1.0's setup and hold margins are thin: +0.59 ps of setup at SS, on a path from a
   staging register through three fan-out buffers (34, 45 and 42 loads) into
   the save unit, and +2.0 ps of hold at FF. The two delay buffers at the root
   of the free register tree (`delaybuf_0`, `delaybuf_1`) are the tree
@@ -312,14 +341,15 @@ unit's share of the cells. `VARIANT=NAME` picks the flow variant in
 - Three mutants survive the bench: the restore lane's step compare, which is
   equivalent at the ports, and the node cache's save-window guard and its fail
   event, which change only timing that the specification leaves free (reasons
-  in `doc/design_review.rst`, R22 to R24). The keystream slot mutant is caught
-  by the bench run `tamper` (R21).
-- `make check-cases` (each project check fails on its bad input) and
-  `make unit` run outside CI.
+  in `doc/design_review.rst`, R22 to R24). Two more survived the draw on the
+  mended RTL (the north port's save-ticket compare and the link's `ack`
+  follow in hold and reset) and are killed by checks added to runs `hits`,
+  `core_reset` and `fabric_reset` (`runs/rtl_mends.rst`).
+- `make check-cases` (each project check fails on its bad input) runs outside
+  CI.
 
-`signoff/pending` lists release 1.1 (a row of the project's own, `release11`)
-until a clean `make signoff` signs both releases; nothing of release 1.0 is
-pending.
+`signoff/pending` lists the layout of the current RTL (a row of the project's
+own, `layout`) until a clean `make signoff` signs it.
 
 ## Layout of the repository
 
