@@ -200,3 +200,9 @@ registers; on the mended RTL the global route's repair met setup. In both runs t
 -slew_margin 20``, 114 buffers, and a setup pass of 18 resized cells) took hold
 from about -2.5 ps to -12.6 ps, since that round has no hold pass. This is the
 first thing to read on the routed layout.
+
+.. figure:: rtl_mends_placed.png
+
+   The mended RTL placed (fb1c629, ``make picture``): node SRAMs at the west
+   end, staging and MAC-buffer SRAMs at the east end, the GF(2^64) multiplier (orange)
+   in its region and the AES round units (green), as in release 1.0.
