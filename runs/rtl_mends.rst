@@ -201,6 +201,15 @@ registers; on the mended RTL the global route's repair met setup. In both runs t
 from about -2.5 ps to -12.6 ps, since that round has no hold pass. This is the
 first thing to read on the routed layout.
 
+The mended run went on, outside ``make signoff``, with the flow's detailed
+route on twelve threads (52 min 33 s, 48.5 GB peak resident, 0 violations
+after its last round), fill and ``make eco`` (39 min: 22 threshold swaps in the
+first round, then the clock rounds). The ECO's session of mode ``func`` at the
+slow corner reported no setup or hold path with negative slack; its last
+session, mode ``shift`` at the fast corner, reported 3 hold paths with negative
+slack, the worst -2.33 ps. The final report's figures were not read and no
+sign-off run was made on this database.
+
 .. figure:: rtl_mends_placed.png
 
    The mended RTL placed (fb1c629, ``make picture``): node SRAMs at the west

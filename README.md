@@ -291,7 +291,11 @@ unit's share of the cells. `VARIANT=NAME` picks the flow variant in
 
 - The current RTL (`ERROR_COUNT` and the mends) has not been laid out to GDS
   or signed off; `make signoff` has not been run on it (`signoff/pending`, row
-  `layout`). The flow to global route gave setup +0.20 ps and hold -12.58 ps after
+  `layout`). The flow's detailed route of fb1c629 (outside `make signoff`,
+  twelve threads) ended with 0 violations in 52 min 33 s at a 48.5 GB peak,
+  and its ECO stage (39 min, 22 threshold swaps) left 3 hold paths at FF in
+  mode `shift` with negative slack, the worst -2.33 ps in the ECO's own
+  session; no sign-off run was made on it. The flow to global route gave setup +0.20 ps and hold -12.58 ps after
   its final repair round, against +0.95 ps and -1.17 ps on release 1.0; the ECO stage's threshold and clock rounds
   closed such gaps on release 1.0, but that is not shown for this RTL.
 - The four-state check (Icarus) takes the `else` branch of an `if` whose
