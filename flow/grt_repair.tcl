@@ -86,7 +86,7 @@ puts "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_
 # (runs/fourth_pass.rst). Design repair and setup repair (the worst fifth again) run once more on this route, inside
 # an incremental route, which routes the nets that they change as they go. On the fourth pass's stage database this
 # round inserted 29 buffers on 22 nets and resized 21 cells, and gave +5.7 ps, no failing setup endpoint and no slew
-# miss on its parasitics. Hold is not repaired here. Design repair here keeps GRT_FINAL_SLEW_MARGIN percent of each
+# miss on its parasitics. Design repair here keeps GRT_FINAL_SLEW_MARGIN percent of each
 # slew limit in hand: on the fifth pass (make signoff of commit 35c1fa2) this round left no slew miss on the global
 # route but 585 pins above 80% of their limit, and the routed and extracted design had 31 pins over at SS, up to 15%
 # over. With 20% kept, the same stage inserted 140 buffers on 91 nets here (29 on 22 without), left no pin above 80%
@@ -96,6 +96,10 @@ set ::env(SLEW_MARGIN) $::env(GRT_FINAL_SLEW_MARGIN)
 repair_design_helper
 unset ::env(SLEW_MARGIN)
 repair_timing_helper -setup -repair_tns $::env(GRT_REPAIR_TNS_PERCENT)
+# Hold is repaired here too, to HOLD_SLACK_MARGIN: on the mended RTL (fb1c629) this round without it took hold from
+# -2.51 ps to -12.58 ps, and the routed design after the ECO stage kept three hold misses at FF in mode shift, worst
+# -2.23 ps (two scan inputs and an SRAM's write data), which no threshold swap could mend (runs/rtl_mends.rst).
+repair_timing_helper -hold
 detailed_placement
 set congestion_report $::env(REPORTS_DIR)/congestion_post_final_repair.rpt
 file delete -force $congestion_report
