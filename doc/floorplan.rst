@@ -309,7 +309,11 @@ resistance per um of M2 to M4, and without it the tree database's setup read
 -181.4 ps on its global route against -8.4 ps on the estimates; with it the
 stage's first global route reads -13.1 ps (run record "Fourth pass"). The global-route stage repairs
 setup and hold, routes the design again in full, and repairs design and setup
-once more on that route inside an incremental route. That last design repair
+once more on that route inside an incremental route, then hold to the flow's
+10 ps margin: without that last hold pass the round took hold from -2.51 ps to
+-12.58 ps on the mended RTL, and three hold misses at the fast corner were
+left after routing and the ECO stage, on paths whose cells have no slower
+twin for the ECO to swap (run record "Four RTL defects and the 10 ns reset"). That last design repair
 keeps 20% of each slew limit in hand (``GRT_FINAL_SLEW_MARGIN``), since routing
 made the nets that it had left near their limit up to 15% slower (run record
 "Fifth pass"). Routed on the sixth pass, it left no slew or capacitance

@@ -95,7 +95,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # The stock repair at global route is off: its hold repair on global-route parasitics inserted a buffer every few
 # seconds with 5,156 endpoints to go. grt_repair.tcl repairs slew, capacitance and setup there, and hold only where
-# misses are left, then routes the repaired design again in full.
+# misses are left, then routes the repaired design again in full and repairs slew, setup and hold once more.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Global routing assigns layers by resistance as well as congestion. Without it the tree database's global route
 # read -132.2 ps of setup and -85.5 ps of hold at SS, and 579 clock pins more than 40 ps after the mean, the latest

@@ -210,6 +210,31 @@ session, mode ``shift`` at the fast corner, reported 3 hold paths with negative
 slack, the worst -2.33 ps. The final report's figures were not read and no
 sign-off run was made on this database.
 
+The three hold paths, read again on the ECO's final database in a session of
+mode ``shift`` at the fast corner set up as sign-off's (``flow/eco.tcl`` in
+clock mode with a script that only reports), were:
+
+.. code-block:: text
+
+   scan_in[0] -> scan_in_buffer_0 (BUFx2, LVT) -> u_node_cache.wb_words[1][378]/SI      -2.23 ps
+   scan_in[1] -> ...                            -> u_node_cache.wb_words[0][379]/SI      -1.94 ps
+   u_node_cache.fill_beat[2][49] -> OAI21x1 (LVT) -> g_bank[2].u_nodes.u_ram/wd_in[49]   -1.03 ps
+
+The capture clocks of the first two already ran through SLVT cells from the
+fourth level of the tree down, and the SRAM's clock through four SLVT balance
+buffers; the data cells are LVT, the slowest threshold the flow uses, so no
+threshold swap of the ECO stage could add delay there. Its session of mode
+``func`` undid the swaps of ``clkbuf_3_3_0_clk`` and ``clkbuf_4_6_0_clk``,
+which also clock the SRAM path's launch register, since they made its hold
+shortfall grow. The
+misses came from the final repair round at global route, which took hold from
+-2.51 ps to -12.58 ps and had no hold pass. That round now repairs hold to the
+flow's 10 ps margin after its setup pass (e1dc6fc). The global-route stage of
+that flow, run from the tree database of the fb1c629 run on six threads
+(44 min 12 s, 4.6 GB), found 108 endpoints under the margin there, inserted
+110 hold buffers and ended at setup +0.20 ps (TNS 0), hold +7.60 ps, no slew
+or capacitance miss and no edge over capacity.
+
 .. figure:: rtl_mends_placed.png
 
    The mended RTL placed (fb1c629, ``make picture``): node SRAMs at the west
