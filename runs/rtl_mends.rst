@@ -146,11 +146,31 @@ What is not closed
   round trip even when ``hold`` is cleared on a power-up value of
   ``echo_seen``; that derivation has not been simulated with pessimistic
   unknowns.
-* A restore accepted after a save beat 3 that a flush then holds in the port
-  is held past the flush, and the flush does not wait for it, so its staged
-  line can be released during the flush and the restore then reads memory.
-  This needs the beat 3 within a few cycles before the flush command; no
-  bench run covers it.
+* A restore accepted after a save beat 3 that a flush holds in the north
+  port waits for that beat 3 until the flush ends, and no staging release
+  waits for the restore (``rq_stalled`` leaves it out of ``rq_unsearched``).
+  A staged line of another context is then released during the flush, and
+  the restore reads memory. The run ``probe/flush_held`` (``make
+  probe-flush-held``, outside CI and the sign-off bench) holds such a line at
+  ``fb_wr``, lets the beats 2 and 3 of a save of the flushing context go 0
+  to 30 cycles after the flush command starts on the bus, sends the restore
+  0 to 2 cycles after that beat 3 and raises ``fb_wr_ready`` 0, 8 or 60
+  cycles after the restore is accepted. On the current RTL it stops at
+  ``BENCH FAIL data read of addr 1ac20005c for restore ID 28, accepted at
+  cycle 201201 while the line was staged``. With the check only reported, a
+  traced copy of the RTL gave a memory read in all 182 steps whose beat 3
+  was accepted in or up to 20 cycles after the cycle in which the flush
+  command was taken, and in none of the 97 steps whose beat 3 came 1 to 11
+  cycles before it, when staging takes it at once.
+* The restore is never one that the flush waits for, in the sweep or by the
+  RTL. The port holds one restore, and a beat 3 stays in the port only
+  behind a flush or an older restore, so a restore accepted after a held
+  beat 3 is always accepted after the flush command. A restore of the flushing context accepted then
+  reads a line staged before the command from memory with no beat 3
+  involved, because releases pass every restore that the flush holds (14 of
+  18 steps of a copy of the run with the line in the flushing context). The
+  interface manual (section "Ordering between requests") does not say
+  whether such a restore is served from staging.
 * The rows of the specification's table of a fabric reset during an access
   were worked out from the RTL, not simulated one by one.
 * Restore at three round units is 31.0 cycles a line against 32. Eight

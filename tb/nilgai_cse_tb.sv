@@ -212,6 +212,7 @@ module nilgai_cse_tb;
   int sw_beat;
   bit sw_pause_req;
   bit sw_paused;
+  longint sw_release_cycle;
   longint saves_accepted;
   int sw_pending [8];
   longint sw_done_at [int];
@@ -464,6 +465,11 @@ module nilgai_cse_tb;
       end else begin
         sw_beat = sw_beat + 1;
       end
+    end
+    if (sw_release_cycle != 0 && cycle >= sw_release_cycle) begin
+      sw_pause_req = 1'b0;
+      sw_paused = 1'b0;
+      sw_release_cycle = 0;
     end
     if (!l2_sw_valid || sw_take) begin
       if (sw_cur < 0 && sw_q.size() > 0) begin
@@ -1328,6 +1334,7 @@ module nilgai_cse_tb;
     sw_beat = 0;
     sw_pause_req = 1'b0;
     sw_paused = 1'b0;
+    sw_release_cycle = 0;
     saves_accepted = 0;
     rq_cur = -1;
     rq_cur_id = 0;
@@ -1673,7 +1680,10 @@ module nilgai_cse_tb;
           pc = pc + 1;
         end
         OP_PAUSE_SAVE: begin
-          if (h[112]) begin
+          // a delayed release goes on in the core domain, so that the next operation starts at once
+          if (h[113]) begin
+            sw_release_cycle = cycle + longint'(h[95:64]);
+          end else if (h[112]) begin
             sw_pause_req = 1'b1;
             start = cycle;
             while (!sw_paused) begin
