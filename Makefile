@@ -48,10 +48,11 @@ model-test:
 model:
 	model/rumur/run.sh
 
-# layout picture of the placed design
+# layout picture of the placed design, or of the database that PICTURE_ODB names
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
 picture:
 	mkdir -p build/picture
-	echo "read_db $(RESULTS)/3_place.odb" > build/picture/def.tcl
+	echo "read_db $(PICTURE_ODB)" > build/picture/def.tcl
 	echo "write_def build/picture/placed.def" >> build/picture/def.tcl
 	$(OPENROAD) build/picture/def.tcl
 	python3 scripts/layout_picture.py build/picture/placed.def build/picture/placed.png --width 1200 \
@@ -180,6 +181,8 @@ eco-clock:
 # rounds in mode shift at the fast corner, then in mode func at the fast corner after trying the first session's
 # swaps there; every swap found is then tried in mode func at the slow corner (setup) and in mode shift at the fast
 # corner again, and only those kept by every session are made
+# Each hold round swaps one cell further up the tree, so a capture leaf below a run of LVT branch drivers needs a
+# round for each of them: three rounds left two scan inputs 0.11 ps short at FF in mode shift.
 ECO_CLOCK_ENV = ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=clock ECO_CLOCK_TCL=$(CURDIR)/flow/eco_clock.tcl \
 	ECO_CLOCK=clk ECO_LATE_PS=1e9 ECO_HOLD_MARGIN_PS=1
 ECO_CLOCK_STEPS = shift_fast func_fast func_slow shift_check
@@ -200,9 +203,9 @@ ungated-liberty:
 
 eco-clock-corners: ungated-liberty
 	rm -f $(foreach step,$(ECO_CLOCK_STEPS),$(call ECO_CLOCK_FILE,$(step)))
-	env $(ECO_CLOCK_ENV) ECO_CORNER=fast ECO_LIB_FILES='$(call ECO_LIBS,$(FAST_LIBS))' SIGNOFF_MODE=shift ECO_CLOCK_ROUNDS=3 \
+	env $(ECO_CLOCK_ENV) ECO_CORNER=fast ECO_LIB_FILES='$(call ECO_LIBS,$(FAST_LIBS))' SIGNOFF_MODE=shift ECO_CLOCK_ROUNDS=8 \
 		ECO_SWAPS=$(call ECO_CLOCK_FILE,shift_fast) $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock_shift_fast
-	env $(ECO_CLOCK_ENV) ECO_CORNER=fast ECO_LIB_FILES='$(call ECO_LIBS,$(FAST_LIBS))' SIGNOFF_MODE=func ECO_CLOCK_ROUNDS=3 \
+	env $(ECO_CLOCK_ENV) ECO_CORNER=fast ECO_LIB_FILES='$(call ECO_LIBS,$(FAST_LIBS))' SIGNOFF_MODE=func ECO_CLOCK_ROUNDS=8 \
 		ECO_VERIFY_SWAPS=$(call ECO_CLOCK_FILE,shift_fast) ECO_SWAPS=$(call ECO_CLOCK_FILE,func_fast) \
 		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock_func_fast
 	env $(ECO_CLOCK_ENV) ECO_CORNER=slow ECO_LIB_FILES='$(call ECO_LIBS,$(SLOW_LIBS))' SIGNOFF_MODE=func ECO_CLOCK_ROUNDS=0 \
