@@ -269,6 +269,18 @@ check-cases:
 check-x:
 	scripts/check_x.sh
 
+# the same check on the synthesized netlist, where an unknown select stays unknown as in gates; outside CI
+.PHONY: check-x-netlist xcheck-synth
+check-x-netlist:
+	scripts/check_x_netlist.sh
+
+# the flow's synthesis up to its netlist, in a variant of its own; VERILOG_FILES from the environment replaces the
+# sources of design.json
+XCHECK_VARIANT ?= xcheck
+xcheck-synth:
+	$(ORFS) FLOW_VARIANT=$(XCHECK_VARIANT) NUM_CORES=2 clean_synth
+	$(ORFS) FLOW_VARIANT=$(XCHECK_VARIANT) NUM_CORES=2 $(FLOW_WORK)/results/asap7/nilgai_cse/$(XCHECK_VARIANT)/1_2_yosys.v
+
 # CI: the flow through global placement in a variant of its own, its checks, then the early sign-off run on the
 # placed database. Global placement runs without its timing and routability passes there, to keep CI short;
 # what CI judges (constraints, macros, supplies, pins and chains) does not depend on them.

@@ -138,14 +138,21 @@ and cleared at a core reset, as the interface manual's reset table gives.
 What is not closed
 ------------------
 
-* The four-state check reported no unknown in the link handshake of
-  ``cse_sync`` at 10 ns, at 49 phase pairs of the two clocks on a copy of the check. Icarus takes the
-  ``else`` branch of an ``if`` whose condition is unknown, so ``hold``, which
-  is cleared by ``echo_seen`` from a synchronizer without reset, stays known
-  there. The specification (section "Resets") derives that 10 ns covers the
-  round trip even when ``hold`` is cleared on a power-up value of
-  ``echo_seen``; that derivation has not been simulated with pessimistic
-  unknowns.
+* ``make check-x-netlist`` runs the four-state bench in Icarus on the flow's
+  synthesized netlist, with cell models from the kit's Liberty, so that an
+  unknown select stays unknown. It fails on the current RTL, with
+  ``ahb_hreadyout`` and ``ahb_hresp`` unknown from the release at 17.5 ns and
+  every other control output but ``l2_sw_ready`` unknown later, because the
+  reset of ``cse_ahb`` is gated by ``keep``, which depends on ``state``, so a
+  power-up ``HOLD`` or ``ERROR`` is never cleared. On a copy with that reset
+  condition reduced to ``rst_q``, the bench passes with the first ``clk`` edge
+  delayed 0.05, 0.2173 and 0.35 ns and fails at 0.47, 0.59, 0.71 and 0.83 ns.
+  There ``hold`` is unknown from 26.25 ns, one ``hclk`` edge after the fabric
+  reset ends, because it is cleared on an ``echo_seen`` that takes its first
+  known value at that same edge, and once the unknown ``echo`` that follows is sampled, ``request``
+  is unknown from 33.75 ns and ``ahb_hreadyout`` from 36.25 ns. The
+  specification's derivation that 10 ns covers the link round trip therefore
+  does not hold with pessimistic unknowns.
 * A restore accepted after a save beat 3 that a flush holds in the north
   port waits for that beat 3 until the flush ends, and no staging release
   waits for the restore (``rq_stalled`` leaves it out of ``rq_unsearched``).
