@@ -5,8 +5,9 @@ The RTL with ``ERROR_COUNT`` taken in (5b9f856, the release 1.1 patches applied
 to the tree) had four defects that break rules of the interface manual or the
 requirements with legal input, and its four-state check held the resets for
 twice the specification's minimum. Each mend below came with a bench run that
-failed on 5b9f856 and passes on the mended RTL (fb1c629 and later). None of it
-has been laid out beyond global route.
+failed on 5b9f856 and passes on the mended RTL (fb1c629 and later). The mended
+RTL was laid out by ``make signoff`` (section "Layout and sign-off" below), and
+its sign-off run failed.
 
 Defects, causes and mends
 -------------------------
@@ -267,3 +268,124 @@ or capacitance miss and no edge over capacity.
    The mended RTL placed (fb1c629, ``make picture``): node SRAMs at the west
    end, staging and MAC-buffer SRAMs at the east end, the GF(2^64) multiplier (orange)
    in its region and the AES round units (green), as in release 1.0.
+
+Layout and sign-off
+-------------------
+
+``make signoff`` ran in an empty build folder on commit ec866d1 (flow
+e1dc6fc, RTL unchanged since fb1c629), on this machine's 15 cores with the
+thread counts that the Makefile pins. The tree moved to 3a003e6 during the
+run (the bench probe ``probe/flush_held``, read by no stage of the flow); the
+sign-off step read the testbench of 3a003e6. A CI run and two bench helpers'
+runs shared the machine during its first three hours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - figures
+   * - synthesis
+     - 3 min 47 s
+     - 103,963 cells
+   * - floorplan and placement
+     - about 14 min
+     - global placement 9 min 9 s
+   * - clock tree
+     - 27 min 44 s
+     -
+   * - global route
+     - 55 min 15 s
+     - before repair -7.13 ps, hold -5.27 ps; 681 hold buffers; full route
+       after repair -82.45 ps, hold -2.51 ps; final round 108 hold endpoints
+       and 110 hold buffers, setup +0.20 ps, hold +7.60 ps; no overflow (the
+       same figures as the stage run from the fb1c629 tree database)
+   * - detailed route
+     - 53 min 40 s (twelve threads)
+     - 31,952 violations after the first round, then 3,904, 2,179, 49, 3, 3
+       and 0; peak 47.4 GB resident, 1 GB of swap in use at one reading
+   * - ECO stage
+     - 40 min
+     - 22 threshold swaps, then clock rounds; the one-corner sessions kept 3
+       clock swaps and left 2 hold endpoints under 1 ps in mode ``shift`` at FF
+   * - sign-off run (``--record``, eight jobs)
+     - 73 min (last check ``rtl`` at 4,369 s)
+     - SIGNOFF FAIL, 26 checks pass, ``slack`` and ``rtl`` fail
+   * - project scripts
+     - about 10 min
+     - every one passes
+   * - ``make signoff`` in all
+     - 4 h 40 min, status 2
+     -
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 944 s
+           fail hold/shift/FF: -0.000113 ns (at least 0), scan_in[1] to u_node_cache.wb_words[0][379]$_DFFE_PP_/SI; 2 of 46292 endpoints miss, by 0.000196 ns in all
+   FAIL  rtl          4 of 6 items passed, 4369 s
+           fail registers: 132 of 21147 registers' next states differ from the RTL: u_ahb.ahb_hreadyout, u_ahb.ahb_hresp, u_ahb.request_addr[0], u_ahb.request_addr[10], u_ahb.request_addr[11] and 127 more
+           note: 2 registers of the final netlist have no partner: u_ahb.state[3], u_ahb.state[4]
+   SIGNOFF FAIL nilgai_cse (not signed off): 26 passed; failed: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The other checks pass: lock, design, bench, coverage (99.35% of lines, 99.26%
+of branches), mutants (93.3% of 30, 95.0% of 20 in control), gatesim, size,
+structure, placement, grid, equiv, crossings, lvs, parasitics, electrical (0
+slew or capacitance pins over, worst slew 297.2 ps at FF against 320),
+corners, power (89.50 mW on the bench workload at TT, 62.9 mW of it in the
+SRAMs), exceptions, clocks (port registers 33.3 ps at SS from the mean against
+47.05, clock-pin slew 51.0 ps at TT), sdc, constrained, macros, ir (1.75% on
+VSS, 1.05% on VDD), routing, drc and goals. Slack by corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - ``func``
+     - +6.25 / +153.8 / +214.3
+     - +11.8 / +10.1 / +3.2
+   * - ``shift``
+     - +485.7 / +608.4 / +677.0
+     - +11.8 / +9.3 / **-0.11**
+
+The worst setup path at SS runs from ``u_node_cache.nd_wr_beat[0]`` to
+``u_fb_port.fb_wr_data[84]``.
+
+The ``rtl`` failure comes from synthesis: Yosys's FSM pass re-encoded the state
+register of ``cse_ahb``, which the mend of the fabric-reset defect widened from
+two bits to three, as five one-hot flops. The check pairs registers by name, so
+the recoded state and every register that it loads differ from the RTL.
+Gate-level simulation and the bench pass on the same netlist. The state register needs
+its encoding kept (``fsm_encoding`` set to ``none``, or the FSM pass left out of
+synthesis), which changes the netlist and needs a new layout.
+
+The hold misses are the two scan inputs that the fb1c629 database had left
+short. Both capture registers sit on a leaf below ``clkbuf_1_0_1_clk``, whose
+branch drivers the clock sessions had swapped to SLVT one per round from the
+leaf upwards (``clkbuf_4_6_0``, ``clkbuf_3_3_0``, ``clkbuf_2_1_0``) until the
+three rounds ran out:
+
+.. code-block:: text
+
+   eco clock: round 3, 2 hold endpoints, 1 clock cells to try
+   eco clock: clkbuf_2_1_0_clk BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL kept (hold): setup 676.43 ps, hold shortfall 5.05 -> 1.97 ps, 2 endpoints
+
+The sessions of one corner now take up to eight rounds (adfe9da). The step
+``eco-clock-corners`` and the final report and GDS ran again on a copy of the
+ECO database as the first run had left it, with its three clock swaps made
+(``make eco-clock-corners eco-final ECO_VARIANT=eco2``, then moved into place
+as variant ``eco``): the session of mode ``shift`` at FF swapped
+``clkbuf_1_0_1_clk`` and left no hold endpoint under 1 ps, mode ``func`` at FF
+kept it, and mode ``func`` at SS kept it with setup going from +6.25 to +2.70
+ps in its own session. ``signoff run --only slack`` on that database is in
+the README.
+
+The picture is that database drawn from its DEF (``make picture
+PICTURE_ODB=...``):
+
+.. figure:: rtl_mends_routed.png
+
+   The mended RTL routed, after the ECO stage: node SRAMs at the west end,
+   staging and MAC-buffer SRAMs at the east end, the GF(2^64) multiplier
+   (orange) and the AES round units (green).

@@ -364,6 +364,14 @@ Runs
      - 0 edges over
      - not run
      - not reported (103,972 synthesized cells)
+   * - make signoff of the mended RTL (ec866d1, flow e1dc6fc) from an empty build folder, ECO stage, whole sign-off run
+     - SIGNOFF FAIL, 26 checks pass; slack (2 hold endpoints) and rtl (re-encoded ``u_ahb.state``) fail
+     - +6.25 (sign-off, SS)
+     - 0
+     - -0.11 (sign-off, FF, mode shift)
+     - 0 edges over
+     - router 0 after seven rounds; sign-off drc, lvs and routing pass
+     - 18,128.6 cell area (sign-off record)
 
 CI
 --
