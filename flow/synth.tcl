@@ -31,9 +31,11 @@ foreach name $::env(SYNTH_KEEP_MODULES) {
 }
 
 # coarse synthesis, then flatten around the kept modules
-synth -run :fine
-synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
-synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+# No state machine is re-encoded, so that every register of the netlist has its partner in the RTL for the
+# equivalence check. The fsm pass had made five one-hot flops of the three-bit state of cse_ahb.
+synth -nofsm -run :fine
+synth -nofsm -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
+synth -nofsm -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
 
 chformal -remove
 delete t:\$print

@@ -39,6 +39,8 @@ module cse_ahb (
   logic rst_q;
   logic accept;
   logic size_ok;
+  logic [2:0] taken_q;
+  logic error_q;
   logic keep;
 
   always_ff @(posedge hclk) begin
@@ -60,9 +62,18 @@ module cse_ahb (
   assign request_valid = state == ISSUE;
   assign request_wdata = ahb_hwdata;
 
-  // an address phase is taken while the reset still passes the synchronizer, because a
-  // master may start a transfer at the first edge after hresetn rises; it waits in HOLD
-  assign keep = state == HOLD || state == ERROR || (state == IDLE && accept);
+  // An address phase is taken while the reset still passes the synchronizer, because a master may start a
+  // transfer at the first edge after hresetn rises; it waits in HOLD. A master drives no transfer while
+  // hresetn is low (AMBA AHB-Lite specification, section "Reset"), and rst is high from the second edge of a
+  // reset, so taken_q and error_q are low at the first edge at which rst_q resets the slave. HOLD is kept
+  // only in the three edges after its address phase (two, and one more for a synchronizer that resolves a
+  // cycle late) and ERROR only in the edge after it was entered, so a state at power-up is always reset.
+  always_ff @(posedge hclk) begin
+    taken_q <= {taken_q[1:0], state == IDLE && accept};
+    error_q <= (state == IDLE && accept && !size_ok) || (state == WAIT && response_valid && response_error && !rst);
+  end
+
+  assign keep = (state == IDLE && accept) || (state == HOLD && |taken_q) || (state == ERROR && error_q);
 
   always_ff @(posedge hclk) begin
     if (rst_q && !keep) begin

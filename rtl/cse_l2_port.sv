@@ -214,6 +214,7 @@ module cse_l2_port
   logic head_next;
   logic head_stray;
   logic b3_hold;
+  logic sw_flush_held;
   logic rq_head_valid;
   logic [2:0] rq_head_ticket;
 
@@ -315,18 +316,25 @@ module cse_l2_port
   logic rq_flush_held;
   logic rq_ticket_due;
   logic rq_stalled;
-  logic sw_flush_held;
 
   assign rq_head_valid = (rq_hold_valid_q | rq_in_valid) & ~rst_q;
   assign {rq_head_ticket, rq_ctx, rq_addr, rq_id} = rq_hold_valid_q ? rq_hold_q : {b3_accepted_q, rq_pin_q};
   assign rq_ahead = rq_hold_valid_q & rq_hold_ahead_q;
   assign rq_flush_held = ctx_flushing[rq_ctx] & ~rq_ahead;
-  assign rq_ticket_due = rq_head_ticket == b3_processed_q;
+  // When a flush holds a beat of a line at the head of the beat queue and the ticket is one ahead, the beat 3
+  // still to reach staging is that line's, since the queue and the pin register hold at most three beats and
+  // so no complete line behind it. A restore of another line cannot match it, so it searches at once rather
+  // than wait for the end of the flush.
+  logic rq_pass_held;
+
+  assign rq_pass_held = sw_flush_held & (head_beat != 2'd0) & (rq_head_ticket == b3_processed_q + 3'd1)
+                      & ((head_ctx != rq_ctx) | (head_addr[LINE_INDEX_W-1:0] != rq_addr[LINE_INDEX_W-1:0]));
+  assign rq_ticket_due = (rq_head_ticket == b3_processed_q) | rq_pass_held;
   assign rq_valid = rq_head_valid & ~rq_flush_held & rq_ticket_due;
   assign rq_pop = rq_valid & rq_ready;
 
-  // A restore that waits for a save beat 3 held by the flush cannot move before the flush ends, so neither
-  // the flush nor a staging release waits for it.
+  // A restore that waits for a save beat 3 of its own line held by the flush cannot move before the flush
+  // ends, so neither the flush nor a staging release waits for it.
   assign sw_flush_held = sw_head_valid & ctx_flushing[head_ctx];
   assign rq_stalled = rq_flush_held | (~rq_ticket_due & sw_flush_held);
 

@@ -146,7 +146,11 @@ module cse_save
   assign a_drop = failed[a_ctx_q];
   assign ln_take = (a_state_q == HEAD_IDLE) & ln_valid & ~rst_q;
 
-  assign sv_ctr_valid = (a_state_q == HEAD_CHECK) & ~a_drop & ~a_held & ~rst_q;
+  // The increment is asked for only while the queue has room, so that the line then enters the queue without
+  // waiting: a line that held its counter in front of a full queue would keep the save window open, and with
+  // it node writebacks and the counter reads of restores, until the release of a staged line that may itself
+  // wait for a restore.
+  assign sv_ctr_valid = (a_state_q == HEAD_CHECK) & ~a_drop & ~a_held & ~q_full & ~rst_q;
   assign sv_ctr_ctx = a_ctx_q;
   assign sv_ctr_index = a_addr_q[LINE_INDEX_W-1:0];
 
