@@ -378,8 +378,17 @@ ECO database as the first run had left it, with its three clock swaps made
 as variant ``eco``): the session of mode ``shift`` at FF swapped
 ``clkbuf_1_0_1_clk`` and left no hold endpoint under 1 ps, mode ``func`` at FF
 kept it, and mode ``func`` at SS kept it with setup going from +6.25 to +2.70
-ps in its own session. ``signoff run --only slack`` on that database is in
-the README.
+ps in its own session. ``signoff run signoff/nilgai_cse.toml --only slack``
+on that database (eight jobs, its own output folder) then passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 477 s
+           note: paths that touch fakeram7_256x32, fakeram7_64x256, fakeram_256x128 and 1 more are estimates: the timing views are typical only
+   figures: period_ns=0.941 setup_slack_ns=0.002704 hold_slack_ns=0.000488
+
+No whole sign-off run was made on it, so the ``rtl`` failure above stands for
+that database.
 
 The picture is that database drawn from its DEF (``make picture
 PICTURE_ODB=...``):
