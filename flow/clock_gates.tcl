@@ -22,7 +22,10 @@ proc cse_sink_groups {sinks max_sinks max_diameter} {
     [cse_sink_groups [lrange $sorted $half end] $max_sinks $max_diameter]]
 }
 
-proc cse_split_gates {max_sinks max_diameter cell} {
+# Only gates on the given clock are split. The hclk gates sit with their registers in a corner of a few um, and split
+# into eleven gates they made the tree builder's sink clustering of that net fail an assertion
+# (SinkClustering::findBestMatching), while ten had passed.
+proc cse_split_gates {max_sinks max_diameter cell clock} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
@@ -39,6 +42,10 @@ proc cse_split_gates {max_sinks max_diameter cell} {
   set index 0
   foreach gate $gates {
     $gate swapMaster $master
+    set input [[$gate findITerm CLK] getNet]
+    if {$input eq "NULL" || [$input getName] ne $clock} {
+      continue
+    }
     set output [[$gate findITerm GCLK] getNet]
     if {$output eq "NULL"} {
       error "clock gate [$gate getName] drives nothing"
@@ -88,5 +95,5 @@ proc cse_split_gates {max_sinks max_diameter cell} {
     }
   }
   global_connect
-  puts "clock gates: $before split into [expr {$before + $added}] (at most $max_sinks registers within $max_diameter um)"
+  puts "clock gates: $before split into [expr {$before + $added}] (on $clock, at most $max_sinks registers within $max_diameter um)"
 }

@@ -24,8 +24,8 @@ if {[llength $::cse_sram_clock_pins] != 9} {
 }
 puts "pre_cts: [llength $::cse_sram_clock_pins] SRAM clock pins taken off clk for the tree build"
 
-# one gate for each leaf cluster of registers
-cse_split_gates $::env(CLOCK_GATE_MAX_SINKS) $::env(CLOCK_GATE_MAX_DIAMETER) $::env(CLOCK_GATE_SPLIT_CELL)
+# one gate for each leaf cluster of registers on clk
+cse_split_gates $::env(CLOCK_GATE_MAX_SINKS) $::env(CLOCK_GATE_MAX_DIAMETER) $::env(CLOCK_GATE_SPLIT_CELL) clk
 
 # legal places before the tree: the tree builder drops one of two sinks that share a location
 detailed_placement
