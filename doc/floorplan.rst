@@ -310,14 +310,12 @@ resistance per um of M2 to M4, and without it the tree database's setup read
 stage's first global route reads -13.1 ps (run record "Fourth pass"). The global-route stage repairs
 setup and hold, routes the design again in full, and repairs design and setup
 once more on that route inside an incremental route, then hold to the flow's
-10 ps margin: without that last hold pass the round took hold from -2.51 ps to
--12.58 ps on the mended RTL, and three hold misses at the fast corner were
-left after routing and the ECO stage, on paths whose cells have no slower
-twin for the ECO to swap (run record "Four RTL defects and the 10 ns reset"). That last design repair
-keeps 20% of each slew limit in hand (``GRT_FINAL_SLEW_MARGIN``), since routing
-made the nets that it had left near their limit up to 15% slower (run record
-"Fifth pass"). Routed on the sixth pass, it left no slew or capacitance
-miss at any corner (run record "Sixth pass").
+10 ps margin, since the final setup and slew repair can take hold negative.
+The final design repair keeps 20% of each slew limit in hand
+(``GRT_FINAL_SLEW_MARGIN``), since routing made the nets that it had left
+near their limit up to 15% slower (run record "Fifth pass"). Routed on the
+sixth pass, it left no slew or capacitance miss at any corner (run record
+"Sixth pass").
 Antennas are repaired after global and after detailed routing, though the
 ASAP7 technology file has no antenna rules. The final report reads the
 extracted parasitics into the slow and the fast corner.

@@ -604,9 +604,13 @@ counts as accepted in the cycle of its beat 3.
        counter covers it.
    * - flush of context c during traffic
      - The port may accept a restore request of c, or beats of a save of c,
-       and holds them until the flush ends. A restore of c accepted before
-       the flush command is served first, and the flush waits for it. A save
-       or restore of c held at the head of its port holds back the port
+       and holds them until the flush ends, as it holds the beats of c that it
+       has not yet passed to staging. A restore of c accepted before the flush
+       command is served first, and the flush waits for it. A restore of c
+       accepted after the flush command is served after the flush, from
+       memory. The exception to both is a restore accepted after a held save
+       of its line, which is served after the flush, from staging. A save or
+       restore of c held at the head of its port holds back the port
        meanwhile. Other traffic continues.
    * - commit while a context concerned is busy or not flushed
      - ERROR, nothing changes

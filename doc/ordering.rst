@@ -26,14 +26,23 @@ Rules
      - held by
    * - A line stays in staging until ``fb_wr`` has accepted its last
        ciphertext beat, its tag is in the save bank, no staging hit reads it
-       and no restore accepted before then is still to search. A restore
-       searches staging before anything else. While a release waits for such
-       a restore, ``l2_rq_ready`` is low.
-     - ``cse_staging``
-   * - The staging search of a restore accepted in cycle t sees exactly the
-       lines whose beat 3 was accepted before cycle t. ``l2_rq_ready`` is high
-       only when the search can follow at its fixed distance.
-     - ``cse_staging``, ``cse_restore``
+       and no restore accepted before then is still to search, other than a
+       restore of a context under flush accepted after its flush command or
+       after a save of its line that the flush holds in the north port. A
+       restore searches staging before anything else. While a release waits
+       for such a restore, ``l2_rq_ready`` is low.
+     - ``cse_staging``, ``cse_l2_port``
+   * - The staging search of a restore accepted in cycle t sees every line that
+       it can match whose beat 3 was accepted before cycle t, and no line
+       accepted later. The restore waits in the north port until every save
+       beat 3 accepted before it has reached staging. When a flush holds a beat
+       of a line at the head of the port's beat queue and exactly one such beat
+       3 is still to reach staging, it is of the held line, since the queue and
+       the pin register hold at most three beats. A restore of another context
+       or line index then searches at once, and a restore of the held line
+       waits for the end of the flush. ``l2_rq_ready`` is high only when the
+       search can follow at its fixed distance.
+     - ``cse_l2_port``, ``cse_staging``, ``cse_restore``
    * - Counter increments of saves are served in acceptance order, and the
        ciphertext and tags of saves are issued in that same order.
      - ``cse_save``, ``cse_node_cache``
@@ -51,6 +60,12 @@ Rules
        its window. A line that has requested its increment and not yet
        received it is not in its window.
      - ``cse_node_cache``, ``cse_save``
+   * - A save requests its counter increment only while the save unit's queue
+       of four lines has room. A line that held its counter in front of a full
+       queue would keep the save window open, and with it node writebacks and
+       the counter reads of restores, until the release of a staged line,
+       which may itself wait for a restore.
+     - ``cse_save``
    * - A victim leaves its way in the step in which it is chosen and enters
        the writeback buffer. A lookup that matches the buffer waits until
        ``fb_wr`` has accepted the node's last beat, and this match is made

@@ -571,12 +571,19 @@ The AHB slave leaves reset three ``hclk`` edges after ``hresetn`` rises, but a
 master may start a transfer at the first edge. While the registered reset is
 high, the slave therefore still takes an address phase. It drives
 ``ahb_hreadyout`` low and holds the transfer in the state ``HOLD`` until it has
-left reset, and the transfer then waits for the link like any other. A master
-drives ``ahb_htrans`` IDLE while ``hresetn`` is low (AMBA AHB-Lite
-specification, section "Reset"), so no address phase is taken during the reset
-itself. A reset that arrives while a transfer is in its data phase returns the
-slave to ``IDLE`` with ``ahb_hreadyout`` high, unless the transfer is held in
-``HOLD`` or ends its ERROR response.
+left reset, and the transfer then waits for the link like any other. The reset
+keeps ``HOLD`` only in the three edges after its address phase (two, and one
+more for a synchronizer that resolves a cycle late), and ``ERROR`` only in the
+edge after it was entered on a size error, or on an error answer while the
+synchronized reset was low, so that the response ends. Every other state, a
+power-up state included, returns to ``IDLE`` with ``ahb_hreadyout`` high and
+``ahb_hresp`` low. An ERROR response to an error answer that starts at an edge
+at which the synchronized reset is already high therefore ends with OKAY in its
+second cycle. A master drives ``ahb_htrans`` IDLE while ``hresetn`` is low
+(AMBA AHB-Lite specification, section "Reset"), so no address phase is taken
+during the reset itself. The flops that keep the two states (``taken_q``,
+``error_q``) are therefore low at the first edge at which the reset reaches the
+slave.
 
 A fabric reset clears ``request``, which the core would take as a new access.
 In the first cycle of the fabric reset ``hold`` is set, and ``request`` clears
@@ -858,7 +865,8 @@ Flush
 ~~~~~
 
 A flush of a context that is flushed completes at once. Otherwise it waits
-until the context has no staged line and no outstanding restore. It then walks
+until the context has no staged line and no outstanding restore other than one
+that the north port holds until the flush ends. It then walks
 the levels from 0 to 6 and, in each level, the sets that can hold a node of
 that level (all 64 for leaves, the eight sets ``{L, x}`` for level L). For each
 set it reads the four tags and evicts every node of the context at that level,
