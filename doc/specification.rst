@@ -667,9 +667,12 @@ each reset at offsets over the whole transfer, followed by an access in the
 first cycle after the slave leaves reset. After a 10 ns fabric reset released
 50 to 250 ps after a rising ``hclk`` edge, it also gives a write and a read
 with the address phase at the first, second and third ``hclk`` edge after
-``hresetn`` rises. It checks that no access reaches ``cse_regs``
-twice or without a transfer, that every later transfer is carried out once, and
-the register functions above. ``tests/unit/run_regs.sh`` runs it with the
+``hresetn`` rises, and after both resets together for 10 ns and for 100 ns,
+from a start with the slave in ``HOLD`` or ``ERROR``, ``ahb_hresp`` high and
+``ahb_hreadyout`` high or low, a write at those edges that is then read back.
+It checks that no access reaches ``cse_regs`` twice or without a transfer,
+that every later transfer is carried out once, and the register functions
+above. ``tests/unit/run_regs.sh`` runs it with the
 synchronizers of the RTL and with a stand-in whose first stage resolves one
 cycle late at random.
 

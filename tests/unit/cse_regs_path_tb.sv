@@ -237,6 +237,44 @@ module cse_regs_path_tb;
     end
   end
 
+  // slave outputs, with edges counted from the hresetn pin
+  int reset_edges = 0;
+  logic reset_window_check = 1'b0;
+  logic outputs_known = 1'b0;
+  logic previous_ready = 1'b1;
+  logic previous_resp = 1'b0;
+
+  always @(posedge hclk) begin
+    reset_edges <= hresetn ? 0 : reset_edges + 1;
+  end
+
+  always @(negedge hclk) begin
+    if (!hresetn && reset_edges >= 4) begin
+      outputs_known = 1'b1;
+      if (reset_window_check && (!hreadyout || ahb_irq)) begin
+        $display("FAIL: hreadyout low or irq high from the fourth hclk edge of the fabric reset at %0t", $time);
+        errors++;
+      end
+    end
+    if (outputs_known && hreadyout && hresp && !(!previous_ready && previous_resp)) begin
+      $display("FAIL: hresp high with hreadyout high outside an ERROR response at %0t", $time);
+      errors++;
+    end
+    previous_ready = hreadyout;
+    previous_resp = hresp;
+  end
+
+  // the outputs after the fourth edge, when hresetn rises before the next falling edge
+  always @(posedge hresetn) begin
+    if (reset_edges >= 4) begin
+      outputs_known = 1'b1;
+    end
+    if (reset_window_check && reset_edges >= 4 && (!hreadyout || ahb_irq)) begin
+      $display("FAIL: hreadyout low or irq high after the fourth hclk edge of the fabric reset at %0t", $time);
+      errors++;
+    end
+  end
+
   task automatic fail(input string text);
     $display("FAIL: %s at %0t", text, $time);
     errors++;
@@ -437,6 +475,59 @@ module cse_regs_path_tb;
     end
   endtask
 
+  // both resets from a power-up state of the slave, then a write at the given edge after the release and a read
+  // back. The reset synchronizer and rst_q start asserted too, because otherwise HOLD leaves for ISSUE before the
+  // reset reaches the slave and the state is never held against the reset.
+  task automatic powerup_reset(input logic error_state, input logic ready_value, input int length_ns,
+                               input int edge_number);
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    int start_count;
+    int start_errors;
+    start_errors = errors;
+    bus_idle();
+    @(posedge hclk);
+    #(0.05 + ($urandom % 201) * 0.001);
+    start_count = accesses;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    u_ahb.state = error_state ? u_ahb.ERROR : u_ahb.HOLD;
+    u_ahb.ahb_hreadyout = ready_value;
+    u_ahb.ahb_hresp = 1'b1;
+    u_ahb.rst_q = 1'b1;
+    u_fabric_reset.u_sync.meta = 1'b0;
+    u_fabric_reset.u_sync.q = 1'b0;
+    outputs_known = 1'b0;
+    reset_window_check = 1'b1;
+    #(length_ns * 1.0);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+
+    // write at the given edge, then a read back
+    repeat (edge_number - 1) @(negedge hclk);
+    transfer(1'b1, IRQ_ENABLE, 32'h0000_0117, 3'd2, rdata, error, waits);
+    bus_idle();
+    if (error) begin
+      fail("the first write after the resets ended with ERROR");
+    end
+    if (accesses - start_count != 1 || !last_write || last_addr != IRQ_ENABLE || last_wdata != 32'h0000_0117) begin
+      fail($sformatf("%0d core accesses for the first write, the last %s %03h %08h", accesses - start_count,
+                     string'(last_write ? "write" : "read"), last_addr, last_wdata));
+    end
+    read_register(IRQ_ENABLE, 32'h0000_0117 & 32'h0000_03FF, 1'b0);
+    repeat (20) @(posedge hclk);
+    if (accesses - start_count != 2 || last_write || last_addr != IRQ_ENABLE) begin
+      fail($sformatf("%0d core accesses for a write and a read, the last %s %03h", accesses - start_count,
+                     string'(last_write ? "write" : "read"), last_addr));
+    end
+    $display("power-up in %s, hreadyout %0d, hresp 1, resets of %0d ns, write at edge %0d: %0d wait states, %s",
+             string'(error_state ? "ERROR" : "HOLD"), ready_value, length_ns, edge_number, waits,
+             string'(errors == start_errors ? "pass" : "FAIL"));
+    reset_window_check = 1'b0;
+    setup_after_reset();
+  endtask
+
   logic [31:0] rdata;
   logic error;
   int waits;
@@ -624,6 +715,17 @@ module cse_regs_path_tb;
     for (int edge_number = 1; edge_number <= 3; edge_number++) begin
       first_transfer(edge_number, 1'b1);
       first_transfer(edge_number, 1'b0);
+    end
+
+    // power-up of the slave in HOLD or ERROR
+    for (int error_state = 0; error_state <= 1; error_state++) begin
+      for (int ready = 0; ready <= 1; ready++) begin
+        for (int length_ns = 10; length_ns <= 100; length_ns += 90) begin
+          for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+            powerup_reset(1'(error_state), 1'(ready), length_ns, edge_number);
+          end
+        end
+      end
     end
 
     // both resets together
