@@ -26,12 +26,6 @@ function:
 bench:
 	tests/run_bench.sh
 
-# a restore behind a save beat 3 that a flush holds, outside CI and the sign-off bench; it fails on the current RTL
-# (run record "Four RTL defects and the 10 ns reset", section "What is not closed")
-.PHONY: probe-flush-held
-probe-flush-held:
-	env BUILD=build/probe tests/run_bench.sh probe/flush_held
-
 # sustained save and restore rate at one, two and three round units
 rate:
 	tests/run_rate.sh

@@ -212,7 +212,10 @@ module nilgai_cse_tb;
   int sw_beat;
   bit sw_pause_req;
   bit sw_paused;
+  int sw_pause_beat;
   longint sw_release_cycle;
+  longint sw_release_delay;
+  bit sw_release_armed;
   longint saves_accepted;
   int sw_pending [8];
   longint sw_done_at [int];
@@ -478,7 +481,7 @@ module nilgai_cse_tb;
           sw_beat = 0;
         end
       end
-      if (sw_cur >= 0 && sw_pause_req && sw_beat == 2) begin
+      if (sw_cur >= 0 && sw_pause_req && sw_beat == sw_pause_beat) begin
         sw_paused = 1'b1;
         l2_sw_valid <= 1'b0;
       end else if (sw_cur >= 0 && !chance(100 - sw_gap_pct)) begin
@@ -910,6 +913,10 @@ module nilgai_cse_tb;
     ahb_haddr = addr;
     ahb_hwrite = write;
     ahb_hsize = size;
+    if (sw_release_armed) begin
+      sw_release_cycle = cycle + sw_release_delay;
+      sw_release_armed = 1'b0;
+    end
     waits = 0;
     do begin
       ready = ahb_hready;
@@ -1220,6 +1227,7 @@ module nilgai_cse_tb;
           fail("no line was written before the reset");
       end
     end else if (trigger == 2) begin
+      sw_pause_beat = 2;
       sw_pause_req = 1'b1;
       while (!sw_paused) begin
         @(posedge clk);
@@ -1334,7 +1342,10 @@ module nilgai_cse_tb;
     sw_beat = 0;
     sw_pause_req = 1'b0;
     sw_paused = 1'b0;
+    sw_pause_beat = 2;
     sw_release_cycle = 0;
+    sw_release_delay = 0;
+    sw_release_armed = 1'b0;
     saves_accepted = 0;
     rq_cur = -1;
     rq_cur_id = 0;
@@ -1680,16 +1691,19 @@ module nilgai_cse_tb;
           pc = pc + 1;
         end
         OP_PAUSE_SAVE: begin
-          // a delayed release goes on in the core domain, so that the next operation starts at once
+          // a delayed release counts from the address phase of the next AHB transfer and goes on in the core
+          // domain, so that the transfer starts at once
           if (h[113]) begin
-            sw_release_cycle = cycle + longint'(h[95:64]);
+            sw_release_delay = longint'(h[95:64]);
+            sw_release_armed = 1'b1;
           end else if (h[112]) begin
+            sw_pause_beat = int'(h[97:96]);
             sw_pause_req = 1'b1;
             start = cycle;
             while (!sw_paused) begin
               @(posedge clk);
               if (cycle - start > longint'(h[95:64]))
-                fail("no save line reached beat 2 to be paused");
+                fail($sformatf("no save line reached beat %0d to be paused", sw_pause_beat));
             end
           end else begin
             sw_pause_req = 1'b0;

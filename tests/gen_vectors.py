@@ -15,7 +15,6 @@ import shlex
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-CASES = ROOT / "tests" / "cases"
 sys.path.insert(0, str(ROOT / "model"))
 
 import cse_model as m  # noqa: E402
@@ -674,7 +673,7 @@ class Run:
                 raise CaseError("the flush of a split flush must be accepted")
             if self.one_save(ctx, line) is None:
                 raise CaseError("the second line of a split flush must not be dropped")
-            self.header("PAUSE_SAVE", a=1, c=4000)
+            self.header("PAUSE_SAVE", a=1, b=2, c=4000)
             self.expect_nodes(writes)
             self.command(4, ctx, result)
             self.cmd_wait("20")
@@ -684,11 +683,15 @@ class Run:
             self.cmd_set("wr_ready", "100")
             self.sync()
 
-    def cmd_flushheld(self, ctx, index, other, other_index, release="0-30", delay="0-2", write="0,8,60"):
-        """A line of context other held at fb_wr with fb_wr_ready low, then a save of ctx stopped after beat 1, its
-        beats 2 and 3 let go release cycles after a flush of ctx starts on the bus, a restore of the held line
-        delay cycles after that beat 3, and fb_wr_ready raised write cycles after the restore is accepted. Where the
-        flush holds beat 3 in the north port the restore waits for it, and it must still be served from staging."""
+    def cmd_flushheld(self, ctx, index, other, other_index, release="1-31", gap="1-3", write="2,10,62", beat="2",
+                      dirty="1", own="0"):
+        """A line of context other held at fb_wr with fb_wr_ready low, a save of ctx stopped before the given beat, a
+        flush of ctx, and the rest of that save accepted from release cycles after the address phase of the flush
+        command. A restore of the held line is accepted gap cycles after the save's beat 3, or one cycle later when
+        l2_rq_ready is low in that cycle, and fb_wr_ready rises write cycles after the restore. Where the flush holds
+        beat 3 in the north port the restore waits behind it, and it must still be served from staging. Each step first
+        saves and writes dirty lines of ctx, so that the flush has nodes to write back. With own=1 a line of ctx is
+        staged behind the held line as well, and a restore of it is accepted before the flush command."""
         def span(text):
             if "," in text:
                 return [number(value) for value in text.split(",")]
@@ -696,41 +699,56 @@ class Run:
             return range(number(low), number(high or low) + 1)
         ctx = number(ctx)
         other = number(other)
+        stop = number(beat)
         if ctx == other:
             raise CaseError("the held line must be of another context")
-        if max(span(delay)) > 99 or max(span(write)) > 99:
-            raise CaseError("delay and write must be below 100, so that the step note reads as release, delay, write")
+        if stop not in (2, 3):
+            raise CaseError("the save of ctx stops before beat 2 or beat 3")
+        if min(span(release)) < 1 or min(span(gap)) < 1 or min(span(write)) < 2:
+            raise CaseError("release and gap must be at least 1 and write at least 2, the bench's shortest steps")
+        if max(span(gap)) > 99 or max(span(write)) > 99:
+            raise CaseError("gap and write must be below 100, so that the step note reads as release, gap, write")
         if not self.free_nodes:
             raise CaseError("the flush may take the split line or not, so node writes must be free")
         line = number(index)
         held = number(other_index)
         for release_cycles in span(release):
-            for delay_cycles in span(delay):
+            for gap_cycles in span(gap):
                 for write_cycles in span(write):
-                    self.cmd_note(str(release_cycles * 10000 + delay_cycles * 100 + write_cycles))
+                    self.cmd_note(str(release_cycles * 10000 + gap_cycles * 100 + write_cycles))
 
-                    # a save of ctx, so that the flush has nodes to write back
-                    if self.one_save(ctx, line) is None:
-                        raise CaseError("the saves of a held flush must not be dropped")
-                    line += 1
+                    # dirty nodes for the flush
+                    for _ in range(number(dirty)):
+                        if self.one_save(ctx, line) is None:
+                            raise CaseError("the saves of a held flush must not be dropped")
+                        line += 1
                     self.sync()
+
+                    # the held line, and with own=1 a line of ctx behind it
                     self.cmd_wait("100")
                     self.cmd_set("wr_ready", "0")
                     if self.one_save(other, held) is None:
                         raise CaseError("the held line must not be dropped")
                     self.header("AWAIT_HELD", a=m.SPACE_DATA, c=4000, d=self.address(other, held))
+                    if own == "1":
+                        if self.one_save(ctx, line) is None:
+                            raise CaseError("the staged line of ctx must not be dropped")
+                        self.one_restore(ctx, line, staged=True)
+                        self.cmd_accepted("10")
+                        line += 1
 
+                    # the split save, the flush, and the restore of the held line
                     result, writes = self.model_writes(self.engine.flush, ctx)
                     if result != m.OKAY:
                         raise CaseError("the flush of a held flush must be accepted")
                     if self.one_save(ctx, line) is None:
                         raise CaseError("the saves of a held flush must not be dropped")
                     line += 1
-                    self.header("PAUSE_SAVE", a=1, c=4000)
-                    self.one_restore(other, held, delay_cycles, after=True, staged=True)
-                    self.header("PAUSE_SAVE", a=2, c=release_cycles)
+                    self.header("PAUSE_SAVE", a=1, b=stop, c=4000)
+                    self.one_restore(other, held, gap_cycles - 1, after=True, staged=True)
+                    self.header("PAUSE_SAVE", a=2, c=release_cycles - 1)
                     self.command(4, ctx, result)
-                    self.header("AWAIT_ACCEPT", b=write_cycles, c=self.restores)
+                    self.header("AWAIT_ACCEPT", b=write_cycles - 2, c=self.restores)
                     self.cmd_set("wr_ready", "100")
                     self.sync()
                     held += 1
@@ -804,17 +822,9 @@ def generate(path):
 
 
 def write_vectors(run, source, target):
-    lines = [f"// generated by tests/gen_vectors.py from tests/cases/{case_name(source)}.case; do not edit"]
+    lines = [f"// generated by tests/gen_vectors.py from tests/cases/{source.name}; do not edit"]
     lines += [f"{word:032x}" for word in run.words]
     target.write_text("\n".join(lines) + "\n")
-
-
-def case_name(path):
-    """Run name of a case file: its stem, with its folder below tests/cases for a case that no default run takes."""
-    try:
-        return path.resolve().relative_to(CASES).with_suffix("").as_posix()
-    except ValueError:
-        return path.stem
 
 
 def main():
@@ -822,7 +832,7 @@ def main():
     parser.add_argument("cases", nargs="*", type=pathlib.Path, help="case files (default: tests/cases/*.case)")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "vectors")
     arguments = parser.parse_args()
-    cases = arguments.cases or sorted(CASES.glob("*.case"))
+    cases = arguments.cases or sorted((ROOT / "tests" / "cases").glob("*.case"))
     if not cases:
         sys.exit("no case files found")
     arguments.out.mkdir(parents=True, exist_ok=True)
@@ -831,8 +841,7 @@ def main():
             run = generate(path)
         except CaseError as error:
             sys.exit(f"error: {error}")
-        target = arguments.out / f"{case_name(path)}.hex"
-        target.parent.mkdir(parents=True, exist_ok=True)
+        target = arguments.out / f"{path.stem}.hex"
         write_vectors(run, path, target)
         print(f"{os.path.relpath(target, ROOT)}: {len(run.words)} words, {run.saves} saves, {run.restores} restores")
 

@@ -35,18 +35,8 @@ for run in "${runs[@]}"; do
   [ -f "tests/vectors/$run.hex" ] || { echo "run_bench: tests/vectors/$run.hex not found, run tests/gen_vectors.py" >&2; exit 1; }
 done
 
-# the committed vectors must be those that the cases and the model give; a case in a folder below tests/cases
-# runs only when named
+# the committed vectors must be those that the cases and the model give
 python3 tests/gen_vectors.py --out "$build/vectors" > /dev/null
-named=()
-for run in "${runs[@]}"; do
-  if [[ $run == */* ]]; then
-    named+=("tests/cases/$run.case")
-  fi
-done
-if [ ${#named[@]} -gt 0 ]; then
-  python3 tests/gen_vectors.py --out "$build/vectors" "${named[@]}" > /dev/null
-fi
 for run in "${runs[@]}"; do
   cmp -s "tests/vectors/$run.hex" "$build/vectors/$run.hex" || {
     echo "run_bench: tests/vectors/$run.hex is out of date, run tests/gen_vectors.py" >&2
@@ -71,7 +61,6 @@ total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   start=$(date +%s.%N)
   log="$build/$run.log"
-  mkdir -p "$(dirname "$log")"
   "$build/obj/nilgai_cse_tb" "+test=$run" "+seed=$seed" "+verilator+rand+reset+2" "+verilator+seed+$seed" \
     "+period_ns=0.941" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)

@@ -41,8 +41,10 @@ the specification's minimum of 10 ns and passes, but the same bench on the
 synthesized netlist fails: the AHB slave's reset does not clear a power-up
 `HOLD` state, a hazard that the mend of the fabric-reset defect brought in,
 and the link handshake's `hold` can go unknown one `hclk` edge after a 10 ns
-fabric reset. One instance of the staging defect also remains. Each has a run
-that fails on it and is open (below).
+fabric reset. Each has a run that fails on it and is open (below). The last
+instance of the staging defect, a restore behind a save beat 3 that a flush
+holds in the north port, is mended in the RTL at 4ce1828 and covered by the
+bench run `flush_held`. No layout carries that RTL yet.
 
 Earlier layouts: release 1.0 (tag `v1.0`) was signed off with `make signoff`
 on a clean checkout of 2710b23 (`runs/sixth_pass.rst`), and release 1.1, an
@@ -86,7 +88,7 @@ at least 16 GB of swap, and run nothing else beside the detailed route.
 | scan chains | 16, core-clock chains within one flop | 8 x 1,399 and 7 x 1,398 on `clk`, 144 on `hclk`; the shift simulation passes on the final database | same (`check-scan-shift`) |
 | four-state check, RTL | no control output unknown after resets of 10 ns | `XCHECK PASS` | same (`check-x`) |
 | four-state check, synthesized netlist | the same | **fails**: `ahb_hreadyout` and `ahb_hresp` unknown from 17.5 ns | `make check-x-netlist` on 094ee9f |
-| staged restore behind a flush | no memory read | **fails** (`probe/flush_held`) | `make probe-flush-held` on 3a003e6 |
+| staged restore behind a flush | no memory read | passes (bench run `flush_held`, not in the sign-off bench, which takes at most twelve runs) | `tests/run_bench.sh flush_held` on the RTL of 4ce1828 |
 | `make signoff` time | about four hours | 4 h 40 min, with CI and bench runs beside it for its first three hours; detailed routing 53 min 40 s on twelve threads, 47.4 GB resident | first row's run |
 | CI (`.ci/run` on a clean clone, empty home folder) | 180 minutes at most, aim at 20 | 1,607 s, pass, beside the layout run | clean clone of ec866d1 |
 
@@ -126,9 +128,8 @@ globally with one set of options and reports slack and clock arrivals on its
 parasitics, `make grt-slew` counts the pins near their slew limit on a global
 route, `make sram-reach` measures how far the logic on each SRAM's pins sits
 from them, `make wire-rc` fits the estimates' wire RC to a routed database,
-`make unit-sizes` writes each unit's share of the cells, `make
-probe-flush-held` runs the bench run of the open staging case, and `make
-picture` draws a database (`PICTURE_ODB`). `VARIANT=NAME` picks the flow
+`make unit-sizes` writes each unit's share of the cells, and `make picture`
+draws a database (`PICTURE_ODB`). `VARIANT=NAME` picks the flow
 variant in `build/flow`.
 
 ## Closed
@@ -170,19 +171,10 @@ variant in `build/flow`.
   takes its first known value at the same `hclk` edge, one edge after the
   fabric reset ends, so the specification's derivation that 10 ns covers
   the link round trip does not hold with pessimistic unknowns.
-- A restore of another context accepted behind a save beat 3 that a flush
-  holds in the north port waits there until the flush ends, and no staging
-  release waits for it, so its staged line can be written and released
-  meanwhile and the restore then reads memory. The bench run
-  `probe/flush_held` (`make probe-flush-held`, outside CI and the sign-off
-  bench) fails on it: `BENCH FAIL data read of addr 1ac20005c for restore ID
-  28, accepted at cycle 201201 while the line was staged`. Counting that
-  restore as unsearched again deadlocks when a staged line of the flushing
-  context is next to be released, so the mend needs a change of the release
-  order. A restore of the flushing context accepted after the flush command
-  likewise reads a line staged before the command from memory once the flush
-  has written it; the interface manual does not say whether such a restore
-  is served from staging (`signoff/pending` row `flush-held`).
+- A restore of the flushing context accepted after the flush command reads
+  a line staged before the command from memory once the flush has written
+  it. The interface manual does not say whether such a restore is served
+  from staging.
 - The rows of the specification's table of a fabric reset during an access
   were worked out from the RTL, not each simulated.
 - Restore at three round units takes 31.0 cycles a line against the goal of
