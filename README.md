@@ -88,7 +88,7 @@ at least 16 GB of swap, and run nothing else beside the detailed route.
 | scan chains | 16, core-clock chains within one flop | 8 x 1,399 and 7 x 1,398 on `clk`, 144 on `hclk`; the shift simulation passes on the final database | same (`check-scan-shift`) |
 | four-state check, RTL | no control output unknown after resets of 10 ns | `XCHECK PASS` | same (`check-x`) |
 | four-state check, synthesized netlist | the same | **fails**: `ahb_hreadyout` and `ahb_hresp` unknown from 17.5 ns | `make check-x-netlist` on 094ee9f |
-| staged restore behind a flush | no memory read | passes (bench run `flush_held`, not in the sign-off bench, which takes at most twelve runs) | `tests/run_bench.sh flush_held` on the RTL of 4ce1828 |
+| staged restore behind a flush | no memory read | passes (bench run `hits`, last section) | `tests/run_bench.sh hits` on the RTL of 4ce1828 |
 | `make signoff` time | about four hours | 4 h 40 min, with CI and bench runs beside it for its first three hours; detailed routing 53 min 40 s on twelve threads, 47.4 GB resident | first row's run |
 | CI (`.ci/run` on a clean clone, empty home folder) | 180 minutes at most, aim at 20 | 1,607 s, pass, beside the layout run | clean clone of ec866d1 |
 
