@@ -32,7 +32,7 @@ bench:
 probe-flush-held:
 	env BUILD=build/probe tests/run_bench.sh probe/flush_held
 
-# sustained save and restore rate at one, two and three round units
+# sustained save and restore rate at one, two and three round units, and the evict run at each of them
 rate:
 	tests/run_rate.sh
 

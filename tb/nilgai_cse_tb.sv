@@ -385,6 +385,7 @@ module nilgai_cse_tb;
     logic [55:0] counter;
     longint delay;
     bit found;
+    bit traffic_open;
 
     cycle = cycle + 1;
     clk_rise_ns = $realtime;
@@ -450,8 +451,14 @@ module nilgai_cse_tb;
       last_progress = cycle;
     if (cycle > max_cycles)
       fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
-    if (cycle - last_progress > 60000 && (sw_q.size() > 0 || rq_q.size() > 0 || sw_cur >= 0 || rq_cur >= 0))
-      fail("watchdog: no transfer on any port for 60000 cycles with traffic waiting");
+    if (cycle - last_progress > 60000) begin
+      traffic_open = sw_q.size() > 0 || rq_q.size() > 0 || sw_cur >= 0 || rq_cur >= 0;
+      for (int c = 0; c < 8; c++)
+        if (rq_pending[c] != 0 || exp_data_pending[c] != 0)
+          traffic_open = 1'b1;
+      if (traffic_open)
+        fail("watchdog: no transfer on any port for 60000 cycles with traffic waiting, restores open or lines not written");
+    end
 
     // l2 save writes
     if (sw_take) begin

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tests/run_rate.sh [units ...] (default 1 2 3)
+# usage: tests/run_rate.sh [units ...] (default 1 2 3); each size also runs evict
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -38,8 +38,9 @@ for n in "${units[@]}"; do
     fi
   done
 
-  if ! BUILD=$build RTL="${files[*]}" tests/run_bench.sh rate > "$build/bench.txt" 2>&1; then
-    echo "FAIL $n round units: rate run failed, see $build/bench.txt and $build/rate.log"
+  # evict goes with it, because the hang that its last section checks depends on the number of restore slots
+  if ! BUILD=$build RTL="${files[*]}" tests/run_bench.sh rate evict > "$build/bench.txt" 2>&1; then
+    echo "FAIL $n round units: rate or evict run failed, see $build/bench.txt, $build/rate.log and $build/evict.log"
     grep -m 3 "BENCH FAIL\|run_bench" "$build/bench.txt" || true
     status=1
     continue
@@ -56,7 +57,7 @@ for n in "${units[@]}"; do
   result=$(echo "$save $restore ${bound[$n]}" | awk '{
     s = $1 / $2; r = $3 / $4
     verdict = (s <= $5 && r <= $5) ? "PASS" : "FAIL"
-    printf "%s %d round units: save %.1f, restore %.1f cycles per line (at most %d)", verdict, '"$n"', s, r, $5 }')
+    printf "%s %d round units: save %.1f, restore %.1f cycles per line (at most %d), evict passed", verdict, '"$n"', s, r, $5 }')
   echo "$result"
   case $result in
     PASS*) ;;
