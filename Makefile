@@ -26,7 +26,7 @@ function:
 bench:
 	tests/run_bench.sh
 
-# sustained save and restore rate at one, two and three round units
+# sustained save and restore rate at one, two and three round units, and the evict run at each of them
 rate:
 	tests/run_rate.sh
 
