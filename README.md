@@ -18,33 +18,27 @@ along the north and south edges, the AHB pins on the west edge.
 
 ## Status
 
-**Not signed off.** `make signoff` on the current RTL (commit ec866d1, the
-tree at 3a003e6 by its sign-off step) gave **SIGNOFF FAIL**: 26 checks pass,
-and `slack` and `rtl` fail (`runs/rtl_mends.rst`, section "Layout and
-sign-off"). Two scan inputs missed hold by 0.11 ps at FF in mode `shift`;
-the ECO's clock sessions now take more rounds (adfe9da), but the
-restarted ECO database has not been through sign-off at this commit. The `rtl` check fails because synthesis
-re-encoded the AHB slave's state register as one-hot flops, so the state and
-the registers that it loads cannot be paired with the RTL; keeping that
-encoding changes the netlist and needs a new layout. Figures in the table
-below are of that run unless a row says otherwise.
+**Not signed off.** The RTL of 4ce1828 carries seven mends with a bench run
+each that failed before it (`runs/rtl_mends.rst`, `runs/hang_mends.rst`): a
+restore waiting in the north port counts as outstanding for `busy`, the
+commit checks and the flush; an AHB transfer in the three `hclk` edges after
+`hresetn` rises is held and carried out, and a power-up state of the AHB slave
+is cleared by any reset; a staging entry is not released while a restore
+accepted before then still has to search, and a restore of another line
+passes a save beat 3 that a flush holds; keystream and restore slots are sized
+from `N_ROUND_UNITS`; and the save unit asks for a counter only with room in
+its queue, which removes a hang behind a held staging release. On that RTL the
+bench, coverage, mutants, unit benches, rate runs and both four-state checks
+at their own clock phase pass (`make function`, `make unit`, `make rate`,
+`make check-x`, `make check-x-netlist` at a84e3fe and later).
 
-The RTL holds the restore error counter (`ERROR_COUNT` and `COMMAND`
-operation 5) and the mends of four defects: a restore waiting in the north
-port counts as outstanding for `busy`, the commit checks and the flush; an AHB
-transfer in the three `hclk` edges after `hresetn` rises is held and carried
-out; a staging entry is not released while a restore accepted before then
-still has to search; and keystream and restore slots are sized from
-`N_ROUND_UNITS`. Each mend has a bench run that failed before it
-(`runs/rtl_mends.rst`). The four-state check of the RTL holds both resets for
-the specification's minimum of 10 ns and passes, but the same bench on the
-synthesized netlist fails: the AHB slave's reset does not clear a power-up
-`HOLD` state, a hazard that the mend of the fabric-reset defect brought in,
-and the link handshake's `hold` can go unknown one `hclk` edge after a 10 ns
-fabric reset. Each has a run that fails on it and is open (below). The last
-instance of the staging defect, a restore behind a save beat 3 that a flush
-holds in the north port, is mended in the RTL at 4ce1828 and covered by the
-bench run `flush_held`. No layout carries that RTL yet.
+That RTL is being laid out by the stages of `make signoff` with the flow of
+a1174ab (synthesis keeps state encodings, clock gates are split on `clk`
+only), and no sign-off run has judged it. The last whole run, `make signoff`
+on ec866d1 (RTL of e639876), gave **SIGNOFF FAIL**: 26 checks passed, `slack`
+missed hold by 0.11 ps on two scan inputs and `rtl` failed on the re-encoded
+AHB state (`runs/rtl_mends.rst`, section "Layout and sign-off"). Figures in
+the table below are of that run unless a row says otherwise.
 
 Earlier layouts: release 1.0 (tag `v1.0`) was signed off with `make signoff`
 on a clean checkout of 2710b23 (`runs/sixth_pass.rst`), and release 1.1, an
@@ -83,12 +77,13 @@ at least 16 GB of swap, and run nothing else beside the detailed route.
 | coverage | 90% of lines and branches | 99.35% of lines, 99.26% of branches | same |
 | mutants | 85% of 30 and 70% of 20 in control | 93.3% and 95.0%; 3 survivors that the specification leaves free | same |
 | save and restore line, one round unit | at most 90 cycles | 76 and 90 (bench `workload`); 75.7 and 75.6 on 256 lines at 100 cycles of read latency (`make rate`) | same; `make rate` in CI |
-| the same at two and three round units | at most 48 and 32 | 38.2 and 38.4 at two units, 25.9 and 31.0 at three | `make rate` in CI |
+| the same at two and three round units | at most 48 and 32 | 38.2 and 38.4 at two units, 27.9 and 31.0 at three | `make rate` on the RTL of 4ce1828 |
 | restore data beat, last beat | 4 and 24 cycles | 2 and 21 | first row's run |
 | scan chains | 16, core-clock chains within one flop | 8 x 1,399 and 7 x 1,398 on `clk`, 144 on `hclk`; the shift simulation passes on the final database | same (`check-scan-shift`) |
 | four-state check, RTL | no control output unknown after resets of 10 ns | `XCHECK PASS` | same (`check-x`) |
-| four-state check, synthesized netlist | the same | **fails**: `ahb_hreadyout` and `ahb_hresp` unknown from 17.5 ns | `make check-x-netlist` on 094ee9f |
+| four-state check, synthesized netlist | the same | `XCHECK PASS` at the bench's clock phase; **fails** with the first `clk` edge 0.44 to 0.83 ns late (`ahb_hreadyout` unknown from about 39 ns) | `make check-x-netlist` on 4ce1828, `CLOCK_OFFSETS` for the phases |
 | staged restore behind a flush | no memory read | passes (bench run `hits`, last section) | `tests/run_bench.sh hits` on the RTL of 4ce1828 |
+| no hang after long output stalls | every request answered | passes (bench run `evict`, last section, at one, two and three round units) | `make rate` on the RTL of 4ce1828 |
 | `make signoff` time | about four hours | 4 h 40 min, with CI and bench runs beside it for its first three hours; detailed routing 53 min 40 s on twelve threads, 47.4 GB resident | first row's run |
 | CI (`.ci/run` on a clean clone, empty home folder) | 180 minutes at most, aim at 20 | 1,607 s, pass, beside the layout run | clean clone of ec866d1 |
 
@@ -139,7 +134,7 @@ variant in `build/flow`.
   ordering protocol (`make model`, outside CI); a Python reference model,
   bit-exact to the formats and checked against the FIPS-197 AES-256 vector.
 - RTL of every unit at full size with the nine SRAM macros behind wrappers,
-  with `ERROR_COUNT` and the four mends.
+  with `ERROR_COUNT` and the seven mends.
 - Testbench with twelve runs, written from the specification; bench,
   gate-level simulation, coverage and mutants pass in sign-off.
 - Constraints for modes `func` and `shift`, scan swap and stitching, the
@@ -147,34 +142,34 @@ variant in `build/flow`.
   checks, each seen to fail on its bad input (`make check-cases`).
 - Every stage of the flow from synthesis to GDS and the ECO stage, scripted
   and rebuilt from the committed files by `make signoff`.
-- The current RTL laid out from an empty build folder by `make signoff`, to a
-  routed, filled and extracted database with 0 router violations and GDS;
-  26 sign-off checks pass on it, setup at every corner included.
+- The RTL of e639876 laid out from an empty build folder by `make signoff`
+  (ec866d1), to a routed, filled and extracted database with 0 router
+  violations and GDS; 26 sign-off checks pass on it, setup at every corner
+  included.
 - Hand-off views with a read-back of each by its consumer, and the chip
   integration notes with generated pin orders (`doc/integration.rst`), built
   on release 1.0's signed database.
 
 ## Open
 
-- Sign-off of the current layout: `slack` and `rtl` fail (status above,
-  `signoff/pending` row `layout`). The AHB slave's state register needs its
-  encoding kept through synthesis, and the mends below need RTL changes; all
-  of them then need one new layout and sign-off run.
-- The AHB slave's reset is gated by its own state (`keep` in `cse_ahb`), so
-  a power-up `HOLD` survives the reset and then issues one register access
-  with power-up address and data. `make check-x-netlist` shows it as
-  `ahb_hreadyout` unknown from 17.5 ns; the RTL check cannot, because Icarus
-  sends an unknown state to the `default` branch (`signoff/pending` row
-  `xcheck-netlist`).
-- With that reset mended in a copy, the netlist check fails at 4 of 7 `clk`
-  phases: `hold` of the link handshake is cleared on an `echo_seen` that
-  takes its first known value at the same `hclk` edge, one edge after the
-  fabric reset ends, so the specification's derivation that 10 ns covers
-  the link round trip does not hold with pessimistic unknowns.
-- A restore of the flushing context accepted after the flush command reads
-  a line staged before the command from memory once the flush has written
-  it. The interface manual does not say whether such a restore is served
-  from staging.
+- Layout and sign-off of the RTL of 4ce1828 (status above, `signoff/pending`
+  row `layout`).
+- The four-state check on the synthesized netlist fails at four of seven
+  `clk` phases: `hold` of the link handshake is cleared on an `echo_seen`
+  that takes its first known value at the same `hclk` edge, one edge after
+  the fabric reset ends, so the specification's derivation that 10 ns covers
+  the link round trip does not hold with pessimistic unknowns
+  (`signoff/pending` row `xcheck-netlist`).
+- From a power-up with the fabric reset synchronizer released and the AHB
+  slave in `HOLD` with `ahb_hreadyout` high, a 10 ns reset whose synchronizer
+  resolves one cycle late reaches the slave at the master's first address
+  phase, when the slave has run on to `WAIT`, so that write ends OKAY without
+  effect (a copy of the register-path bench with the late stand-in, seeds 1
+  to 3; `signoff/pending` row `ahb-late-sync`). The committed test sets the
+  synchronizer in reset at power-up and passes.
+- The hang mended in 4ce1828 is covered by a fixed sequence in `evict`; the
+  random workload with the two long stalls did not hang e639876 in 32 runs
+  of this testbench.
 - The rows of the specification's table of a fabric reset during an access
   were worked out from the RTL, not each simulated.
 - Restore at three round units takes 31.0 cycles a line against the goal of
