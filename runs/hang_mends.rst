@@ -143,3 +143,42 @@ balance of the ``clk`` tree over the strip, so it now splits the gates on
 database (26 min 38 s): 3,253 gates on ``clk`` after the split, ``hclk`` with 3
 gate sinks and 55 registers, setup -50.32 ps and hold +6.98 ps after its
 repair, 6,817 hold buffers.
+
+Layout and sign-off
+-------------------
+
+The layout of 4ce1828 ran the stages of ``make signoff`` in an empty build
+folder on this machine's 15 cores, with the thread counts that the Makefile
+pins: ``make flow-route`` to the end of placement, the tree stage again with
+the flow of a1174ab from that placed database (the split of the ``hclk``
+gates is the only change, and placement does not read it), then the global
+and detailed route and fill of ``make flow-route`` and ``make
+signoff-routed`` (the ECO stage, the whole sign-off run with ``--record`` and
+the project's scripts) on a checkout of 4fe84dd, whose RTL and flow are those
+of a1174ab. Helper bench runs and ``make function`` shared the machine during
+the first two hours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - figures
+   * - synthesis
+     - 3 min 39 s
+     - 103,942 cells
+   * - global placement
+     - 6 min 25 s
+     -
+   * - clock tree
+     - 26 min 38 s
+     - setup -50.32 ps, hold +6.98 ps, 6,817 hold buffers
+   * - global route
+     - 39 min 41 s
+     - before repair -43.82 ps, hold -16.03 ps; 542 hold buffers; full route
+       after repair -94.72 ps, hold -5.85 ps; final round 116 hold buffers,
+       setup +1.77 ps, hold +9.96 ps; no edge over capacity
+   * - detailed route
+     - 53 min 12 s (twelve threads)
+     - 34,236 violations after the first round, then 4,607, 2,701, 63, 15,
+       14, 14 and 0; peak 48.6 GB resident
