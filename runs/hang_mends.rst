@@ -182,3 +182,92 @@ the first two hours.
      - 53 min 12 s (twelve threads)
      - 34,236 violations after the first round, then 4,607, 2,701, 63, 15,
        14, 14 and 0; peak 48.6 GB resident
+   * - ECO stage
+     - about 30 min
+     - 39 threshold swaps (45 setup and 44 hold paths under zero before
+       them); 16 clock swaps in three rounds of the session of mode ``func``
+       at FF; no other session found a hold endpoint under 1 ps
+   * - sign-off run (``--record``, eight jobs)
+     - 78 min (last check ``rtl`` at 4,653 s)
+     - SIGNOFF FAIL, 25 checks pass, ``clocks`` and ``rtl`` fail
+   * - project scripts
+     - about 10 min
+     - every one passes
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 507 s
+   FAIL  clocks       14 of 16 items passed, 2784 s
+           fail slew/func/TT: 128.9 ps (at most 60), u_sync.held_addr[3]$_DFFE_PP_/CLK; 78 of 21108 pins over
+           fail slew/shift/TT: 128.9 ps (at most 60), u_sync.held_addr[3]$_DFFE_PP_/CLK; 78 of 21108 pins over
+   FAIL  rtl          4 of 6 items passed, 4653 s
+           fail registers: 1 of 21251 registers' next states differ from the RTL: u_node_cache.state[0]
+           error macros: 2 of 1279 macro inputs are undecided, with differences elsewhere: u_mac_buffer.u_save_bank.u_ram/ce_in, u_mac_buffer.u_restore_bank.u_ram/ce_in
+           note: 1 registers of the RTL have no partner: u_node_cache.read_next[0]
+   SIGNOFF FAIL nilgai_cse (not signed off): 25 passed; failed: rtl, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Slack by corner, from the sign-off run's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - ``func``
+     - +2.73 / +170.3 / +236.1
+     - +14.1 / +9.4 / +1.06
+   * - ``shift``
+     - +485.0 / +608.2 / +676.7
+     - +14.1 / +6.9 / +1.06
+
+The other checks pass: design, bench, coverage (99.35% of lines, 99.26% of
+branches), mutants (93.3% of 30, 95.0% of 20 in control), gatesim, size
+(103,933 cells), structure, placement, grid, equiv, crossings, lvs,
+parasitics, electrical, corners, power (90.39 mW on the bench workload at TT,
+62.9 mW of it in the SRAMs), exceptions, sdc, constrained, macros, ir (1.56%,
+10.9 mV), routing, drc (0) and goals. The project's scripts pass: scan shift
+through 16 chains (8 x 1,397, 7 x 1,398 and 146 on ``hclk``), clock report,
+``check-x``, utilization 46.4%, SLVT 1.2%, floorplan, and 43.2% (M6) over the
+MAC multiplier.
+
+The ``clocks`` failure comes from the gate split of a1174ab. Unsplit, the
+three ``hclk`` gates drive 14, 34 and 46 registers each with no buffer below
+them, and the tree builder adds none, so 78 clock pins of ``cse_sync`` and
+``cse_ahb`` see up to 128.9 ps of slew at TT against 60. The split exists for
+that reason on ``clk``. The next layout needs the ``hclk`` gates split again
+with a sink count that the tree builder's clustering takes, for example a
+group size that leaves the ``hclk`` net with other than eleven gates, and
+that is a new tree stage and route. A threshold swap of the three gates
+cannot close a factor of two.
+
+The ``rtl`` failure is the register ``u_node_cache.read_next[0]``, which
+synthesis folds away, so ``u_node_cache.state[0]``, which it loads, cannot be
+paired. The same register had no partner in the run of ec866d1, whose list
+of points not proved already held ``u_node_cache.state[0]`` among the
+differences of the re-encoded AHB state. Keeping it
+(``SYNTH_KEEP_REGISTERS`` in ``flow/config.mk``) is a synthesis change and
+needs a new layout. The two undecided SRAM enables follow from it.
+
+.. figure:: hang_mends_routed.png
+
+   The RTL of 4ce1828 routed, after the ECO stage: node SRAMs at the west
+   end, staging and MAC-buffer SRAMs at the east end, the GF(2^64)
+   multiplier (orange) and the AES round units (green).
+
+What is not closed
+------------------
+
+* ``clocks`` and ``rtl`` of the sign-off run above.
+* ``make check-x-netlist`` fails with the first ``clk`` edge 0.44 to 0.83
+  ns late (section "Four-state check on the netlist").
+* From a power-up with the fabric reset synchronizer released and the slave
+  in ``HOLD`` with ``ahb_hreadyout`` high, the slave runs on to ``ISSUE`` and
+  ``WAIT`` before a reset arrives. A 10 ns reset whose synchronizer resolves
+  one cycle late reaches it at the master's first address phase, so that
+  write ends OKAY without effect (a copy of the register-path bench with the
+  late stand-in, seeds 1 to 3). Taking an address phase in any state while
+  ``rst_q`` is high would carry it out. The committed test powers the
+  synchronizer up in reset.
+* The random hang workload did not hang e639876 here, so the fixed ``evict``
+  section stands for it.

@@ -372,6 +372,14 @@ Runs
      - 0 edges over
      - router 0 after seven rounds; sign-off drc, lvs and routing pass
      - 18,128.6 cell area (sign-off record)
+   * - the stages of make signoff on the RTL of 4ce1828 (flow a1174ab) from an empty build folder, ECO stage, whole sign-off run (``runs/hang_mends.rst``)
+     - SIGNOFF FAIL, 25 checks pass; clocks (clock-pin slew 128.9 ps at TT below the unsplit ``hclk`` gates) and rtl (``u_node_cache.read_next[0]`` folded) fail
+     - +1.77 after the global-route stage, +2.73 in sign-off (SS)
+     - 0
+     - +9.96 at global route, +1.06 in sign-off (FF)
+     - 0 edges over
+     - router 0 after eight rounds; sign-off drc, lvs and routing pass
+     - 18,081.9 cell area (sign-off record)
 
 CI
 --
