@@ -9,9 +9,10 @@ partition, in a 4:1 strip between the L2 slice (north) and the frame-buffer
 partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 1.0625 GHz.
 
-![signed layout](runs/rtl_mends_routed.png)
+![routed layout](runs/hang_mends_routed.png)
 
-The signed database drawn from its DEF (`make picture`): the node SRAMs at the
+The routed database of the RTL of 4ce1828 after the ECO stage, drawn from its
+DEF (`make picture`): the node SRAMs at the
 west end, the staging and MAC-buffer SRAMs at the east end, the GF(2^64)
 multiplier (orange) in its region and the AES round units (green); pins lie
 along the north and south edges, the AHB pins on the west edge.
@@ -32,13 +33,19 @@ bench, coverage, mutants, unit benches, rate runs and both four-state checks
 at their own clock phase pass (`make function`, `make unit`, `make rate`,
 `make check-x`, `make check-x-netlist` at a84e3fe and later).
 
-That RTL is being laid out by the stages of `make signoff` with the flow of
-a1174ab (synthesis keeps state encodings, clock gates are split on `clk`
-only), and no sign-off run has judged it. The last whole run, `make signoff`
-on ec866d1 (RTL of e639876), gave **SIGNOFF FAIL**: 26 checks passed, `slack`
-missed hold by 0.11 ps on two scan inputs and `rtl` failed on the re-encoded
-AHB state (`runs/rtl_mends.rst`, section "Layout and sign-off"). Figures in
-the table below are of that run unless a row says otherwise.
+That RTL was laid out by the stages of `make signoff` with the flow of
+a1174ab from an empty build folder, and its sign-off run gave **SIGNOFF
+FAIL**: 25 checks pass, `slack` among them (36 of 36, setup +2.73 ps, hold
++1.06 ps), and `clocks` and `rtl` fail (`runs/hang_mends.rst`, section
+"Layout and sign-off"). The three `hclk` clock gates, no longer split before
+the tree to avoid an assertion of the tree builder, drive up to 46
+registers with no buffer, so 78 clock pins see up to 128.9 ps of slew at TT
+against 60. Synthesis folds `u_node_cache.read_next[0]`, so the register
+check cannot pair `u_node_cache.state[0]`. Both need a flow change and a new
+layout. The stages ran as `make flow-route` to placement at 4ce1828, the tree
+stage again at a1174ab from that placed database, then route, fill and `make
+signoff-routed` at 4fe84dd, whose RTL and flow are those of a1174ab. Figures
+in the table below are of that run unless a row says otherwise.
 
 Earlier layouts: release 1.0 (tag `v1.0`) was signed off with `make signoff`
 on a clean checkout of 2710b23 (`runs/sixth_pass.rst`), and release 1.1, an
@@ -50,42 +57,42 @@ table) stay in the tree outside the build and CI, and run at commit 3db1b32
 them.
 
 `make signoff` needs swap on a machine of this size: the detailed route peaks
-at 47.4 GB resident (53 min 40 s on twelve threads), against 47 GB of memory. Give the machine
+at 48.6 GB resident (53 min 12 s on twelve threads), against 47 GB of memory. Give the machine
 at least 16 GB of swap, and run nothing else beside the detailed route.
 
 ## Targets against results
 
 | target | specification | result | run |
 |---|---|---|---|
-| whole sign-off on the configured files | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks pass, `slack` (hold, 2 endpoints) and `rtl` (re-encoded AHB state) fail | `make signoff` on ec866d1 (tree 3a003e6 at sign-off) |
-| core clock at SS, setup | no negative slack | +6.25 ps at SS, +153.8 ps at TT, +214.3 ps at FF (func); shift +485.7 ps at SS | same |
-| hold, every corner | no negative slack | func +3.2 ps at FF, +10.1 at TT, +11.8 at SS; shift **-0.11 ps at FF** (2 scan inputs), +9.3 at TT, +11.8 at SS | same |
-| RTL against netlist | every register equal | 132 of 21,147 registers differ, all behind the one-hot `u_ahb.state` | first row's run |
-| port registers near the mean clock arrival | within 47.05 ps | 33.3 ps at SS, 0 of 707 over | same |
-| clock-pin slew | at most 60 ps at TT | 51.0 ps | same |
-| signal slew and capacitance | Liberty limits | 0 pins over at every corner in both modes (worst 297.2 ps at FF against 320) | same |
-| DRC, LVS, routing | clean | router 0 after seven rounds; sign-off drc, lvs and routing pass; the kit has no antenna rules | same |
-| IR drop | 3% each rail | 1.75% (12.2 mV) on VSS, 1.05% on VDD | same |
-| power, bench workload at TT | reported | 89.50 mW, 62.9 mW of it in the SRAMs (typical-only SRAM views) | same |
+| whole sign-off on the configured files | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass, `clocks` (clock-pin slew below the `hclk` gates) and `rtl` (`u_node_cache.read_next[0]` folded) fail | `make signoff`'s stages on the RTL of 4ce1828, flow a1174ab |
+| core clock at SS, setup | no negative slack | +2.73 ps at SS, +170.3 ps at TT, +236.1 ps at FF (func); shift +485.0 ps at SS | same |
+| hold, every corner | no negative slack | func +1.06 ps at FF, +9.4 at TT, +14.1 at SS; shift +1.06 at FF, +6.9 at TT, +14.1 at SS | same |
+| RTL against netlist | every register equal | **1 of 21,251 registers differs** (`u_node_cache.state[0]`, behind the folded `read_next[0]`) | first row's run |
+| port registers near the mean clock arrival | within 47.05 ps | 34.1 ps at SS, 0 of 707 over | same |
+| clock-pin slew | at most 60 ps at TT | **128.9 ps**, 78 pins over, all below the `hclk` gates | same |
+| signal slew and capacitance | Liberty limits | 0 pins over at every corner in both modes (worst 302.3 ps at SS against 320) | same |
+| DRC, LVS, routing | clean | router 0 after eight rounds; sign-off drc, lvs and routing pass; the kit has no antenna rules | same |
+| IR drop | 3% each rail | 1.56% (10.9 mV) on VSS, 1.05% on VDD | same |
+| power, bench workload at TT | reported | 90.39 mW, 62.9 mW of it in the SRAMs (typical-only SRAM views) | same |
 | outline | 4:1, die at most 58,004 um2 | die 481.68 x 120.42 um, core 479.52 x 118.26 um | same (`goals`) |
-| utilization of the scan netlist | 46% | 46.5% | same (`check-utilization`) |
-| SLVT share | at most 32% | 1.3% | same (`check-slvt`) |
-| global-route usage over the MAC multiplier | at most 90% on every layer | 40.4% (M4, the highest), tree database | same (`check-mac-congestion`) |
+| utilization of the scan netlist | 46% | 46.4% | same (`check-utilization`) |
+| SLVT share | at most 32% | 1.2% | same (`check-slvt`) |
+| global-route usage over the MAC multiplier | at most 90% on every layer | 43.2% (M6, the highest), tree database | same (`check-mac-congestion`) |
 | global route | no overflow | none before or after repair | same |
-| cells | ceiling 100,000; the plan's estimate of about 50,000 is corrected to the measured size | 103,963 synthesized (sign-off `size` passes), 118,227 placed | same |
+| cells | ceiling 100,000; the plan's estimate of about 50,000 is corrected to the measured size | 103,933 synthesized (sign-off `size` passes), 118,554 placed | same |
 | bench, gate-level simulation | every run passes | 12 runs pass; gate-level passes | same |
 | coverage | 90% of lines and branches | 99.35% of lines, 99.26% of branches | same |
 | mutants | 85% of 30 and 70% of 20 in control | 93.3% and 95.0%; 3 survivors that the specification leaves free | same |
 | save and restore line, one round unit | at most 90 cycles | 76 and 90 (bench `workload`); 75.7 and 75.6 on 256 lines at 100 cycles of read latency (`make rate`) | same; `make rate` in CI |
 | the same at two and three round units | at most 48 and 32 | 38.2 and 38.4 at two units, 27.9 and 31.0 at three | `make rate` on the RTL of 4ce1828 |
 | restore data beat, last beat | 4 and 24 cycles | 2 and 21 | first row's run |
-| scan chains | 16, core-clock chains within one flop | 8 x 1,399 and 7 x 1,398 on `clk`, 144 on `hclk`; the shift simulation passes on the final database | same (`check-scan-shift`) |
+| scan chains | 16, core-clock chains within one flop | 8 x 1,397 and 7 x 1,398 on `clk`, 146 on `hclk`; the shift simulation passes on the final database | same (`check-scan-shift`) |
 | four-state check, RTL | no control output unknown after resets of 10 ns | `XCHECK PASS` | same (`check-x`) |
 | four-state check, synthesized netlist | the same | `XCHECK PASS` at the bench's clock phase; **fails** with the first `clk` edge 0.44 to 0.83 ns late (`ahb_hreadyout` unknown from about 39 ns) | `make check-x-netlist` on 4ce1828, `CLOCK_OFFSETS` for the phases |
 | staged restore behind a flush | no memory read | passes (bench run `hits`, last section) | `tests/run_bench.sh hits` on the RTL of 4ce1828 |
 | no hang after long output stalls | every request answered | passes (bench run `evict`, last section, at one, two and three round units) | `make rate` on the RTL of 4ce1828 |
-| `make signoff` time | about four hours | 4 h 40 min, with CI and bench runs beside it for its first three hours; detailed routing 53 min 40 s on twelve threads, 47.4 GB resident | first row's run |
-| CI (`.ci/run` on a clean clone, empty home folder) | 180 minutes at most, aim at 20 | 1,607 s, pass, beside the layout run | clean clone of ec866d1 |
+| `make signoff` time | about four hours | about 4 h 20 min of stages: synthesis 3 min 39 s, tree 26 min 38 s, global route 39 min 41 s, detailed route 53 min 12 s on twelve threads (48.6 GB resident), ECO about 30 min, sign-off 78 min | first row's run |
+| CI (`.ci/run` on a clean clone, empty home folder) | 180 minutes at most, aim at 20 | 1,515 s, pass | the landing of e639876 (the run on the current commit is in `runs/hang_mends.rst` once made) |
 
 The cell count stands over the plan's estimate: synthesis at the planned two
 round units gave 108,574 cells, so `N_ROUND_UNITS` is 1 by the sizing rule
