@@ -149,18 +149,21 @@ variant in `build/flow`.
   checks, each seen to fail on its bad input (`make check-cases`).
 - Every stage of the flow from synthesis to GDS and the ECO stage, scripted
   and rebuilt from the committed files by `make signoff`.
-- The RTL of e639876 laid out from an empty build folder by `make signoff`
-  (ec866d1), to a routed, filled and extracted database with 0 router
-  violations and GDS; 26 sign-off checks pass on it, setup at every corner
-  included.
+- The RTL of 4ce1828 laid out from an empty build folder by the stages of
+  `make signoff`, to a routed, filled and extracted database with 0 router
+  violations and GDS; 25 sign-off checks pass on it, setup and hold at every
+  corner in both modes included.
 - Hand-off views with a read-back of each by its consumer, and the chip
   integration notes with generated pin orders (`doc/integration.rst`), built
   on release 1.0's signed database.
 
 ## Open
 
-- Layout and sign-off of the RTL of 4ce1828 (status above, `signoff/pending`
-  row `layout`).
+- Sign-off of the layout of 4ce1828: `clocks` fails on 128.9 ps clock-pin
+  slew below the unsplit `hclk` gates and `rtl` on the folded
+  `u_node_cache.read_next[0]` (status above, `signoff/pending` row `layout`).
+  The next layout needs the `hclk` gates split in groups that the tree
+  builder's clustering takes, and that register kept through synthesis.
 - The four-state check on the synthesized netlist fails at four of seven
   `clk` phases: `hold` of the link handshake is cleared on an `echo_seen`
   that takes its first known value at the same `hclk` edge, one edge after
