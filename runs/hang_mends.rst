@@ -271,3 +271,6 @@ What is not closed
   synchronizer up in reset.
 * The random hang workload did not hang e639876 here, so the fixed ``evict``
   section stands for it.
+
+``.ci/run`` on a clean clone of bc90c6e, with an empty home folder, took
+1,331 s and passed, after the layout run.

@@ -92,7 +92,7 @@ at least 16 GB of swap, and run nothing else beside the detailed route.
 | staged restore behind a flush | no memory read | passes (bench run `hits`, last section) | `tests/run_bench.sh hits` on the RTL of 4ce1828 |
 | no hang after long output stalls | every request answered | passes (bench run `evict`, last section, at one, two and three round units) | `make rate` on the RTL of 4ce1828 |
 | `make signoff` time | about four hours | about 4 h 20 min of stages: synthesis 3 min 39 s, tree 26 min 38 s, global route 39 min 41 s, detailed route 53 min 12 s on twelve threads (48.6 GB resident), ECO about 30 min, sign-off 78 min | first row's run |
-| CI (`.ci/run` on a clean clone, empty home folder) | 180 minutes at most, aim at 20 | 1,515 s, pass | the landing of e639876 (the run on the current commit is in `runs/hang_mends.rst` once made) |
+| CI (`.ci/run` on a clean clone, empty home folder) | 180 minutes at most, aim at 20 | 1,331 s, pass, after the layout run | clean clone of bc90c6e |
 
 The cell count stands over the plan's estimate: synthesis at the planned two
 round units gave 108,574 cells, so `N_ROUND_UNITS` is 1 by the sizing rule
