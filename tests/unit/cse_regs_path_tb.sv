@@ -275,6 +275,17 @@ module cse_regs_path_tb;
     end
   end
 
+  // hclk edge after the hresetn fall at which the registered reset of the slave rises
+  logic arrival_armed = 1'b0;
+  int arrival_edge = 0;
+
+  always @(negedge hclk) begin
+    if (arrival_armed && u_ahb.rst_q) begin
+      arrival_edge = reset_edges;
+      arrival_armed = 1'b0;
+    end
+  end
+
   task automatic fail(input string text);
     $display("FAIL: %s at %0t", text, $time);
     errors++;
@@ -475,11 +486,17 @@ module cse_regs_path_tb;
     end
   endtask
 
+  // late arrivals after a released power-up
+  int late_arrivals = 0;
+  int late_first_phases = 0;
+  int released_powerups = 0;
+
   // both resets from a power-up state of the slave, then a write at the given edge after the release and a read
-  // back. The reset synchronizer and rst_q start asserted too, because otherwise HOLD leaves for ISSUE before the
-  // reset reaches the slave and the state is never held against the reset.
+  // back. With the reset synchronizer and rst_q asserted at power-up the state is held against the reset. With
+  // them released, HOLD runs on to ISSUE and WAIT with hreadyout high until the reset arrives, which is at the
+  // first address phase when the synchronizer resolves a cycle late.
   task automatic powerup_reset(input logic error_state, input logic ready_value, input int length_ns,
-                               input int edge_number);
+                               input int edge_number, input logic released = 1'b0);
     logic [31:0] rdata;
     logic error;
     int waits;
@@ -495,9 +512,10 @@ module cse_regs_path_tb;
     u_ahb.state = error_state ? u_ahb.ERROR : u_ahb.HOLD;
     u_ahb.ahb_hreadyout = ready_value;
     u_ahb.ahb_hresp = 1'b1;
-    u_ahb.rst_q = 1'b1;
-    u_fabric_reset.u_sync.meta = 1'b0;
-    u_fabric_reset.u_sync.q = 1'b0;
+    u_ahb.rst_q = !released;
+    u_fabric_reset.u_sync.meta = released;
+    u_fabric_reset.u_sync.q = released;
+    arrival_armed = released;
     outputs_known = 1'b0;
     reset_window_check = 1'b1;
     #(length_ns * 1.0);
@@ -521,9 +539,22 @@ module cse_regs_path_tb;
       fail($sformatf("%0d core accesses for a write and a read, the last %s %03h", accesses - start_count,
                      string'(last_write ? "write" : "read"), last_addr));
     end
-    $display("power-up in %s, hreadyout %0d, hresp 1, resets of %0d ns, write at edge %0d: %0d wait states, %s",
-             string'(error_state ? "ERROR" : "HOLD"), ready_value, length_ns, edge_number, waits,
-             string'(errors == start_errors ? "pass" : "FAIL"));
+    if (released) begin
+      released_powerups++;
+      if (arrival_armed) begin
+        fail("the fabric reset never reached the slave");
+      end else if (arrival_edge > 3) begin
+        late_arrivals++;
+        if (edge_number == 1 && !error_state && ready_value) begin
+          late_first_phases++;
+        end
+      end
+    end
+    arrival_armed = 1'b0;
+    $display("power-up in %s, hreadyout %0d, hresp 1, %s, resets of %0d ns, write at edge %0d: %0d wait states, %s",
+             string'(error_state ? "ERROR" : "HOLD"), ready_value,
+             string'(released ? $sformatf("reset released, arriving at edge %0d", arrival_edge) : "reset asserted"),
+             length_ns, edge_number, waits, string'(errors == start_errors ? "pass" : "FAIL"));
     reset_window_check = 1'b0;
     setup_after_reset();
   endtask
@@ -726,6 +757,25 @@ module cse_regs_path_tb;
           end
         end
       end
+    end
+
+    // power-up with the reset synchronizer and rst_q released, repeated so that a late synchronizer is hit
+    for (int trial = 0; trial < 12; trial++) begin
+      for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+        powerup_reset(1'b0, 1'b1, 10, edge_number, 1'b1);
+      end
+    end
+    for (int error_state = 0; error_state <= 1; error_state++) begin
+      for (int ready = 0; ready <= 1; ready++) begin
+        for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+          powerup_reset(1'(error_state), 1'(ready), 10, edge_number, 1'b1);
+        end
+      end
+    end
+    $display("resets from a released power-up: %0d of %0d reached the slave a cycle late, %0d %s", late_arrivals,
+             released_powerups, late_first_phases, "of them from HOLD with hreadyout high at the first address phase");
+    if ($test$plusargs("late_sync") && late_first_phases == 0) begin
+      fail("no released power-up met a late synchronizer at the first address phase");
     end
 
     // both resets together

@@ -33,7 +33,11 @@ run_bench() {
   local name=$1
   local seed=$2
   local log=$build/$name.$seed.log
-  "$build/obj_$name/tb" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1 || true
+  local options=
+  if [ "$name" = late ]; then
+    options=+late_sync
+  fi
+  "$build/obj_$name/tb" +verilator+rand+reset+2 +verilator+seed+"$seed" $options > "$log" 2>&1 || true
   if [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)" = "BENCH PASS" ]; then
     echo "PASS $name seed $seed: $(grep -E '^(FIGURE|resets)' "$log" | tr '\n' ' ')"
   else
