@@ -97,3 +97,22 @@ proc cse_split_gates {max_sinks max_diameter cell clock} {
   global_connect
   puts "clock gates: $before split into [expr {$before + $added}] (on $clock, at most $max_sinks registers within $max_diameter um)"
 }
+
+# the output nets of the clock gates on the given clock
+proc cse_gated_nets {clock} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm CLK] getNet]
+    set output [[$inst findITerm GCLK] getNet]
+    if {$input ne "NULL" && [$input getName] eq $clock && $output ne "NULL"} {
+      lappend nets [$output getName]
+    }
+  }
+  if {![llength $nets]} {
+    error "no clock gate on $clock"
+  }
+  return $nets
+}

@@ -29,8 +29,10 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_KEEP_MODULES = cse_gf64_mul cse_mac cse_aes_round
-# registers kept apart in every unit, which synthesis would merge (flow/synth.tcl)
-export SYNTH_KEEP_REGISTERS = rst_q
+# registers kept apart in every unit, which synthesis would merge (flow/synth.tcl). Bit 0 of read_next in the node
+# cache is 1 in every state that it names, so synthesis made it a constant, and state[0], which loads it, then had no
+# register of the RTL to match in the equivalence check.
+export SYNTH_KEEP_REGISTERS = rst_q read_next
 export SYNTH_ARGS = -noabc
 export SYNTH_DONT_USE = *_ASAP7_75t_SL
 export ADDER_MAP_FILE =
@@ -68,8 +70,9 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # clock tree: SRAM clock pins off the net while the register tree is built, then on it (pre_cts.tcl, post_cts.tcl);
-# clock gates split to one per leaf cluster; a BUFx12 tree whose wires are estimated on M5 (layer_rc.tcl); early
-# leaves delayed to the mean; design and timing repair at both corners after the tree
+# clk gates split to one per leaf cluster, hclk gates with a tree below each; a BUFx12 tree whose wires are
+# estimated on M5 (layer_rc.tcl); early leaves delayed to the mean; design and timing repair at both corners after
+# the tree
 # The tree builder takes the gates as macro sinks and the ungated registers as a tree of their own (clk_regs), and
 # padded that tree with two delay buffers to the gates' clock pins: those registers then came 115 to 170 ps after the
 # gates' clock pins and launched the worst setup paths of the second pass. No delay buffers here
@@ -80,7 +83,7 @@ export CLOCK_GATE_MAX_DIAMETER = 20
 export CLOCK_GATE_SPLIT_CELL = ICGx2_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
 	-sink_clustering_size 12 -sink_clustering_max_diameter 30 \
-	-macro_clustering_size 12 -macro_clustering_max_diameter 30 -clk_nets {clk hclk} \
+	-macro_clustering_size 12 -macro_clustering_max_diameter 30 \
 	-delay_buffer_derate 0
 export SRAM_CLOCK_MARGIN = 20
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L

@@ -27,5 +27,11 @@ puts "pre_cts: [llength $::cse_sram_clock_pins] SRAM clock pins taken off clk fo
 # one gate for each leaf cluster of registers on clk
 cse_split_gates $::env(CLOCK_GATE_MAX_SINKS) $::env(CLOCK_GATE_MAX_DIAMETER) $::env(CLOCK_GATE_SPLIT_CELL) clk
 
+# The hclk gates stay whole (clock_gates.tcl) and get a tree of their own below them: the tree builder builds a
+# tree only on the nets that -clk_nets lists, and an unlisted gated net drives its registers from the gate alone
+# (up to 46 registers, 128.9 ps of clock-pin slew at TT, against 60).
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [concat {clk hclk} [cse_gated_nets hclk]]]]
+puts "pre_cts: clock_tree_synthesis $::env(CTS_ARGS)"
+
 # legal places before the tree: the tree builder drops one of two sinks that share a location
 detailed_placement
