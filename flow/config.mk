@@ -29,10 +29,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_KEEP_MODULES = cse_gf64_mul cse_mac cse_aes_round
-# registers kept apart in every unit, which synthesis would merge (flow/synth.tcl). Bit 0 of read_next in the node
-# cache is 1 in every state that it names, so synthesis made it a constant, and state[0], which loads it, then had no
-# register of the RTL to match in the equivalence check.
-export SYNTH_KEEP_REGISTERS = rst_q read_next
+# registers kept apart in every unit, which synthesis would merge (flow/synth.tcl)
+export SYNTH_KEEP_REGISTERS = rst_q
 export SYNTH_ARGS = -noabc
 export SYNTH_DONT_USE = *_ASAP7_75t_SL
 export ADDER_MAP_FILE =

@@ -36,29 +36,18 @@ module cse_ahb (
   } state_t;
 
   state_t state;
-  logic rst_q;
   logic accept;
-  logic take;
   logic size_ok;
-  logic [2:0] taken_q;
+  logic [1:0] taken_q;
   logic error_q;
   logic keep;
-
-  always_ff @(posedge hclk) begin
-    rst_q <= rst;
-  end
 
   // address phase
   assign accept = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign size_ok = ahb_hsize == 3'd2;
 
-  // While the reset still passes the synchronizer, an address phase is taken in any state, because a state from
-  // power-up can run on with ahb_hreadyout high until the reset arrives, a cycle late if the synchronizer resolves
-  // late, and the master may start at the first edge after hresetn rises.
-  assign take = accept && (state == IDLE || rst_q);
-
   always_ff @(posedge hclk) begin
-    if (take) begin
+    if (state == IDLE && accept) begin
       request_write <= ahb_hwrite;
       request_addr <= ahb_haddr;
     end
@@ -68,40 +57,44 @@ module cse_ahb (
   assign request_valid = state == ISSUE;
   assign request_wdata = ahb_hwdata;
 
-  // An address phase taken while the reset still passes the synchronizer waits in HOLD. A master drives no transfer while
-  // hresetn is low (AMBA AHB-Lite specification, section "Reset"), and rst is high from the second edge of a
-  // reset, so taken_q and error_q are low at the first edge at which rst_q resets the slave. HOLD is kept
-  // only in the three edges after its address phase (two, and one more for a synchronizer that resolves a
-  // cycle late) and ERROR only in the edge after it was entered, so a state at power-up is always reset.
+  // The slave takes its reset from the synchronizer with no register of its own, so that a 10 ns reset reaches it
+  // by the fourth edge even when the synchronizer resolves a cycle late. An address phase is taken while the reset
+  // still passes the synchronizer, because a master may start a transfer at the first edge after hresetn rises; it
+  // waits in HOLD. A master drives no transfer while hresetn is low (AMBA AHB-Lite specification, section "Reset"),
+  // and rst is high from the second edge of a reset, so taken_q and error_q are low at the first edge at which rst
+  // resets the slave. HOLD is kept only in the two edges after its address phase (one, and one more for a
+  // synchronizer that resolves a cycle late) and ERROR only in the edge after it was entered, so a state at
+  // power-up is always reset.
   always_ff @(posedge hclk) begin
-    taken_q <= {taken_q[1:0], take};
-    error_q <= (take && !size_ok) || (state == WAIT && response_valid && response_error && !rst);
+    taken_q <= {taken_q[0], state == IDLE && accept};
+    error_q <= (state == IDLE && accept && !size_ok) || (state == WAIT && response_valid && response_error && !rst);
   end
 
-  assign keep = take || (state == HOLD && |taken_q) || (state == ERROR && error_q);
+  assign keep = (state == IDLE && accept) || (state == HOLD && |taken_q) || (state == ERROR && error_q);
 
   always_ff @(posedge hclk) begin
-    if (rst_q && !keep) begin
+    if (rst && !keep) begin
       state <= IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
-    end else if (take) begin
-      ahb_hreadyout <= 1'b0;
-      ahb_hresp <= !size_ok;
-      if (!size_ok) begin
-        state <= ERROR;
-      end else if (rst_q) begin
-        state <= HOLD;
-      end else begin
-        state <= ISSUE;
-      end
     end else begin
       case (state)
         IDLE: begin
           ahb_hresp <= 1'b0;
+          if (accept && !size_ok) begin
+            state <= ERROR;
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp <= 1'b1;
+          end else if (accept && rst) begin
+            state <= HOLD;
+            ahb_hreadyout <= 1'b0;
+          end else if (accept) begin
+            state <= ISSUE;
+            ahb_hreadyout <= 1'b0;
+          end
         end
         HOLD: begin
-          if (!rst_q) begin
+          if (!rst) begin
             state <= ISSUE;
           end
         end
@@ -133,7 +126,7 @@ module cse_ahb (
   end
 
   always_ff @(posedge hclk) begin
-    if (rst_q) begin
+    if (rst) begin
       ahb_hrdata <= '0;
     end else if (state == WAIT && response_valid) begin
       ahb_hrdata <= response_error ? 32'd0 : response_rdata;
@@ -142,7 +135,7 @@ module cse_ahb (
 
   // interrupt
   always_ff @(posedge hclk) begin
-    if (rst_q) begin
+    if (rst) begin
       ahb_irq <= 1'b0;
     end else begin
       ahb_irq <= irq_level;

@@ -762,7 +762,12 @@ module cse_node_cache
   end
 
   // set read
+  // read_next is reset because every state that it names has bit 0 set: without a reset, synthesis makes that bit a
+  // constant, which the RTL has only once read_next has been loaded.
   always_ff @(posedge clk) begin
+    if (rst_q) begin
+      read_next <= IDLE;
+    end
     case (state)
       SEARCH: begin
         read_set <= level_set;
