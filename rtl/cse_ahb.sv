@@ -36,16 +36,11 @@ module cse_ahb (
   } state_t;
 
   state_t state;
-  logic rst_q;
   logic accept;
   logic size_ok;
-  logic [2:0] taken_q;
+  logic [1:0] taken_q;
   logic error_q;
   logic keep;
-
-  always_ff @(posedge hclk) begin
-    rst_q <= rst;
-  end
 
   // address phase
   assign accept = ahb_hsel && ahb_hready && ahb_htrans[1];
@@ -62,21 +57,23 @@ module cse_ahb (
   assign request_valid = state == ISSUE;
   assign request_wdata = ahb_hwdata;
 
-  // An address phase is taken while the reset still passes the synchronizer, because a master may start a
-  // transfer at the first edge after hresetn rises; it waits in HOLD. A master drives no transfer while
-  // hresetn is low (AMBA AHB-Lite specification, section "Reset"), and rst is high from the second edge of a
-  // reset, so taken_q and error_q are low at the first edge at which rst_q resets the slave. HOLD is kept
-  // only in the three edges after its address phase (two, and one more for a synchronizer that resolves a
-  // cycle late) and ERROR only in the edge after it was entered, so a state at power-up is always reset.
+  // The slave takes its reset from the synchronizer with no register of its own, so that a 10 ns reset reaches it
+  // by the fourth edge even when the synchronizer resolves a cycle late. An address phase is taken while the reset
+  // still passes the synchronizer, because a master may start a transfer at the first edge after hresetn rises; it
+  // waits in HOLD. A master drives no transfer while hresetn is low (AMBA AHB-Lite specification, section "Reset"),
+  // and rst is high from the second edge of a reset, so taken_q and error_q are low at the first edge at which rst
+  // resets the slave. HOLD is kept only in the two edges after its address phase (one, and one more for a
+  // synchronizer that resolves a cycle late) and ERROR only in the edge after it was entered, so a state at
+  // power-up is always reset.
   always_ff @(posedge hclk) begin
-    taken_q <= {taken_q[1:0], state == IDLE && accept};
+    taken_q <= {taken_q[0], state == IDLE && accept};
     error_q <= (state == IDLE && accept && !size_ok) || (state == WAIT && response_valid && response_error && !rst);
   end
 
   assign keep = (state == IDLE && accept) || (state == HOLD && |taken_q) || (state == ERROR && error_q);
 
   always_ff @(posedge hclk) begin
-    if (rst_q && !keep) begin
+    if (rst && !keep) begin
       state <= IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
@@ -88,7 +85,7 @@ module cse_ahb (
             state <= ERROR;
             ahb_hreadyout <= 1'b0;
             ahb_hresp <= 1'b1;
-          end else if (accept && rst_q) begin
+          end else if (accept && rst) begin
             state <= HOLD;
             ahb_hreadyout <= 1'b0;
           end else if (accept) begin
@@ -97,7 +94,7 @@ module cse_ahb (
           end
         end
         HOLD: begin
-          if (!rst_q) begin
+          if (!rst) begin
             state <= ISSUE;
           end
         end
@@ -129,7 +126,7 @@ module cse_ahb (
   end
 
   always_ff @(posedge hclk) begin
-    if (rst_q) begin
+    if (rst) begin
       ahb_hrdata <= '0;
     end else if (state == WAIT && response_valid) begin
       ahb_hrdata <= response_error ? 32'd0 : response_rdata;
@@ -138,7 +135,7 @@ module cse_ahb (
 
   // interrupt
   always_ff @(posedge hclk) begin
-    if (rst_q) begin
+    if (rst) begin
       ahb_irq <= 1'b0;
     end else begin
       ahb_irq <= irq_level;
