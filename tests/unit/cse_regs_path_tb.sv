@@ -275,13 +275,13 @@ module cse_regs_path_tb;
     end
   end
 
-  // hclk edge after the hresetn fall at which the registered reset of the slave rises
+  // hclk edge after the hresetn fall at which the slave takes its reset
   logic arrival_armed = 1'b0;
   int arrival_edge = 0;
 
   always @(negedge hclk) begin
-    if (arrival_armed && u_ahb.rst_q) begin
-      arrival_edge = reset_edges;
+    if (arrival_armed && u_ahb.rst) begin
+      arrival_edge = reset_edges + 1;
       arrival_armed = 1'b0;
     end
   end
@@ -492,9 +492,9 @@ module cse_regs_path_tb;
   int released_powerups = 0;
 
   // both resets from a power-up state of the slave, then a write at the given edge after the release and a read
-  // back. With the reset synchronizer and rst_q asserted at power-up the state is held against the reset. With
-  // them released, HOLD runs on to ISSUE and WAIT with hreadyout high until the reset arrives, which is at the
-  // first address phase when the synchronizer resolves a cycle late.
+  // back. A reset synchronizer that powers up asserted resets the slave at the first edge, so HOLD and ERROR meet
+  // the reset only from that start. Released, HOLD runs on to ISSUE and WAIT until the reset reaches the slave at
+  // the third edge, or the fourth when the synchronizer resolves late, still ahead of the first address phase.
   task automatic powerup_reset(input logic error_state, input logic ready_value, input int length_ns,
                                input int edge_number, input logic released = 1'b0);
     logic [31:0] rdata;
@@ -512,7 +512,6 @@ module cse_regs_path_tb;
     u_ahb.state = error_state ? u_ahb.ERROR : u_ahb.HOLD;
     u_ahb.ahb_hreadyout = ready_value;
     u_ahb.ahb_hresp = 1'b1;
-    u_ahb.rst_q = !released;
     u_fabric_reset.u_sync.meta = released;
     u_fabric_reset.u_sync.q = released;
     arrival_armed = released;
@@ -553,7 +552,8 @@ module cse_regs_path_tb;
     arrival_armed = 1'b0;
     $display("power-up in %s, hreadyout %0d, hresp 1, %s, resets of %0d ns, write at edge %0d: %0d wait states, %s",
              string'(error_state ? "ERROR" : "HOLD"), ready_value,
-             string'(released ? $sformatf("reset released, arriving at edge %0d", arrival_edge) : "reset asserted"),
+             string'(released ? $sformatf("reset released, reaching the slave at edge %0d", arrival_edge)
+                              : "reset asserted"),
              length_ns, edge_number, waits, string'(errors == start_errors ? "pass" : "FAIL"));
     reset_window_check = 1'b0;
     setup_after_reset();
@@ -759,7 +759,7 @@ module cse_regs_path_tb;
       end
     end
 
-    // power-up with the reset synchronizer and rst_q released, repeated so that a late synchronizer is hit
+    // power-up with the reset synchronizer released, repeated so that a late synchronizer is hit
     for (int trial = 0; trial < 12; trial++) begin
       for (int edge_number = 1; edge_number <= 3; edge_number++) begin
         powerup_reset(1'b0, 1'b1, 10, edge_number, 1'b1);
