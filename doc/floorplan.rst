@@ -250,6 +250,15 @@ into one ``ICGx2`` for every group of at most 12 of its registers within 20 um
 their registers with no buffer below them. The builder adds no delay buffers
 (``-delay_buffer_derate 0``).
 
+The three gates of ``hclk`` sit with their registers in a few um at the west
+edge and are not split, because eleven split gates on that net made the tree
+builder's sink clustering fail an assertion. The builder builds a tree only on
+the nets that ``-clk_nets`` lists, so ``pre_cts.tcl`` adds the output nets of
+the ``hclk`` gates to that list, and each gate gets a tree of its own below it.
+Without it, a gate drove up to 46 registers directly, with a clock-pin slew of
+128.9 ps at TT against the limit of 60 (run record "Three RTL defects after
+the mends").
+
 The tree builder would put the nine SRAMs on a tree of their own that is not
 balanced with the registers. ``pre_cts.tcl`` therefore takes their clock pins
 off ``clk`` before the tree is built. After the tree, ``flow/post_cts.tcl``

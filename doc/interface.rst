@@ -29,9 +29,12 @@ Clocks and resets
      - fabric reset, active low, asynchronous to both clocks
 
 Every flop resets synchronously. Each reset passes a two-flop synchronizer in
-its own domain and is registered once more in every unit, so the logic sees a
-reset three clock cycles after the pin and leaves it three cycles after the pin.
-The other domain sees it through a further two-flop synchronizer.
+its own domain. The AHB slave takes the fabric reset from there, and every
+other unit registers its reset once more, so the slave sees a reset two
+``hclk`` cycles after the pin and the other logic three clock cycles after it,
+and each leaves it as many cycles after the pin rises. A synchronizer whose
+first stage resolves late adds one cycle. The other domain sees a reset
+through a further two-flop synchronizer.
 
 The minimum length of each reset is 10 ns, which is four ``hclk`` cycles and
 eleven ``clk`` cycles at the nominal periods. It covers the synchronizer and

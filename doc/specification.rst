@@ -257,7 +257,8 @@ Clocks, resets and test
 a toggle handshake with held address and data (section "Register access
 crossing"). Every flop resets synchronously, because no ASAP7 scan flop has an
 asynchronous reset. Each reset passes a two-flop synchronizer in its domain and
-is registered once more in each unit. The reset lengths and their effects are
+is registered once more in each unit, except in the AHB slave (section
+"Register access crossing"). The reset lengths and their effects are
 given in the interface manual.
 
 Mode ``func`` holds ``scan_en`` at 0 and runs ``clk`` at 941 ps and ``hclk`` at
@@ -567,23 +568,26 @@ ERROR, one that reaches it after the reset is carried out, and neither is lost
 or carried out twice. No flop of the handshake returns to a constant at a core
 reset, so the fabric domain does not need to see that reset.
 
-The AHB slave leaves reset three ``hclk`` edges after ``hresetn`` rises, but a
-master may start a transfer at the first edge. While the registered reset is
-high, the slave therefore still takes an address phase. It drives
-``ahb_hreadyout`` low and holds the transfer in the state ``HOLD`` until it has
-left reset, and the transfer then waits for the link like any other. The reset
-keeps ``HOLD`` only in the three edges after its address phase (two, and one
-more for a synchronizer that resolves a cycle late), and ``ERROR`` only in the
-edge after it was entered on a size error, or on an error answer while the
-synchronized reset was low, so that the response ends. Every other state, a
-power-up state included, returns to ``IDLE`` with ``ahb_hreadyout`` high and
-``ahb_hresp`` low. An ERROR response to an error answer that starts at an edge
-at which the synchronized reset is already high therefore ends with OKAY in its
-second cycle. A master drives ``ahb_htrans`` IDLE while ``hresetn`` is low
-(AMBA AHB-Lite specification, section "Reset"), so no address phase is taken
-during the reset itself. The flops that keep the two states (``taken_q``,
-``error_q``) are therefore low at the first edge at which the reset reaches the
-slave.
+The AHB slave takes its reset from the synchronizer with no register of its
+own, so that a 10 ns fabric reset reaches it at the third ``hclk`` edge, or at
+the fourth when the synchronizer's first stage resolves a cycle late, while
+``hresetn`` is still low. The slave leaves reset at the third edge after
+``hresetn`` rises (the fourth when late), but a master may start a transfer at
+the first edge. While the synchronized reset is high, the slave therefore
+still takes an address phase. It drives ``ahb_hreadyout`` low and holds the
+transfer in the state ``HOLD`` until it has left reset, and the transfer then
+waits for the link like any other. The reset keeps ``HOLD`` only in the two
+edges after its address phase (one, and one more for a synchronizer that
+resolves a cycle late), and ``ERROR`` only in the edge after it was entered on
+a size error, or on an error answer while the synchronized reset was low, so
+that the response ends. Every other state, a power-up state included, returns
+to ``IDLE`` with ``ahb_hreadyout`` high and ``ahb_hresp`` low. An ERROR
+response to an error answer that starts at an edge at which the synchronized
+reset is already high therefore ends with OKAY in its second cycle. A master
+drives ``ahb_htrans`` IDLE while ``hresetn`` is low (AMBA AHB-Lite
+specification, section "Reset"), so no address phase is taken during the
+reset itself. The flops that keep the two states (``taken_q``, ``error_q``)
+are therefore low at the first edge at which the reset reaches the slave.
 
 A fabric reset clears ``request``, which the core would take as a new access.
 In the first cycle of the fabric reset ``hold`` is set, and ``request`` clears
@@ -665,8 +669,9 @@ longer reset only adds margin.
 
 The first transfer after a 10 ns fabric reset, with its address phase at the
 first ``hclk`` edge after ``hresetn`` rises, takes up to 13 wait states in all,
-and up to 16 with late synchronizers in the unit testbench. The transfer is
-held for the three edges of the reset release and then for the link.
+and up to 19 with late synchronizers in the unit testbench. The transfer is
+held for the two edges of the reset release (three when late) and then for the
+link.
 
 The unit testbench ``tests/unit/cse_regs_path_tb.sv`` runs both clocks at
 their nominal periods with an unrelated phase and cuts a register write with
@@ -677,6 +682,11 @@ with the address phase at the first, second and third ``hclk`` edge after
 ``hresetn`` rises, and after both resets together for 10 ns and for 100 ns,
 from a start with the slave in ``HOLD`` or ``ERROR``, ``ahb_hresp`` high and
 ``ahb_hreadyout`` high or low, a write at those edges that is then read back.
+The same follows a power-up with the reset synchronizer released, where the
+slave runs on from ``HOLD`` before the reset reaches it. With the late
+stand-in, the bench fails unless at least one of these resets, from ``HOLD``
+with ``ahb_hreadyout`` high and with the write at the first edge, reached the
+slave a cycle late.
 It checks that no access reaches ``cse_regs`` twice or without a transfer,
 that every later transfer is carried out once, and the register functions
 above. ``tests/unit/run_regs.sh`` runs it with the
