@@ -39,7 +39,10 @@ through a further two-flop synchronizer.
 The minimum length of each reset is 10 ns, which is four ``hclk`` cycles and
 eleven ``clk`` cycles at the nominal periods. It covers the synchronizer and
 unit register of the own domain (three cycles) and the synchronizer of the
-other domain (three cycles of the slower clock).
+other domain (three cycles of the slower clock). At power-up the two resets
+must be asserted together, because until its own reset a domain holds
+arbitrary state, and a fabric domain that has not been reset can send the core
+a register access that no master gave.
 
 .. list-table:: Effect of each reset
    :header-rows: 1
