@@ -142,6 +142,7 @@ eco:
 	$(MAKE) --no-print-directory eco-threshold
 	$(MAKE) --no-print-directory eco-clock
 	$(MAKE) --no-print-directory eco-clock-corners
+	$(MAKE) --no-print-directory eco-slew
 	$(MAKE) --no-print-directory eco-final
 
 eco-start:
@@ -210,6 +211,14 @@ eco-clock-corners: ungated-liberty
 		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock_shift_check
 	test -f $(call ECO_CLOCK_FILE,shift_check)
 	env DESIGN_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SWAPS=$(call ECO_CLOCK_FILE,shift_check) $(OPENROAD) flow/eco_apply.tcl
+
+# Nets with a pin over its slew limit at FF, in a session of that corner as sign-off times it: each driver moves to
+# the centre of its loads, and its nets are routed again (flow/eco.tcl). On the layout of d4f1d11 a BUFx24 stood
+# 90 to 125 um from the 81 scan enable pins of its clock gates, 14 of them at up to 327.6 ps against 320.
+.PHONY: eco-slew
+eco-slew: ungated-liberty
+	env ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=slew ECO_CORNER=fast ECO_LIB_FILES='$(call ECO_LIBS,$(FAST_LIBS))' \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_slew
 
 # one repair round with routing of the changed nets, on the variant's filled database, which it rewrites
 eco-repair:

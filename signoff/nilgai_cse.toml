@@ -43,6 +43,10 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite subordinate needs only HTRANS[1] to tell a transfer (NONSEQ, SEQ) from none (IDLE, BUSY); in the interface manual NONSEQ and SEQ start a transfer and IDLE and BUSY do not, which HTRANS[1] alone decides"
 
+[[retimed]]
+registers = ["u_regs.root_high"]
+reason = "synthesis merges it with u_regs.key_word[0]: both load access_addr[2] under access_valid"
+
 # clock-domain crossings between clk and hclk (specification, section "Clocks, resets and test"; interface
 # manual, register access crossing)
 [[crossing]]
