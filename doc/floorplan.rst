@@ -303,6 +303,13 @@ condition, with which a session in mode ``shift`` finds a clock at only 2,445
 of the 20,942 registers of ``clk``. Only the swaps that every session keeps are made (run
 record "Sixth pass").
 
+A slew round ends the stage (``eco-slew``). In a session of the fast corner
+with the extracted parasitics, the driver of each net with a pin over its
+slew limit moves to the centre of that net's loads, and the nets on it are
+routed again. Where the miss comes from the wire, as on the scan-enable net of
+the layout of d4f1d11, a stronger or faster driver hardly helps (run record
+"Trees below the hclk gates and the slave's reset").
+
 Routing
 -------
 

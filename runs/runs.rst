@@ -380,6 +380,14 @@ Runs
      - 0 edges over
      - router 0 after eight rounds; sign-off drc, lvs and routing pass
      - 18,081.9 cell area (sign-off record)
+   * - make signoff on a checkout of the RTL and flow of d4f1d11 from an empty build folder, ECO stage, whole sign-off run (``runs/hclk_tree.rst``)
+     - SIGNOFF FAIL, 25 checks pass; clocks passes (52.2 ps); electrical (14 scan-enable pins at up to 327.6 ps at FF against 320) and rtl (``u_regs.root_high`` merged by synthesis) fail
+     - +0.41 after the global-route stage, +0.42 in sign-off (SS)
+     - 0
+     - +6.50 at global route, +2.04 in sign-off (FF)
+     - 0 edges over
+     - router 0 after eight rounds; sign-off drc, lvs and routing pass
+     - 18,149.5 cell area (sign-off record)
 
 CI
 --

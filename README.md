@@ -9,9 +9,9 @@ partition, in a 4:1 strip between the L2 slice (north) and the frame-buffer
 partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 1.0625 GHz.
 
-![routed layout](runs/hang_mends_routed.png)
+![routed layout](runs/hclk_tree_routed.png)
 
-The routed database of the RTL of 4ce1828 after the ECO stage, drawn from its
+The routed database of the RTL of d4f1d11 after the ECO stage, drawn from its
 DEF (`make picture`): the node SRAMs at the
 west end, the staging and MAC-buffer SRAMs at the east end, the GF(2^64)
 multiplier (orange) in its region and the AES round units (green); pins lie
@@ -19,33 +19,35 @@ along the north and south edges, the AHB pins on the west edge.
 
 ## Status
 
-**Not signed off.** The RTL of 4ce1828 carries seven mends with a bench run
-each that failed before it (`runs/rtl_mends.rst`, `runs/hang_mends.rst`): a
-restore waiting in the north port counts as outstanding for `busy`, the
-commit checks and the flush; an AHB transfer in the three `hclk` edges after
-`hresetn` rises is held and carried out, and a power-up state of the AHB slave
-is cleared by any reset; a staging entry is not released while a restore
-accepted before then still has to search, and a restore of another line
-passes a save beat 3 that a flush holds; keystream and restore slots are sized
-from `N_ROUND_UNITS`; and the save unit asks for a counter only with room in
-its queue, which removes a hang behind a held staging release. On that RTL the
+**Not signed off.** The RTL of d4f1d11 carries eight mends with a test each
+that failed before it (`runs/rtl_mends.rst`, `runs/hang_mends.rst`,
+`runs/hclk_tree.rst`): a restore waiting in the north port counts as
+outstanding for `busy`, the commit checks and the flush; an AHB transfer in
+the first `hclk` edges after `hresetn` rises is held and carried out, a
+power-up state of the AHB slave is cleared by any reset, and the slave takes
+its reset from the synchronizer with no register of its own, so that a 10 ns
+reset reaches it before `hresetn` rises even when the synchronizer resolves a
+cycle late; a staging entry is not released while a restore accepted before
+then still has to search, and a restore of another line passes a save beat 3
+that a flush holds; keystream and restore slots are sized from
+`N_ROUND_UNITS`; and the save unit asks for a counter only with room in its
+queue, which removes a hang behind a held staging release. On that RTL the
 bench, coverage, mutants, unit benches, rate runs and both four-state checks
 at their own clock phase pass (`make function`, `make unit`, `make rate`,
-`make check-x`, `make check-x-netlist` at a84e3fe and later).
+`make check-x`, `make check-x-netlist`).
 
-That RTL was laid out by the stages of `make signoff` with the flow of
-a1174ab from an empty build folder, and its sign-off run gave **SIGNOFF
-FAIL**: 25 checks pass, `slack` among them (36 of 36, setup +2.73 ps, hold
-+1.06 ps), and `clocks` and `rtl` fail (`runs/hang_mends.rst`, section
-"Layout and sign-off"). The three `hclk` clock gates, no longer split before
-the tree to avoid an assertion of the tree builder, drive up to 46
-registers with no buffer, so 78 clock pins see up to 128.9 ps of slew at TT
-against 60. Synthesis folds `u_node_cache.read_next[0]`, so the register
-check cannot pair `u_node_cache.state[0]`. Both need a flow change and a new
-layout. The stages ran as `make flow-route` to placement at 4ce1828, the tree
-stage again at a1174ab from that placed database, then route, fill and `make
-signoff-routed` at 4fe84dd, whose RTL and flow are those of a1174ab. Figures
-in the table below are of that run unless a row says otherwise.
+`make signoff` on a checkout of d4f1d11, from an empty build folder, gave
+**SIGNOFF FAIL**: 25 checks pass, `slack` (36 of 36, setup +0.42 ps, hold
++2.04 ps) and `clocks` (52.2 ps of clock-pin slew at TT, now that each `hclk`
+gate has a tree below it) among them, and `electrical` and `rtl` fail
+(`runs/hclk_tree.rst`, section "Layout and sign-off"). `electrical` is one
+net: a `BUFx24` at the west end of the 80 scan-enable pins of its clock gates
+gives 14 of them up to 327.6 ps of slew at FF against 320. `rtl` is
+`u_regs.root_high`, which synthesis merged with `u_regs.key_word[0]`. The ECO
+stage now ends with a slew round that moves such a driver to the centre of
+its loads and routes its nets again, and the register is listed under
+`[[retimed]]` (e8ab8c3); neither has been signed off yet. Figures in the
+table below are of that run unless a row says otherwise.
 
 Earlier layouts: release 1.0 (tag `v1.0`) was signed off with `make signoff`
 on a clean checkout of 2710b23 (`runs/sixth_pass.rst`), and release 1.1, an
@@ -57,42 +59,43 @@ table) stay in the tree outside the build and CI, and run at commit 3db1b32
 them.
 
 `make signoff` needs swap on a machine of this size: the detailed route peaks
-at 48.6 GB resident (53 min 12 s on twelve threads), against 47 GB of memory. Give the machine
+at 48.2 GB resident (58 min 53 s on twelve threads), against 47 GB of memory. Give the machine
 at least 16 GB of swap, and run nothing else beside the detailed route.
 
 ## Targets against results
 
 | target | specification | result | run |
 |---|---|---|---|
-| whole sign-off on the configured files | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass, `clocks` (clock-pin slew below the `hclk` gates) and `rtl` (`u_node_cache.read_next[0]` folded) fail | `make signoff`'s stages on the RTL of 4ce1828, flow a1174ab |
-| core clock at SS, setup | no negative slack | +2.73 ps at SS, +170.3 ps at TT, +236.1 ps at FF (func); shift +485.0 ps at SS | same |
-| hold, every corner | no negative slack | func +1.06 ps at FF, +9.4 at TT, +14.1 at SS; shift +1.06 at FF, +6.9 at TT, +14.1 at SS | same |
-| RTL against netlist | every register equal | **1 of 21,251 registers differs** (`u_node_cache.state[0]`, behind the folded `read_next[0]`) | first row's run |
-| port registers near the mean clock arrival | within 47.05 ps | 34.1 ps at SS, 0 of 707 over | same |
-| clock-pin slew | at most 60 ps at TT | **128.9 ps**, 78 pins over, all below the `hclk` gates | same |
-| signal slew and capacitance | Liberty limits | 0 pins over at every corner in both modes (worst 302.3 ps at SS against 320) | same |
+| whole sign-off on the configured files | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass, `electrical` (14 scan-enable pins at FF) and `rtl` (`u_regs.root_high` merged by synthesis) fail | `make signoff` on a checkout of d4f1d11 |
+| core clock at SS, setup | no negative slack | +0.42 ps at SS, +142.9 ps at TT, +202.3 ps at FF (func); shift +489.6 ps at SS | same |
+| hold, every corner | no negative slack | func +2.93 ps at FF, +11.0 at TT, +15.2 at SS; shift +2.04 at FF, +11.0 at TT, +15.2 at SS | same |
+| RTL against netlist | every register equal | **32 of 21,167 registers differ** (`u_regs.access_rdata`, behind the merged `root_high`) | same |
+| port registers near the mean clock arrival | within 47.05 ps | 27.5 ps | same |
+| clock-pin slew | at most 60 ps at TT | 52.2 ps | same |
+| signal slew and capacitance | Liberty and SDC limits | **14 pins over at FF** in both modes, one net (worst 327.6 ps against 320); none at SS or TT | same |
 | DRC, LVS, routing | clean | router 0 after eight rounds; sign-off drc, lvs and routing pass; the kit has no antenna rules | same |
-| IR drop | 3% each rail | 1.56% (10.9 mV) on VSS, 1.05% on VDD | same |
-| power, bench workload at TT | reported | 90.39 mW, 62.9 mW of it in the SRAMs (typical-only SRAM views) | same |
+| IR drop | 3% each rail | 1.58% (11.1 mV) | same |
+| power, bench workload at TT | reported | 89.88 mW, 62.9 mW of it in the SRAMs (typical-only SRAM views) | same |
 | outline | 4:1, die at most 58,004 um2 | die 481.68 x 120.42 um, core 479.52 x 118.26 um | same (`goals`) |
-| utilization of the scan netlist | 46% | 46.4% | same (`check-utilization`) |
-| SLVT share | at most 32% | 1.2% | same (`check-slvt`) |
-| global-route usage over the MAC multiplier | at most 90% on every layer | 43.2% (M6, the highest), tree database | same (`check-mac-congestion`) |
+| utilization of the scan netlist | 46% | 46.5% | same (`check-utilization`) |
+| SLVT share | at most 32% | 1.5% | same (`check-slvt`) |
+| global-route usage over the MAC multiplier | at most 90% on every layer | 44.4% (M6, the highest), tree database | same (`check-mac-congestion`) |
 | global route | no overflow | none before or after repair | same |
-| cells | ceiling 100,000; the plan's estimate of about 50,000 is corrected to the measured size | 103,933 synthesized (sign-off `size` passes), 118,554 placed | same |
+| cells | ceiling 100,000; the plan's estimate of about 50,000 is corrected to the measured size | 104,182 synthesized (sign-off `size` passes), 118,646 placed | same |
 | bench, gate-level simulation | every run passes | 12 runs pass; gate-level passes | same |
-| coverage | 90% of lines and branches | 99.35% of lines, 99.26% of branches | same |
+| coverage | 90% of lines and branches | 99.35% of lines, 99.27% of branches | same; `make function` on d4f1d11 |
 | mutants | 85% of 30 and 70% of 20 in control | 93.3% and 95.0%; 3 survivors that the specification leaves free | same |
 | save and restore line, one round unit | at most 90 cycles | 76 and 90 (bench `workload`); 75.7 and 75.6 on 256 lines at 100 cycles of read latency (`make rate`) | same; `make rate` in CI |
-| the same at two and three round units | at most 48 and 32 | 38.2 and 38.4 at two units, 27.9 and 31.0 at three | `make rate` on the RTL of 4ce1828 |
+| the same at two and three round units | at most 48 and 32 | 38.2 and 38.4 at two units, 27.9 and 31.0 at three | `make rate` on d4f1d11 |
 | restore data beat, last beat | 4 and 24 cycles | 2 and 21 | first row's run |
-| scan chains | 16, core-clock chains within one flop | 8 x 1,397 and 7 x 1,398 on `clk`, 146 on `hclk`; the shift simulation passes on the final database | same (`check-scan-shift`) |
+| scan chains | 16, core-clock chains within one flop | 8 x 1,398 and 7 x 1,397 on `clk`, 145 on `hclk`; the shift simulation passes on the final database | same (`check-scan-shift`) |
 | four-state check, RTL | no control output unknown after resets of 10 ns | `XCHECK PASS` | same (`check-x`) |
-| four-state check, synthesized netlist | the same | `XCHECK PASS` at the bench's clock phase; **fails** with the first `clk` edge 0.44 to 0.83 ns late (`ahb_hreadyout` unknown from about 39 ns) | `make check-x-netlist` on 4ce1828, `CLOCK_OFFSETS` for the phases |
-| staged restore behind a flush | no memory read | passes (bench run `hits`, last section) | `tests/run_bench.sh hits` on the RTL of 4ce1828 |
-| no hang after long output stalls | every request answered | passes (bench run `evict`, last section, at one, two and three round units) | `make rate` on the RTL of 4ce1828 |
-| `make signoff` time | about four hours | about 4 h 20 min of stages: synthesis 3 min 39 s, tree 26 min 38 s, global route 39 min 41 s, detailed route 53 min 12 s on twelve threads (48.6 GB resident), ECO about 30 min, sign-off 78 min | first row's run |
-| CI (`.ci/run` on a clean clone, empty home folder) | 180 minutes at most, aim at 20 | 1,331 s, pass, after the layout run | clean clone of bc90c6e |
+| four-state check, synthesized netlist | the same | `XCHECK PASS` at the bench's clock phase; **fails** with the first `clk` edge 0.44 to 0.83 ns late (`ahb_hreadyout` unknown from about 39 ns) | `make check-x-netlist` on the netlist of d4f1d11, `CLOCK_OFFSETS` for the phases |
+| AHB slave after a late reset synchronizer | first transfer carried out, outputs reset by the fourth edge | passes, 11 runs of the register-path unit bench (`make unit`) | `tests/unit/run_regs.sh` on d4f1d11 |
+| staged restore behind a flush | no memory read | passes (bench run `hits`, last section) | bench in the first row's run |
+| no hang after long output stalls | every request answered | passes (bench run `evict`, last section, at one, two and three round units) | `make rate` on d4f1d11 |
+| `make signoff` time | about four hours | 4 h 32 min: synthesis 3 min 41 s, placement about 12 min, tree 20 min 54 s, global route 40 min 33 s, detailed route 58 min 53 s on twelve threads (48.2 GB resident), ECO about 31 min, sign-off 85 min, scripts 9 min | first row's run |
+| CI (`.ci/run` on a clean clone, empty home folder) | 180 minutes at most, aim at 20 | 1,375 s, pass | clean clone of 078b85a |
 
 The cell count stands over the plan's estimate: synthesis at the planned two
 round units gave 108,574 cells, so `N_ROUND_UNITS` is 1 by the sizing rule
@@ -141,7 +144,7 @@ variant in `build/flow`.
   ordering protocol (`make model`, outside CI); a Python reference model,
   bit-exact to the formats and checked against the FIPS-197 AES-256 vector.
 - RTL of every unit at full size with the nine SRAM macros behind wrappers,
-  with `ERROR_COUNT` and the seven mends.
+  with `ERROR_COUNT` and the eight mends.
 - Testbench with twelve runs, written from the specification; bench,
   gate-level simulation, coverage and mutants pass in sign-off.
 - Constraints for modes `func` and `shift`, scan swap and stitching, the
@@ -149,34 +152,29 @@ variant in `build/flow`.
   checks, each seen to fail on its bad input (`make check-cases`).
 - Every stage of the flow from synthesis to GDS and the ECO stage, scripted
   and rebuilt from the committed files by `make signoff`.
-- The RTL of 4ce1828 laid out from an empty build folder by the stages of
-  `make signoff`, to a routed, filled and extracted database with 0 router
-  violations and GDS; 25 sign-off checks pass on it, setup and hold at every
-  corner in both modes included.
+- The RTL of d4f1d11 laid out from an empty build folder by `make signoff`,
+  to a routed, filled and extracted database with 0 router violations and
+  GDS; 25 sign-off checks pass on it, setup and hold at every corner in both
+  modes and the clock tree (`clocks`) included.
 - Hand-off views with a read-back of each by its consumer, and the chip
   integration notes with generated pin orders (`doc/integration.rst`), built
   on release 1.0's signed database.
 
 ## Open
 
-- Sign-off of the layout of 4ce1828: `clocks` fails on 128.9 ps clock-pin
-  slew below the unsplit `hclk` gates and `rtl` on the folded
-  `u_node_cache.read_next[0]` (status above, `signoff/pending` row `layout`).
-  The next layout needs the `hclk` gates split in groups that the tree
-  builder's clustering takes, and that register kept through synthesis.
+- Sign-off of the layout of d4f1d11: `electrical` fails on one scan-enable
+  net at FF and `rtl` on the merged `u_regs.root_high` (status above,
+  `signoff/pending` row `layout`). The slew round of the ECO stage and the
+  `[[retimed]]` entry of e8ab8c3 are meant for them and have not been signed
+  off.
 - The four-state check on the synthesized netlist fails at four of seven
-  `clk` phases: `hold` of the link handshake is cleared on an `echo_seen`
-  that takes its first known value at the same `hclk` edge, one edge after
-  the fabric reset ends, so the specification's derivation that 10 ns covers
-  the link round trip does not hold with pessimistic unknowns
-  (`signoff/pending` row `xcheck-netlist`).
-- From a power-up with the fabric reset synchronizer released and the AHB
-  slave in `HOLD` with `ahb_hreadyout` high, a 10 ns reset whose synchronizer
-  resolves one cycle late reaches the slave at the master's first address
-  phase, when the slave has run on to `WAIT`, so that write ends OKAY without
-  effect (a copy of the register-path bench with the late stand-in, seeds 1
-  to 3; `signoff/pending` row `ahb-late-sync`). The committed test sets the
-  synchronizer in reset at power-up and passes.
+  `clk` phases: `hold` of the link handshake goes unknown when the fabric
+  side leaves a 10 ns reset, likely because `echo_seen` still carries the
+  core side's unknown power-up state, which the specification argues is safe
+  either way without a check (`signoff/pending` row `xcheck-netlist`).
+- A power-up with `rst_n` released before `hresetn` is first asserted is
+  outside the interface manual, which asks for both resets together at
+  power-up, and is not tested.
 - The hang mended in 4ce1828 is covered by a fixed sequence in `evict`; the
   random workload with the two long stalls did not hang e639876 in 32 runs
   of this testbench.
