@@ -139,10 +139,10 @@ ECO_RUN = $(ECO_ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/e
 .PHONY: eco eco-start eco-threshold eco-clock eco-repair eco-final
 eco:
 	$(MAKE) --no-print-directory eco-start
+	$(MAKE) --no-print-directory eco-slew
 	$(MAKE) --no-print-directory eco-threshold
 	$(MAKE) --no-print-directory eco-clock
 	$(MAKE) --no-print-directory eco-clock-corners
-	$(MAKE) --no-print-directory eco-slew
 	$(MAKE) --no-print-directory eco-final
 
 eco-start:
@@ -212,13 +212,23 @@ eco-clock-corners: ungated-liberty
 	test -f $(call ECO_CLOCK_FILE,shift_check)
 	env DESIGN_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_SWAPS=$(call ECO_CLOCK_FILE,shift_check) $(OPENROAD) flow/eco_apply.tcl
 
-# Nets with a pin over its slew limit at FF, in a session of that corner as sign-off times it: each driver moves to
-# the centre of its loads, and its nets are routed again (flow/eco.tcl). On the layout of d4f1d11 a BUFx24 stood
-# 90 to 125 um from the 81 scan enable pins of its clock gates, 14 of them at up to 327.6 ps against 320.
+# Nets with a pin over its slew limit at FF, in a session of that corner as sign-off times it (flow/eco_slew.tcl):
+# each driver moves toward the centre of its loads, and the database, its guides kept and its signal wires taken
+# off, is written as the variant's 5_1_grt.odb; the flow's detailed route, filler and fill steps then route it in
+# full and write the variant's 6_1_fill.odb again. With no pin over, nothing is written and the round ends there.
+# It comes first, so that the threshold and clock rounds see the final wires.
+ECO_ROUTE_DB = $(ECO_RESULTS)/5_1_grt.odb
 .PHONY: eco-slew
 eco-slew: ungated-liberty
-	env ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=slew ECO_CORNER=fast ECO_LIB_FILES='$(call ECO_LIBS,$(FAST_LIBS))' \
+	rm -f $(ECO_ROUTE_DB)
+	env ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=slew ECO_SLEW_TCL=$(CURDIR)/flow/eco_slew.tcl \
+		ECO_ROUTE_DB=$(ECO_ROUTE_DB) ECO_CORNER=fast ECO_LIB_FILES='$(call ECO_LIBS,$(FAST_LIBS))' \
 		$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_slew
+	if test -f $(ECO_ROUTE_DB); then \
+		cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_1_grt.sdc && \
+		$(ECO_ORFS) NUM_CORES=$(ROUTE_THREADS) $(DETAILED_ROUTE) && \
+		$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc; \
+	fi
 
 # one repair round with routing of the changed nets, on the variant's filled database, which it rewrites
 eco-repair:

@@ -1,15 +1,15 @@
 # ECO stage on the routed database: setup and hold repair against the extracted parasitics at SS and FF, then
 # incremental global routing and detailed routing of the nets that changed, and filler cells again. It reads ECO_INPUT
 # (the base variant's 5_route.odb) and writes 6_1_fill.odb and 6_1_fill.sdc of its own variant, from which the
-# flow's final report and GDS steps run unchanged. Three modes: threshold (ECO_MODE=threshold) writes threshold swaps
-# for setup to a file and needs no routing; clock (ECO_MODE=clock) writes threshold swaps of clock buffers for hold
-# and for the tree's late leaves, also with no routing; repair (the default) repairs slew and capacitance, then setup
-# by sizing and threshold, then hold by buffers, legalizes the changed cells only and routes the nets that changed
-# (make eco-repair); slew (ECO_MODE=slew) moves the driver of each net with a pin over its slew limit to the centre
-# of its loads and routes its nets again in the same way. make eco runs the threshold rounds, the clock rounds and the
-# slew round, then the final report and GDS; the
-# repair round's detailed route grew to 42 GB at a fifth of its first round on the second pass (runs/third_pass.rst)
-# and is left out of it.
+# flow's final report and GDS steps run unchanged. Four modes: slew (ECO_MODE=slew, flow/eco_slew.tcl) moves the
+# driver of each net with a pin over its slew limit toward the centre of its loads and writes the database with its
+# guides and no signal wires, for the flow's detailed route step; threshold (ECO_MODE=threshold) writes threshold
+# swaps for setup to a file and needs no routing; clock (ECO_MODE=clock) writes threshold swaps of clock buffers for
+# hold and for the tree's late leaves, also with no routing; repair (the default) repairs slew and capacitance, then
+# setup by sizing and threshold, then hold by buffers, legalizes the changed cells only and routes the nets that
+# changed (make eco-repair). make eco runs the slew round, the threshold rounds and the clock rounds, then the final
+# report and GDS; the repair round's detailed route grew to 42 GB at a fifth of its first round on the second pass
+# (runs/third_pass.rst) and is left out of it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 # ECO_CORNER (slow or fast) loads that corner alone (the libraries in ECO_LIB_FILES), as each sign-off session does: the SDC's port budgets count from
@@ -76,7 +76,7 @@ proc eco_report {label} {
   puts "eco: $label, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
 }
 
-if {![env_var_equals ECO_MODE clock]} {
+if {![env_var_equals ECO_MODE clock] && ![env_var_equals ECO_MODE slew]} {
 # Guides for every net first, with the flow's layers and adjustments. The resizer takes the wires of the nets
 # that it changes from the global router, and the router's callbacks crash on changed cells unless it is set up
 # (signal 11 in GlobalRouter::addDirtyNet). Detailed routing later keeps the wires of the nets that did not
@@ -109,6 +109,8 @@ eco_report "routed database, extracted parasitics"
 # takes the wires of every net on a swapped cell as dirty; ending its incremental route left 5,083 nets open.
 if {[env_var_equals ECO_MODE clock]} {
   source $::env(ECO_CLOCK_TCL)
+} elseif {[env_var_equals ECO_MODE slew]} {
+  source $::env(ECO_SLEW_TCL)
 } elseif {[env_var_equals ECO_MODE threshold]} {
   set block [ord::get_db_block]
   set before [dict create]
@@ -148,7 +150,6 @@ if {[env_var_equals ECO_MODE clock]} {
     }
     return [lsort $pins]
   }
-  set moved [dict create]
   set net_pins [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -163,69 +164,20 @@ if {[env_var_equals ECO_MODE clock]} {
   # buffers.
   remove_fillers
   global_route -start_incremental
-  if {[env_var_equals ECO_MODE slew]} {
-    # Slew mode: the driver of each net with a pin over its slew limit moves to the centre of that net's loads. A
-    # buffer far from its loads sees the wire's resistance, which a stronger or faster driver hardly changes
-    # (a SLVT twin took 1 ps off 7.6 ps over).
-    set drivers [dict create]
-    with_output_to_variable report {report_check_types -max_slew -violators}
-    set pins {}
-    foreach line [split $report \n] {
-      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-        lappend pins [get_pins $name]
-      }
-    }
-    if {[llength $pins] != [sta::max_slew_violation_count]} {
-      error "eco: [llength $pins] pins read from the slew report, [sta::max_slew_violation_count] misses counted"
-    }
-    foreach pin $pins {
-      set net [get_nets -of_objects $pin]
-      set driver [get_pins -of_objects $net -filter "direction == output"]
-      if {[llength $driver] != 1} {
-        error "eco: net [get_full_name $net] of [get_full_name $pin] has no single driver pin"
-      }
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
-    }
-    if {![dict size $drivers]} {
-      puts "eco: no pin over its slew limit, the database is left as it is"
-      exit 0
-    }
-    dict for {name net_name} $drivers {
-      set inst [$block findInst $name]
-      set net [$block findNet $net_name]
-      set xs {}
-      set ys {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $inst} {
-          continue
-        }
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-      }
-      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-      puts "eco: $name moves from [$inst getLocation] to $x $y, the centre of the [llength $xs] loads of $net_name"
-      $inst setLocation $x $y
-      dict set moved $name 1
-    }
-  } else {
-    repair_design_helper
-    set ::env(SKIP_BUFFER_REMOVAL) 1
-    repair_timing_helper -setup -skip_buffering -skip_gate_cloning
-    repair_timing_helper -hold
-  }
+  repair_design_helper
+  set ::env(SKIP_BUFFER_REMOVAL) 1
+  repair_timing_helper -setup -skip_buffering -skip_gate_cloning
+  repair_timing_helper -hold
   report_worst_slack -max
   report_worst_slack -min
   puts "eco: after repair, estimated on the changed nets: slew misses [sta::max_slew_violation_count],\
     capacitance misses [sta::max_capacitance_violation_count]"
 
-  # only new, resized and moved cells move in legalisation
+  # only new and resized cells move in legalisation
   set changed [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && ![dict exists $moved $name]} {
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }
