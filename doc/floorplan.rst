@@ -303,12 +303,22 @@ condition, with which a session in mode ``shift`` finds a clock at only 2,445
 of the 20,942 registers of ``clk``. Only the swaps that every session keeps are made (run
 record "Sixth pass").
 
-A slew round ends the stage (``eco-slew``). In a session of the fast corner
-with the extracted parasitics, the driver of each net with a pin over its
-slew limit moves to the centre of that net's loads, and the nets on it are
-routed again. Where the miss comes from the wire, as on the scan-enable net of
-the layout of d4f1d11, a stronger or faster driver hardly helps (run record
-"Trees below the hclk gates and the slave's reset").
+A slew round opens the stage (``eco-slew``, ``flow/eco_slew.tcl``). In a
+session of the fast corner with the extracted parasitics, the driver of each
+net with a pin over its slew limit moves toward the centre of that net's
+loads, by the fraction of the way (a quarter, a half, three quarters or all of
+it) that gives the lowest worst slew over the pins of its input and output
+nets on an incremental global route from the database's own guides: the whole
+way lengthens the driver's input net, which can then come close to its own
+limit. Where the miss comes from the wire, as on the scan-enable net of the
+layout of d4f1d11, a stronger or faster driver hardly helps. OpenROAD's
+detailed router does not route a few changed nets among routed ones on a
+database of this size: it took up every net again on top of the old wires, and
+with only the changed nets' guides left it stopped on a pin of an untouched
+net without access point. The round therefore takes off every signal wire and
+keeps the guides, and the flow's own detailed route, filler and fill steps
+route the design again in full. The threshold and clock rounds follow it, on
+the final wires (run record "Slew round on the routed database").
 
 Routing
 -------

@@ -388,6 +388,14 @@ Runs
      - 0 edges over
      - router 0 after eight rounds; sign-off drc, lvs and routing pass
      - 18,149.5 cell area (sign-off record)
+   * - make signoff-routed at 2dd0bb0 on the routed database of the row above: ECO stage with the slew round first (design routed again from its guides), whole sign-off run (``runs/slew_round.rst``)
+     - **SIGNOFF PASS**, 27 checks pass, the rest not applicable
+     - -22.17 before the threshold rounds, +0.215 in sign-off (SS)
+     - 0
+     - +1.62 after the route (two-corner session), +1.14 in sign-off (FF, shift)
+     - not routed globally again (guides kept)
+     - router 0 after seven rounds; sign-off drc, lvs and routing pass
+     - 18,149.5 cell area (sign-off record)
 
 CI
 --

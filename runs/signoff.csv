@@ -9,14 +9,14 @@ nilgai_cse,core_area_um2,56708
 nilgai_cse,die_area_um2,58003.9
 nilgai_cse,excepted_endpoints,2216
 nilgai_cse,exceptions,16
-nilgai_cse,hold_slack_ns,0.00204
+nilgai_cse,hold_slack_ns,0.001144
 nilgai_cse,max_delays_ns,0.941
 nilgai_cse,period_ns,0.941
-nilgai_cse,power_mw,89.8824
-nilgai_cse,setup_slack_ns,0.000416
+nilgai_cse,power_mw,89.8771
+nilgai_cse,setup_slack_ns,0.000215
 nilgai_cse,synth_cells,104182
 nilgai_cse,timed_endpoints,94212
-nilgai_cse,wire_length_um,1.29465e+06
+nilgai_cse,wire_length_um,1.29454e+06
 nilgai_cse_eco,bench_cycles,87750
 nilgai_cse_eco,bench_restore_beat_cycles,2
 nilgai_cse_eco,bench_restore_last_cycles,21

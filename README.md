@@ -9,18 +9,20 @@ partition, in a 4:1 strip between the L2 slice (north) and the frame-buffer
 partition (south), and is hardened flat on ASAP7 with OpenROAD-flow-scripts at
 1.0625 GHz.
 
-![routed layout](runs/hclk_tree_routed.png)
+![routed layout](runs/slew_round_routed.png)
 
-The routed database of the RTL of d4f1d11 after the ECO stage, drawn from its
-DEF (`make picture`): the node SRAMs at the
+The signed-off database of the RTL of d4f1d11 after the ECO stage of 2dd0bb0,
+drawn from its DEF (`make picture`): the node SRAMs at the
 west end, the staging and MAC-buffer SRAMs at the east end, the GF(2^64)
 multiplier (orange) in its region and the AES round units (green); pins lie
 along the north and south edges, the AHB pins on the west edge.
 
 ## Status
 
-**Not signed off.** The RTL of d4f1d11 carries eight mends with a test each
-that failed before it (`runs/rtl_mends.rst`, `runs/hang_mends.rst`,
+**Signed off: SIGNOFF PASS** (27 checks pass, the rest not applicable) on
+the layout of the RTL of d4f1d11 with the ECO stage of 2dd0bb0
+(`runs/slew_round.rst`). That RTL carries eight mends with a test each that
+failed before it (`runs/rtl_mends.rst`, `runs/hang_mends.rst`,
 `runs/hclk_tree.rst`): a restore waiting in the north port counts as
 outstanding for `busy`, the commit checks and the flush; an AHB transfer in
 the first `hclk` edges after `hresetn` rises is held and carried out, a
@@ -36,18 +38,20 @@ bench, coverage, mutants, unit benches, rate runs and both four-state checks
 at their own clock phase pass (`make function`, `make unit`, `make rate`,
 `make check-x`, `make check-x-netlist`).
 
-`make signoff` on a checkout of d4f1d11, from an empty build folder, gave
-**SIGNOFF FAIL**: 25 checks pass, `slack` (36 of 36, setup +0.42 ps, hold
-+2.04 ps) and `clocks` (52.2 ps of clock-pin slew at TT, now that each `hclk`
-gate has a tree below it) among them, and `electrical` and `rtl` fail
-(`runs/hclk_tree.rst`, section "Layout and sign-off"). `electrical` is one
-net: a `BUFx24` at the west end of the 80 scan-enable pins of its clock gates
-gives 14 of them up to 327.6 ps of slew at FF against 320. `rtl` is
-`u_regs.root_high`, which synthesis merged with `u_regs.key_word[0]`. The ECO
-stage now ends with a slew round that moves such a driver to the centre of
-its loads and routes its nets again, and the register is listed under
-`[[retimed]]` (e8ab8c3); neither has been signed off yet. Figures in the
-table below are of that run unless a row says otherwise.
+The layout: `make signoff` on a checkout of d4f1d11 from an empty build
+folder (run 1, `runs/hclk_tree.rst`) ended SIGNOFF FAIL on `electrical` (14
+scan-enable pins at up to 327.6 ps at FF against 320, one net whose `BUFx24`
+stood at the west end of its loads) and `rtl` (`u_regs.root_high`, which
+synthesis merges with `u_regs.key_word[0]`). At 2dd0bb0, `make
+signoff-routed` on run 1's routed database ran the ECO stage with the slew
+round first (the driver moved 5.4 um toward its loads, the design routed
+again in full from its kept guides), the threshold and clock rounds, the
+whole sign-off with `u_regs.root_high` listed under `[[retimed]]`, and the
+project's scripts, all passing. A fresh `make signoff` on a clean checkout
+runs the same flow and then the same `make signoff-routed`; it was not run
+end to end at 2dd0bb0. Figures in the table below are of the signed-off run
+unless a row says otherwise. Setup at SS (+0.215 ps) and hold at FF in mode
+`shift` (+1.14 ps) pass with almost no margin.
 
 Earlier layouts: release 1.0 (tag `v1.0`) was signed off with `make signoff`
 on a clean checkout of 2710b23 (`runs/sixth_pass.rst`), and release 1.1, an
@@ -59,28 +63,29 @@ table) stay in the tree outside the build and CI, and run at commit 3db1b32
 them.
 
 `make signoff` needs swap on a machine of this size: the detailed route peaks
-at 48.2 GB resident (58 min 53 s on twelve threads), against 47 GB of memory. Give the machine
+at 48.2 GB resident (58 min 53 s on twelve threads), and the ECO stage's
+route again at 49.0 GB (56 min 27 s), against 47 GB of memory. Give the machine
 at least 16 GB of swap, and run nothing else beside the detailed route.
 
 ## Targets against results
 
 | target | specification | result | run |
 |---|---|---|---|
-| whole sign-off on the configured files | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass, `electrical` (14 scan-enable pins at FF) and `rtl` (`u_regs.root_high` merged by synthesis) fail | `make signoff` on a checkout of d4f1d11 |
-| core clock at SS, setup | no negative slack | +0.42 ps at SS, +142.9 ps at TT, +202.3 ps at FF (func); shift +489.6 ps at SS | same |
-| hold, every corner | no negative slack | func +2.93 ps at FF, +11.0 at TT, +15.2 at SS; shift +2.04 at FF, +11.0 at TT, +15.2 at SS | same |
-| RTL against netlist | every register equal | **32 of 21,167 registers differ** (`u_regs.access_rdata`, behind the merged `root_high`) | same |
-| port registers near the mean clock arrival | within 47.05 ps | 27.5 ps | same |
+| whole sign-off on the configured files | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks pass, the rest not applicable | `make signoff-routed` at 2dd0bb0 on the routed database of `make signoff` on a checkout of d4f1d11 (run 1) |
+| core clock at SS, setup | no negative slack | +0.215 ps at SS, +143.6 ps at TT, +204.1 ps at FF (func); shift +484.8 ps at SS | same |
+| hold, every corner | no negative slack | func +3.10 ps at FF, +7.41 at TT, +11.0 at SS; shift +1.14 at FF, +6.82 at TT, +11.0 at SS | same |
+| RTL against netlist | every register equal | `rtl` passes: 21,139 of 21,250 next states proved, 111 MAC multiplier bits on 64 random runs of 20,000 cycles; `u_regs.root_high` under `[[retimed]]` (merged by synthesis with `u_regs.key_word[0]`) | same |
+| port registers near the mean clock arrival | within 47.05 ps | 19.7 ps (func, FF); 25.8 ps in shift | same |
 | clock-pin slew | at most 60 ps at TT | 52.2 ps | same |
-| signal slew and capacitance | Liberty and SDC limits | **14 pins over at FF** in both modes, one net (worst 327.6 ps against 320); none at SS or TT | same |
-| DRC, LVS, routing | clean | router 0 after eight rounds; sign-off drc, lvs and routing pass; the kit has no antenna rules | same |
-| IR drop | 3% each rail | 1.58% (11.1 mV) | same |
+| signal slew and capacitance | Liberty and SDC limits | none over: worst 278 ps at SS, 273.6 ps at FF, against 320; run 1 had 14 pins over at FF on one net | same |
+| DRC, LVS, routing | clean | router 0 after seven rounds; sign-off drc, lvs and routing pass; the kit has no antenna rules | same |
+| IR drop | 3% each rail | 1.59% (11.1 mV, VSS) | same |
 | power, bench workload at TT | reported | 89.88 mW, 62.9 mW of it in the SRAMs (typical-only SRAM views) | same |
 | outline | 4:1, die at most 58,004 um2 | die 481.68 x 120.42 um, core 479.52 x 118.26 um | same (`goals`) |
 | utilization of the scan netlist | 46% | 46.5% | same (`check-utilization`) |
-| SLVT share | at most 32% | 1.5% | same (`check-slvt`) |
+| SLVT share | at most 32% | 1.4% | same (`check-slvt`) |
 | global-route usage over the MAC multiplier | at most 90% on every layer | 44.4% (M6, the highest), tree database | same (`check-mac-congestion`) |
-| global route | no overflow | none before or after repair | same |
+| global route | no overflow | none before or after repair | run 1 |
 | cells | ceiling 100,000; the plan's estimate of about 50,000 is corrected to the measured size | 104,182 synthesized (sign-off `size` passes), 118,646 placed | same |
 | bench, gate-level simulation | every run passes | 12 runs pass; gate-level passes | same |
 | coverage | 90% of lines and branches | 99.35% of lines, 99.27% of branches | same; `make function` on d4f1d11 |
@@ -94,7 +99,7 @@ at least 16 GB of swap, and run nothing else beside the detailed route.
 | AHB slave after a late reset synchronizer | first transfer carried out, outputs reset by the fourth edge | passes, 11 runs of the register-path unit bench (`make unit`) | `tests/unit/run_regs.sh` on d4f1d11 |
 | staged restore behind a flush | no memory read | passes (bench run `hits`, last section) | bench in the first row's run |
 | no hang after long output stalls | every request answered | passes (bench run `evict`, last section, at one, two and three round units) | `make rate` on d4f1d11 |
-| `make signoff` time | about four hours | 4 h 32 min: synthesis 3 min 41 s, placement about 12 min, tree 20 min 54 s, global route 40 min 33 s, detailed route 58 min 53 s on twelve threads (48.2 GB resident), ECO about 31 min, sign-off 85 min, scripts 9 min | first row's run |
+| `make signoff` time | about four hours | **about 5 h 30 min by its parts**, not run end to end at 2dd0bb0: run 1's flow to the filled database 2 h 16 min (synthesis 3 min 41 s, placement about 12 min, tree 20 min 54 s, global route 40 min 33 s, detailed route 58 min 53 s on twelve threads, 48.2 GB resident); the ECO stage 1 h 44 min (slew round 5 min 30 s, its detailed route 56 min 27 s at 49.0 GB, threshold and clock rounds 31 min, final report and GDS 10 min); sign-off 81 min; scripts 9 min | run 1 and the first row's run |
 | CI (`.ci/run` on a clean clone, empty home folder) | 180 minutes at most, aim at 20 | 1,375 s, pass | clean clone of 078b85a |
 
 The cell count stands over the plan's estimate: synthesis at the planned two
@@ -114,10 +119,13 @@ lock,design,bench,coverage,mutants` (`make function`), the flow through global
 placement with its checks, and `signoff run --early` on the placed database.
 
 `make signoff` rebuilds the layout from a clean flow folder to the routed and
-filled database, runs the ECO stage (`make eco`: threshold swaps in rounds
-against fresh extraction, then clock-cell swaps to SLVT twins for late leaves
-and hold captures, in sessions of one corner and one mode as sign-off times
-them; no wire changes) in the variant `eco` with its final report and GDS,
+filled database, runs the ECO stage (`make eco`: the slew round, which moves the driver of
+each net with a pin over its slew limit at FF toward its loads and has the
+flow's detailed route step route the design again from its kept guides;
+threshold swaps in rounds against fresh extraction; then clock-cell swaps to
+SLVT twins for late leaves and hold captures, in sessions of one corner and
+one mode as sign-off times them) in the variant `eco` with its final report
+and GDS,
 runs the whole sign-off on that variant (the files that
 `signoff/nilgai_cse.toml` names), writing its figures to `runs/signoff.csv`
 (`--record`), and then the project's own scripts: the scan shift simulation,
@@ -152,21 +160,24 @@ variant in `build/flow`.
   checks, each seen to fail on its bad input (`make check-cases`).
 - Every stage of the flow from synthesis to GDS and the ECO stage, scripted
   and rebuilt from the committed files by `make signoff`.
-- The RTL of d4f1d11 laid out from an empty build folder by `make signoff`,
-  to a routed, filled and extracted database with 0 router violations and
-  GDS; 25 sign-off checks pass on it, setup and hold at every corner in both
-  modes and the clock tree (`clocks`) included.
+- The RTL of d4f1d11 laid out from an empty build folder by `make signoff`
+  (run 1) and finished by the ECO stage of 2dd0bb0 (`make signoff-routed`):
+  **SIGNOFF PASS**, 27 checks pass and the rest are not applicable
+  (`runs/slew_round.rst`); the project's scripts pass on the same database.
+  This closes the layout and sign-off asked for the mends of the four RTL
+  defects and of the three defects after them.
 - Hand-off views with a read-back of each by its consumer, and the chip
   integration notes with generated pin orders (`doc/integration.rst`), built
   on release 1.0's signed database.
 
 ## Open
 
-- Sign-off of the layout of d4f1d11: `electrical` fails on one scan-enable
-  net at FF and `rtl` on the merged `u_regs.root_high` (status above,
-  `signoff/pending` row `layout`). The slew round of the ECO stage and the
-  `[[retimed]]` entry of e8ab8c3 are meant for them and have not been signed
-  off.
+- `make signoff` was not run end to end at 2dd0bb0: the signed-off database
+  comes from run 1's flow stages (at d4f1d11, whose flow files 2dd0bb0 leaves
+  unchanged) and the ECO stage of 2dd0bb0. By its parts it takes about 5 h
+  30 min, over the goal of about four hours.
+- Setup at SS (+0.215 ps) and hold at FF in mode `shift` (+1.14 ps) pass
+  with almost no margin.
 - The four-state check on the synthesized netlist fails at four of seven
   `clk` phases: `hold` of the link handshake goes unknown when the fabric
   side leaves a 10 ns reset, likely because `echo_seen` still carries the
@@ -194,7 +205,9 @@ variant in `build/flow`.
   (`runs/pin_channels.rst`, variant `rcfix`); the change is not in the flow.
 - Detailed routing memory exceeds the machine's 47 GB on twelve threads, and
   the cause inside the router is not found; `make eco-repair` needs such a
-  route and is left out of `make signoff`.
+  route and is left out of `make signoff`. The router does not route a few
+  changed nets among routed ones on this database (`runs/slew_round.rst`), so
+  the slew round routes the whole design again.
 - The flow's constraints bound `rst_n` and `hresetn` by `set_max_delay` from
   the reference register's clock arrival, which makes the bound tighter than
   941 ps reads; noted in the hand-off notes, not changed.
