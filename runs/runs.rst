@@ -448,6 +448,11 @@ whose ``l2_rq_ready`` flop has no reset, the check fails:
 ``.ci/run`` on a clean clone of commit 0873ecc (with the Icarus casts) took
 1,173 s and passed, mutants at 272 s with four survivors.
 
+The same bench on the flow's synthesis of d4f1d11 (``make check-x-netlist``)
+fails with the first ``clk`` edge 0.44 ns late or more, from the link
+handshake's ``hold``; the trace and a mend tried on a copy of the RTL are in
+``runs/link_xcheck.rst``.
+
 ``.ci/run`` on a clean clone of commit 245db4f, with coverage now in the
 function checks, took 1,210 s and passed: mutants at 310 s, coverage 26 s, the
 flow through global placement of variant ``ci`` with its checks, and

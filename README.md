@@ -95,12 +95,12 @@ at least 16 GB of swap, and run nothing else beside the detailed route.
 | restore data beat, last beat | 4 and 24 cycles | 2 and 21 | first row's run |
 | scan chains | 16, core-clock chains within one flop | 8 x 1,398 and 7 x 1,397 on `clk`, 145 on `hclk`; the shift simulation passes on the final database | same (`check-scan-shift`) |
 | four-state check, RTL | no control output unknown after resets of 10 ns | `XCHECK PASS` | same (`check-x`) |
-| four-state check, synthesized netlist | the same | `XCHECK PASS` at the bench's clock phase; **fails** with the first `clk` edge 0.44 to 0.83 ns late (`ahb_hreadyout` unknown from about 39 ns) | `make check-x-netlist` on the netlist of d4f1d11, `CLOCK_OFFSETS` for the phases |
+| four-state check, synthesized netlist | the same | `XCHECK PASS` at the bench's clock phase; **fails** with the first `clk` edge 0.44 to 0.83 ns late (`ahb_hreadyout` unknown from about 39 ns); a mend of the link's `hold`, not laid out, passes at 28 phases | `make check-x-netlist` on the netlist of d4f1d11, `CLOCK_OFFSETS` for the phases (`runs/link_xcheck.rst`) |
 | AHB slave after a late reset synchronizer | first transfer carried out, outputs reset by the fourth edge | passes, 11 runs of the register-path unit bench (`make unit`) | `tests/unit/run_regs.sh` on d4f1d11 |
 | staged restore behind a flush | no memory read | passes (bench run `hits`, last section) | bench in the first row's run |
 | no hang after long output stalls | every request answered | passes (bench run `evict`, last section, at one, two and three round units) | `make rate` on d4f1d11 |
 | `make signoff` time | about four hours | **about 5 h 30 min by its parts**, not run end to end at 2dd0bb0: run 1's flow to the filled database 2 h 16 min (synthesis 3 min 41 s, placement about 12 min, tree 20 min 54 s, global route 40 min 33 s, detailed route 58 min 53 s on twelve threads, 48.2 GB resident); the ECO stage 1 h 44 min (slew round 5 min 30 s, its detailed route 56 min 27 s at 49.0 GB, threshold and clock rounds 31 min, final report and GDS 10 min); sign-off 81 min; scripts 9 min | run 1 and the first row's run |
-| CI (`.ci/run` on a clean clone, empty home folder) | 180 minutes at most, aim at 20 | 1,375 s, pass | clean clone of 078b85a |
+| CI (`.ci/run` on a clean clone, empty home folder) | 180 minutes at most, aim at 20 | 2,458 s, pass, beside a layout run and four-state runs; 1,375 s alone on 078b85a | clean clone of 4f5c762 |
 
 The cell count stands over the plan's estimate: synthesis at the planned two
 round units gave 108,574 cells, so `N_ROUND_UNITS` is 1 by the sizing rule
@@ -179,10 +179,14 @@ variant in `build/flow`.
 - Setup at SS (+0.215 ps) and hold at FF in mode `shift` (+1.14 ps) pass
   with almost no margin.
 - The four-state check on the synthesized netlist fails at four of seven
-  `clk` phases: `hold` of the link handshake goes unknown when the fabric
-  side leaves a 10 ns reset, likely because `echo_seen` still carries the
-  core side's unknown power-up state, which the specification argues is safe
-  either way without a check (`signoff/pending` row `xcheck-netlist`).
+  `clk` phases (`signoff/pending` row `xcheck-netlist`): at its first clear
+  decision after a 10 ns fabric reset, `hold` of the link handshake takes a
+  sample of `echo` made before the core side has made `echo` known, and the
+  gates make `hold` unknown, where two-valued logic clears it at one of two
+  safe edges (`runs/link_xcheck.rst`). Setting `hold` from the reset
+  synchronizer as well as from `hrst_q` passes the netlist check at 28 phases,
+  the RTL check and the register-path unit bench on a copy of the RTL; it is
+  not in the RTL, since it needs a new layout.
 - A power-up with `rst_n` released before `hresetn` is first asserted is
   outside the interface manual, which asks for both resets together at
   power-up, and is not tested.
