@@ -48,8 +48,11 @@ round first (the driver moved 5.4 um toward its loads, the design routed
 again in full from its kept guides), the threshold and clock rounds, the
 whole sign-off with `u_regs.root_high` listed under `[[retimed]]`, and the
 project's scripts, all passing. A fresh `make signoff` on a clean checkout
-runs the same flow and then the same `make signoff-routed`; it was not run
-end to end at 2dd0bb0. Figures in the table below are of the signed-off run
+runs the same flow and then the same `make signoff-routed`. On a new machine,
+`make signoff` on a clean clone of 4f5c762 gave every figure of run 1 and of
+the slew round again, and was stopped in the ECO stage's detailed route by the
+end of the working session (`runs/rebuild.rst`), so it was never run end to
+end at 2dd0bb0. Figures in the table below are of the signed-off run
 unless a row says otherwise. Setup at SS (+0.215 ps) and hold at FF in mode
 `shift` (+1.14 ps) pass with almost no margin.
 
@@ -99,7 +102,7 @@ at least 16 GB of swap, and run nothing else beside the detailed route.
 | AHB slave after a late reset synchronizer | first transfer carried out, outputs reset by the fourth edge | passes, 11 runs of the register-path unit bench (`make unit`) | `tests/unit/run_regs.sh` on d4f1d11 |
 | staged restore behind a flush | no memory read | passes (bench run `hits`, last section) | bench in the first row's run |
 | no hang after long output stalls | every request answered | passes (bench run `evict`, last section, at one, two and three round units) | `make rate` on d4f1d11 |
-| `make signoff` time | about four hours | **about 5 h 30 min by its parts**, not run end to end at 2dd0bb0: run 1's flow to the filled database 2 h 16 min (synthesis 3 min 41 s, placement about 12 min, tree 20 min 54 s, global route 40 min 33 s, detailed route 58 min 53 s on twelve threads, 48.2 GB resident); the ECO stage 1 h 44 min (slew round 5 min 30 s, its detailed route 56 min 27 s at 49.0 GB, threshold and clock rounds 31 min, final report and GDS 10 min); sign-off 81 min; scripts 9 min | run 1 and the first row's run |
+| `make signoff` time | about four hours | **about 5 h 30 min by its parts**, not run end to end at 2dd0bb0 (on a new, slower machine about nine hours by the rates of `runs/rebuild.rst`, whose flow stages gave run 1's figures again): run 1's flow to the filled database 2 h 16 min (synthesis 3 min 41 s, placement about 12 min, tree 20 min 54 s, global route 40 min 33 s, detailed route 58 min 53 s on twelve threads, 48.2 GB resident); the ECO stage 1 h 44 min (slew round 5 min 30 s, its detailed route 56 min 27 s at 49.0 GB, threshold and clock rounds 31 min, final report and GDS 10 min); sign-off 81 min; scripts 9 min | run 1 and the first row's run |
 | CI (`.ci/run` on a clean clone, empty home folder) | 180 minutes at most, aim at 20 | 2,458 s, pass, beside a layout run and four-state runs; 1,375 s alone on 078b85a | clean clone of 4f5c762 |
 
 The cell count stands over the plan's estimate: synthesis at the planned two
@@ -174,8 +177,11 @@ variant in `build/flow`.
 
 - `make signoff` was not run end to end at 2dd0bb0: the signed-off database
   comes from run 1's flow stages (at d4f1d11, whose flow files 2dd0bb0 leaves
-  unchanged) and the ECO stage of 2dd0bb0. By its parts it takes about 5 h
-  30 min, over the goal of about four hours.
+  unchanged) and the ECO stage of 2dd0bb0. A run on a clean clone of 4f5c762
+  on a new machine reproduced every figure through the slew round and was
+  stopped in the ECO stage's detailed route (`runs/rebuild.rst`). By its parts
+  it takes about 5 h 30 min on run 1's machine and, by that run's rates, about
+  nine hours on the new one, over the goal of about four hours.
 - Setup at SS (+0.215 ps) and hold at FF in mode `shift` (+1.14 ps) pass
   with almost no margin.
 - The four-state check on the synthesized netlist fails at four of seven
