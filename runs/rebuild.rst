@@ -46,8 +46,9 @@ of the signed-off run:
      - 14 slew misses at FF; ``load_slew30550`` moved a quarter of the way,
        245.4 to 114.4 ps on the global route; 120,205 signal wires taken off
    * - ECO detailed route (twelve threads)
-     - stopped in its second round, 1 h 20 min in (56 min 27 s in all)
-     - 33,961 violations after the first round, as in the signed-off run
+     - stopped in its third round, about 1 h 20 min in (56 min 27 s in all)
+     - 33,961 violations after the first round and 4,620 after the second, as
+       in the signed-off run
 
 The machine is slower than the one of run 1: with nothing beside it, the
 global route took 45% longer, and the detailed route almost twice as long,

@@ -397,7 +397,7 @@ Runs
      - router 0 after seven rounds; sign-off drc, lvs and routing pass
      - 18,149.5 cell area (sign-off record)
    * - make signoff on a clean clone of 4f5c762 from an empty build folder on a new machine, stopped in the ECO stage's detailed route (``runs/rebuild.rst``)
-     - ECO stage's detailed route (33,961 violations after its first round, as the signed-off run); no sign-off run
+     - ECO stage's detailed route (33,961 and 4,620 violations after its first two rounds, as the signed-off run); no sign-off run
      - +0.41 after the global-route stage (SS), as run 1
      - 0
      - +6.50 at global route (FF), as run 1
